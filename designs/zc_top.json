@@ -1,0 +1,70 @@
+{
+  "top": "zc_top",
+  "files": [
+    "rtl/zc_pkg.sv",
+    "rtl/zc_sram_128x64.sv",
+    "rtl/zc_sram_64x64.sv",
+    "rtl/zc_clock_gate.sv",
+    "rtl/zc_sync.sv",
+    "rtl/zs_bist_collar.sv",
+    "rtl/zs_ingress.sv",
+    "rtl/zs_group.sv",
+    "rtl/zs_rob.sv",
+    "rtl/zs_tags.sv",
+    "rtl/zs_depth_store.sv",
+    "rtl/zs_depth_test.sv",
+    "rtl/zs_miss.sv",
+    "rtl/zs_ring_node.sv",
+    "rtl/zc_slice.sv",
+    "rtl/zc_reset_sync.sv",
+    "rtl/zc_clock_ctrl.sv",
+    "rtl/zc_distributor.sv",
+    "rtl/zc_l2_xbar.sv",
+    "rtl/zc_ring_root.sv",
+    "rtl/zc_mbist.sv",
+    "rtl/zc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.888, "target_ns": 0.888},
+    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "zc_tb",
+    "files": [
+      "model/zc_model.sv",
+      "tb/zc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=balanced",
+      "+test=uneven",
+      "+test=idle",
+      "+test=quarter",
+      "+test=full",
+      "+test=peak",
+      "+test=hazard",
+      "+test=miss",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=config",
+      "+test=bist"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/zc_model.sv",
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "zc_slice"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/zc_top/top.mk",
+    "sdc": ["constraints/zc_top.sdc", "constraints/zc_top_shift.sdc"]
+  },
+  "goal": {"figure": "bench_hit_quads_per_kclk", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,620 @@
+Ossipee-ZC specification
+========================
+
+Ossipee-ZC is the depth cache of the render backend. The rasterizer sends up
+to eight 2x2 quads per clock, each with four FP32 depths, a coverage mask and
+a tag. Eight slices, each owning an interleave of the screen's 8x8-pixel
+tiles, test the depths against cached depth tiles, write back the passing
+depths and return a pass mask with the tag. Misses move 256-byte tiles to and
+from the L2 over two 256-bit ports. The top level holds the quad distributor,
+the L2 crossbar, the root of the register ring, the memory BIST controller and
+the root clock gates.
+
+The rate is set by the 36 Gpixel/s depth target: 1.125 GHz times eight slices
+times four pixels is 36 Gpixel/s, so every slice must test one quad per clock
+on hits. What is seen at the ports is specified in the interface
+specification, which this page does not repeat.
+
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Item
+     - Name
+     - Value
+   * - Top level
+     - ``zc_top``
+     - Flat logic of about 18,000 cells (estimate) plus eight slice
+       instances ``u_slice_0`` to ``u_slice_7``
+   * - Hardened partition
+     - ``zc_slice``
+     - One layout, placed eight times, about 26,000 cells (estimate)
+   * - Core clock
+     - ``clk``
+     - 0.888 ns in ``func``
+   * - Ring clock
+     - ``ring_clk``
+     - 5.0 ns in ``func``, asynchronous to ``clk``
+   * - Scan shift
+     - ``shift``
+     - Both clocks at 10.0 ns, ``scan_en`` = 1
+   * - Corners
+     - 
+     - SS 0.63 V 100 C for setup, FF for hold, TT for power and IR, 5% OCV
+   * - Uncertainty
+     - 
+     - 27 ps setup, 8 ps hold, on every clock in every mode
+   * - Tile groups
+     - ``NUM_GROUPS``
+     - 16 (12 to 24 accepted, about 290 cells each)
+
+Sizes, link widths, the configuration struct, the ring packet and the register
+addresses are fixed in the package ``zc_pkg``.
+
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Unit
+     - Module
+     - Function
+   * - Quad distributor
+     - ``zc_distributor``
+     - Port register, a two-beat queue, and a selector per slice that sends
+       the oldest unsent quad owned by that slice from the head beats into
+       the slice's row register, one per clock. A beat retires when all its
+       quads have been sent. A quad goes to slice ``s`` only in a cycle in
+       which that slice's clock is enabled.
+   * - L2 crossbar
+     - ``zc_l2_xbar``
+     - Routes each slice's request link to the port chosen by tile address
+       bit 0, with a round-robin arbiter per port that keeps a writeback
+       burst whole. Routes responses by ``l2_rsp_id`` against per-slice
+       credits. One register stage per floorplan row, without backpressure
+       of its own.
+   * - Ring root
+     - ``zc_ring_root``
+     - Ring node 8 (global enable, BIST control and status, version) and
+       the ring's return to ``ring_out``.
+   * - Memory BIST
+     - ``zc_mbist``
+     - One March C- sequencer on ``clk`` for all 88 SRAMs.
+   * - Clock control
+     - ``zc_clock_ctrl``
+     - Nine root clock gates, one for the top's logic and one for each slice.
+   * - Reset synchronizers
+     - ``zc_reset_sync``
+     - One per domain, bypassed by ``test_mode``.
+
+The distributor looks at two beats at most. With each beat holding at most one
+quad per slice, every selector finds a quad in every cycle and the block takes
+eight quads per clock. When a beat holds several quads for one slice, that
+slice needs several cycles for it and the other selectors run dry. With three
+quads for one slice in each beat, a two-beat window sends 16 quads in three
+cycles, about 5.3 per clock. A deeper window or per-slice queues would cost a
+24- or 32-to-1 selector of 162 bits per slice, about 10,000 cells, for traffic
+that the rasterizer's interleave avoids, so the rate loss is accepted and
+stated.
+
+The crossbar sends fill beats to a slice only against credits. It starts with
+``FILL_CREDITS`` (4) per slice after a core reset, one per entry of the
+slice's fill buffer, and gets one back for each ``mem_rsp_credit`` pulse. The
+spine stages are then plain registers, and the only point of backpressure is
+each port's two-entry response register, which drives ``l2_rsp_ready``.
+Because port 0 enters at the north edge and port 1 at the south, a beat from
+each port takes a different number of row stages to reach a given slice. The
+response scheduler therefore grants each port's beat for slice ``s`` by the
+cycle in which the beat will reach the slice, and never lets two beats reach
+one slice in the same cycle. The loser waits in its port's response register.
+
+The crossbar's response scheduling and its stage count per row are taken from
+its RTL when it lands.
+
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Unit
+     - Module
+     - Storage
+   * - Input and address
+     - ``zs_ingress``
+     - Flops (stages IN and ADDR)
+   * - Grouping unit
+     - ``zs_group``
+     - ``NUM_GROUPS`` entries in flops: tile key, tile address, pending
+       bitmap of 64 bits, state
+   * - Reorder buffer
+     - ``zs_rob``
+     - 64 entries. Payload (depths, coverage, tag) in three
+       ``fakeregfile_64x64``, control in flops (group, quad index, owner
+       mask, hazard, valid, order link)
+   * - Tag store
+     - ``zs_tags``
+     - 8 sets of 4 ways in flops: key, valid, dirty, lock, fill pending,
+       pseudo-LRU
+   * - Depth store
+     - ``zs_depth_store``
+     - Eight ``fakeregfile_128x64`` banks, 32 tile slots (slot = set * 4 +
+       way)
+   * - Depth test
+     - ``zs_depth_test``
+     - None (four FP32 compares, pass mask, write mask)
+   * - Miss unit
+     - ``zs_miss``
+     - Four miss buffers, fill buffer of four beats, request queue
+   * - Ring node
+     - ``zs_ring_node``
+     - Ring-domain registers, holding register and copy handshake
+   * - BIST collar
+     - ``zs_bist_collar``
+     - One per SRAM: input mux, comparator, sticky fail flag
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``zc_sram_128x64``,
+``zc_sram_64x64``, ``zc_clock_gate`` and ``zc_sync``. The SRAM wrappers give
+read data in the cycle after ``read_enable`` and hold it until the next read.
+A read of a word written in the same cycle returns the old word.
+
+Hit pipeline
+~~~~~~~~~~~~
+
+Cycle 0 is the cycle after the slice takes the quad on its quad link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - IN
+     - Quad in the slice-edge register.
+   * - 1
+     - ADDR
+     - Tile key, quad index, tile address under the swizzle mode. The linear
+       multiply (9 x 10 bits plus a 28-bit add) is the longest path.
+   * - 2
+     - GROUP
+     - Match against the open groups, hazard test against the group's
+       pending bitmap, allocation of a free group, bitmap update, all in one
+       cycle so that the quad in the next cycle sees this one.
+   * - 3
+     - ROB
+     - Payload written. A new group probes the tag store.
+   * - 4
+     - SELECT
+     - Tag result. The issue select picks one ready quad.
+   * - 5
+     - READ
+     - Payload and the quad's two depth banks read.
+   * - 6
+     - DATA
+     - SRAM data registered.
+   * - 7
+     - TEST
+     - Compare, pass mask, write mask. Tag and pass mask are loaded into
+       the slice's result port register at the end of this cycle.
+   * - 8
+     - WRITE
+     - Masked write of the passing depths. The result is at the result port.
+
+The result of a hit without a hazard is therefore at the slice's port in
+cycle 8, nine cycles after the cycle in which the slice took the quad, which
+meets the requirement of nine. One quad enters and one issues per clock.
+
+The READ and DATA path through the SRAM takes about 450 ps of the 888 ps
+period on the typical-only SRAM timing view (estimate).
+
+Issue priority
+~~~~~~~~~~~~~~
+
+A quad is on time when its group's tile was resident when it joined and it
+reaches SELECT in its own cycle 4. SELECT always takes an on-time quad first.
+Quads that became ready late (after a fill, or hazard quads waiting for older
+quads), and fill and eviction beats that need a forced slot in the depth
+banks, use the cycles in which no on-time quad is waiting. When such work has
+waited a set number of cycles, the slice makes a free cycle by holding its
+``quad_ready`` low for one cycle. An all-hit stream therefore never stalls,
+and every on-time quad keeps the nine-cycle bound whatever backlog a miss left
+behind.
+
+The wait limit that triggers a forced free cycle is taken from the issue
+select's RTL when it lands.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+Each reorder buffer entry keeps an owner mask, the pixels of its quad that no
+younger quad of its group has covered since. A group's pending bitmap is the
+OR of the owner masks of its quads that are waiting or in the depth pipeline
+up to WRITE. When a quad passes WRITE, only the pixels it still owns are
+cleared, so a younger quad that covers the same pixel keeps it flagged. A quad
+whose covered pixels meet the bitmap is a hazard quad. It issues only after
+every older quad of its group has issued, and the hazard quads of a group
+issue in arrival order, through a list per group in the reorder buffer's
+control. All other quads issue in any order. The depth pipeline forwards the
+merged pixels of an older quad in flight to a read of the same word, so
+ordered quads can issue back to back. Depth writes use the SRAM's bit mask
+per pixel, so quads that share a 64-bit word but no pixel never disturb each
+other.
+
+A group closes at the end of a cycle in which it is empty and no quad joined
+it. A tile therefore has at most one open group in its slice, and when a new
+group opens for a tile every quad of the previous one has passed WRITE.
+
+Tags, misses and fills
+~~~~~~~~~~~~~~~~~~~~~~
+
+An open group locks its way in the tag store. A probe that misses takes an
+invalid way, or else the least recently used unlocked way. With all four ways
+locked it retries when a lock drops. A probe in the cycle after a miss
+compares its hit way with the way that the probe ahead has just chosen as a
+victim, and counts as a miss when they match, since the victim's tag is still
+valid in that cycle.
+
+A dirty victim is read out in eight beats before its fill request is sent, and
+its writeback burst enters the slice's single request queue ahead of that
+request. Every probe miss compares its tile address with the victim addresses
+held in the miss buffers. On a match, its fill request waits until that
+writeback burst has entered the request queue. A tile always uses the same L2
+port, the crossbar keeps each slice's order on a port, and the port answers in
+order, so the fill then returns the written data. Quads of a missing group
+wait in the reorder buffer while other groups keep issuing.
+
+A fill beat whose id matches no outstanding fill (possible only if the L2
+breaks the reset rule) is dropped, its credit is returned and the ring node's
+``response_dropped`` bit is set.
+
+The set index bits and the pseudo-LRU encoding are taken from the tag store's
+RTL when it lands.
+
+Depth store banking
+~~~~~~~~~~~~~~~~~~~
+
+A quad's two pixel rows are two 64-bit words in two banks. The quad at
+position (qx, qy) of a tile uses banks qx and qx + 4 at row slot * 4 + qy. A
+memory beat is a 4x2-pixel block and uses four banks, either {0, 1, 4, 5} or
+{2, 3, 6, 7}. An eviction beat uses the read ports, so it goes in a cycle in
+which the quad in READ uses the other half. A fill beat uses the write ports,
+so it goes in a cycle in which the quad in WRITE uses the other half or writes
+no pixel. That quad was selected four cycles earlier, so the free slot is
+known in advance. Work that has waited too long takes a forced free cycle (see
+Issue priority). Fill beats arrive at up to one per clock against the four
+credits, so no beat ever finds the fill buffer full.
+
+
+Configuration and resets
+------------------------
+
+The configuration registers of each slice live in its ring domain. A copy
+into the core domain goes through a holding register and a four-phase
+request/acknowledge handshake into ``clk``. The ring side loads the holding
+register and raises the request only while request and acknowledge are both
+low. A write that arrives while the handshake is busy sets a pending flag, and
+the ring side starts another copy when the handshake is idle again. The core
+side takes its copy of the holding register in the cycle in which it first
+sees the synchronized request. The holding register has no reset, and a ring
+reset lasts far longer than the request's synchronizer, so the data cannot
+change while the core side takes it.
+
+The core side then raises ``cfg_hold``, which stops the slice taking quads,
+waits until the slice is drained, and applies the copy, or refuses it when the
+base, pitch or swizzle changes while a tile is valid. A refused copy ends the
+stall in the cycle in which it is refused. After a core reset the core side
+asks for a fresh copy before it lets quads in.
+
+Each domain can be reset alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - Core alone
+     - Tiles, groups and quads are discarded, the credit counters return to
+       four, and BIST stops. The L2 link belongs to the core reset domain, so
+       the L2 side abandons a partial writeback burst and all responses owed
+       to the block. ``l2_req_valid`` stays low until the synchronized reset
+       ends. Each slice then takes a fresh copy of its ring registers before
+       its first quad.
+   * - Ring alone
+     - The ring registers return to their defaults and no copy is made. The
+       core keeps its applied configuration and keeps running, and the
+       ``differs`` status bit is set until the next applied copy. If the
+       reset drops the request while the core side waits for the drain, the
+       core side either applies the copy it has taken or drops it, and
+       releases ``cfg_hold`` either way.
+
+A ring reset alone must not copy. The default surface would differ from the
+applied one while tiles are valid, so the copy would be refused, and a slice
+that waited for an applied copy would stall for good, holding the
+distributor's beat and with it all eight lanes.
+
+The clock-domain crossings of each slice are the request and acknowledge
+synchronizers and the qualified holding register, plus the flush command,
+``ring_wake`` and the status bits, each through its own synchronizer. The
+outcome of each reset at the ports is given in the interface specification,
+section Resets.
+
+
+Flush and BIST
+--------------
+
+A flush command makes the slice stop taking quads, drain, read out and write
+back every dirty tile and invalidate every tile. The slice keeps ``busy`` high
+from the command until the last writeback beat has left its request port, so
+the top's clock gate stays open while writebacks cross the crossbar.
+Software flushes before BIST and before a surface change.
+
+``zc_mbist`` runs March C- (write 0 up; read 0 write 1 up; read 1 write 0 up;
+read 0 write 1 down; read 1 write 0 down; read 0) over all 88 SRAMs in
+parallel through each slice's ``bist_*`` port. The 128-word depth banks set
+the length, and the 64-word reorder buffer SRAMs take part only at addresses
+below 64. Because the SRAMs have separate read and write ports and a read of
+a word written in the same cycle returns the old word, a read and a write of
+one March element can go to the same address in one cycle. Each slice
+compares its own read data and keeps a sticky fail flag per SRAM. A start is
+accepted only while the global enable is off and the block is not busy. During
+BIST ``quad_ready`` and ``l2_req_valid`` stay low, and at its end every tag is
+invalidated without a writeback.
+
+
+Clocking and power
+------------------
+
+The core clock pin is on the west edge at the middle horizontal channel, so
+the trunk reaches the midpoint of the spine by the shortest path. The nine
+root gates stand at that midpoint, and the eight slice clock pins, each in the
+middle of its slice's spine edge, are reached by pairs of equal branches.
+Every sink of ``clk`` at both levels is within 100 ps of every other, and the
+port registers at the north and south edges are balanced to the mean clock
+arrival within 5% of the period.
+
+Each root gate's enable is one flop on the ungated clock next to the gate. The
+gate sits at almost no insertion delay, so a long path into it would spend the
+whole tree's delay, and the idle decision is therefore made by ordinary flops
+one cycle earlier. The enable path keeps about 120 ps of slack (estimate). A
+slice's gate is enabled by its reset, a quad for it in the distributor, its
+``busy``, a response for it in the crossbar, its synchronized ``ring_wake``,
+or BIST. The top's gate is enabled by any slice's ``busy`` or synchronized
+``ring_wake``, by anything held in the top, and by a wake flop that samples
+the OR of ``quad_valid`` and the ring root's synchronized wake (a flush or a
+BIST start). While the top's gate is closed, ``quad_ready`` is low.
+
+Inside the slice, gates sit per unit and per register bank (group entries,
+tag entries, reorder buffer control, pipeline stages, miss buffers, ring
+registers), so that at least 92% of all flops are behind a clock gate. SRAM
+read and write enables are asserted only in cycles that use the data. The
+ring domain gates its register banks on packet arrival, because ``ring_clk``
+runs in the idle workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Workload
+     - Traffic
+     - Limit (standard cells)
+   * - ``idle``
+     - Ring clock running, no quads
+     - 15% of ``full``
+   * - ``quarter``
+     - One quad per slice every fourth clock
+     - 45% of ``full``
+   * - ``full``
+     - The same stream at one quad per slice per clock
+     - 
+   * - ``peak``
+     - All slices at full rate, one miss per 32 quads per slice, seven in
+       eight victims dirty
+     - Power and IR of record
+
+The quarter limit bounds the part of full-load power that does not scale with
+load. If a fraction F of full power is fixed and the rest scales with the
+rate, quarter power is F + 0.25 (1 - F), and 0.25 + 0.75 F <= 0.45 gives
+F <= 26.7%. At a quarter of the rate a slice still holds a quad in most
+cycles, because its pipeline is nine stages deep, so its root gate stays open
+and the limit rests on the gates inside the slice.
+
+In ``peak``, each miss costs one read beat and, seven times in eight, an
+eight-beat writeback, so the request rate is 8 x (1 + 7) / 32 = 2.0 beats per
+clock and the response rate 8 x 8 / 32 = 2.0, which fills both ports in both
+directions. The testbench reports the quad rate and port occupancy it
+reached.
+
+
+Floorplan
+---------
+
+The two rows of four slices stand left and right of a vertical spine, and the
+right row is the left row mirrored about the spine. Slices 2r and 2r + 1 form
+floorplan row r, served by the spine section beside them. The quad input,
+result output and L2 port 0 are on the north edge and L2 port 1 on the south
+edge. Every channel, the spine included, is at most 12 um wide. The top
+routes signals up to M7 and uses M8 and M9 for power.
+
+Slice size and aspect
+~~~~~~~~~~~~~~~~~~~~~
+
+The slice holds eleven SRAMs: eight ``fakeregfile_128x64`` (8.36 x 33.6 um,
+280.9 um2 each) and three ``fakeregfile_64x64`` (8.36 x 28 um, 234.1 um2),
+2,949 um2 in all. Their M4 pins lie along one long side. At 53% utilization,
+counting cells and macros over the core, 13,000 um2 of core holds 6,890 um2,
+which leaves 3,940 um2 for about 26,000 cells, 0.15 um2 a cell. A scan flop
+(``SDFHx1``, 0.365 um2) is 25% larger than the plain flop it replaces, so the
+core is sized from the scan-mapped netlist plus the growth seen in placement,
+clock tree and hold repair. The SRAM inputs need hold delay at FF (50 ps hold
+against about 40 ps clock-to-output), about 1,600 cells that the first
+synthesis does not count. All these figures are estimates until the routed
+slice is measured.
+
+One column of eleven macros would be 353 um long and force a slice of about
+35 x 353 um. Instead the SRAMs stand in four columns along the edge opposite
+the spine, three macros tall at most (3 x 33.6 = 100.8 um), flipped so that
+their pins face the spine, with a routing gap of about 4 um on the pin side of
+each column. Wires to the outer columns cross the inner ones on M5 and M6. The
+depth banks stand nearest the depth test and the reorder buffer SRAMs nearest
+the issue logic. A column height of 100.8 um plus keep-outs gives a core about
+108 um tall, and 13,000 um2 then gives about 120 um of width, an aspect ratio
+of 1.1. The four columns take about 50 um of that width.
+
+Slice pins
+~~~~~~~~~~
+
+Every slice pin is on the spine-facing edge, on M4, grouped by interface in
+data-flow order with ``clk`` in the middle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Interface
+     - Pins
+   * - Quad link
+     - 164
+   * - Result link
+     - 14
+   * - Memory request
+     - 289
+   * - Memory response and credit
+     - 260
+   * - Ring in and out
+     - 98
+   * - BIST
+     - 23
+   * - ``busy``, ``ring_wake``
+     - 2
+   * - Clocks and resets
+     - 4
+   * - Test and scan
+     - 10
+   * - Total
+     - 864
+
+At every second M4 track (96 nm), 864 pins need 83 um of the 108 um edge. With
+M6 as well (every second track, 128 nm) they would need 48 um, which is held in
+reserve.
+
+Spine track budget
+~~~~~~~~~~~~~~~~~~
+
+The busiest spine section lies between the first and second rows. It carries
+the quad links of six slices (6 x 164 = 984 wires), their result links
+(6 x 14 = 84), both L2 port buses (2 x 555 = 1,110) and the ring and BIST
+wires, about 2,300 in all. A 12 um spine has 333 vertical tracks on M3
+(36 nm), 250 on M5 (48 nm) and 187 on M7 (64 nm), 770 in all before power and
+its own cells, so about two thirds of the wires must run over the slices.
+
+M7 is vertical and the slices stop at M6, but a wire can only get from an M7
+track over a slice into the spine on a horizontal layer, and M6 over a slice
+belongs to the slice. Each slice therefore keeps a band along its spine edge
+in which its own routing stays on M4 and below, and the top routes on M5, M6
+and M7 there. A band gives 20.8 tracks per um on M5 and 15.6 on M7, 36.5 in
+all, on each side. At 75% use of every track, the spine gives 578 and the
+remaining 1,722 wires need 1,722 / (2 x 36.5 x 0.75) = 31.5 um of band a side.
+The first estimate of 30 um is therefore about 5% short, and the floorplan
+starts from 35 um, which gives 2,493 usable tracks and 8% margin. The final
+width is set from the top's global route on the placed slice abstracts. Every
+link has one register rank at each boundary, and the top-side register of each
+slice link is that row's distributor or crossbar stage.
+
+Top size
+~~~~~~~~
+
+Four slices of about 108 um with three 12 um channels give a height of about
+470 um, and two slices of about 120 um with the spine a width of about 252 um
+(estimates from the slice figures above).
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's power pins are M6 straps. The top's grid uses M8 and M9, fed from
+bumps at 50 um pitch for each rail, with via stacks through M7 placed between
+the spine's bus tracks. Static IR drop is linear in current, so the limit of
+3% at 1.25 times the peak workload is 3% / 1.25 = 2.4% at ``peak``. The drops of
+the two levels add, so the limit is shared: the slice gets 0.8% and the top
+1.6%, both measured at ``peak``. At the TT supply of 0.7 V that is 5.6 mV in
+the slice and 11.2 mV at the top. The top gets the larger share because its
+grid carries the current of all eight slices from the bumps, through via
+stacks squeezed between the bus tracks, while each slice's straps carry only
+its own current to the grid above. For IR, each ``fakeregfile_128x64`` counts
+2.5 mW and each ``fakeregfile_64x64`` 1.5 mW at full rate, 24.5 mW a slice and
+196 mW for the block.
+
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the port registers, which
+are balanced to that mean within 5% of the period (44 ps). The time left
+inside the block is the period less the external delay and the 27 ps setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Interface
+     - Period
+     - External delay
+     - Left inside
+   * - Quad input
+     - 888 ps
+     - 445 ps
+     - 416 ps
+   * - Result output
+     - 888 ps
+     - 400 ps
+     - 461 ps
+   * - L2 ports, each way
+     - 888 ps
+     - 355 ps
+     - 506 ps
+   * - Ring
+     - 5.0 ns
+     - 2.0 ns
+     - 2.97 ns
+   * - Scan (shift)
+     - 10 ns
+     - 4.0 ns (40%)
+     - 5.97 ns
+
+With a port register up to 44 ps early against the mean, the quad input keeps
+about 370 ps for the wire and buffers from the pin to the register, which is
+why every port register stands next to its pin.
+
+Each slice link has one register rank at each boundary, so a slice port path
+runs from the slice's edge register to its pin and on through the top-side
+wire to the row register, or back. The cycle is split between the two levels.
+The top's side (its register's clock-to-output, the spine wire and the pin)
+gets 40% of the period each way, 0.40 x 888 = 355 ps, which is the slice's
+input and output delay. The slice keeps 888 - 355 - 27 = 506 ps from its pin
+to its edge register, or from the register to the pin. The ring hop uses 40%
+of the 5.0 ns ring clock, 2.0 ns, and scan 40% of the shift clock. The row
+register stands beside its slice in the spine, about 40 um away, so the top's
+355 ps covers a clock-to-output of about 45 ps, the wire and a buffer, and up
+to 100 ps of skew across the hierarchy (estimates).
+
+
+Model checking
+--------------
+
+The miss and fill protocol and the slice pipeline (group, hazard, reorder
+buffer, tags, issue, depth writes, with the stalls and forwarding stated
+above) are model-checked at two groups, two ways of one set and three reorder
+buffer entries. What the models found and what they leave out are recorded
+here from their runs.

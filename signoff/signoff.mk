@@ -1,0 +1,77 @@
+# Sign-off runs and the CI sequence
+
+SIGNOFF_JOBS ?= 2
+SIGNOFF_WORK := build/signoff-work
+
+# checks that every landing runs on the RTL and the testbench
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+# placed slice from the CI flow, and the top's early input
+SLICE_PLACED_DEF ?= build/zc_slice/3_place.def
+TOP_PLACED_DEF ?= build/zc_top/3_place.def
+TOP_SYNTH_NETLIST ?= build/zc_top/synth.v
+
+OPENROAD_EXE_FOR_CHECKS ?= openroad
+
+$(SIGNOFF_WORK):
+	mkdir -p $@
+
+# CI sequence
+#
+# Each step is a make call of its own, so the first failure stops the rest.
+ci:
+	signoff lock
+	$(MAKE) --no-print-directory signoff-rtl-top
+	$(MAKE) --no-print-directory signoff-rtl-slice
+	$(MAKE) --no-print-directory slice-ci
+	$(MAKE) --no-print-directory slice-equivalence
+	$(MAKE) --no-print-directory signoff-early-slice
+	$(MAKE) --no-print-directory signoff-early-top
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-selftest
+
+signoff-rtl-top: | $(SIGNOFF_WORK)
+	signoff run signoff/zc_top.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WORK)/zc_top.rtl
+
+signoff-rtl-slice: | $(SIGNOFF_WORK)
+	signoff run signoff/zc_slice.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WORK)/zc_slice.rtl
+
+signoff-early-slice: | $(SIGNOFF_WORK)
+	test -f $(SLICE_PLACED_DEF)
+	signoff run signoff/zc_slice.toml --early $(SLICE_PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WORK)/zc_slice.early
+
+# The top is judged on its placed DEF where one exists, and otherwise on its
+# synthesized netlist, which CI builds here.
+signoff-early-top: | $(SIGNOFF_WORK)
+	if [ -f $(TOP_PLACED_DEF) ]; then \
+	  signoff run signoff/zc_top.toml --early $(TOP_PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WORK)/zc_top.early; \
+	else \
+	  $(MAKE) --no-print-directory top-synth && \
+	  signoff run signoff/zc_top.toml --early $(TOP_SYNTH_NETLIST) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WORK)/zc_top.early; \
+	fi
+
+# Floorplan and scan targets of the placed slice
+check-floorplan: | $(SIGNOFF_WORK)
+	$(OPENROAD_EXE_FOR_CHECKS) -no_splash -threads 1 -exit scripts/check_floorplan.tcl \
+	  -def $(SLICE_PLACED_DEF)
+
+check-floorplan-selftest: | $(SIGNOFF_WORK)
+	tclsh tests/cases/floorplan_pin_moved.tcl $(SLICE_PLACED_DEF) $(SIGNOFF_WORK)/floorplan_pin_moved.def
+
+# Whole sign-off of both levels
+#
+# Only one whole run of a level may use build/signoff/NAME at a time, and the
+# top's run reads the slice's report from there, so the levels run in order.
+signoff: signoff-slice signoff-top
+
+signoff-slice:
+	signoff run signoff/zc_slice.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory check-floorplan
+
+signoff-top: signoff-slice
+	signoff run signoff/zc_top.toml -j $(SIGNOFF_JOBS)
+
+.PHONY: ci signoff signoff-slice signoff-top signoff-rtl-top signoff-rtl-slice \
+	signoff-early-slice signoff-early-top check-floorplan check-floorplan-selftest
+
+-include tools/equivalence.mk

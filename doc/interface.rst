@@ -501,14 +501,14 @@ Each slice node has these registers in the ring domain.
      - 2:0
      - ``func``
      - RW
-     - 0
-     - Compare function.
+     - 1
+     - Compare function (``LESS`` after reset).
    * - 
      - 
      - 3
      - ``write_enable``
      - RW
-     - 0
+     - 1
      - Store passing depths.
    * - 0x04
      - ``COMMAND``
@@ -523,14 +523,15 @@ Each slice node has these registers in the ring domain.
      - ``flush_done``
      - RO
      - 0
-     - Cleared by a flush command, set when that flush has finished.
+     - Set when the last flush has finished. Reads 0 from a flush command
+       until then.
    * - 
      - 
      - 1
      - ``copy_refused``
      - RO
      - 0
-     - Set when a copy is refused, cleared when a copy is applied.
+     - The last copy was refused. Reads 0 while a copy is pending.
    * - 
      - 
      - 2
@@ -781,7 +782,8 @@ alone at any time.
        cycles of ``ring_rst_n`` falling, ``ring_out_valid`` is low.
    * - Both
      - As both rows. After both end, each slice applies the ring registers'
-       reset values.
+       reset values (linear surface at tile address 0, pitch 0, ``LESS``,
+       writes enabled).
 
 The first transfer after a core reset is a beat presented in the first cycle
 in which ``quad_ready`` is high, or a response in the first cycle in which

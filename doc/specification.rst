@@ -305,10 +305,13 @@ request/acknowledge handshake into ``clk``. The ring side loads the holding
 register and raises the request only while request and acknowledge are both
 low. A write that arrives while the handshake is busy sets a pending flag, and
 the ring side starts another copy when the handshake is idle again. The core
-side takes its copy of the holding register in the cycle in which it first
-sees the synchronized request. The holding register has no reset, and a ring
-reset lasts far longer than the request's synchronizer, so the data cannot
-change while the core side takes it.
+side reads the holding register only while it sees the synchronized request
+and has not yet acknowledged it, and the ring side loads it again only after
+the acknowledge has fallen. The holding register has no reset, and a ring
+reset (at least 16 ring cycles) lasts far longer than the request's
+synchronizer, so the data cannot change while the core side may read it. A
+flush command travels through the same handshake, and flushes and copies are
+carried out in the order their writes arrived.
 
 The core side then raises ``cfg_hold``, which stops the slice taking quads,
 waits until the slice is drained, and applies the copy, or refuses it when the
@@ -345,8 +348,8 @@ that waited for an applied copy would stall for good, holding the
 distributor's beat and with it all eight lanes.
 
 The clock-domain crossings of each slice are the request and acknowledge
-synchronizers and the qualified holding register, plus the flush command,
-``ring_wake`` and the status bits, each through its own synchronizer. The
+synchronizers, the qualified holding register, and the status bits, each
+through its own synchronizer. The
 outcome of each reset at the ports is given in the interface specification,
 section Resets.
 

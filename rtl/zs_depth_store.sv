@@ -1,0 +1,379 @@
+// Depth banks and the depth pipeline of the slice, READ to WRITE
+//
+// A quad (qx, qy) of the tile in slot s uses banks qx and qx + 4 at row
+// s * 4 + qy; a memory beat uses the four banks of one half. An eviction beat
+// takes the read ports of the half that the quad in READ leaves free, and a
+// fill beat the write ports of the half that the quad in WRITE leaves free.
+// Reads issued up to three cycles behind a write to the same position see the
+// merged pixels of that write through forwarding, so ordered quads can issue
+// back to back.
+module zs_depth_store
+  import zc_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     scan_en,
+
+  input  logic [2:0]               func,
+  input  logic                     write_enable,
+
+  // quad in READ
+  input  logic                     read_valid,
+  input  logic [5:0]               read_entry,
+  input  logic [4:0]               read_slot,
+  input  logic [3:0]               read_index,
+  input  logic [3:0]               read_group,
+
+  // payload from the reorder buffer in DATA
+  input  logic [DEPTH_W-1:0]       payload_depth,
+  input  logic [COV_W-1:0]         payload_coverage,
+  input  logic [TAG_W-1:0]         payload_tag,
+
+  // eviction reads
+  input  logic                     evict_request,
+  input  logic [4:0]               evict_slot,
+  input  logic [2:0]               evict_beat,
+  output logic                     evict_grant,
+  output logic [LINE_W-1:0]        evict_data,
+
+  // fill writes
+  input  logic                     fill_request,
+  input  logic [4:0]               fill_slot,
+  input  logic [2:0]               fill_beat,
+  input  logic [LINE_W-1:0]        fill_data,
+  output logic                     fill_grant,
+
+  // quad in WRITE
+  output logic                     write_valid,
+  output logic [5:0]               write_entry,
+  output logic [3:0]               write_group,
+  output logic [3:0]               write_index,
+  output logic [4:0]               write_slot,
+  output logic                     write_dirty,
+  output logic [TAG_W-1:0]         write_tag,
+  output logic [COV_W-1:0]         write_pass,
+
+  // memory BIST
+  input  logic                     bist_active,
+  input  logic                     bist_write,
+  input  logic                     bist_read,
+  input  logic [BIST_ADDR_W-1:0]   bist_addr,
+  input  logic                     bist_data,
+  input  logic                     bist_clear,
+  output logic [7:0]               bist_fail
+);
+
+  localparam int BANKS = 8;
+
+  typedef logic [3:0][31:0] pixels_t;
+
+  // stage registers
+  logic          data_valid;
+  logic [5:0]    data_entry;
+  logic [4:0]    data_slot;
+  logic [3:0]    data_index;
+  logic [3:0]    data_group;
+
+  logic          test_valid;
+  logic [5:0]    test_entry;
+  logic [4:0]    test_slot;
+  logic [3:0]    test_index;
+  logic [3:0]    test_group;
+  pixels_t       test_new;
+  pixels_t       test_old;
+  logic [COV_W-1:0] test_coverage;
+  logic [TAG_W-1:0] test_tag;
+  logic          test_forward;
+
+  logic          write_stage_valid;
+  logic [5:0]    write_stage_entry;
+  logic [4:0]    write_stage_slot;
+  logic [3:0]    write_stage_index;
+  logic [3:0]    write_stage_group;
+  pixels_t       write_stage_new;
+  logic [3:0]    write_stage_pixels;
+  logic [3:0]    write_stage_pass;
+  logic [TAG_W-1:0] write_stage_tag;
+
+  logic          written_valid;
+  logic [8:0]    written_location;
+  pixels_t       written_new;
+  logic [3:0]    written_pixels;
+
+  // banks
+  logic [BANKS-1:0]        bank_read_enable;
+  logic [BANKS-1:0][6:0]   bank_read_addr;
+  logic [BANKS-1:0][63:0]  bank_read_data;
+  logic [BANKS-1:0]        bank_write_enable;
+  logic [BANKS-1:0][6:0]   bank_write_addr;
+  logic [BANKS-1:0][63:0]  bank_write_data;
+  logic [BANKS-1:0][63:0]  bank_write_mask;
+
+  // READ: the quad's two banks, an eviction beat in the other half
+  logic read_half;
+
+  assign read_half = read_index[1];
+  assign evict_grant = evict_request && !bist_active && !(read_valid && read_half == evict_beat[0]);
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic quad_bank;
+      logic evict_bank;
+      quad_bank = read_valid && (b % 4) == 32'(read_index[1:0]);
+      evict_bank = evict_grant && ((b / 2) % 2) == 32'(evict_beat[0]);
+      bank_read_enable[b] = (quad_bank || evict_bank) && !bist_active;
+      bank_read_addr[b] = evict_bank ? {evict_slot, evict_beat[2:1]} : {read_slot, read_index[3:2]};
+    end
+  end
+
+  // eviction data, the cycle after the read
+  logic evict_half;
+
+  always_ff @(posedge clk) begin
+    if (evict_grant) begin
+      evict_half <= evict_beat[0];
+    end
+  end
+
+  assign evict_data = evict_half ? {bank_read_data[7], bank_read_data[6], bank_read_data[3], bank_read_data[2]}
+                                 : {bank_read_data[5], bank_read_data[4], bank_read_data[1], bank_read_data[0]};
+
+  // READ to DATA
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_valid <= 1'b0;
+    end else begin
+      data_valid <= read_valid;
+    end
+  end
+
+  logic data_clk;
+
+  zc_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (read_valid) begin
+      data_entry <= read_entry;
+      data_slot <= read_slot;
+      data_index <= read_index;
+      data_group <= read_group;
+    end
+  end
+
+  // DATA: old pixels, with the writes of the quads two and three ahead merged in
+  pixels_t data_old;
+  pixels_t data_merged;
+  logic [8:0] data_location;
+  logic [8:0] write_stage_location;
+  logic forward_written;
+  logic forward_write;
+
+  assign data_location = {data_slot, data_index};
+  assign write_stage_location = {write_stage_slot, write_stage_index};
+  assign forward_written = written_valid && written_location == data_location;
+  assign forward_write = write_stage_valid && write_stage_location == data_location;
+
+  always_comb begin
+    logic [63:0] upper;
+    logic [63:0] lower;
+    upper = bank_read_data[data_index[1:0]];
+    lower = bank_read_data[4 + data_index[1:0]];
+    data_old = {lower, upper};
+    for (int p = 0; p < 4; p++) begin
+      data_merged[p] = data_old[p];
+      if (forward_written && written_pixels[p]) begin
+        data_merged[p] = written_new[p];
+      end
+      if (forward_write && write_stage_pixels[p]) begin
+        data_merged[p] = write_stage_new[p];
+      end
+    end
+  end
+
+  // DATA to TEST
+  logic test_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      test_valid <= 1'b0;
+    end else begin
+      test_valid <= data_valid;
+    end
+  end
+
+  zc_clock_gate u_test_gate (
+    .clk         (clk),
+    .enable      (data_valid),
+    .test_enable (scan_en),
+    .gated_clk   (test_clk)
+  );
+
+  always_ff @(posedge test_clk) begin
+    if (data_valid) begin
+      test_entry <= data_entry;
+      test_slot <= data_slot;
+      test_index <= data_index;
+      test_group <= data_group;
+      test_new <= payload_depth;
+      test_old <= data_merged;
+      test_coverage <= payload_coverage;
+      test_tag <= payload_tag;
+      test_forward <= test_valid && {test_slot, test_index} == data_location;
+    end
+  end
+
+  // TEST: the write of the quad one ahead, then the compare
+  pixels_t test_merged;
+  logic [3:0] test_pass;
+  logic [3:0] test_pixels;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      test_merged[p] = (test_forward && write_stage_pixels[p]) ? write_stage_new[p] : test_old[p];
+    end
+  end
+
+  zs_depth_test u_test (
+    .new_depth    (test_new),
+    .old_depth    (test_merged),
+    .coverage     (test_coverage),
+    .func         (func),
+    .write_enable (write_enable),
+    .pass         (test_pass),
+    .write_pixels (test_pixels)
+  );
+
+  // TEST to WRITE
+  logic write_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_stage_valid <= 1'b0;
+    end else begin
+      write_stage_valid <= test_valid;
+    end
+  end
+
+  zc_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (test_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (test_valid) begin
+      write_stage_entry <= test_entry;
+      write_stage_slot <= test_slot;
+      write_stage_index <= test_index;
+      write_stage_group <= test_group;
+      write_stage_new <= test_new;
+      write_stage_pixels <= test_pixels;
+      write_stage_pass <= test_pass;
+      write_stage_tag <= test_tag;
+    end
+  end
+
+  // WRITE: masked quad write, or a fill beat in the other half
+  logic write_half;
+  logic write_any;
+
+  assign write_half = write_stage_index[1];
+  assign write_any = write_stage_valid && (|write_stage_pixels);
+  assign fill_grant = fill_request && !bist_active && !(write_any && write_half == fill_beat[0]);
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic fill_bank;
+      logic quad_bank;
+      logic [1:0] quad_pixels;
+      fill_bank = fill_grant && ((b / 2) % 2) == 32'(fill_beat[0]);
+      quad_bank = write_stage_valid && (b % 4) == 32'(write_stage_index[1:0]);
+      quad_pixels = (b < 4) ? write_stage_pixels[1:0] : write_stage_pixels[3:2];
+      if (fill_bank) begin
+        bank_write_enable[b] = !bist_active;
+        bank_write_addr[b] = {fill_slot, fill_beat[2:1]};
+        bank_write_data[b] = fill_data[64 * (2 * (b / 4) + (b % 2)) +: 64];
+        bank_write_mask[b] = '1;
+      end else begin
+        bank_write_enable[b] = quad_bank && (|quad_pixels) && !bist_active;
+        bank_write_addr[b] = {write_stage_slot, write_stage_index[3:2]};
+        bank_write_data[b] = (b < 4) ? {write_stage_new[1], write_stage_new[0]} : {write_stage_new[3], write_stage_new[2]};
+        bank_write_mask[b] = {{32{quad_pixels[1]}}, {32{quad_pixels[0]}}};
+      end
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    zs_bist_collar #(
+      .ADDR_W (7)
+    ) u_collar (
+      .clk          (clk),
+      .rst          (rst),
+      .read_enable  (bank_read_enable[b]),
+      .read_addr    (bank_read_addr[b]),
+      .read_data    (bank_read_data[b]),
+      .write_enable (bank_write_enable[b]),
+      .write_addr   (bank_write_addr[b]),
+      .write_data   (bank_write_data[b]),
+      .write_mask   (bank_write_mask[b]),
+      .bist_active  (bist_active),
+      .bist_write   (bist_write),
+      .bist_read    (bist_read),
+      .bist_addr    (bist_addr),
+      .bist_data    (bist_data),
+      .bist_clear   (bist_clear),
+      .bist_fail    (bist_fail[b])
+    );
+  end
+
+  // WRITE to WRITTEN, kept for forwarding
+  logic written_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written_valid <= 1'b0;
+    end else begin
+      written_valid <= write_stage_valid;
+    end
+  end
+
+  zc_clock_gate u_written_gate (
+    .clk         (clk),
+    .enable      (write_stage_valid),
+    .test_enable (scan_en),
+    .gated_clk   (written_clk)
+  );
+
+  always_ff @(posedge written_clk) begin
+    if (write_stage_valid) begin
+      written_location <= write_stage_location;
+      written_new <= write_stage_new;
+      written_pixels <= write_stage_pixels;
+    end
+  end
+
+  // quad in WRITE
+  assign write_valid = write_stage_valid;
+  assign write_entry = write_stage_entry;
+  assign write_group = write_stage_group;
+  assign write_index = write_stage_index;
+  assign write_slot = write_stage_slot;
+  assign write_dirty = write_any;
+  assign write_tag = write_stage_tag;
+  assign write_pass = write_stage_pass;
+
+  // SRAM enables only in cycles that use the data
+  for (genvar b = 0; b < BANKS; b++) begin : g_check
+    assert property (@(posedge clk) disable iff (rst)
+      bank_read_enable[b] |=> (data_valid && (b % 4) == 32'(data_index[1:0])) || ($past(evict_grant) && ((b / 2) % 2) == 32'(evict_half)));
+    assert property (@(posedge clk) disable iff (rst)
+      bank_write_enable[b] |-> (bank_write_mask[b] != '0));
+  end
+
+endmodule

@@ -174,6 +174,18 @@ module zs_ring_node
     end
   end
 
+  // Flush done reads 0 until a flush has been asked for since the ring reset. The core
+  // side resets its own flag to 1, so a core reset ends a running flush as done.
+  logic flush_asked;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      flush_asked <= 1'b0;
+    end else if (flush_write) begin
+      flush_asked <= 1'b1;
+    end
+  end
+
   // dropped response flag, acknowledged back to the core
   logic drop_ack;
   logic dropped;
@@ -207,7 +219,7 @@ module zs_ring_node
     dropped,
     differ,
     refused_sync && !cfg_pending && !transfer_busy,
-    flush_done_sync && !flush_pending && !transfer_busy
+    flush_asked && flush_done_sync && !flush_pending && !transfer_busy
   };
 
   // read data
@@ -312,7 +324,7 @@ module zs_ring_node
     if (rst) begin
       flush_start <= 1'b0;
       flush_wait <= 1'b0;
-      flush_done <= 1'b0;
+      flush_done <= 1'b1;
     end else begin
       flush_start <= request && hold_flush;
       if (request && hold_flush) begin

@@ -34,15 +34,23 @@ module zs_ingress
   assign block4 = cfg.swizzle == SWIZZLE_BLOCK4;
   assign morton = cfg.swizzle == SWIZZLE_MORTON;
 
-  // One multiplier serves the linear and the 4x4-tile block layouts. Only tile_y is
-  // data here, the pitch side is static while quads flow.
+  // One multiplier serves the linear and the 4x4-tile block layouts. The block layout's
+  // shift by 4 is folded into the pitch operand and Morton zeroes it, so the row term
+  // enters the final sum as plain partial products beside base and column.
   logic [8:0]  row_index;
-  logic [9:0]  row_pitch;
-  logic [18:0] row_offset;
+  logic [13:0] row_pitch;
 
   assign row_index = block4 ? {2'b00, tile_y[8:2]} : tile_y;
-  assign row_pitch = morton ? 10'd0 : (block4 ? {2'b00, cfg.pitch[9:2]} : cfg.pitch);
-  assign row_offset = row_index * row_pitch;
+
+  always_comb begin
+    if (morton) begin
+      row_pitch = '0;
+    end else if (block4) begin
+      row_pitch = {2'd0, cfg.pitch[9:2], 4'd0};
+    end else begin
+      row_pitch = {4'd0, cfg.pitch};
+    end
+  end
 
   // column and interleave part
   logic [17:0] interleave;
@@ -65,11 +73,14 @@ module zs_ingress
     end
   end
 
-  logic [TILE_ADDR_W-1:0] scaled_row;
   logic [TILE_ADDR_W-1:0] tile_address;
 
-  assign scaled_row = block4 ? TILE_ADDR_W'({row_offset, 4'd0}) : TILE_ADDR_W'(row_offset);
-  assign tile_address = cfg.base + scaled_row + TILE_ADDR_W'(column_offset);
+  always_comb begin
+    tile_address = cfg.base + TILE_ADDR_W'(column_offset);
+    for (int i = 0; i < 9; i++) begin
+      tile_address = tile_address + (row_index[i] ? TILE_ADDR_W'(row_pitch) << i : '0);
+    end
+  end
 
   // ADDR register
   always_ff @(posedge clk) begin

@@ -1,0 +1,283 @@
+// Testbench scoreboard: results, L2 traffic and depth buffer checked against the reference model
+package zc_scoreboard;
+  import zc_pkg::*;
+  import zc_model::*;
+
+  typedef struct {
+    bit              owed;
+    logic [3:0]      mask;
+    tile_addr_t      addr;
+    int unsigned     ordinal;
+    longint unsigned accepted;
+    bit              timed;
+  } owed_result_t;
+
+  class scoreboard;
+    zc_reference model;
+    int unsigned errors;
+    int unsigned error_limit;
+
+    // results owed, by slice and tag
+    owed_result_t owed[NUM_SLICES][1 << TAG_W];
+    int unsigned  outstanding[NUM_SLICES];
+    int unsigned  outstanding_total;
+
+    // counts
+    longint unsigned accepted;
+    longint unsigned completed;
+    longint unsigned completed_slice[NUM_SLICES];
+    longint unsigned reads;
+    longint unsigned writebacks;
+
+    // latency of hits, from acceptance at the quad port to the result transfer
+    bit              latency_on;
+    int unsigned     latency_limit;
+    int unsigned     max_latency;
+    longint unsigned latency_count;
+
+    // after BIST every tile must be fetched before its first result
+    bit first_fetch_on;
+    bit fetched[tile_addr_t];
+    bit first_seen[tile_addr_t];
+
+    // an id is reused for a fill only after the eight beats of its last fill
+    bit fill_busy[1 << L2_ID_W];
+
+    // L2 contents written by complete bursts; a tile lives on port addr[0]
+    tile_line_t l2_store[tile_addr_t];
+
+    // owner slice of each tile address that a quad reached
+    logic [2:0] owner[tile_addr_t];
+
+    function new(slice_cfg_t reset_value);
+      model = new(reset_value);
+      errors = 0;
+      error_limit = 20;
+      outstanding_total = 0;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        outstanding[s] = 0;
+        completed_slice[s] = 0;
+        for (int t = 0; t < (1 << TAG_W); t++) begin
+          owed[s][t].owed = 1'b0;
+        end
+      end
+      accepted = 0;
+      completed = 0;
+      reads = 0;
+      writebacks = 0;
+      latency_on = 1'b0;
+      latency_limit = 0;
+      max_latency = 0;
+      latency_count = 0;
+      first_fetch_on = 1'b0;
+      drop_fills();
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+      if (errors >= error_limit) begin
+        $display("BENCH FAIL: %0d errors, stopping", errors);
+        $finish;
+      end
+    endfunction
+
+    function bit tag_busy(quad_t quad);
+      return owed[slice_of(quad.x, quad.y)][quad.tag].owed;
+    endfunction
+
+    // quad taken at the quad port, in beat and lane order
+    function void accept(quad_t quad, longint unsigned cycle, bit timed);
+      quad_outcome_t outcome;
+      outcome = model.apply(quad);
+      if (owed[outcome.slice][quad.tag].owed) begin
+        fail($sformatf("testbench sent tag %0d to slice %0d while it was outstanding", quad.tag, outcome.slice));
+      end
+      owed[outcome.slice][quad.tag].owed = 1'b1;
+      owed[outcome.slice][quad.tag].mask = outcome.mask;
+      owed[outcome.slice][quad.tag].addr = outcome.addr;
+      owed[outcome.slice][quad.tag].ordinal = outcome.ordinal;
+      owed[outcome.slice][quad.tag].accepted = cycle;
+      owed[outcome.slice][quad.tag].timed = timed;
+      outstanding[outcome.slice]++;
+      outstanding_total++;
+      owner[outcome.addr] = outcome.slice;
+      accepted++;
+    endfunction
+
+    function void result(int unsigned slice, logic [TAG_W-1:0] tag, logic [3:0] mask, longint unsigned cycle);
+      int unsigned latency;
+      tile_addr_t  addr;
+      if (!owed[slice][tag].owed) begin
+        fail($sformatf("slice %0d returned tag %0d, which is not outstanding", slice, tag));
+        return;
+      end
+      addr = owed[slice][tag].addr;
+      if (mask !== owed[slice][tag].mask) begin
+        fail($sformatf("slice %0d tag %0d tile %07h accepted at cycle %0d: mask expected %b, seen %b",
+                       slice, tag, addr, owed[slice][tag].accepted, owed[slice][tag].mask, mask));
+      end
+      latency = int'(cycle - owed[slice][tag].accepted);
+      if (latency_on && owed[slice][tag].timed) begin
+        latency_count++;
+        if (latency > max_latency) begin
+          max_latency = latency;
+        end
+        if (latency > latency_limit) begin
+          fail($sformatf("slice %0d tag %0d tile %07h: hit latency %0d cycles, limit %0d",
+                         slice, tag, addr, latency, latency_limit));
+        end
+      end
+      model.tile(addr).seen(owed[slice][tag].ordinal);
+      if (first_fetch_on && !first_seen.exists(addr)) begin
+        first_seen[addr] = 1'b1;
+        if (!fetched.exists(addr)) begin
+          fail($sformatf("slice %0d tag %0d: tile %07h hit after BIST without a fill", slice, tag, addr));
+        end
+      end
+      owed[slice][tag].owed = 1'b0;
+      outstanding[slice]--;
+      outstanding_total--;
+      completed++;
+      completed_slice[slice]++;
+    endfunction
+
+    // a core reset discards every quad in the block
+    function void drop_owed();
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        outstanding[s] = 0;
+        for (int t = 0; t < (1 << TAG_W); t++) begin
+          owed[s][t].owed = 1'b0;
+        end
+      end
+      outstanding_total = 0;
+    endfunction
+
+    function void check_owner(string what, tile_addr_t addr, logic [L2_ID_W-1:0] id);
+      if (!owner.exists(addr)) begin
+        fail($sformatf("%s of tile %07h, which no quad reached (id %0d)", what, addr, id));
+      end
+      else if (owner[addr] != id[L2_ID_W-1:MISS_ID_W]) begin
+        fail($sformatf("%s of tile %07h carries slice %0d in its id, the tile is slice %0d's",
+                       what, addr, id[L2_ID_W-1:MISS_ID_W], owner[addr]));
+      end
+    endfunction
+
+    function void fill_request(int unsigned port, tile_addr_t addr, logic [L2_ID_W-1:0] id);
+      reads++;
+      if (fill_busy[id]) begin
+        fail($sformatf("fill of tile %07h on port %0d reuses id %0d before its last fill has arrived", addr, port, id));
+      end
+      fill_busy[id] = 1'b1;
+      check_owner($sformatf("fill on port %0d", port), addr, id);
+      if (first_fetch_on) begin
+        fetched[addr] = 1'b1;
+      end
+    endfunction
+
+    function void fill_delivered(logic [L2_ID_W-1:0] id);
+      fill_busy[id] = 1'b0;
+    endfunction
+
+    function void drop_fills();
+      for (int i = 0; i < (1 << L2_ID_W); i++) begin
+        fill_busy[i] = 1'b0;
+      end
+    endfunction
+
+    function int unsigned writeback_start(int unsigned port, tile_addr_t addr, logic [L2_ID_W-1:0] id);
+      check_owner($sformatf("writeback on port %0d", port), addr, id);
+      return model.tile(addr).seen_ordinal;
+    endfunction
+
+    function void writeback(int unsigned port, tile_addr_t addr, logic [L2_ID_W-1:0] id,
+                            tile_line_t line, int unsigned min_ordinal);
+      int          found;
+      zc_tile      entry;
+      tile_depth_t data;
+      writebacks++;
+      entry = model.tile(addr);
+      data = zc_layout::to_depth(line);
+      found = entry.match(data, min_ordinal);
+      if (found < 0) begin
+        fail($sformatf("writeback of tile %07h on port %0d (id %0d) matches no state after its %0d returned quads: %s",
+                       addr, port, id, min_ordinal - entry.first_ordinal, describe(entry.current(), data)));
+      end
+      else begin
+        entry.trim_to(found);
+      end
+    endfunction
+
+    function tile_line_t l2_read(tile_addr_t addr);
+      if (l2_store.exists(addr)) begin
+        return l2_store[addr];
+      end
+      return zc_layout::initial_line(addr);
+    endfunction
+
+    // after a core reset or BIST the L2 holds the only copy of every tile
+    function void adopt_l2();
+      tile_addr_t addr;
+      if (model.tiles.first(addr)) begin
+        do begin
+          model.tiles[addr].adopt(zc_layout::to_depth(l2_read(addr)));
+        end while (model.tiles.next(addr));
+      end
+    endfunction
+
+    // every tile the model knows against the L2, and every stored tile against the model
+    function void check_l2();
+      tile_addr_t  addr;
+      int unsigned checked;
+      checked = 0;
+      if (model.tiles.first(addr)) begin
+        do begin
+          check_l2_tile(addr, l2_read(addr));
+          checked++;
+        end while (model.tiles.next(addr));
+      end
+      if (l2_store.first(addr)) begin
+        do begin
+          if (!model.tiles.exists(addr)) begin
+            fail($sformatf("L2 holds tile %07h, which no quad reached", addr));
+          end
+        end while (l2_store.next(addr));
+      end
+      $display("checked %0d tiles of the L2 against the model", checked);
+    endfunction
+
+    function string describe(tile_depth_t expected, tile_depth_t seen);
+      int unsigned differing;
+      int          first;
+      differing = 0;
+      first = -1;
+      for (int p = 0; p < 64; p++) begin
+        if (expected[32*p +: 32] !== seen[32*p +: 32]) begin
+          differing++;
+          if (first < 0) begin
+            first = p;
+          end
+        end
+      end
+      if (first < 0) begin
+        return "no pixel differs from the latest state";
+      end
+      return $sformatf("%0d pixels differ from the latest state, first (%0d,%0d) expected %08h seen %08h",
+                       differing, first % 8, first / 8, expected[32*first +: 32], seen[32*first +: 32]);
+    endfunction
+
+    // L2 contents against the model once every dirty tile has been written back
+    function void check_l2_tile(tile_addr_t addr, tile_line_t line);
+      tile_depth_t expected;
+      tile_depth_t seen;
+      expected = model.depth_of(addr);
+      seen = zc_layout::to_depth(line);
+      if (seen !== expected) begin
+        fail($sformatf("L2 tile %07h after flush: %s", addr, describe(expected, seen)));
+      end
+    endfunction
+  endclass
+
+  scoreboard sb;
+
+endpackage

@@ -1,0 +1,1389 @@
+// Ossipee-ZC top-level testbench
+module zc_tb;
+  import zc_pkg::*;
+  import zc_model::*;
+  import zc_scoreboard::*;
+  import zc_stimulus::*;
+  import zc_ring_master::*;
+
+  // register fields
+  localparam int GLOBAL_ENABLE = 0;
+  localparam int GLOBAL_BUSY = 4;
+  localparam int BIST_RUNNING = 0;
+  localparam int BIST_DONE = 1;
+  localparam int BIST_REFUSED = 2;
+  localparam int BIST_FAIL = 3;
+  localparam int STATUS_FLUSH_DONE = 0;
+  localparam int STATUS_REFUSED = 1;
+  localparam int STATUS_DIFFERS = 2;
+  localparam int STATUS_DROPPED = 3;
+  localparam int STATUS_BUSY = 4;
+
+  // Top stages around a slice on the hit path: quad port register, distributor queue and
+  // row register before the slice's quad link, result row stage and result port register
+  // after it.
+  localparam int TOP_STAGES = 5;
+  localparam int SLICE_HIT_CYCLES = 9;
+
+  // outputs must be idle this many edges after a reset pin falls
+  localparam int RESET_SETTLE = 6;
+
+  // resets are held for more than the 16 cycles asked of each domain
+  localparam int CORE_RESET_CYCLES = 20;
+  localparam int RING_RESET_CYCLES = 18;
+
+  localparam slice_cfg_t CFG_RESET = '{base: '0, pitch: '0, swizzle: SWIZZLE_LINEAR, func: FUNC_LESS, write_enable: 1'b1};
+
+  // clocks and resets
+  real             period_ns;
+  real             ring_period_ns;
+  logic            clk;
+  logic            ring_clk;
+  logic            rst_n;
+  logic            ring_rst_n;
+  longint unsigned cycle;
+  longint unsigned ring_cycle;
+  string           test;
+  int unsigned     seed;
+
+  // port wires
+  logic [NUM_SLICES-1:0]               quad_valid;
+  logic                                quad_ready;
+  logic [NUM_SLICES*COORD_W-1:0]       quad_x;
+  logic [NUM_SLICES*COORD_W-1:0]       quad_y;
+  logic [NUM_SLICES*DEPTH_W-1:0]       quad_depth;
+  logic [NUM_SLICES*COV_W-1:0]         quad_coverage;
+  logic [NUM_SLICES*TAG_W-1:0]         quad_tag;
+  logic [NUM_SLICES-1:0]               result_valid;
+  logic [NUM_SLICES-1:0]               result_ready;
+  logic [NUM_SLICES*TAG_W-1:0]         result_tag;
+  logic [NUM_SLICES*COV_W-1:0]         result_mask;
+  logic [NUM_L2_PORTS-1:0]             l2_req_valid;
+  logic [NUM_L2_PORTS-1:0]             l2_req_ready;
+  logic [NUM_L2_PORTS-1:0]             l2_req_write;
+  logic [NUM_L2_PORTS*TILE_ADDR_W-1:0] l2_req_addr;
+  logic [NUM_L2_PORTS*L2_ID_W-1:0]     l2_req_id;
+  logic [NUM_L2_PORTS*LINE_W-1:0]      l2_req_data;
+  logic [NUM_L2_PORTS-1:0]             l2_rsp_valid;
+  logic [NUM_L2_PORTS-1:0]             l2_rsp_ready;
+  logic [NUM_L2_PORTS*L2_ID_W-1:0]     l2_rsp_id;
+  logic [NUM_L2_PORTS*LINE_W-1:0]      l2_rsp_data;
+  logic                                ring_in_valid;
+  logic [RING_W-1:0]                   ring_in_data;
+  logic                                ring_out_valid;
+  logic [RING_W-1:0]                   ring_out_data;
+  logic [TOP_SCAN_CHAINS-1:0]          scan_out;
+
+  // reset windows seen from the ports
+  int unsigned core_low_edges;
+  int unsigned ring_low_edges;
+  logic        core_quiet;
+  logic        ring_quiet;
+  logic        core_in_reset;
+
+  quad_source  source;
+  bit          bist_running;
+  bit          tiles_valid;
+  slice_cfg_t  surface;
+
+  zc_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .quad_valid    (quad_valid),
+    .quad_ready    (quad_ready),
+    .quad_x        (quad_x),
+    .quad_y        (quad_y),
+    .quad_depth    (quad_depth),
+    .quad_coverage (quad_coverage),
+    .quad_tag      (quad_tag),
+    .result_valid  (result_valid),
+    .result_ready  (result_ready),
+    .result_tag    (result_tag),
+    .result_mask   (result_mask),
+    .l2_req_valid  (l2_req_valid),
+    .l2_req_ready  (l2_req_ready),
+    .l2_req_write  (l2_req_write),
+    .l2_req_addr   (l2_req_addr),
+    .l2_req_id     (l2_req_id),
+    .l2_req_data   (l2_req_data),
+    .l2_rsp_valid  (l2_rsp_valid),
+    .l2_rsp_ready  (l2_rsp_ready),
+    .l2_rsp_id     (l2_rsp_id),
+    .l2_rsp_data   (l2_rsp_data),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       ('0),
+    .scan_out      (scan_out)
+  );
+
+  assign core_in_reset = !rst_n;
+
+  zc_quad_driver u_quads (
+    .clk           (clk),
+    .in_reset      (core_in_reset),
+    .cycle         (cycle),
+    .quad_valid    (quad_valid),
+    .quad_ready    (quad_ready),
+    .quad_x        (quad_x),
+    .quad_y        (quad_y),
+    .quad_depth    (quad_depth),
+    .quad_coverage (quad_coverage),
+    .quad_tag      (quad_tag)
+  );
+
+  zc_result_monitor u_results (
+    .clk          (clk),
+    .in_reset     (core_in_reset),
+    .cycle        (cycle),
+    .result_valid (result_valid),
+    .result_ready (result_ready),
+    .result_tag   (result_tag),
+    .result_mask  (result_mask)
+  );
+
+  zc_l2_port #(.PORT(0)) u_l2_0 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_reset  (core_in_reset),
+    .cycle     (cycle),
+    .req_valid (l2_req_valid[0]),
+    .req_ready (l2_req_ready[0]),
+    .req_write (l2_req_write[0]),
+    .req_addr  (l2_req_addr[0 +: TILE_ADDR_W]),
+    .req_id    (l2_req_id[0 +: L2_ID_W]),
+    .req_data  (l2_req_data[0 +: LINE_W]),
+    .rsp_valid (l2_rsp_valid[0]),
+    .rsp_ready (l2_rsp_ready[0]),
+    .rsp_id    (l2_rsp_id[0 +: L2_ID_W]),
+    .rsp_data  (l2_rsp_data[0 +: LINE_W])
+  );
+
+  zc_l2_port #(.PORT(1)) u_l2_1 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_reset  (core_in_reset),
+    .cycle     (cycle),
+    .req_valid (l2_req_valid[1]),
+    .req_ready (l2_req_ready[1]),
+    .req_write (l2_req_write[1]),
+    .req_addr  (l2_req_addr[TILE_ADDR_W +: TILE_ADDR_W]),
+    .req_id    (l2_req_id[L2_ID_W +: L2_ID_W]),
+    .req_data  (l2_req_data[LINE_W +: LINE_W]),
+    .rsp_valid (l2_rsp_valid[1]),
+    .rsp_ready (l2_rsp_ready[1]),
+    .rsp_id    (l2_rsp_id[L2_ID_W +: L2_ID_W]),
+    .rsp_data  (l2_rsp_data[LINE_W +: LINE_W])
+  );
+
+  zc_ring_driver u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // clocks: ring_clk starts at an odd phase and never lines up with clk
+  initial begin
+    period_ns = 0.888;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    ring_period_ns = 5.0;
+    ring_clk = 1'b0;
+    #1.371;
+    forever begin
+      #(ring_period_ns / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  initial begin
+    cycle = 0;
+    ring_cycle = 0;
+    core_low_edges = 0;
+    ring_low_edges = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    core_low_edges <= rst_n ? 0 : core_low_edges + 1;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_cycle <= ring_cycle + 1;
+    ring_low_edges <= ring_rst_n ? 0 : ring_low_edges + 1;
+  end
+
+  assign core_quiet = !rst_n && core_low_edges >= RESET_SETTLE;
+  assign ring_quiet = !ring_rst_n && ring_low_edges >= RESET_SETTLE;
+
+  // no port takes a transfer while its domain is in reset, nor during BIST
+  always @(negedge clk) begin
+    if (sb != null && core_quiet) begin
+      if (quad_ready !== 1'b0) begin
+        sb.fail($sformatf("quad_ready is %b while the core domain is in reset", quad_ready));
+      end
+      if (result_valid !== '0) begin
+        sb.fail($sformatf("result_valid is %b while the core domain is in reset", result_valid));
+      end
+      if (l2_req_valid !== '0) begin
+        sb.fail($sformatf("l2_req_valid is %b while the core domain is in reset", l2_req_valid));
+      end
+      if (l2_rsp_ready !== '0) begin
+        sb.fail($sformatf("l2_rsp_ready is %b while the core domain is in reset", l2_rsp_ready));
+      end
+    end
+    if (sb != null && rst_n && (^{quad_ready, l2_rsp_ready}) === 1'bx) begin
+      sb.fail($sformatf("quad_ready %b or l2_rsp_ready %b is unknown", quad_ready, l2_rsp_ready));
+    end
+    if (sb != null && bist_running) begin
+      if (quad_ready !== 1'b0) begin
+        sb.fail("quad_ready is high during BIST");
+      end
+      if (l2_req_valid !== '0) begin
+        sb.fail("l2_req_valid is high during BIST");
+      end
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (sb != null && ring_quiet && ring_out_valid !== 1'b0) begin
+      sb.fail($sformatf("ring_out_valid is %b while the ring domain is in reset", ring_out_valid));
+    end
+  end
+
+  // helpers
+
+  task automatic clocks(int unsigned count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic ring_clocks(int unsigned count);
+    repeat (count) @(negedge ring_clk);
+  endtask
+
+  // resets move at times unrelated to either clock edge
+  task automatic reset_both();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_clocks(RING_RESET_CYCLES);
+    #0.613;
+    ring_rst_n = 1'b1;
+    clocks(3);
+    #0.237;
+    rst_n = 1'b1;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      sb.model.node[s] = new(CFG_RESET);
+    end
+    tiles_valid = 1'b0;
+    ring_clocks(8);
+  endtask
+
+  function automatic logic [31:0] depth_ctrl_value(slice_cfg_t cfg);
+    return {28'd0, cfg.write_enable, cfg.func};
+  endfunction
+
+  function automatic logic [31:0] depth_ctrl_word(logic [2:0] func, bit write_enable);
+    return {28'd0, write_enable, func};
+  endfunction
+
+  task automatic read_status(int unsigned slice, output logic [31:0] status);
+    u_ring.read(4'(slice), REG_STATUS, status);
+  endtask
+
+  task automatic read_root(logic [RING_ADDR_W-1:0] addr, output logic [31:0] value);
+    u_ring.read(RING_NODE_ROOT, addr, value);
+  endtask
+
+  // A copy has ended when STATUS.differs is clear (applied) or copy_refused is set.
+  task automatic wait_copy(int unsigned slice, output bit refused);
+    logic [31:0] status;
+    int unsigned polls;
+    polls = 0;
+    do begin
+      read_status(slice, status);
+      polls++;
+      if (polls > 200) begin
+        sb.fail($sformatf("slice %0d configuration copy still pending (status %08h)", slice, status));
+        break;
+      end
+    end while (status[STATUS_DIFFERS] !== 1'b0 && status[STATUS_REFUSED] !== 1'b1);
+    refused = status[STATUS_REFUSED] === 1'b1;
+  endtask
+
+  // the model's copy follows the slice's; a refusal must match the model's prediction
+  task automatic finish_copies(logic [NUM_SLICES-1:0] slices);
+    bit refused;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (slices[s]) begin
+        wait_copy(s, refused);
+        sb.model.node[s].copy(tiles_valid);
+        if (refused != sb.model.node[s].refused) begin
+          sb.fail($sformatf("slice %0d copy %s, expected it %s", s, refused ? "refused" : "applied",
+                            sb.model.node[s].refused ? "refused" : "applied"));
+        end
+      end
+    end
+  endtask
+
+  // write every configuration register of every slice, pipelined on the ring
+  task automatic configure(slice_cfg_t cfg);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      void'(master.post(4'(s), 1'b1, REG_SURF_BASE, 32'(cfg.base)));
+      void'(master.post(4'(s), 1'b1, REG_SURF_PITCH, 32'(cfg.pitch)));
+      void'(master.post(4'(s), 1'b1, REG_SURF_MODE, 32'(cfg.swizzle)));
+      void'(master.post(4'(s), 1'b1, REG_DEPTH_CTRL, depth_ctrl_value(cfg)));
+      sb.model.node[s].ring = cfg;
+    end
+    u_ring.drain();
+    finish_copies('1);
+    surface = cfg;
+  endtask
+
+  task automatic set_depth_ctrl_all(logic [2:0] func, bit write_enable);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      sb.model.node[s].ring.func = func;
+      sb.model.node[s].ring.write_enable = write_enable;
+      void'(master.post(4'(s), 1'b1, REG_DEPTH_CTRL, depth_ctrl_value(sb.model.node[s].ring)));
+    end
+    u_ring.drain();
+    finish_copies('1);
+  endtask
+
+  task automatic global_enable(bit on);
+    u_ring.write(RING_NODE_ROOT, REG_GLOBAL_CTRL, 32'(on));
+  endtask
+
+  // GLOBAL_CTRL.busy falls once the slices and the top hold nothing
+  task automatic wait_not_busy(int unsigned polls);
+    logic [31:0] value;
+    for (int i = 0; i < polls; i++) begin
+      read_root(REG_GLOBAL_CTRL, value);
+      if (value[GLOBAL_BUSY] === 1'b0) begin
+        return;
+      end
+    end
+    sb.fail($sformatf("GLOBAL_CTRL.busy still set after %0d reads (%08h)", polls, value));
+  endtask
+
+  task automatic bring_up(slice_cfg_t cfg);
+    logic [31:0] value;
+    reset_both();
+    read_root(REG_GLOBAL_CTRL, value);
+    if (value[GLOBAL_ENABLE] !== 1'b1) begin
+      sb.fail($sformatf("GLOBAL_CTRL reads %08h after reset, enable should be 1", value));
+    end
+    configure(cfg);
+  endtask
+
+  task automatic wait_drained(int unsigned limit);
+    longint unsigned start;
+    start = cycle;
+    while (!u_quads.idle() || sb.outstanding_total != 0) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        sb.fail($sformatf("traffic did not drain in %0d cycles: %0d beats queued, %0d results owed",
+                          limit, u_quads.beats.size(), sb.outstanding_total));
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          if (sb.outstanding[s] != 0) begin
+            $display("  slice %0d owes %0d results", s, sb.outstanding[s]);
+          end
+        end
+        return;
+      end
+    end
+  endtask
+
+  // flush every slice and wait for each one's done flag
+  task automatic flush_all(bit quiet);
+    logic [31:0] status;
+    int unsigned polls;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      void'(master.post(4'(s), 1'b1, REG_COMMAND, 32'h1));
+    end
+    u_ring.drain();
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      polls = 0;
+      do begin
+        read_status(s, status);
+        polls++;
+        if (polls > 400) begin
+          sb.fail($sformatf("slice %0d flush not done (status %08h)", s, status));
+          return;
+        end
+      end while (status[STATUS_FLUSH_DONE] !== 1'b1);
+    end
+    if (quiet) begin
+      wait_not_busy(200);
+      tiles_valid = 1'b0;
+    end
+  endtask
+
+  task automatic check_l2();
+    if (u_l2_0.burst_beats != 0 || u_l2_1.burst_beats != 0) begin
+      sb.fail("a writeback burst is still open after the flush");
+    end
+    sb.check_l2();
+  endtask
+
+  task automatic flush_and_check();
+    wait_drained(30000);
+    flush_all(1'b1);
+    check_l2();
+  endtask
+
+  task automatic set_backpressure(int unsigned result_pct, int unsigned request_pct, int unsigned gap_pct);
+    u_results.stall_pct = result_pct;
+    u_l2_0.req_stall_pct = request_pct;
+    u_l2_1.req_stall_pct = request_pct;
+    u_l2_0.rsp_gap_pct = gap_pct;
+    u_l2_1.rsp_gap_pct = gap_pct;
+  endtask
+
+  task automatic set_latency(int unsigned latency, int unsigned jitter);
+    u_l2_0.latency = latency;
+    u_l2_1.latency = latency;
+    u_l2_0.jitter = jitter;
+    u_l2_1.jitter = jitter;
+  endtask
+
+  function automatic slice_cfg_t surface_of(logic [1:0] swizzle, tile_addr_t base, logic [9:0] pitch);
+    slice_cfg_t cfg;
+    cfg = CFG_RESET;
+    cfg.base = base;
+    cfg.pitch = pitch;
+    cfg.swizzle = swizzle;
+    return cfg;
+  endfunction
+
+  task automatic push_balanced(int unsigned count, bit timed);
+    beat_t beat;
+    repeat (count) begin
+      beat = source.balanced_beat();
+      beat.timed = timed ? '1 : '0;
+      u_quads.push(beat);
+    end
+  endtask
+
+  task automatic push_empty(int unsigned count);
+    repeat (count) u_quads.push(source.empty_beat());
+  endtask
+
+  // completions per 1000 clocks while the queue stays full
+  task automatic measure_rate(string figure, int unsigned settle, int unsigned window, output int unsigned rate);
+    longint unsigned first;
+    clocks(settle);
+    first = sb.completed;
+    $display("FIGURE %s_start_ns %0d", figure, longint'($realtime));
+    clocks(window);
+    $display("FIGURE %s_end_ns %0d", figure, longint'($realtime));
+    if (u_quads.beats.size() == 0) begin
+      sb.fail($sformatf("the %s stream ran dry inside its window", figure));
+    end
+    rate = int'((sb.completed - first) * 1000 / window);
+  endtask
+
+  // warm every sweep tile into its slice, then drain
+  task automatic warm_sweep();
+    int unsigned beats;
+    beats = 0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (source.sweep_tiles[s].size() * 16 > beats) begin
+        beats = source.sweep_tiles[s].size() * 16;
+      end
+    end
+    push_balanced(beats, 1'b0);
+    wait_drained(20000);
+    tiles_valid = 1'b1;
+  endtask
+
+  task automatic hit_latency_on();
+    sb.latency_on = 1'b1;
+    sb.latency_limit = SLICE_HIT_CYCLES + TOP_STAGES;
+  endtask
+
+  // core reset alone, held across the given number of cycles
+  task automatic core_reset_begin();
+    #0.291;
+    rst_n = 1'b0;
+    sb.drop_owed();
+    sb.drop_fills();
+    u_quads.discard();
+    sb.adopt_l2();
+    tiles_valid = 1'b0;
+  endtask
+
+  // each slice applies a fresh copy of its ring registers
+  task automatic core_reset_end();
+    #0.377;
+    rst_n = 1'b1;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      sb.model.node[s].applied = sb.model.node[s].ring;
+      sb.model.node[s].refused = 1'b0;
+    end
+  endtask
+
+  // tests
+
+  // all-hit stream at eight quads per clock: the throughput figure
+  task automatic test_balanced();
+    int unsigned     rate;
+    longint unsigned reads;
+    bring_up(surface_of(SWIZZLE_LINEAR, 28'h010_0000, 10'd64));
+    source.sweep_over(0, 0, 8, 4);
+    warm_sweep();
+
+    hit_latency_on();
+    reads = sb.reads;
+    push_balanced(2400, 1'b1);
+    measure_rate("hit", 200, 2000, rate);
+    if (sb.reads != reads) begin
+      sb.fail($sformatf("%0d fills in the all-hit window", sb.reads - reads));
+    end
+    wait_drained(5000);
+    $display("FIGURE hit_quads_per_kclk %0d", rate);
+    $display("FIGURE max_hit_latency_cycles %0d", sb.max_latency);
+    sb.latency_on = 1'b0;
+    flush_and_check();
+  endtask
+
+  // three quads for one slice in each beat, then tile-ordered beats, then random lanes
+  task automatic test_uneven();
+    int unsigned rate;
+    int unsigned pattern[3][NUM_SLICES];
+    quad_t       quads[$];
+    tile_xy_t    tiles[$];
+    bring_up(surface_of(SWIZZLE_LINEAR, 28'h020_0000, 10'd64));
+    source.sweep_over(0, 0, 8, 4);
+    warm_sweep();
+
+    pattern[0] = '{0, 0, 0, 1, 2, 3, 4, 5};
+    pattern[1] = '{6, 6, 6, 1, 2, 3, 4, 5};
+    pattern[2] = '{7, 7, 7, 1, 2, 3, 4, 5};
+    for (int i = 0; i < 900; i++) begin
+      u_quads.push(source.mapped_beat(pattern[i % 3]));
+    end
+    measure_rate("uneven", 150, 1000, rate);
+    $display("FIGURE uneven_quads_per_kclk %0d", rate);
+    wait_drained(5000);
+
+    // every quad of a beat in one tile, tiles in row order
+    for (int ty = 0; ty < 4; ty++) begin
+      for (int tx = 0; tx < 8; tx++) begin
+        tile_xy_t here;
+        here.tx = 16'(tx);
+        here.ty = 16'(ty);
+        tiles.push_back(here);
+      end
+    end
+    for (int pass = 0; pass < 4; pass++) begin
+      foreach (tiles[t]) begin
+        for (int half = 0; half < 2; half++) begin
+          quads.delete();
+          for (int q = 0; q < 8; q++) begin
+            quads.push_back(source.quad_at(tiles[t].tx, tiles[t].ty, q % 4, 2 * half + q / 4, 4'b1111));
+          end
+          u_quads.push(source.beat_of(quads));
+        end
+      end
+    end
+    measure_rate("tile_ordered", 100, 600, rate);
+    $display("FIGURE tile_ordered_quads_per_kclk %0d", rate);
+    wait_drained(5000);
+
+    set_backpressure(25, 20, 10);
+    for (int i = 0; i < 500; i++) begin
+      u_quads.push(source.random_sweep_beat(60));
+    end
+    flush_and_check();
+  endtask
+
+  // ring clock running, configuration traffic only
+  task automatic test_idle();
+    logic [31:0]     value;
+    int unsigned     ticket;
+    longint unsigned start;
+    int unsigned     rate;
+    bring_up(surface_of(SWIZZLE_LINEAR, 28'h030_0000, 10'd64));
+
+    start = cycle;
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    while (cycle - start < 3000) begin
+      for (int s = 0; s < NUM_SLICES && cycle - start < 3000; s++) begin
+        read_status(s, value);
+        if (value[STATUS_DIFFERS] !== 1'b0 || value[STATUS_FLUSH_DONE] !== 1'b0 || value[STATUS_BUSY] !== 1'b0) begin
+          sb.fail($sformatf("idle slice %0d status %08h", s, value));
+        end
+        u_ring.read(4'(s), REG_SURF_BASE, value);
+        if (value !== 32'(surface.base)) begin
+          sb.fail($sformatf("slice %0d SURF_BASE reads %08h, written %07h", s, value, surface.base));
+        end
+        read_root(REG_VERSION, value);
+        if (value !== ZC_VERSION) begin
+          sb.fail($sformatf("VERSION reads %08h", value));
+        end
+        ring_clocks(12);
+      end
+    end
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    if (sb.accepted != 0 || u_results.transfers != 0 || u_l2_0.req_beats + u_l2_1.req_beats != 0) begin
+      sb.fail("the idle workload saw quad, result or L2 traffic");
+    end
+
+    // a configuration write in every slice, a read of a register that no node has, and a
+    // request that no node takes
+    set_depth_ctrl_all(FUNC_LESS, 1'b1);
+    u_ring.read(4'd3, 8'h3c, value);
+    if (value !== 32'd0) begin
+      sb.fail($sformatf("slice 3 register 3c reads %08h", value));
+    end
+    u_ring.write(4'd6, REG_STATUS, 32'hffff_ffff);
+    u_ring.read(RING_NODE_ROOT, 8'h06, value);
+    if (value !== 32'd0) begin
+      sb.fail($sformatf("root register 06 reads %08h", value));
+    end
+    u_ring.wait_answer(master.post(4'd11, 1'b1, 8'h12, 32'h1234_5678), value);
+    u_ring.read(4'd2, REG_COMMAND, value);
+    if (value !== 32'd0) begin
+      sb.fail($sformatf("COMMAND reads %08h", value));
+    end
+
+    // a flush from idle wakes the top's clock and finishes
+    flush_all(1'b1);
+
+    // quad_ready rises by the fourth edge after the first cycle with a valid lane
+    source.sweep_over(0, 0, 8, 4);
+    clocks(200);
+    start = cycle;
+    push_balanced(1, 1'b0);
+    while (sb.accepted == 0) begin
+      @(negedge clk);
+      if (cycle - start > 6) begin
+        sb.fail($sformatf("quad_ready still low %0d cycles after a beat was presented from idle", cycle - start));
+        break;
+      end
+    end
+    wait_drained(2000);
+    flush_and_check();
+  endtask
+
+  // one quad per slice every fourth clock, then the same stream at full rate
+  task automatic rate_test(string name, int unsigned gap);
+    int unsigned rate;
+    bring_up(surface_of(SWIZZLE_BLOCK4, 28'h040_0000, 10'd64));
+    source.sweep_over(0, 0, 8, 4);
+    warm_sweep();
+
+    hit_latency_on();
+    for (int i = 0; i < 3000 / (gap + 1); i++) begin
+      push_balanced(1, 1'b1);
+      push_empty(gap);
+    end
+    measure_rate(name, 200, 2400, rate);
+    $display("FIGURE %s_quads_per_kclk %0d", name, rate);
+    wait_drained(5000);
+    $display("FIGURE %s_max_hit_latency_cycles %0d", name, sb.max_latency);
+    sb.latency_on = 1'b0;
+    flush_and_check();
+  endtask
+
+  // all slices at full rate, one miss per 32 quads per slice, seven in eight victims dirty
+  task automatic test_peak();
+    int unsigned     rate;
+    longint unsigned requests;
+    longint unsigned responses;
+    longint unsigned window_start;
+    beat_t           beat;
+    tile_xy_t        t;
+    bring_up(surface_of(SWIZZLE_LINEAR, 28'h050_0000, 10'd512));
+    set_latency(40, 0);
+    source.sweep_over(0, 0, 8, 4);
+    warm_sweep();
+
+    source.cold_over(0, 8, 64, 64);
+    for (int i = 0; i < 4200; i++) begin
+      u_quads.push(source.peak_beat());
+    end
+
+    // the cache fills with dirty cold tiles before victims are written back
+    clocks(1200);
+    requests = u_l2_0.req_beats + u_l2_1.req_beats;
+    responses = u_l2_0.rsp_beats + u_l2_1.rsp_beats;
+    window_start = cycle;
+    measure_rate("peak", 0, 2000, rate);
+    requests = u_l2_0.req_beats + u_l2_1.req_beats - requests;
+    responses = u_l2_0.rsp_beats + u_l2_1.rsp_beats - responses;
+    $display("FIGURE peak_quads_per_kclk %0d", rate);
+    $display("FIGURE peak_req_beats_per_clk_x1000 %0d", requests * 1000 / (cycle - window_start));
+    $display("FIGURE peak_rsp_beats_per_clk_x1000 %0d", responses * 1000 / (cycle - window_start));
+    u_quads.discard();
+    flush_and_check();
+  endtask
+
+  // same pixel and same word, back to back and spaced, then every compare function
+  task automatic test_hazard();
+    logic [3:0]  words[10];
+    quad_t       quads[$];
+    tile_xy_t    t;
+    int unsigned qx[NUM_SLICES];
+    int unsigned qy[NUM_SLICES];
+    logic [2:0]  funcs[7];
+    beat_t       beat;
+    bring_up(surface_of(SWIZZLE_LINEAR, 28'h060_0000, 10'd64));
+    source.sweep_over(0, 0, 8, 4);
+    warm_sweep();
+    source.equal_pct = 15;
+    source.special_pct = 10;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      qx[s] = $urandom_range(3);
+      qy[s] = $urandom_range(3);
+    end
+
+    // the same quad in eight consecutive beats
+    for (int i = 0; i < 8; i++) begin
+      quads.delete();
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        t = source.sweep_tiles[s][0];
+        quads.push_back(source.quad_at(t.tx, t.ty, qx[s], qy[s], 4'b1111));
+      end
+      u_quads.push(source.beat_of(quads));
+    end
+
+    // one word, no shared pixel, back to back
+    words = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0011, 4'b1100, 4'b0101, 4'b1010, 4'b1001, 4'b0110};
+    for (int i = 0; i < 10; i++) begin
+      quads.delete();
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        t = source.sweep_tiles[s][1];
+        quads.push_back(source.quad_at(t.tx, t.ty, qx[s], qy[s], words[i]));
+      end
+      u_quads.push(source.beat_of(quads));
+    end
+
+    // the same quad again after 1 to 12 beats of other quads
+    for (int gap = 1; gap <= 12; gap++) begin
+      for (int i = 0; i <= gap; i++) begin
+        quads.delete();
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          if (i == 0 || i == gap) begin
+            t = source.sweep_tiles[s][2];
+            quads.push_back(source.quad_at(t.tx, t.ty, qx[s], qy[s], 4'b1111));
+          end
+          else begin
+            t = source.sweep_tiles[s][3];
+            quads.push_back(source.quad_at(t.tx, t.ty, (qx[s] + i) % 4, (qy[s] + i / 4) % 4, 4'b1111));
+          end
+        end
+        u_quads.push(source.beat_of(quads));
+      end
+    end
+
+    // three lanes of one beat on one quad of one slice
+    for (int i = 0; i < 16; i++) begin
+      int unsigned s;
+      s = i % NUM_SLICES;
+      t = source.sweep_tiles[s][0];
+      quads.delete();
+      for (int k = 0; k < 3; k++) begin
+        quads.push_back(source.quad_at(t.tx, t.ty, qx[s], qy[s], source.random_coverage()));
+      end
+      for (int r = 1; r < 6; r++) begin
+        t = source.sweep_tiles[(s + r) % NUM_SLICES][1];
+        quads.push_back(source.quad_at(t.tx, t.ty, $urandom_range(3), $urandom_range(3), source.random_coverage()));
+      end
+      u_quads.push(source.beat_of(quads));
+    end
+    wait_drained(5000);
+
+    // random quads in one tile per slice, under backpressure
+    source.pool_over(0, 0, 4, 2);
+    set_backpressure(20, 10, 5);
+    for (int i = 0; i < 500; i++) begin
+      u_quads.push(source.pool_beat(70));
+    end
+    wait_drained(10000);
+
+    // every compare function, and writes off
+    funcs = '{FUNC_EQUAL, FUNC_LEQUAL, FUNC_GREATER, FUNC_NOTEQUAL, FUNC_GEQUAL, FUNC_ALWAYS, FUNC_NEVER};
+    source.equal_pct = 25;
+    source.special_pct = 15;
+    for (int f = 0; f < 8; f++) begin
+      if (f < 7) begin
+        set_depth_ctrl_all(funcs[f], 1'b1);
+      end
+      else begin
+        set_depth_ctrl_all(FUNC_LESS, 1'b0);
+      end
+      for (int i = 0; i < 60; i++) begin
+        u_quads.push(source.pool_beat(70));
+      end
+      wait_drained(5000);
+    end
+    set_depth_ctrl_all(FUNC_LESS, 1'b1);
+
+    // A long stream over one tile per slice: a pixel comes back every 16 quads, after its
+    // older quad has passed WRITE, so no quad is a hazard and every one is timed.
+    set_backpressure(0, 0, 0);
+    source.equal_pct = 3;
+    source.special_pct = 3;
+    source.sweep_over(0, 0, 4, 2);
+    hit_latency_on();
+    push_balanced(400, 1'b1);
+    wait_drained(5000);
+    $display("FIGURE hazard_max_hit_latency_cycles %0d", sb.max_latency);
+    sb.latency_on = 1'b0;
+    flush_and_check();
+  endtask
+
+  // misses, evictions, re-misses of victims, fills against quads on the same bank half,
+  // both ports answering one slice
+  task automatic test_miss();
+    tile_xy_t    t;
+    quad_t       quads[$];
+    beat_t       beat;
+    int unsigned order[12];
+    bring_up(surface_of(SWIZZLE_LINEAR, 28'h070_0000, 10'd256));
+    set_latency(30, 8);
+    set_backpressure(20, 20, 10);
+
+    // more tiles per slice than ways: every slice evicts dirty and clean victims
+    source.pool_over(0, 0, 40, 8);
+    for (int i = 0; i < 400; i++) begin
+      u_quads.push(source.pool_beat(60));
+    end
+    wait_drained(30000);
+
+    // Six tiles per slice that differ only in tx bits 5 and up, so they share their key's
+    // low bits and fall in one set. A victim and its replacement are probed back to back.
+    order = '{0, 1, 2, 3, 4, 0, 4, 1, 5, 2, 5, 3};
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 12; i++) begin
+        quads.delete();
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          int unsigned tx;
+          int unsigned ty;
+          t = source.tile_in_block(s, 0, 16 + 8 * round);
+          tx = t.tx + 32 * order[i];
+          ty = t.ty;
+          // tile 2 stays clean: its depth fails against every stored depth
+          quads.push_back(source.quad_flat(tx, ty, i % 4, (i / 4) % 4, 4'b1111,
+                                           order[i] == 2 ? 32'h4000_0000 : 32'h3c00_0000 + 32'(i + 16 * round)));
+        end
+        u_quads.push(source.beat_of(quads));
+      end
+    end
+    wait_drained(30000);
+
+    // fill beats against a stream that writes the same bank half
+    set_backpressure(0, 0, 0);
+    set_latency(20, 0);
+    source.sweep_over(0, 0, 8, 4);
+    warm_sweep();
+    source.cold_over(0, 32, 64, 16);
+    for (int half = 0; half < 2; half++) begin
+      source.sweep_columns = half == 0 ? 4'b0011 : 4'b1100;
+      for (int i = 0; i < 400; i++) begin
+        u_quads.push(i % 16 == 0 ? source.cold_beat(2 * half) : source.balanced_beat());
+      end
+    end
+    source.sweep_columns = 4'b1111;
+    wait_drained(20000);
+
+    // Two misses of one slice whose tiles differ in address bit 0, so both ports answer
+    // that slice in the same cycles. The tile pair (tx, ty), (tx ^ 1, ty ^ 2) has one owner.
+    set_latency(24, 0);
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        t = source.cold_tile(s);
+        for (int k = 0; k < 2; k++) begin
+          quads.delete();
+          for (int r = 0; r < NUM_SLICES; r++) begin
+            if (r == s) begin
+              quads.push_back(source.quad_at(k == 0 ? t.tx : t.tx ^ 1, k == 0 ? t.ty : t.ty ^ 2,
+                                             $urandom_range(3), $urandom_range(3), 4'b1111));
+            end
+            else begin
+              quads.push_back(source.sweep_next(r));
+            end
+          end
+          u_quads.push(source.beat_of(quads));
+        end
+        for (int i = 0; i < 40; i++) begin
+          u_quads.push(source.balanced_beat());
+        end
+      end
+    end
+    flush_and_check();
+  endtask
+
+  // wait for an open writeback burst, or for fills owed and no burst
+  task automatic wait_l2_state(bit want_burst, int unsigned limit);
+    longint unsigned start;
+    bit              found;
+    start = cycle;
+    found = 1'b0;
+    while (!found && cycle - start < limit) begin
+      @(negedge clk);
+      if (want_burst) begin
+        found = (u_l2_0.burst_beats >= 2 && u_l2_0.burst_beats <= 5 && u_l2_1.fills.size() + u_l2_0.fills.size() > 0)
+             || (u_l2_1.burst_beats >= 2 && u_l2_1.burst_beats <= 5 && u_l2_1.fills.size() + u_l2_0.fills.size() > 0);
+      end
+      else begin
+        found = u_l2_0.burst_beats == 0 && u_l2_1.burst_beats == 0 && u_l2_0.fills.size() + u_l2_1.fills.size() >= 2;
+      end
+    end
+    if (!found) begin
+      sb.fail($sformatf("no %s to interrupt within %0d cycles", want_burst ? "writeback burst" : "fill", limit));
+    end
+  endtask
+
+  // rst_n alone in mid-traffic, then a beat presented in the first cycle after it ends
+  task automatic test_core_reset();
+    logic [31:0] value;
+    quad_t       quads[$];
+    tile_addr_t  interrupted;
+    int unsigned offset;
+    bring_up(surface_of(SWIZZLE_LINEAR, 28'h080_0000, 10'd128));
+    set_latency(30, 4);
+    set_backpressure(15, 10, 5);
+    source.pool_over(0, 0, 40, 8);
+
+    // during a writeback burst, with fills owed
+    for (int i = 0; i < 800; i++) begin
+      u_quads.push(source.pool_beat(60));
+    end
+    wait_l2_state(1'b1, 6000);
+    interrupted = u_l2_0.burst_beats != 0 ? u_l2_0.burst_addr : u_l2_1.burst_addr;
+    $display("core reset during the writeback of tile %07h with %0d fills owed", interrupted,
+             u_l2_0.fills.size() + u_l2_1.fills.size());
+    core_reset_begin();
+    clocks(CORE_RESET_CYCLES);
+    offset = int'(interrupted - surface.base);
+    quads.delete();
+    quads.push_back(source.quad_at(offset % surface.pitch, offset / surface.pitch, 0, 0, 4'b1111));
+    for (int i = 0; i < 4; i++) begin
+      quads.push_back(source.quad_at(offset % surface.pitch, offset / surface.pitch, i, 3, source.random_coverage()));
+    end
+    u_quads.push(source.beat_of(quads));
+    for (int i = 0; i < 300; i++) begin
+      u_quads.push(source.pool_beat(60));
+    end
+    core_reset_end();
+
+    // with fills owed and no burst open
+    wait_l2_state(1'b0, 6000);
+    core_reset_begin();
+    clocks(CORE_RESET_CYCLES);
+    for (int i = 0; i < 300; i++) begin
+      u_quads.push(source.pool_beat(60));
+    end
+    core_reset_end();
+    wait_drained(30000);
+
+    // during a flush: it ends with flush_done set and its remaining writebacks lost
+    for (int i = 0; i < 200; i++) begin
+      u_quads.push(source.pool_beat(80));
+    end
+    wait_drained(30000);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      void'(master.post(4'(s), 1'b1, REG_COMMAND, 32'h1));
+    end
+    u_ring.drain();
+    wait_l2_state(1'b1, 3000);
+    core_reset_begin();
+    clocks(CORE_RESET_CYCLES);
+    core_reset_end();
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      int unsigned polls;
+      polls = 0;
+      do begin
+        read_status(s, value);
+        polls++;
+      end while (value[STATUS_FLUSH_DONE] !== 1'b1 && polls < 10);
+      if (value[STATUS_FLUSH_DONE] !== 1'b1) begin
+        sb.fail($sformatf("slice %0d status %08h after a core reset during its flush", s, value));
+      end
+    end
+
+    // a response that no read asked for is dropped and flagged in that slice alone
+    set_backpressure(0, 0, 0);
+    clocks(20);
+    u_l2_1.inject({3'd3, 2'd2});
+    clocks(40);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      read_status(s, value);
+      if (value[STATUS_DROPPED] !== (s == 3)) begin
+        sb.fail($sformatf("slice %0d status %08h after a stray response to slice 3", s, value));
+      end
+    end
+    read_status(3, value);
+    if (value[STATUS_DROPPED] !== 1'b0) begin
+      sb.fail($sformatf("slice 3 response_dropped not cleared by its read (%08h)", value));
+    end
+    for (int i = 0; i < 300; i++) begin
+      u_quads.push(source.pool_beat(60));
+    end
+    flush_and_check();
+  endtask
+
+  // ring_rst_n alone in mid-traffic, with a copy perhaps under way
+  task automatic test_ring_reset();
+    logic [31:0] value;
+    int unsigned early;
+    int unsigned late;
+    bring_up(surface_of(SWIZZLE_MORTON, 28'h090_0000, 10'd0));
+    set_latency(20, 4);
+    set_backpressure(15, 10, 5);
+    source.sweep_over(0, 0, 8, 4);
+    warm_sweep();
+    source.pool_over(0, 0, 16, 8);
+
+    source.unique_depths = 1'b1;
+    for (int i = 0; i < 1200; i++) begin
+      u_quads.push(i % 8 == 7 ? source.pool_beat(50) : source.balanced_beat());
+    end
+    clocks(300);
+
+    // LESS to LEQUAL makes no difference to unique depths, so the copy may land or not
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      void'(master.post(4'(s), 1'b1, REG_DEPTH_CTRL, depth_ctrl_word(FUNC_LEQUAL, 1'b1)));
+    end
+    ring_clocks(12);
+    #0.443;
+    ring_rst_n = 1'b0;
+    master.abandon();
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      sb.model.node[s].ring = CFG_RESET;
+    end
+    ring_clocks(RING_RESET_CYCLES);
+    #1.117;
+    ring_rst_n = 1'b1;
+
+    // a packet in the first ring cycle after the reset may be lost, one in the eighth is not
+    early = master.post(4'd5, 1'b0, REG_STATUS, '0, 1'b1);
+    ring_clocks(7);
+    late = master.post(4'd5, 1'b0, REG_STATUS, '0);
+    u_ring.wait_answer(early, value);
+    if (!master.was_lost(early) && value[STATUS_DIFFERS] !== 1'b1) begin
+      sb.fail($sformatf("slice 5 status %08h in the first cycle after a ring reset", value));
+    end
+    u_ring.wait_answer(late, value);
+    if (value[STATUS_DIFFERS] !== 1'b1) begin
+      sb.fail($sformatf("slice 5 status %08h after a ring reset, differs should be set", value));
+    end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      u_ring.read(4'(s), REG_SURF_MODE, value);
+      if (value !== 32'd0) begin
+        sb.fail($sformatf("slice %0d SURF_MODE reads %08h after a ring reset", s, value));
+      end
+      u_ring.read(4'(s), REG_DEPTH_CTRL, value);
+      if (value !== depth_ctrl_value(CFG_RESET)) begin
+        sb.fail($sformatf("slice %0d DEPTH_CTRL reads %08h after a ring reset", s, value));
+      end
+    end
+
+    // the core kept its configuration and keeps taking quads
+    wait_drained(20000);
+    source.unique_depths = 1'b0;
+    configure(surface);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      read_status(s, value);
+      if (value[STATUS_DIFFERS] !== 1'b0) begin
+        sb.fail($sformatf("slice %0d status %08h after rewriting its configuration", s, value));
+      end
+    end
+    for (int i = 0; i < 300; i++) begin
+      u_quads.push(i % 4 == 3 ? source.pool_beat(50) : source.balanced_beat());
+    end
+    flush_and_check();
+  endtask
+
+  // equal depths in every slice, to show which compare function each one applies
+  task automatic push_equal_depths();
+    int unsigned keep;
+    keep = source.equal_pct;
+    source.equal_pct = 100;
+    for (int i = 0; i < 8; i++) begin
+      u_quads.push(source.balanced_beat());
+    end
+    source.equal_pct = keep;
+  endtask
+
+  // configuration writes during traffic, a refused surface change, a flush during traffic,
+  // a second write during a copy, then surface changes after a flush
+  task automatic test_config();
+    logic [31:0] value;
+    bit          refused;
+    bring_up(surface_of(SWIZZLE_LINEAR, 28'h0a0_0000, 10'd64));
+    source.sweep_over(0, 0, 8, 4);
+    warm_sweep();
+    set_backpressure(10, 10, 5);
+
+    source.unique_depths = 1'b1;
+    push_balanced(2500, 1'b0);
+    clocks(100);
+    set_depth_ctrl_all(FUNC_LEQUAL, 1'b1);
+
+    // two writes back to back: each slice ends on the second
+    sb.model.node[2].ring.func = FUNC_LEQUAL;
+    sb.model.node[5].ring.func = FUNC_LESS;
+    void'(master.post(4'd2, 1'b1, REG_DEPTH_CTRL, depth_ctrl_word(FUNC_LESS, 1'b1)));
+    void'(master.post(4'd2, 1'b1, REG_DEPTH_CTRL, depth_ctrl_word(FUNC_LEQUAL, 1'b1)));
+    void'(master.post(4'd5, 1'b1, REG_DEPTH_CTRL, depth_ctrl_word(FUNC_LESS, 1'b1)));
+    u_ring.drain();
+    finish_copies(8'b0010_0100);
+
+    // A surface change while tiles are valid is refused whole: the function change that
+    // follows it stays out too, which the equal depths below show.
+    sb.model.node[4].ring.base = surface.base + 28'h4_0000;
+    sb.model.node[4].ring.func = FUNC_LESS;
+    void'(master.post(4'd4, 1'b1, REG_SURF_BASE, 32'(sb.model.node[4].ring.base)));
+    void'(master.post(4'd4, 1'b1, REG_DEPTH_CTRL, depth_ctrl_value(sb.model.node[4].ring)));
+    u_ring.drain();
+    finish_copies(8'b0001_0000);
+    read_status(4, value);
+    if (value[STATUS_REFUSED] !== 1'b1 || value[STATUS_DIFFERS] !== 1'b1) begin
+      sb.fail($sformatf("slice 4 status %08h after a refused surface change", value));
+    end
+
+    // a flush while quads flow
+    flush_all(1'b0);
+    wait_drained(30000);
+    source.unique_depths = 1'b0;
+    push_equal_depths();
+    wait_drained(5000);
+
+    // surface changes after a flush with the input stopped; the first quads then miss
+    for (int mode = 0; mode < 3; mode++) begin
+      global_enable(1'b0);
+      wait_not_busy(100);
+      flush_all(1'b1);
+      check_l2();
+      case (mode)
+        0: configure(surface_of(SWIZZLE_MORTON, 28'h0b0_0000, 10'd0));
+        1: configure(surface_of(SWIZZLE_BLOCK4, 28'h0c0_0000, 10'd96));
+        default: configure(surface_of(2'd3, 28'h0d0_0000, 10'd37));
+      endcase
+      global_enable(1'b1);
+      sb.first_fetch_on = 1'b1;
+      sb.fetched.delete();
+      sb.first_seen.delete();
+      source.sweep_over(0, 0, 16, 8);
+      push_balanced(300, 1'b0);
+      wait_drained(20000);
+      sb.first_fetch_on = 1'b0;
+    end
+    flush_and_check();
+  endtask
+
+  task automatic wait_bist(output logic [31:0] status);
+    int unsigned polls;
+    polls = 0;
+    do begin
+      read_root(REG_BIST_STATUS, status);
+      polls++;
+      if (polls > 100) begin
+        sb.fail($sformatf("BIST not done (status %08h)", status));
+        return;
+      end
+    end while (status[BIST_DONE] !== 1'b1);
+  endtask
+
+  task automatic expect_bist_refused(string when);
+    logic [31:0] status;
+    u_ring.write(RING_NODE_ROOT, REG_BIST_CTRL, 32'h1);
+    for (int i = 0; i < 20; i++) begin
+      read_root(REG_BIST_STATUS, status);
+      if (status[BIST_REFUSED] === 1'b1) begin
+        break;
+      end
+    end
+    if (status[BIST_REFUSED] !== 1'b1 || status[BIST_RUNNING] !== 1'b0) begin
+      sb.fail($sformatf("BIST start %s: status %08h, expected refused", when, status));
+    end
+  endtask
+
+  // BIST refused while busy, BIST after a flush, then traffic whose first accesses miss
+  task automatic test_bist();
+    longint unsigned taken;
+    logic [31:0] status;
+    logic [31:0] flags;
+    bring_up(surface_of(SWIZZLE_LINEAR, 28'h0e0_0000, 10'd64));
+    source.sweep_over(0, 0, 8, 4);
+    warm_sweep();
+    set_backpressure(10, 10, 5);
+
+    // refused with the global enable on
+    push_balanced(200, 1'b0);
+    expect_bist_refused("with the global enable on");
+
+    // refused with the enable off while fills are owed
+    wait_drained(5000);
+    set_latency(600, 0);
+    source.pool_over(0, 8, 16, 8);
+    for (int i = 0; i < 8; i++) begin
+      u_quads.push(source.pool_beat(100));
+    end
+    while (sb.reads == 0 || u_l2_0.fills.size() + u_l2_1.fills.size() == 0) begin
+      @(negedge clk);
+    end
+    global_enable(1'b0);
+    expect_bist_refused("while fills are owed");
+    set_latency(30, 0);
+    global_enable(1'b1);
+    wait_drained(5000);
+
+    // the software sequence: stop, flush, BIST
+    global_enable(1'b0);
+    wait_not_busy(100);
+    flush_all(1'b1);
+    check_l2();
+    push_balanced(4, 1'b0);
+    taken = sb.accepted;
+    u_ring.write(RING_NODE_ROOT, REG_BIST_CTRL, 32'h1);
+    read_root(REG_BIST_STATUS, status);
+    bist_running = status[BIST_RUNNING] === 1'b1;
+    wait_bist(status);
+    bist_running = 1'b0;
+    if (status[BIST_FAIL] !== 1'b0 || status[BIST_REFUSED] !== 1'b0 || status[BIST_RUNNING] !== 1'b0) begin
+      sb.fail($sformatf("BIST status %08h at its end", status));
+    end
+    for (int r = 0; r < 3; r++) begin
+      read_root(8'(REG_BIST_FAIL0 + r), flags);
+      if (flags !== 32'd0) begin
+        sb.fail($sformatf("BIST_FAIL%0d reads %08h", r, flags));
+      end
+    end
+    if (sb.accepted != taken) begin
+      sb.fail("quads were taken during BIST");
+    end
+
+    // every tile was invalidated, so each first access fetches
+    sb.adopt_l2();
+    tiles_valid = 1'b0;
+    sb.first_fetch_on = 1'b1;
+    global_enable(1'b1);
+    push_balanced(300, 1'b0);
+    wait_drained(20000);
+    sb.first_fetch_on = 1'b0;
+
+    // a core reset clears the BIST status
+    flush_all(1'b1);
+    check_l2();
+    core_reset_begin();
+    clocks(CORE_RESET_CYCLES);
+    core_reset_end();
+    clocks(20);
+    read_root(REG_BIST_STATUS, status);
+    if (status !== 32'd0) begin
+      sb.fail($sformatf("BIST status %08h after a core reset", status));
+    end
+    push_balanced(100, 1'b0);
+    flush_and_check();
+  endtask
+
+  task automatic run_test();
+    case (test)
+      "balanced":   test_balanced();
+      "uneven":     test_uneven();
+      "idle":       test_idle();
+      "quarter":    rate_test("quarter", 3);
+      "full":       rate_test("full", 0);
+      "peak":       test_peak();
+      "hazard":     test_hazard();
+      "miss":       test_miss();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "config":     test_config();
+      "bist":       test_bist();
+      default:      sb.fail($sformatf("no test named %s", test));
+    endcase
+  endtask
+
+  // model checks on the interface specification's worked example
+  function automatic void check_model();
+    slice_cfg_t cfg;
+    cfg = surface_of(SWIZZLE_LINEAR, 28'h1000, 10'd64);
+    if (slice_of(11'd37, 11'd10) != 3'd0 || tile_address(cfg, 11'd37, 11'd10) != 28'h1089) begin
+      sb.fail("model: linear address of the example quad");
+    end
+    cfg.swizzle = SWIZZLE_BLOCK4;
+    if (tile_address(cfg, 11'd37, 11'd10) != 28'h1029) begin
+      sb.fail("model: block address of the example quad");
+    end
+    cfg.swizzle = SWIZZLE_MORTON;
+    if (tile_address(cfg, 11'd37, 11'd10) != 28'h1049) begin
+      sb.fail("model: Morton address of the example quad");
+    end
+    if (!depth_passes(FUNC_EQUAL, 32'h8000_0000, 32'h0000_0000) || depth_passes(FUNC_LESS, 32'h7fc0_0000, 32'h3f80_0000)
+        || !depth_passes(FUNC_NOTEQUAL, 32'h7fc0_0000, 32'h7fc0_0000) || !depth_passes(FUNC_LESS, 32'hbf80_0000, 32'h0000_0001)
+        || !depth_passes(FUNC_GREATER, 32'h0000_0002, 32'h0000_0001) || !depth_passes(FUNC_LESS, 32'hff80_0000, 32'hbf80_0000)) begin
+      sb.fail("model: depth compare");
+    end
+    if (beat_pixel(3, 6) != 8 * 3 + 4 + 2) begin
+      sb.fail("model: beat layout");
+    end
+  endfunction
+
+  // watchdog
+  initial begin
+    longint unsigned limit_ns;
+    limit_ns = 200000;
+    void'($value$plusargs("watchdog_ns=%d", limit_ns));
+    #(limit_ns * 1.0);
+    $display("BENCH FAIL: watchdog at %0d ns in test %s", limit_ns, test);
+    $finish;
+  end
+
+  initial begin
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    bist_running = 1'b0;
+    tiles_valid = 1'b0;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "balanced";
+    end
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    for (int i = 0; i < test.len(); i++) begin
+      seed = seed * 31 + int'(test[i]);
+    end
+    void'($urandom(seed));
+    sb = new(CFG_RESET);
+    master = new();
+    source = new(sb.model);
+    $display("test %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns", test, seed, period_ns, ring_period_ns);
+    check_model();
+
+    run_test();
+
+    $display("FIGURE cycles %0d", cycle);
+    $display("quads %0d taken, %0d results, %0d fills, %0d writebacks, ring packets %0d (%0d lost), ring round trip %0d cycles",
+             sb.accepted, sb.completed, sb.reads, sb.writebacks, master.packets, master.packets_lost, master.round_trip);
+    if (sb.outstanding_total != 0) begin
+      sb.fail($sformatf("%0d results still owed at the end", sb.outstanding_total));
+    end
+    if (sb.errors != 0) begin
+      $display("BENCH FAIL: %0d errors in test %s", sb.errors, test);
+    end
+    else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule

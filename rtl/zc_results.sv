@@ -1,0 +1,89 @@
+// Result path: a row register per slice link and a three-entry queue per lane at the pins
+module zc_results
+  import zc_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        top_enable_next,
+
+  // slice links
+  input  logic [NUM_SLICES-1:0]       slice_valid,
+  output logic [NUM_SLICES-1:0]       slice_ready,
+  input  logic [NUM_SLICES*TAG_W-1:0] slice_tag,
+  input  logic [NUM_SLICES*COV_W-1:0] slice_mask,
+  input  logic [NUM_SLICES-1:0]       slice_on,
+  input  logic [NUM_SLICES-1:0]       slice_in_reset,
+
+  // result pins
+  output logic [NUM_SLICES-1:0]       result_valid,
+  input  logic [NUM_SLICES-1:0]       result_ready,
+  output logic [NUM_SLICES*TAG_W-1:0] result_tag,
+  output logic [NUM_SLICES*COV_W-1:0] result_mask,
+
+  // status
+  output logic [NUM_SLICES-1:0]       slice_take,
+  output logic                        holding
+);
+
+  localparam int WIDTH = TAG_W + COV_W;
+  localparam int DEPTH = 3;
+
+  logic [NUM_SLICES-1:0] row_valid;
+  logic [NUM_SLICES-1:0] lane_busy;
+
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_lane
+    logic             take;
+    logic             push;
+    logic [WIDTH-1:0] row_data;
+    logic [1:0]       count;
+    logic             row_valid_next;
+
+    assign take = slice_valid[s] && slice_ready[s] && slice_on[s] && !slice_in_reset[s];
+    assign push = row_valid[s] && (count != 2'(DEPTH));
+    assign row_valid_next = take || (row_valid[s] && !push);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        row_valid[s] <= 1'b0;
+      end else begin
+        row_valid[s] <= row_valid_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take) begin
+        row_data <= {slice_tag[s*TAG_W +: TAG_W], slice_mask[s*COV_W +: COV_W]};
+      end
+    end
+
+    // The ready promises room at the next edge without looking at result_ready, so
+    // the pin only reaches the queue beside it.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        slice_ready[s] <= 1'b0;
+      end else begin
+        slice_ready[s] <= top_enable_next && (!row_valid_next || (count + 2'(push) < 2'(DEPTH)));
+      end
+    end
+
+    zc_port_fifo #(
+      .WIDTH (WIDTH),
+      .DEPTH (DEPTH)
+    ) u_queue (
+      .clk       (clk),
+      .rst       (rst),
+      .push      (push),
+      .push_data (row_data),
+      .pop       (result_valid[s] && result_ready[s]),
+      .out_valid (result_valid[s]),
+      .out_data  ({result_tag[s*TAG_W +: TAG_W], result_mask[s*COV_W +: COV_W]}),
+      .count     (count)
+    );
+
+    assign slice_take[s] = take;
+    assign lane_busy[s] = row_valid[s] || (count != '0);
+  end
+
+  assign holding = lane_busy != '0;
+
+endmodule

@@ -1,0 +1,177 @@
+// Ring root: the ring's entry and exit registers and node 8 with the top's registers.
+// Requests for node 0 here act, everything else passes unchanged. A BIST start crosses
+// to the core clock as a four-phase request, and the BIST results come back through
+// synchronizers, with the fail flags read only while the synchronized done is set.
+module zc_ring_root
+  import zc_pkg::*;
+(
+  // ring side
+  input  logic                                    ring_clk,
+  input  logic                                    ring_rst,
+  input  logic                                    ring_in_valid,
+  input  logic [RING_W-1:0]                       ring_in_data,
+  output logic                                    ring_out_valid,
+  output logic [RING_W-1:0]                       ring_out_data,
+  output logic                                    chain_out_valid,
+  output logic [RING_W-1:0]                       chain_out_data,
+  input  logic                                    chain_in_valid,
+  input  logic [RING_W-1:0]                       chain_in_data,
+
+  // core side, ungated clock
+  input  logic                                    clk,
+  output logic                                    global_enable,
+  output logic                                    bist_request,
+  output logic                                    wake,
+
+  // core side flops
+  input  logic                                    top_busy,
+  input  logic                                    bist_ack,
+  input  logic                                    bist_running,
+  input  logic                                    bist_done,
+  input  logic                                    bist_refused,
+  input  logic [NUM_SLICES*SRAMS_PER_SLICE-1:0]   bist_fail
+);
+
+  // entry register: packets from the pins to slice 0
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      chain_out_valid <= 1'b0;
+    end else begin
+      chain_out_valid <= ring_in_valid;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_in_valid) begin
+      chain_out_data <= ring_in_data;
+    end
+  end
+
+  // node 8
+  ring_packet_t packet;
+  logic         act;
+  logic         write_access;
+
+  assign packet = ring_packet_t'(chain_in_data);
+  assign act = chain_in_valid && !packet.response && (packet.node == 4'd0);
+  assign write_access = act && packet.write;
+
+  // global enable
+  logic enable;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      enable <= 1'b1;
+    end else if (write_access && (packet.addr == REG_GLOBAL_CTRL)) begin
+      enable <= packet.data[0];
+    end
+  end
+
+  // BIST start handshake
+  logic start_write;
+  logic start_pending;
+  logic request;
+  logic ack_sync;
+  logic handshake_busy;
+
+  assign start_write = write_access && (packet.addr == REG_BIST_CTRL) && packet.data[0];
+  assign handshake_busy = start_pending || request || ack_sync;
+
+  zc_sync u_ack_sync (.clk(ring_clk), .d(bist_ack), .q(ack_sync));
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      start_pending <= 1'b0;
+      request <= 1'b0;
+    end else begin
+      if (start_write) begin
+        start_pending <= 1'b1;
+      end else if (!request && !ack_sync) begin
+        start_pending <= 1'b0;
+      end
+
+      if (start_pending && !request && !ack_sync) begin
+        request <= 1'b1;
+      end else if (ack_sync) begin
+        request <= 1'b0;
+      end
+    end
+  end
+
+  // wake the top's clock while a start waits for it
+  logic wake_ring;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      wake_ring <= 1'b0;
+    end else begin
+      wake_ring <= handshake_busy;
+    end
+  end
+
+  // status from the core
+  logic busy_sync;
+  logic running_sync;
+  logic done_sync;
+  logic refused_sync;
+
+  zc_sync u_busy_sync (.clk(ring_clk), .d(top_busy), .q(busy_sync));
+  zc_sync u_running_sync (.clk(ring_clk), .d(bist_running), .q(running_sync));
+  zc_sync u_done_sync (.clk(ring_clk), .d(bist_done), .q(done_sync));
+  zc_sync u_refused_sync (.clk(ring_clk), .d(bist_refused), .q(refused_sync));
+
+  // The fail flags change only while done is low, so they are read as data qualified
+  // by the synchronized done, like the slices' holding registers.
+  logic                                  done_view;
+  logic [NUM_SLICES*SRAMS_PER_SLICE-1:0] fail_view;
+
+  assign done_view = done_sync && !handshake_busy;
+  assign fail_view = done_view ? bist_fail : '0;
+
+  logic [31:0] read_value;
+
+  always_comb begin
+    case (packet.addr)
+      REG_GLOBAL_CTRL: read_value = {27'd0, busy_sync, 3'd0, enable};
+      REG_BIST_STATUS: read_value = {28'd0, fail_view != '0, refused_sync && !handshake_busy, done_view, running_sync};
+      REG_BIST_FAIL0:  read_value = fail_view[31:0];
+      REG_BIST_FAIL1:  read_value = fail_view[63:32];
+      REG_BIST_FAIL2:  read_value = 32'(fail_view[87:64]);
+      REG_VERSION:     read_value = ZC_VERSION;
+      default:         read_value = 32'd0;
+    endcase
+  end
+
+  // exit register: the node's output hop, next to the pins
+  ring_packet_t packet_out;
+
+  always_comb begin
+    packet_out = packet;
+    if (act) begin
+      packet_out.response = 1'b1;
+      if (!packet.write) begin
+        packet_out.data = read_value;
+      end
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      ring_out_valid <= 1'b0;
+    end else begin
+      ring_out_valid <= chain_in_valid;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (chain_in_valid) begin
+      ring_out_data <= packet_out;
+    end
+  end
+
+  // crossings into the core clock
+  zc_sync u_enable_sync (.clk(clk), .d(enable), .q(global_enable));
+  zc_sync u_request_sync (.clk(clk), .d(request), .q(bist_request));
+  zc_sync u_wake_sync (.clk(clk), .d(wake_ring), .q(wake));
+
+endmodule

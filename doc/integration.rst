@@ -66,11 +66,12 @@ Rasterizer
 Each slice tests one quad per clock. The block takes eight quads per clock
 only when every beat holds at most one quad for each slice. Slice ownership
 repeats every 8x8 tiles, and the eight tiles of any aligned block of 4 x 2
-tiles (32 x 16 pixels) belong to eight different slices. A rasterizer that fills each beat with quads from the eight tiles of
-such a block, in any lane order, keeps every slice busy. Beats that hold
-several quads for one slice lose rate (see the interface specification,
-section Throughput), and tile-ordered input, in which every quad of a beat lies in one
-tile, runs at one quad per clock.
+tiles (32 x 16 pixels) belong to eight different slices. A rasterizer that
+fills each beat with quads from the eight tiles of such a block, in any lane
+order, keeps every slice busy. Beats that hold several quads for one slice
+lose rate (see the interface specification, section Throughput), and
+tile-ordered input, in which every quad of a beat lies in one tile, runs at
+one quad per clock.
 
 Results come back on the lane of the slice that tested the quad, not on the
 lane the quad arrived on. Results of quads that share no pixel may come back

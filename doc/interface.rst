@@ -365,11 +365,11 @@ Hit latency
 A quad is a hit without a hazard when its tile is present in its slice with no
 fill outstanding at the time it joins its tile group (see the specification,
 section Ordering rules), and its covered pixels meet no pixel of an older quad
-of the same tile that is still waiting or in the depth pipeline. If the slice takes such a quad on its quad link in cycle T,
-its result is at the slice's result port (``result_valid`` high) no later than
-cycle T + 9, provided ``result_ready`` has been high. The bound holds whatever
-backlog a miss has left in the slice. The specification, section Hit
-pipeline, gives the stages.
+of the same tile that is still waiting or in the depth pipeline. If the slice
+takes such a quad on its quad link in cycle T, its result is at the slice's
+result port (``result_valid`` high) no later than cycle T + 9, provided
+``result_ready`` has been high. The bound holds whatever backlog a miss has
+left in the slice. The specification, section Hit pipeline, gives the stages.
 
 
 L2 ports
@@ -663,14 +663,14 @@ Configuration, flush and BIST
 
 The slice registers 0x00 to 0x03 are copied into the slice's core domain as
 one configuration. A write to any of them starts a copy. From the moment the
-copy reaches the core domain, the slice takes no quads. Once the quads it holds
-have finished, it applies the copy, or refuses it if the base, pitch or
-swizzle changes while any tile is valid in the slice. A refused copy is refused
-whole, sets ``STATUS.copy_refused`` and leaves the slice running with its old
-configuration. Either way the slice then takes quads again. Every quad is
-tested entirely under one configuration, the one applied when its slice took
-it. Because the ring is asynchronous to the quads, which quads come before a
-copy is free. Software that needs a known boundary clears
+copy reaches the core domain, the slice takes no quads. Once the quads it
+holds have finished, it applies the copy, or refuses it if the base, pitch or
+swizzle changes while any tile is valid in the slice. A refused copy is
+refused whole, sets ``STATUS.copy_refused`` and leaves the slice running with
+its old configuration. Either way the slice then takes quads again. Every quad
+is tested entirely under one configuration, the one applied when its slice
+took it. Because the ring is asynchronous to the quads, which quads come
+before a copy is free. Software that needs a known boundary clears
 ``GLOBAL_CTRL.enable``, waits for ``GLOBAL_CTRL.busy`` to fall, writes the
 configuration, and polls ``STATUS.differs`` in every slice it wrote.
 
@@ -687,13 +687,13 @@ port. Quads taken after the flush find no tile present. Software flushes
 before a surface change and before BIST.
 
 A BIST start is accepted only while ``GLOBAL_CTRL.enable`` is 0 and the block
-is not busy (as ``GLOBAL_CTRL.busy``). Otherwise it is refused and ``BIST_STATUS.refused`` is set. An
-accepted start clears the fail flags, ``done`` and ``refused``, and sets
-``running``. The run tests every SRAM of every slice with March C- and
-finishes within 4,096 ``clk`` cycles. While it runs, ``quad_ready`` and
-``l2_req_valid`` are low. At the end ``running`` falls, ``done`` is set, and
-every tile is invalidated without a writeback, so dirty data not flushed
-before BIST is lost.
+is not busy (as ``GLOBAL_CTRL.busy``). Otherwise it is refused and
+``BIST_STATUS.refused`` is set. An accepted start clears the fail flags,
+``done`` and ``refused``, and sets ``running``. The run tests every SRAM of
+every slice with March C- and finishes within 4,096 ``clk`` cycles. While it
+runs, ``quad_ready`` and ``l2_req_valid`` are low. At the end ``running``
+falls, ``done`` is set, and every tile is invalidated without a writeback, so
+dirty data not flushed before BIST is lost.
 
 
 Where requests meet
@@ -733,8 +733,8 @@ Where requests meet
    * - Two screen tiles map to one tile address
      - Undefined (a configuration error).
    * - A configuration write while quads flow
-     - See Configuration, flush and BIST. Each quad uses the old or the new configuration
-       whole, and the slice resumes either way.
+     - See Configuration, flush and BIST. Each quad uses the old or the new
+       configuration whole, and the slice resumes either way.
    * - A surface change while tiles are valid
      - Refused, ``STATUS.copy_refused`` set, the old configuration stays.
    * - A flush command while quads flow

@@ -143,8 +143,8 @@ Slice
        mask, hazard, valid, order link)
    * - Tag store
      - ``zs_tags``
-     - 8 sets of 4 ways in flops: key, valid, dirty, lock, fill pending,
-       pseudo-LRU
+     - 8 sets of 4 ways in flops: tile address, valid, dirty, lock, fill
+       pending, pseudo-LRU
    * - Depth store
      - ``zs_depth_store``
      - Eight ``fakeregfile_128x64`` banks, 32 tile slots (slot = set * 4 +
@@ -162,15 +162,18 @@ Slice
      - ``zs_bist_collar``
      - One per SRAM: input mux, comparator, sticky fail flag
 
-SRAMs, clock gates and synchronizers sit behind the wrappers ``zc_sram_128x64``,
-``zc_sram_64x64``, ``zc_clock_gate`` and ``zc_sync``. The SRAM wrappers give
-read data in the cycle after ``read_enable`` and hold it until the next read.
-A read of a word written in the same cycle returns the old word.
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``zc_sram_128x64``, ``zc_sram_64x64``, ``zc_clock_gate`` and ``zc_sync``. The
+SRAM wrappers give read data in the cycle after ``read_enable`` and hold it
+until the next read. A read of a word written in the same cycle returns the
+old word.
 
 Hit pipeline
 ~~~~~~~~~~~~
 
-Cycle 0 is the cycle after the slice takes the quad on its quad link.
+Cycle 0 is the cycle in which the slice takes the quad on its quad link.
+Every stage works in its cycle on the registers loaded at the end of the
+cycle before.
 
 .. list-table::
    :header-rows: 1
@@ -181,22 +184,24 @@ Cycle 0 is the cycle after the slice takes the quad on its quad link.
      - Work
    * - 0
      - IN
-     - Quad in the slice-edge register.
+     - Quad taken at the slice edge and captured in the edge register.
    * - 1
      - ADDR
-     - Tile key, quad index, tile address under the swizzle mode. The linear
-       multiply (9 x 10 bits plus a 28-bit add) is the longest path.
+     - Tile key, quad index, tile address under the swizzle mode. The row
+       term of the address (tile row times pitch) is the longest path and is
+       summed as partial products beside base and column.
    * - 2
      - GROUP
      - Match against the open groups, hazard test against the group's
        pending bitmap, allocation of a free group, bitmap update, all in one
-       cycle so that the quad in the next cycle sees this one.
+       cycle so that the quad in the next cycle sees this one. The payload
+       is written into the reorder buffer entry chosen a cycle ahead.
    * - 3
      - ROB
-     - Payload written. A new group probes the tag store.
+     - A new group probes the tag store.
    * - 4
      - SELECT
-     - Tag result. The issue select picks one ready quad.
+     - Tag result. The issue select picks one quad.
    * - 5
      - READ
      - Payload and the quad's two depth banks read.
@@ -205,15 +210,23 @@ Cycle 0 is the cycle after the slice takes the quad on its quad link.
      - SRAM data registered.
    * - 7
      - TEST
-     - Compare, pass mask, write mask. Tag and pass mask are loaded into
-       the slice's result port register at the end of this cycle.
+     - Compare, pass mask, write mask.
    * - 8
      - WRITE
-     - Masked write of the passing depths. The result is at the result port.
+     - Masked write of the passing depths. Tag and pass mask enter the
+       result queue.
 
-The result of a hit without a hazard is therefore at the slice's port in
-cycle 8, nine cycles after the cycle in which the slice took the quad, which
-meets the requirement of nine. One quad enters and one issues per clock.
+The result of a hit without a hazard is at the slice's result port in cycle 9,
+nine cycles after the cycle in which the slice took the quad, which meets the
+requirement of nine. One quad enters and one issues per clock. The address
+stage alone met 740 ps in a trial synthesis of the unit, about 150 ps of
+margin (estimate).
+
+Nothing after the slice edge stalls. The slice raises ``quad_ready`` only
+when a group and a reorder buffer entry are sure to be free, and the result
+queue (eight entries) takes every quad that reaches WRITE. When more than one
+result waits in the queue, the slice holds ``quad_ready`` low, so a stalled
+result lane stops the slice's input rather than its pipeline.
 
 The READ and DATA path through the SRAM takes about 450 ps of the 888 ps
 period on the typical-only SRAM timing view (estimate).
@@ -221,18 +234,18 @@ period on the typical-only SRAM timing view (estimate).
 Issue priority
 ~~~~~~~~~~~~~~
 
-A quad is on time when its group's tile was resident when it joined and it
-reaches SELECT in its own cycle 4. SELECT always takes an on-time quad first.
-Quads that became ready late (after a fill, or hazard quads waiting for older
-quads), and fill and eviction beats that need a forced slot in the depth
-banks, use the cycles in which no on-time quad is waiting. When such work has
-waited a set number of cycles, the slice makes a free cycle by holding its
-``quad_ready`` low for one cycle. An all-hit stream therefore never stalls,
-and every on-time quad keeps the nine-cycle bound whatever backlog a miss left
-behind.
+A quad is on time when it reaches SELECT in its own cycle 4 with its group's
+tile resident, the result path has room, and it is either no hazard or its
+group has no late quad. SELECT always takes an on-time quad. Every other quad
+joins its group's late list, which issues strictly in arrival order.
 
-The wait limit that triggers a forced free cycle is taken from the issue
-select's RTL when it lands.
+A cycle without an on-time quad is a bubble. It goes to a late quad (round
+robin over the groups whose list head can issue, chosen a cycle ahead), unless
+a fill or eviction beat that needs a forced slot in the depth banks has waited
+too long. Work that has waited eight cycles asks for a bubble, which the slice
+makes by holding its ``quad_ready`` low for one cycle. An all-hit stream
+therefore never stalls, and every on-time quad keeps the nine-cycle bound
+whatever backlog a miss left behind.
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -244,12 +257,12 @@ up to WRITE. When a quad passes WRITE, only the pixels it still owns are
 cleared, so a younger quad that covers the same pixel keeps it flagged. A quad
 whose covered pixels meet the bitmap is a hazard quad. It issues only after
 every older quad of its group has issued, and the hazard quads of a group
-issue in arrival order, through a list per group in the reorder buffer's
-control. All other quads issue in any order. The depth pipeline forwards the
-merged pixels of an older quad in flight to a read of the same word, so
-ordered quads can issue back to back. Depth writes use the SRAM's bit mask
-per pixel, so quads that share a 64-bit word but no pixel never disturb each
-other.
+issue in arrival order, through the group's late list in the reorder buffer's
+control. All other quads issue in any order. A read issued up to three cycles
+behind a write to the same quad position sees the merged pixels of that write
+through forwarding, so ordered quads can issue back to back. Depth writes use
+the SRAM's bit mask per pixel, so quads that share a 64-bit word but no pixel
+never disturb each other.
 
 A group closes at the end of a cycle in which it is empty and no quad joined
 it. A tile therefore has at most one open group in its slice, and when a new
@@ -258,28 +271,34 @@ group opens for a tile every quad of the previous one has passed WRITE.
 Tags, misses and fills
 ~~~~~~~~~~~~~~~~~~~~~~
 
-An open group locks its way in the tag store. A probe that misses takes an
-invalid way, or else the least recently used unlocked way. With all four ways
-locked it retries when a lock drops. A probe in the cycle after a miss
-compares its hit way with the way that the probe ahead has just chosen as a
-victim, and counts as a miss when they match, since the victim's tag is still
-valid in that cycle.
+The tag store holds the tile address of each way. The set index is
+{ty[1], tx[3:2]}, the low bits of the slice-local tile coordinates
+(tx >> 2, ty >> 1). The eight tiles that a slice owns in an aligned region of
+16 x 4 tiles (128 x 32 pixels) therefore fall in eight different sets.
 
-A dirty victim is read out in eight beats before its fill request is sent, and
-its writeback burst enters the slice's single request queue ahead of that
-request. Every probe miss compares its tile address with the victim addresses
-held in the miss buffers. On a match, its fill request waits until that
-writeback burst has entered the request queue. A tile always uses the same L2
-port, the crossbar keeps each slice's order on a port, and the port answers in
-order, so the fill then returns the written data. Quads of a missing group
-wait in the reorder buffer while other groups keep issuing.
+An open group locks its way. A group probes once, in its first quad's ROB
+cycle or later as a retry. A probe that misses takes an invalid way, or else
+the least recently used unlocked way by a three-bit pseudo-LRU tree (bit 0
+names the older pair, bits 1 and 2 the older way in each pair), and a free
+miss buffer. With all four ways locked, or no miss buffer free, it retries.
+The probe's result is written back one cycle late, so a probe treats the way
+that the previous probe took in the same set as locked, and as a miss if the
+previous probe replaced it.
+
+A miss buffer holds a fill and an optional dirty victim. One eviction engine
+reads a victim out beat by beat whenever the depth banks' read ports have
+room, and its eight writeback beats enter the slice's request queue (three
+entries) with no other request between them, ahead of the fill request. Every
+probe miss compares its tile address with the victim addresses held in the
+miss buffers. On a match, its fill request waits until that writeback burst
+has entered the request queue. A tile always uses the same L2 port, the
+crossbar keeps each slice's order on a port, and the port answers in order, so
+the fill then returns the written data. Quads of a missing group wait in the
+reorder buffer while other groups keep issuing.
 
 A fill beat whose id matches no outstanding fill (possible only if the L2
 breaks the reset rule) is dropped, its credit is returned and the ring node's
 ``response_dropped`` bit is set.
-
-The set index bits and the pseudo-LRU encoding are taken from the tag store's
-RTL when it lands.
 
 Depth store banking
 ~~~~~~~~~~~~~~~~~~~
@@ -349,9 +368,8 @@ distributor's beat and with it all eight lanes.
 
 The clock-domain crossings of each slice are the request and acknowledge
 synchronizers, the qualified holding register, and the status bits, each
-through its own synchronizer. The
-outcome of each reset at the ports is given in the interface specification,
-section Resets.
+through its own synchronizer. The outcome of each reset at the ports is given
+in the interface specification, section Resets.
 
 
 Flush and BIST
@@ -548,8 +566,8 @@ Power grid and IR drop
 The slice's power pins are M6 straps. The top's grid uses M8 and M9, fed from
 bumps at 50 um pitch for each rail, with via stacks through M7 placed between
 the spine's bus tracks. Static IR drop is linear in current, so the limit of
-3% at 1.25 times the peak workload is 3% / 1.25 = 2.4% at ``peak``. The drops of
-the two levels add, so the limit is shared: the slice gets 0.8% and the top
+3% at 1.25 times the peak workload is 3% / 1.25 = 2.4% at ``peak``. The drops
+of the two levels add, so the limit is shared: the slice gets 0.8% and the top
 1.6%, both measured at ``peak``. At the TT supply of 0.7 V that is 5.6 mV in
 the slice and 11.2 mV at the top. The top gets the larger share because its
 grid carries the current of all eight slices from the bumps, through via

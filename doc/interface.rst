@@ -561,7 +561,8 @@ Root registers
 
 The root is node 8. The BIST status and fail flags live in the core domain and
 are read through synchronizers, so ``rst_n`` clears them and a ring reset
-alone does not. They are stable once ``BIST_STATUS.done`` is set.
+alone does not. The fail registers read 0 until ``BIST_STATUS.done`` is set,
+and ``done`` and ``refused`` read 0 while a start is on its way to the core.
 
 .. list-table::
    :header-rows: 1

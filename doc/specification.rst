@@ -109,14 +109,20 @@ The crossbar sends fill beats to a slice only against credits. It starts with
 slice's fill buffer, and gets one back for each ``mem_rsp_credit`` pulse. The
 spine stages are then plain registers, and the only point of backpressure is
 each port's two-entry response register, which drives ``l2_rsp_ready``.
-Because port 0 enters at the north edge and port 1 at the south, a beat from
-each port takes a different number of row stages to reach a given slice. The
-response scheduler therefore grants each port's beat for slice ``s`` by the
-cycle in which the beat will reach the slice, and never lets two beats reach
-one slice in the same cycle. The loser waits in its port's response register.
+Port 0 sits at the north edge next to row 0 and port 1 at the south edge next
+to row 3, so a beat between row r and port 0 passes r row stages and a beat
+to port 1 passes 3 - r. A beat from each port therefore takes a different
+number of cycles to reach a given slice. The response scheduler sends a port's
+head beat to its slice only with a fill credit and an arrival cycle at that
+slice that no other beat has booked, so two beats never reach one slice in
+the same cycle, and the loser waits in its port's response register. On the
+request side, each port's arbiter grants one slice a cycle, round-robin,
+keeps a writeback burst whole, and books the cycle in which the beat will
+reach the port's six-entry request queue together with an entry in it, so the
+row stages never stall.
 
-The crossbar's response scheduling and its stage count per row are taken from
-its RTL when it lands.
+Results pass a row register per slice link and a three-entry queue per lane
+at the pins.
 
 
 Slice
@@ -385,10 +391,11 @@ Software flushes before BIST and before a surface change.
 read 0 write 1 down; read 1 write 0 down; read 0) over all 88 SRAMs in
 parallel through each slice's ``bist_*`` port. The 128-word depth banks set
 the length, and the 64-word reorder buffer SRAMs take part only at addresses
-below 64. Because the SRAMs have separate read and write ports and a read of
-a word written in the same cycle returns the old word, a read and a write of
-one March element can go to the same address in one cycle. Each slice
-compares its own read data and keeps a sticky fail flag per SRAM. A start is
+below 64. The slices share one ``bist_data`` bit for the write data and the
+expected value, so a read-and-write element spends two cycles on each
+address, the read and then the write. A run is 10 x 128 = 1,280 cycles of
+accesses plus an eight-cycle drain. Each slice compares its own read data and
+keeps a sticky fail flag per SRAM. A start is
 accepted only while the global enable is off and the block is not busy. During
 BIST ``quad_ready`` and ``l2_req_valid`` stay low, and at its end every tag is
 invalidated without a writeback.

@@ -94,8 +94,9 @@ planned has not run yet. Testbench runs are named as ``test=<name>``.
      - On-time quads take SELECT first. Late quads and forced slots use
        bubbles, made by dropping ``quad_ready`` for one cycle. Only hazard
        quads keep arrival order.
-     - Hit latency assertion in every run, including ``test=miss`` and
-       ``test=peak`` (planned)
+     - The slice's hit latency assertions (an on-time quad reaches WRITE four
+       cycles after SELECT and the result port one cycle later) in every
+       run, including ``test=miss`` and ``test=peak`` (planned)
    * - O5
      - Beats mapping to slices {0,0,0,1,2,3,4,5}, {6,6,6,1,2,3,4,5},
        {7,7,7,1,2,3,4,5} offer one quad per slice per clock but leave at 5.3
@@ -182,7 +183,8 @@ planned has not run yet. Testbench runs are named as ``test=<name>``.
      - High
      - Each probe compares its hit way with the victim way chosen by the
        probe one cycle ahead and counts a match as a miss.
-     - ``test=miss`` and the slice pipeline model (planned)
+     - ``test=miss``, the slice pipeline model, and the tag store's
+       assertion that no probe hits a way being filled (planned)
    * - R5
      - The pending bitmap cleared only when a group emptied, so in a long
        stream to one tile every quad touching a pixel of a completed quad
@@ -190,7 +192,7 @@ planned has not run yet. Testbench runs are named as ``test=<name>``.
      - Medium
      - Each reorder buffer entry keeps an owner mask. A completing quad clears
        only the pixels it still owns.
-     - ``test=hazard`` with the hit latency assertion (planned)
+     - ``test=hazard`` with the hit latency assertions (planned)
 
 The budget review also worked through these cases and found that they close,
 on estimates: slice pins (864 at every second M4 track need 83 um of the

@@ -675,7 +675,7 @@ before a copy is free. Software that needs a known boundary clears
 ``GLOBAL_CTRL.enable``, waits for ``GLOBAL_CTRL.busy`` to fall, writes the
 configuration, and polls ``STATUS.differs`` in every slice it wrote.
 
-A write made while a copy is under way is not lost: the slice copies again
+A write made while a copy is under way is not lost. The slice copies again
 when the first copy ends, so the applied configuration ends equal to the ring
 registers after the last write. The core never applies a mixture of two
 writes, nor the values of a ring reset.
@@ -776,7 +776,7 @@ alone at any time.
        and each slice applies a fresh copy of them before it takes a quad.
    * - ``ring_rst_n`` alone
      - Ring registers return to their reset values, and packets in the ring
-       are lost. No copy is made: the core keeps its applied configuration
+       are lost. No copy is made. The core keeps its applied configuration
        and keeps running, and ``STATUS.differs`` reads 1 until a copy is
        applied. A copy under way is either applied as written or not applied,
        and the slice resumes taking quads either way. Within 6 ``ring_clk``

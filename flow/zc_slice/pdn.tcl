@@ -1,0 +1,51 @@
+# Slice power grid, the band's routing blockages and the abstract
+
+source flow/zc_slice/setup.tcl
+source flow/lib/abstract.tcl
+
+flow_read_views SS
+flow_load_stage 2_1_floorplan
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard-cell grid. The M6 straps are the slice's supply pins, which the
+# top's grid reaches from M7.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pdn_strap_pitch -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pdn_strap_pitch -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# SRAMs: their M4 supply bars meet the M5 straps that cross them
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeregfile_.*} -halo {0.5 0.5}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+# Band along the spine-facing edge: the slice's signals keep to M4 and below
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set band_left [expr {[$core xMax] - [flow_dbu $band_width]}]
+foreach layer $band_layers {
+  odb::dbObstruction_create $block [$tech findLayer $layer] $band_left [$die yMin] [$die xMax] [$die yMax]
+}
+
+report_floorplan [flow_report_file 2_2_pdn.txt]
+flow_save_stage 2_2_pdn
+
+# The top routes M5 and M6 over the band, so the abstract leaves them open there.
+abstract_write [file join $flow_build zc_slice.lef] M6 M6 \
+  [list [flow_microns $band_left] 0 [flow_microns [$die xMax]] [flow_microns [$die yMax]]] \
+  $band_layers $pin_length

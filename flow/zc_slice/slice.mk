@@ -1,0 +1,111 @@
+# Ossipee-ZC slice: synthesis and layout stages
+#
+# Each stage records the content of its inputs in build/zc_slice/STAGE.inputs
+# and runs again only when that record changes, so a stage restarts from the
+# first one whose inputs changed in content, whatever their dates.
+
+SLICE_BUILD := build/zc_slice
+SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/zc_slice.json"))["files"]))')
+SLICE_SDC := constraints/zc_slice.sdc constraints/zc_slice_shift.sdc
+SLICE_SETUP := flow/zc_slice/setup.tcl $(wildcard flow/lib/*.tcl)
+SLICE_PNR = FLOW_BLOCK=zc_slice FLOW_BUILD=$(SLICE_BUILD) $(PNR_CMD)
+
+slice-synth: $(SLICE_BUILD)/synth.v
+slice-floorplan: $(SLICE_BUILD)/2_2_pdn.odb $(SLICE_BUILD)/zc_slice.lef
+slice-place: $(SLICE_BUILD)/3_place.odb
+slice-clock: $(SLICE_BUILD)/4_cts.odb
+slice-route: $(SLICE_BUILD)/5_route.odb
+slice-lef: $(SLICE_BUILD)/zc_slice.lef
+
+$(SLICE_BUILD):
+	mkdir -p $@
+
+# synthesis
+$(SLICE_BUILD)/synth.inputs: FORCE | $(SLICE_BUILD)
+	@tclsh flow/lib/inputs.tcl $@ $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk flow/lib/platform.tcl flow/zc_slice/slice.mk
+
+$(SLICE_BUILD)/synth.v: $(SLICE_BUILD)/synth.inputs
+	@echo "slice: synthesis"
+	rm -f $@
+	SYNTH_TOP=zc_slice SYNTH_RESETS="rst ring_rst" SYNTH_FILES="$(SLICE_RTL)" SYNTH_SDC=constraints/zc_slice.sdc SYNTH_OUT=$(SLICE_BUILD) \
+	  $(SYNTH_CMD) > $(SLICE_BUILD)/synth.log 2>&1 || { tail -40 $(SLICE_BUILD)/synth.log; exit 1; }
+	cat $(SLICE_BUILD)/synth_units.txt
+
+# layout stages: name, script, database or netlist it starts from
+define slice_stage
+$(SLICE_BUILD)/$(1).inputs: $(3) FORCE | $(SLICE_BUILD)
+	@tclsh flow/lib/inputs.tcl $$@ $(3) $(2) $(SLICE_SETUP) $(SLICE_SDC)
+
+$(SLICE_BUILD)/$(1).odb: $(SLICE_BUILD)/$(1).inputs
+	@echo "slice: $(1)"
+	rm -f $$@
+	$$(SLICE_PNR) $(2) > $(SLICE_BUILD)/$(1).log 2>&1 || { tail -40 $(SLICE_BUILD)/$(1).log; exit 1; }
+endef
+
+$(eval $(call slice_stage,2_1_floorplan,flow/zc_slice/floorplan.tcl,$(SLICE_BUILD)/synth.v))
+$(eval $(call slice_stage,2_2_pdn,flow/zc_slice/pdn.tcl,$(SLICE_BUILD)/2_1_floorplan.odb))
+$(eval $(call slice_stage,3_place,flow/zc_slice/place.tcl,$(SLICE_BUILD)/2_2_pdn.odb))
+$(eval $(call slice_stage,4_cts,flow/zc_slice/clock.tcl,$(SLICE_BUILD)/3_place.odb))
+$(eval $(call slice_stage,5_route,flow/zc_slice/route.tcl,$(SLICE_BUILD)/4_cts.odb))
+
+# the abstract comes with the power grid, so the top can start on it
+$(SLICE_BUILD)/zc_slice.lef: $(SLICE_BUILD)/2_2_pdn.odb
+
+.PHONY: slice-synth slice-floorplan slice-place slice-clock slice-route slice-lef FORCE
+FORCE:
+
+# CI: the flow through placement, then its checks in each mode
+slice-ci: $(SLICE_BUILD)/3_place.odb
+	for sdc in $(SLICE_SDC); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  FLOW_CHECK_STAGE=3_place FLOW_CHECK_SDC=$$sdc FLOW_CHECK_ORIENT=MY \
+	    $(SLICE_PNR) flow/lib/checks.tcl > $(SLICE_BUILD)/checks.$$mode.log 2>&1 \
+	    || { grep -E "^CHECK FAILED|^checks:|Error" $(SLICE_BUILD)/checks.$$mode.log; exit 1; }; \
+	  grep "^checks:" $(SLICE_BUILD)/checks.$$mode.log; \
+	done
+
+.PHONY: slice-ci
+
+# Liberty views for the top, one session a corner, from the routed slice
+# (SLICE_VIEW_STAGE=4_cts gives early ones from the clock tree stage)
+SLICE_VIEW_STAGE ?= 5_route
+SLICE_CORNERS := SS TT FF
+
+slice-views: $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/zc_slice_$(corner).lib)
+
+$(SLICE_BUILD)/zc_slice_%.lib: $(SLICE_BUILD)/$(SLICE_VIEW_STAGE).odb constraints/zc_slice.sdc flow/lib/timing_view.tcl
+	FLOW_VIEW_STAGE=$(SLICE_VIEW_STAGE) FLOW_VIEW_SDC=constraints/zc_slice.sdc FLOW_CORNER=$* FLOW_VIEW_FILE=$@ \
+	  $(SLICE_PNR) flow/lib/timing_view.tcl > $(SLICE_BUILD)/view_$*.log 2>&1 || { tail -20 $(SLICE_BUILD)/view_$*.log; exit 1; }
+
+# Picture of the placed slice
+slice-picture: $(SLICE_BUILD)/3_place.png
+
+$(SLICE_BUILD)/3_place.png: $(SLICE_BUILD)/3_place.odb flow/lib/picture.tcl
+	FLOW_BUILD=$(SLICE_BUILD) FLOW_STAGE=3_place FLOW_PICTURE=$@ \
+	  $(VIEW_CMD) flow/lib/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
+	test -s $@
+
+.PHONY: slice-views slice-picture
+
+# The CI checks, each seen to fail on a bad input: an exception that names
+# nothing, an output without a delay, an SRAM moved onto another and a cell
+# off its supply
+SLICE_SELFTEST := $(SLICE_BUILD)/selftest
+
+slice-ci-selftest: $(SLICE_BUILD)/3_place.odb
+	FLOW_DAMAGED=$(SLICE_SELFTEST) $(SLICE_PNR) tests/cases/zc_slice_damage.tcl > $(SLICE_SELFTEST).log 2>&1
+	@expect() { \
+	  log=$(SLICE_SELFTEST).$$3.log; \
+	  if FLOW_CHECK_STAGE=3_place FLOW_CHECK_SDC=$$2 FLOW_CHECK_ORIENT=MY FLOW_BLOCK=zc_slice FLOW_BUILD=$$1 \
+	      $(PNR_CMD) flow/lib/checks.tcl > $$log 2>&1; then \
+	    echo "selftest: the checks passed $$2 on $$1"; exit 1; \
+	  fi; \
+	  grep -q "^CHECK FAILED $$3" $$log || { echo "selftest: no $$3 failure on $$2, $$1"; exit 1; }; \
+	  echo "selftest: $$3 failure seen"; \
+	}; \
+	expect $(SLICE_BUILD) tests/cases/zc_slice_unmatched.sdc constraints && \
+	expect $(SLICE_BUILD) tests/cases/zc_slice_unconstrained.sdc endpoints && \
+	expect $(SLICE_SELFTEST) constraints/zc_slice.sdc macro && \
+	expect $(SLICE_SELFTEST) constraints/zc_slice.sdc supply
+
+.PHONY: slice-ci-selftest

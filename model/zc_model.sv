@@ -273,6 +273,19 @@ package zc_model;
       return zc_layout::initial_tile(addr);
     endfunction
 
+    // stored depths of a quad's four pixels, in pixel order
+    function logic [127:0] quad_depths(quad_t quad);
+      tile_depth_t  depth;
+      logic [127:0] result;
+      int unsigned  pixel;
+      depth = depth_of(tile_address(node[slice_of(quad.x, quad.y)].applied, quad.x, quad.y));
+      for (int i = 0; i < 4; i++) begin
+        pixel = 8 * (2 * int'(quad.y[1:0]) + i / 2) + 2 * int'(quad.x[1:0]) + i % 2;
+        result[32*i +: 32] = depth[32*pixel +: 32];
+      end
+      return result;
+    endfunction
+
     function quad_outcome_t apply(quad_t quad);
       quad_outcome_t outcome;
       slice_cfg_t    cfg;

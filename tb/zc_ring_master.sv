@@ -96,7 +96,10 @@ package zc_ring_master;
     // Match a packet from ring_out against the oldest request; returns an error or "".
     function string receive(ring_packet_t packet, longint unsigned ring_cycle);
       flight_t head;
-      while (in_flight.size() > 0 && in_flight[0].optional && !answers(in_flight[0], packet)) begin
+      // every packet takes the same number of cycles, so an optional request whose answer
+      // is not due now was lost
+      while (in_flight.size() > 0 && in_flight[0].optional
+             && (!answers(in_flight[0], packet) || (round_trip != 0 && ring_cycle - in_flight[0].sent != round_trip))) begin
         mark_lost();
       end
       if (in_flight.size() == 0) begin

@@ -10,6 +10,10 @@ package zc_scoreboard;
     int unsigned     ordinal;
     longint unsigned accepted;
     bit              timed;
+    longint unsigned arrival;
+    longint unsigned older[4];
+    quad_t           quad;
+    logic [127:0]    old_depth;
   } owed_result_t;
 
   class scoreboard;
@@ -46,6 +50,12 @@ package zc_scoreboard;
     // L2 contents written by complete bursts; a tile lives on port addr[0]
     tile_line_t l2_store[tile_addr_t];
 
+    // Results of quads that share a pixel leave in arrival order: each quad remembers the
+    // last older quad on each of its pixels, which must have returned first.
+    longint unsigned last_on_pixel[logic [TILE_ADDR_W+5:0]];
+    bit              in_flight[longint unsigned];
+    longint unsigned arrival;
+
     // owner slice of each tile address that a quad reached
     logic [2:0] owner[tile_addr_t];
 
@@ -62,6 +72,7 @@ package zc_scoreboard;
         end
       end
       accepted = 0;
+      arrival = 0;
       completed = 0;
       reads = 0;
       writebacks = 0;
@@ -89,6 +100,8 @@ package zc_scoreboard;
     // quad taken at the quad port, in beat and lane order
     function void accept(quad_t quad, longint unsigned cycle, bit timed);
       quad_outcome_t outcome;
+      logic [127:0]  old_depth;
+      old_depth = model.quad_depths(quad);
       outcome = model.apply(quad);
       if (owed[outcome.slice][quad.tag].owed) begin
         fail($sformatf("testbench sent tag %0d to slice %0d while it was outstanding", quad.tag, outcome.slice));
@@ -99,6 +112,22 @@ package zc_scoreboard;
       owed[outcome.slice][quad.tag].ordinal = outcome.ordinal;
       owed[outcome.slice][quad.tag].accepted = cycle;
       owed[outcome.slice][quad.tag].timed = timed;
+      owed[outcome.slice][quad.tag].quad = quad;
+      owed[outcome.slice][quad.tag].old_depth = old_depth;
+      arrival++;
+      owed[outcome.slice][quad.tag].arrival = arrival;
+      for (int i = 0; i < 4; i++) begin
+        logic [TILE_ADDR_W+5:0] key;
+        key = {outcome.addr, 6'(8 * (2 * quad.y[1:0] + i / 2) + 2 * quad.x[1:0] + i % 2)};
+        owed[outcome.slice][quad.tag].older[i] = 0;
+        if (quad.coverage[i]) begin
+          if (last_on_pixel.exists(key)) begin
+            owed[outcome.slice][quad.tag].older[i] = last_on_pixel[key];
+          end
+          last_on_pixel[key] = arrival;
+        end
+      end
+      in_flight[arrival] = 1'b1;
       outstanding[outcome.slice]++;
       outstanding_total++;
       owner[outcome.addr] = outcome.slice;
@@ -116,7 +145,18 @@ package zc_scoreboard;
       if (mask !== owed[slice][tag].mask) begin
         fail($sformatf("slice %0d tag %0d tile %07h accepted at cycle %0d: mask expected %b, seen %b",
                        slice, tag, addr, owed[slice][tag].accepted, owed[slice][tag].mask, mask));
+        $display("  quad x %0d y %0d coverage %b func %0d, new depths %h, depths before it %h",
+                 owed[slice][tag].quad.x, owed[slice][tag].quad.y, owed[slice][tag].quad.coverage,
+                 model.node[slice].applied.func, owed[slice][tag].quad.depth, owed[slice][tag].old_depth);
       end
+      for (int i = 0; i < 4; i++) begin
+        if (in_flight.exists(owed[slice][tag].older[i])) begin
+          fail($sformatf("slice %0d tag %0d tile %07h left before an older quad on the same pixel",
+                         slice, tag, addr));
+          break;
+        end
+      end
+      in_flight.delete(owed[slice][tag].arrival);
       latency = int'(cycle - owed[slice][tag].accepted);
       if (latency_on && owed[slice][tag].timed) begin
         latency_count++;
@@ -144,6 +184,7 @@ package zc_scoreboard;
 
     // a core reset discards every quad in the block
     function void drop_owed();
+      in_flight.delete();
       for (int s = 0; s < NUM_SLICES; s++) begin
         outstanding[s] = 0;
         for (int t = 0; t < (1 << TAG_W); t++) begin

@@ -930,20 +930,23 @@ module zc_tb;
     flush_and_check();
   endtask
 
-  // wait for an open writeback burst, or for fills owed and no burst
-  task automatic wait_l2_state(bit want_burst, int unsigned limit);
+  // wait for a writeback burst two to five beats in, and for fills owed or not
+  task automatic wait_l2_state(bit want_burst, bit want_fills, int unsigned limit);
     longint unsigned start;
     bit              found;
+    bit              burst;
+    int unsigned     owed;
     start = cycle;
     found = 1'b0;
     while (!found && cycle - start < limit) begin
       @(negedge clk);
+      burst = (u_l2_0.burst_beats >= 2 && u_l2_0.burst_beats <= 5) || (u_l2_1.burst_beats >= 2 && u_l2_1.burst_beats <= 5);
+      owed = u_l2_0.fills.size() + u_l2_1.fills.size();
       if (want_burst) begin
-        found = (u_l2_0.burst_beats >= 2 && u_l2_0.burst_beats <= 5 && u_l2_1.fills.size() + u_l2_0.fills.size() > 0)
-             || (u_l2_1.burst_beats >= 2 && u_l2_1.burst_beats <= 5 && u_l2_1.fills.size() + u_l2_0.fills.size() > 0);
+        found = burst && (owed > 0) == want_fills;
       end
       else begin
-        found = u_l2_0.burst_beats == 0 && u_l2_1.burst_beats == 0 && u_l2_0.fills.size() + u_l2_1.fills.size() >= 2;
+        found = u_l2_0.burst_beats == 0 && u_l2_1.burst_beats == 0 && owed >= 2;
       end
     end
     if (!found) begin
@@ -966,7 +969,7 @@ module zc_tb;
     for (int i = 0; i < 800; i++) begin
       u_quads.push(source.pool_beat(60));
     end
-    wait_l2_state(1'b1, 6000);
+    wait_l2_state(1'b1, 1'b1, 6000);
     interrupted = u_l2_0.burst_beats != 0 ? u_l2_0.burst_addr : u_l2_1.burst_addr;
     $display("core reset during the writeback of tile %07h with %0d fills owed", interrupted,
              u_l2_0.fills.size() + u_l2_1.fills.size());
@@ -985,7 +988,7 @@ module zc_tb;
     core_reset_end();
 
     // with fills owed and no burst open
-    wait_l2_state(1'b0, 6000);
+    wait_l2_state(1'b0, 1'b1, 6000);
     core_reset_begin();
     clocks(CORE_RESET_CYCLES);
     for (int i = 0; i < 300; i++) begin
@@ -1003,7 +1006,7 @@ module zc_tb;
       void'(master.post(4'(s), 1'b1, REG_COMMAND, 32'h1));
     end
     u_ring.drain();
-    wait_l2_state(1'b1, 3000);
+    wait_l2_state(1'b1, 1'b0, 3000);
     core_reset_begin();
     clocks(CORE_RESET_CYCLES);
     core_reset_end();
@@ -1043,8 +1046,9 @@ module zc_tb;
   // ring_rst_n alone in mid-traffic, with a copy perhaps under way
   task automatic test_ring_reset();
     logic [31:0] value;
-    int unsigned early;
-    int unsigned late;
+    int unsigned     early;
+    int unsigned     late;
+    longint unsigned lost_before;
     bring_up(surface_of(SWIZZLE_MORTON, 28'h090_0000, 10'd0));
     set_latency(20, 4);
     set_backpressure(15, 10, 5);
@@ -1072,15 +1076,17 @@ module zc_tb;
     ring_clocks(RING_RESET_CYCLES);
     #1.117;
     ring_rst_n = 1'b1;
+    lost_before = master.packets_lost;
 
     // a packet in the first ring cycle after the reset may be lost, one in the eighth is not
-    early = master.post(4'd5, 1'b0, REG_STATUS, '0, 1'b1);
+    early = master.post(4'd5, 1'b0, REG_SURF_BASE, '0, 1'b1);
     ring_clocks(7);
     late = master.post(4'd5, 1'b0, REG_STATUS, '0);
     u_ring.wait_answer(early, value);
-    if (!master.was_lost(early) && value[STATUS_DIFFERS] !== 1'b1) begin
-      sb.fail($sformatf("slice 5 status %08h in the first cycle after a ring reset", value));
+    if (!master.was_lost(early) && value !== 32'd0) begin
+      sb.fail($sformatf("slice 5 SURF_BASE reads %08h in the first cycle after a ring reset", value));
     end
+    $display("ring packet in the first cycle after the ring reset %s", master.packets_lost > lost_before ? "lost" : "answered");
     u_ring.wait_answer(late, value);
     if (value[STATUS_DIFFERS] !== 1'b1) begin
       sb.fail($sformatf("slice 5 status %08h after a ring reset, differs should be set", value));

@@ -1,7 +1,8 @@
 # gatesyn script for a hardened block: gatesyn tools/synth.tcl
 #
 # Environment: FLOW_HOME, SYNTH_TOP, SYNTH_FILES, SYNTH_SDC, SYNTH_OUT (folder),
-# SYNTH_THREADS, SYNTH_CLOCK_GATE, SYNTH_EFFORT.
+# SYNTH_THREADS, SYNTH_CLOCK_GATE, SYNTH_EFFORT, and SYNTH_RESETS (the reset
+# inputs, optional).
 
 source flow/lib/platform.tcl
 
@@ -23,6 +24,9 @@ set_tie_cells -high $platform_tie_high -low $platform_tie_low
 
 # sources
 read_rtl -top $top {*}$::env(SYNTH_FILES)
+if {[info exists ::env(SYNTH_RESETS)]} {
+  set_reset_inputs $::env(SYNTH_RESETS)
+}
 
 # Every module stays, and logic is optimised across the borders, so cells keep
 # their unit's name without costing time.
@@ -48,12 +52,15 @@ report_estimate -path_count 4 > [file join $out synth_estimate.txt]
 report_cell_usage -flat > [file join $out synth_cells.txt]
 report_checks -path_count 20 > [file join $out synth_paths.txt]
 
-# Cells by unit: the first level of each instance path
+# Cells by unit: the first level of each instance path (levels of kept
+# modules part at a slash, the rest at a dot)
 set counts [dict create]
 set areas [dict create]
 foreach cell [get_cells *] {
   set name [get_full_name $cell]
-  set unit [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "(top)"}]
+  if {![regexp {^([^./]+)[./]} $name -> unit]} {
+    set unit "(top)"
+  }
   dict incr counts $unit
   if {![dict exists $areas $unit]} {
     dict set areas $unit 0.0

@@ -6,13 +6,17 @@
     "rtl/zc_sram_64x64.sv",
     "rtl/zc_clock_gate.sv",
     "rtl/zc_sync.sv",
+    "rtl/zs_first_one.sv",
+    "rtl/zs_round_robin.sv",
+    "rtl/zs_queue.sv",
     "rtl/zs_bist_collar.sv",
     "rtl/zs_ingress.sv",
     "rtl/zs_group.sv",
     "rtl/zs_rob.sv",
     "rtl/zs_tags.sv",
-    "rtl/zs_depth_store.sv",
+    "rtl/zs_issue.sv",
     "rtl/zs_depth_test.sv",
+    "rtl/zs_depth_store.sv",
     "rtl/zs_miss.sv",
     "rtl/zs_ring_node.sv",
     "rtl/zc_slice.sv"
@@ -30,14 +34,23 @@
     "top": "zc_tb",
     "instance": "dut.u_slice_0",
     "files": [
+      "rtl/zc_port_fifo.sv",
       "rtl/zc_reset_sync.sv",
       "rtl/zc_clock_ctrl.sv",
       "rtl/zc_distributor.sv",
+      "rtl/zc_results.sv",
       "rtl/zc_l2_xbar.sv",
-      "rtl/zc_ring_root.sv",
       "rtl/zc_mbist.sv",
+      "rtl/zc_ring_root.sv",
       "rtl/zc_top.sv",
       "model/zc_model.sv",
+      "tb/zc_ring_master.sv",
+      "tb/zc_scoreboard.sv",
+      "tb/zc_stimulus.sv",
+      "tb/zc_quad_driver.sv",
+      "tb/zc_result_monitor.sv",
+      "tb/zc_l2_port.sv",
+      "tb/zc_ring_driver.sv",
       "tb/zc_tb.sv"
     ],
     "inc": [],

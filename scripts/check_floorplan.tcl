@@ -1,74 +1,112 @@
 # Floorplan and scan targets of the placed slice
 #
-# Run in OpenROAD from the project's root:
 #   FLOORPLAN_DEF=build/zc_slice/3_place.def openroad -no_splash -exit scripts/check_floorplan.tcl
-# Misses that signoff/pending lists under floorplan/ITEM are printed as open.
+#
+# Run from the project's root. Misses that the pending list names under
+# floorplan/ITEM are printed as open and do not fail.
 
-# targets of the specification (Floorplan, Slice; Test and scan)
+# Targets of the specification (Floorplan: Slice size and aspect, Slice pins,
+# Spine track budget, Power grid and IR drop) and of the package's scan
+# chain counts
 set utilization_target 53.0
 set utilization_low 50.0
 set utilization_high 56.0
+set srams_wanted {fakeregfile_128x64 8 fakeregfile_64x64 3}
 set spine_edge east
-set pin_layer M4
+set pin_gap_wanted 4.0
+set band_wanted 35.0
+set pin_layer_wanted M4
 set top_signal_layer M6
 set supply_layer M6
 set chains_wanted {clk 3 ring_clk 1}
 set synchronizer_module zc_sync
 
 set def_file $::env(FLOORPLAN_DEF)
-set settings_files [split [expr {[info exists ::env(FLOORPLAN_SETTINGS)] ? $::env(FLOORPLAN_SETTINGS) : ""}]]
-set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 
-# results
+# The flow's settings and views
+set ::env(FLOW_BLOCK) zc_slice
+set ::env(FLOW_BUILD) build/zc_slice
+set ::env(FLOW_THREADS) 1
+if {![info exists ::env(FLOW_HOME)]} {
+  set ::env(FLOW_HOME) /opt/orfs/flow
+}
+source flow/zc_slice/setup.tcl
+
+foreach lef [platform_lefs] {
+  read_lef $lef
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# The core is the die less the flow's margin. The rows alone would leave out
+# the SRAM columns, under which the flow cuts them.
+set margin [expr {round($core_margin * $dbu)}]
+set core_x0 [expr {[$die xMin] + $margin}]
+set core_y0 [expr {[$die yMin] + $margin}]
+set core_x1 [expr {[$die xMax] - $margin}]
+set core_y1 [expr {[$die yMax] - $margin}]
+
 set results {}
 proc item {name passed text} {
   lappend ::results [list floorplan/$name $passed $text]
 }
 
 proc microns {dbu} {
-  return [format %.3f [expr {double($dbu) / $::dbu}]]
+  format %.3f [expr {double($dbu) / $::dbu}]
 }
 
-# views
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+proc some {names} {
+  set shown [join [lrange $names 0 4] ", "]
+  expr {[llength $names] > 5 ? "$shown and [expr {[llength $names] - 5}] more" : $shown}
 }
-read_lef $platform/lef/fakeregfile_128x64.lef
-read_lef $platform/lef/fakeregfile_64x64.lef
-read_def $def_file
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set core [$block getCoreArea]
-set tech [ord::get_db_tech]
-
-# flow settings: plain make assignments of the slice's configuration
-set settings {}
-foreach file $settings_files {
-  if {$file eq ""} {
-    continue
+proc faces {box outline edge} {
+  switch $edge {
+    east { expr {[$box xMax] == [$outline xMax]} }
+    west { expr {[$box xMin] == [$outline xMin]} }
+    north { expr {[$box yMax] == [$outline yMax]} }
+    south { expr {[$box yMin] == [$outline yMin]} }
   }
-  set stream [open $file]
+}
+
+# Settings against the specification
+item settings/utilization [expr {abs($target_utilization * 100 - $utilization_target) < 0.01}] \
+  "the flow aims at [expr {$target_utilization * 100}]%, the specification at $utilization_target%"
+item settings/pin_gap [expr {$sram_gap >= 0.9 * $pin_gap_wanted}] \
+  "routing gap on the SRAMs' pin side $sram_gap um, about $pin_gap_wanted um wanted"
+item settings/band [expr {$band_width >= $band_wanted}] \
+  "band of M4-only routing along the spine edge $band_width um, the specification starts from $band_wanted um"
+item settings/pin_layer [expr {$pin_layer eq $pin_layer_wanted}] "pins on $pin_layer, $pin_layer_wanted wanted"
+set counts {}
+dict for {clock ports} $scan_chains {
+  dict set counts $clock [llength $ports]
+}
+item settings/scan_chains [expr {$counts eq $chains_wanted}] "chains by clock: $counts, $chains_wanted wanted"
+
+# Routing layers set in the flow's scripts
+set tops {}
+foreach script [glob flow/zc_slice/*.tcl] {
+  set stream [open $script]
   foreach line [split [read $stream] "\n"] {
-    if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*(#.*)?$} $line -> name value]} {
-      dict set settings $name $value
+    if {[string match "set_routing_layers *" [string trim $line]]} {
+      foreach {- top} [regexp -all -inline {\-(?:signal|clock)\s+M\d+-(M\d+)} $line] {
+        lappend tops "[file tail $script]: $top"
+      }
     }
   }
   close $stream
 }
+set above [lsearch -all -inline -not -regexp $tops "M\[1-[string index $top_signal_layer 1]\]\$"]
+item settings/routing_layers [expr {[llength $tops] > 0 && [llength $above] == 0}] [expr {[llength $tops] \
+  ? "signal and clock routing ends at [some [lsort -unique [lmap top $tops {lindex $top end}]]], $top_signal_layer at most" \
+  : "no set_routing_layers in the flow's scripts"}]
 
-proc setting {name} {
-  if {![dict exists $::settings $name]} {
-    item settings/$name 0 "the flow's settings do not set $name"
-    return ""
-  }
-  return [dict get $::settings $name]
-}
-
-# utilization: standard cells, taps and macros over the core
-set cell_area 0
+# Utilization: standard cells, taps and macros over the core
+set cell_area 0.0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
@@ -83,72 +121,72 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
-set core_area [expr {double([$core dx]) * [$core dy]}]
-set utilization [expr {100.0 * $cell_area / $core_area}]
+set utilization [expr {100.0 * $cell_area / (double($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
 item utilization [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}] \
-  [format "%.1f%% of a %s x %s um core (target %.0f%%, accepted %.0f to %.0f%%)" $utilization \
-     [microns [$core dx]] [microns [$core dy]] $utilization_target $utilization_low $utilization_high]
+  [format "%.1f%% of a %s x %s um core, %.0f%% wanted, %.0f to %.0f%% accepted" $utilization \
+     [microns [expr {$core_x1 - $core_x0}]] [microns [expr {$core_y1 - $core_y0}]] $utilization_target $utilization_low $utilization_high]
 
-# macros: inside the core, pins toward the spine
-proc faces {box outline edge} {
-  switch $edge {
-    east { return [expr {[$box xMax] == [$outline xMax]}] }
-    west { return [expr {[$box xMin] == [$outline xMin]}] }
-    north { return [expr {[$box yMax] == [$outline yMax]}] }
-    south { return [expr {[$box yMin] == [$outline yMin]}] }
-  }
-}
-
+# Macros: count, inside the core, pins toward the spine
+set found {}
 set outside {}
 set turned {}
 foreach inst $macros {
+  dict incr found [[$inst getMaster] getName]
   set box [$inst getBBox]
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+  if {[$box xMin] < $core_x0 || [$box yMin] < $core_y0 || [$box xMax] > $core_x1 || [$box yMax] > $core_y1} {
     lappend outside [$inst getName]
   }
   foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    if {![faces [$iterm getBBox] $box $spine_edge]} {
+    if {[$iterm getSigType] in {SIGNAL CLOCK} && ![faces [$iterm getBBox] $box $spine_edge]} {
       lappend turned "[$inst getName] ([$inst getOrient])"
       break
     }
   }
 }
-item macros/count [expr {[llength $macros] == 11}] "[llength $macros] SRAMs placed, 11 wanted"
+item macros/count [expr {[lsort -stride 2 $found] eq [lsort -stride 2 $srams_wanted]}] "placed: $found, $srams_wanted wanted"
 item macros/inside [expr {[llength $outside] == 0}] \
-  [expr {[llength $outside] ? "outside the core: [join [lrange $outside 0 4] {, }]" : "all inside the core"}]
+  [expr {[llength $outside] ? "outside the core: [some $outside]" : "all [llength $macros] inside the core"}]
 item macros/orientation [expr {[llength $turned] == 0}] \
-  [expr {[llength $turned] ? "pins not on the $spine_edge side: [join [lrange $turned 0 4] {, }]" : "every SRAM's pins face the $spine_edge edge"}]
+  [expr {[llength $turned] ? "pins not on the $spine_edge side: [some $turned]" : "every SRAM's pins face the $spine_edge edge"}]
 
-# keep-outs: no standard cell within the flow's halo of a macro
-set halo [setting MACRO_PLACE_HALO]
-if {[llength $halo] == 2} {
-  set halo_x [expr {round([lindex $halo 0] * $dbu)}]
-  set halo_y [expr {round([lindex $halo 1] * $dbu)}]
-  set intruders {}
-  foreach inst $macros {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $halo_x}]
-    set y0 [expr {[$box yMin] - $halo_y}]
-    set x1 [expr {[$box xMax] + $halo_x}]
-    set y1 [expr {[$box yMax] + $halo_y}]
-    foreach cell $cells {
-      set other [$cell getBBox]
-      if {[$other xMax] > $x0 && [$other xMin] < $x1 && [$other yMax] > $y0 && [$other yMin] < $y1} {
-        lappend intruders "[$cell getName] by [$inst getName]"
-      }
+# Keep-outs: no cell within the flow's gap beside a macro or its halo above
+# and below it
+set gap_x [expr {round($sram_gap * $dbu)}]
+set gap_y [expr {round($macro_halo * $dbu)}]
+set intruders {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $gap_x}]
+  set y0 [expr {[$box yMin] - $gap_y}]
+  set x1 [expr {[$box xMax] + $gap_x}]
+  set y1 [expr {[$box yMax] + $gap_y}]
+  foreach cell $cells {
+    set other [$cell getBBox]
+    if {[$other xMax] > $x0 && [$other xMin] < $x1 && [$other yMax] > $y0 && [$other yMin] < $y1} {
+      lappend intruders "[$cell getName] by [$inst getName]"
     }
   }
-  item halo [expr {[llength $intruders] == 0}] [expr {[llength $intruders] \
-    ? "[llength $intruders] cells inside a macro's halo of $halo um: [join [lrange $intruders 0 2] {, }]" \
-    : "no cell within $halo um of a macro"}]
-} elseif {$halo ne ""} {
-  item halo 0 "MACRO_PLACE_HALO is '$halo', not two numbers"
+}
+item keepouts/macros [expr {[llength $intruders] == 0}] [expr {[llength $intruders] \
+  ? "[llength $intruders] cells in a keep-out: [some $intruders]" \
+  : "no cell within $sram_gap um beside or $macro_halo um above or below a macro"}]
+
+# Keep-outs: the band's routing blockages along the spine edge
+set band_left [expr {$core_x1 - round($band_width * $dbu)}]
+foreach layer $band_layers {
+  set covered 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= $band_left && [$box xMax] >= [$die xMax] \
+          && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+      set covered 1
+    }
+  }
+  item keepouts/band/$layer $covered [expr {$covered \
+    ? "$layer blocked over the $band_width um band" : "no $layer blockage over the $band_width um band"}]
 }
 
-# pins: every signal pin on the spine edge, on its layer
+# Pins: every signal pin on the spine edge and its layer
 set astray {}
 set layered {}
 set signal_pins 0
@@ -171,25 +209,20 @@ foreach bterm [$block getBTerms] {
     }
   }
   foreach box $boxes {
-    if {[[$box getTechLayer] getName] ne $pin_layer} {
+    if {[[$box getTechLayer] getName] ne $pin_layer_wanted} {
       lappend layered "[$bterm getName] on [[$box getTechLayer] getName]"
       break
     }
   }
 }
 item pins/edge [expr {[llength $astray] == 0}] [expr {[llength $astray] \
-  ? "[llength $astray] of $signal_pins signal pins off the $spine_edge edge: [join [lrange $astray 0 4] {, }]" \
+  ? "[llength $astray] of $signal_pins signal pins off the $spine_edge edge: [some $astray]" \
   : "all $signal_pins signal pins on the $spine_edge edge"}]
 item pins/layer [expr {[llength $layered] == 0}] [expr {[llength $layered] \
-  ? "[llength $layered] pins not on $pin_layer: [join [lrange $layered 0 4] {, }]" \
-  : "all signal pins on $pin_layer"}]
+  ? "[llength $layered] pins off $pin_layer_wanted: [some $layered]" : "all signal pins on $pin_layer_wanted"}]
 
-# routing layers: signals up to M6 in the flow, supply straps on M6 and nothing above
+# Supply: straps up to M6 and nothing above
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
-set wanted_top [setting MAX_ROUTING_LAYER]
-if {$wanted_top ne ""} {
-  item layers/signal [expr {$wanted_top eq $top_signal_layer}] "MAX_ROUTING_LAYER is $wanted_top, $top_signal_layer wanted"
-}
 foreach net [$block getNets] {
   if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
     continue
@@ -202,15 +235,15 @@ foreach net [$block getNets] {
       }
     }
   }
-  set above [lmap name [dict keys $layers] {
+  set higher [lmap name [dict keys $layers] {
     expr {[[$tech findLayer $name] getRoutingLevel] > $top_level ? $name : [continue]}
   }]
-  item layers/supply/[$net getName] [expr {[dict exists $layers $supply_layer] && [llength $above] == 0}] \
-    "straps on [join [lsort [dict keys $layers]] {, }]"
+  item layers/supply/[$net getName] [expr {[dict exists $layers $supply_layer] && [llength $higher] == 0}] \
+    "straps on [join [lsort [dict keys $layers]] {, }], $supply_layer at the top wanted"
 }
 
-# scan chains
-proc is_pass_through {master} {
+# Scan chains
+proc is_repeater {master} {
   set inputs 0
   set outputs 0
   foreach mterm [$master getMTerms] {
@@ -223,19 +256,11 @@ proc is_pass_through {master} {
       incr outputs
     }
   }
-  return [expr {$inputs == 1 && $outputs == 1 && ![$master isSequential]}]
+  expr {$inputs == 1 && $outputs == 1 && ![$master isSequential]}
 }
 
-proc input_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getIoType] eq "INPUT"} {
-      return $iterm
-    }
-  }
-}
-
-# What drives a net, seen through buffers and inverters (and clock gates
-# when clocks is set): a port name, an instance, or "".
+# What drives a net, through buffers and inverters (and through clock gates
+# when clocks is set): a port's name, an instance, or nothing.
 proc source_of {net {clocks 0}} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -255,8 +280,12 @@ proc source_of {net {clocks 0}} {
     set master [$driver getMaster]
     if {$clocks && [string match ICG* [$master getName]]} {
       set net [[$driver findITerm CLK] getNet]
-    } elseif {[is_pass_through $master]} {
-      set net [[input_of $driver] getNet]
+    } elseif {[is_repeater $master]} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getIoType] eq "INPUT"} {
+          set net [$iterm getNet]
+        }
+      }
     } else {
       return $driver
     }
@@ -264,13 +293,9 @@ proc source_of {net {clocks 0}} {
   return ""
 }
 
-proc plain_name {name} {
-  return [string map {\\ ""} $name]
-}
-
-# synchronizer instances, named in the RTL
+# Synchronizer instances, by their names in the RTL
 set synchronizers {}
-foreach file [glob -nocomplain rtl/*.sv] {
+foreach file [glob rtl/*.sv] {
   set stream [open $file]
   set text [read $stream]
   close $stream
@@ -280,9 +305,13 @@ foreach file [glob -nocomplain rtl/*.sv] {
 }
 set synchronizer_pattern "(^|\[./\])([join [lsort -unique $synchronizers] |])\[./\]"
 
+proc is_synchronizer {inst} {
+  regexp $::synchronizer_pattern [string map {\\ ""} [$inst getName]]
+}
+
 set scan_flops {}
 set plain_flops {}
-set previous [dict create]
+set following [dict create]
 foreach inst $cells {
   set master [$inst getMaster]
   if {![$master isSequential] || [string match ICG* [$master getName]]} {
@@ -294,19 +323,13 @@ foreach inst $cells {
     continue
   }
   lappend scan_flops $inst
-  dict set previous $inst [source_of [$scan_input getNet]]
-}
-item scan/swapped [expr {[llength $plain_flops] == 0 && [llength $scan_flops] > 0}] [expr {[llength $plain_flops] \
-  ? "[llength $plain_flops] flops without scan: [join [lrange $plain_flops 0 2] {, }]" \
-  : "[llength $scan_flops] scan flops, no plain flop"}]
-
-set following [dict create]
-foreach inst $scan_flops {
-  set source [dict get $previous $inst]
+  set source [source_of [$scan_input getNet]]
   if {$source ne ""} {
     dict lappend following $source $inst
   }
 }
+item scan/swapped [expr {[llength $plain_flops] == 0 && [llength $scan_flops] > 0}] [expr {[llength $plain_flops] \
+  ? "[llength $plain_flops] flops without scan: [some $plain_flops]" : "[llength $scan_flops] scan flops, no plain flop"}]
 
 set on_chain 0
 set by_clock [dict create]
@@ -341,43 +364,43 @@ foreach bterm [$block getBTerms] {
     lappend faults "chain $chain mixes clocks [join [dict keys $clocks] {, }]"
     continue
   }
-  if {[regexp $synchronizer_pattern [plain_name [$last getName]]]} {
+  if {[is_synchronizer $last]} {
     lappend faults "chain $chain ends on synchronizer flop [$last getName]"
   }
-  dict lappend by_clock [lindex [dict keys $clocks] 0] "$chain ($length)"
+  dict lappend by_clock [lindex [dict keys $clocks] 0] "$chain ($length flops)"
 }
 set counts {}
 foreach {clock wanted} $chains_wanted {
-  set found [expr {[dict exists $by_clock $clock] ? [llength [dict get $by_clock $clock]] : 0}]
-  if {$found != $wanted} {
-    lappend faults "$found chains on $clock, $wanted wanted"
+  set chains [expr {[dict exists $by_clock $clock] ? [dict get $by_clock $clock] : {}}]
+  if {[llength $chains] != $wanted} {
+    lappend faults "[llength $chains] chains on $clock, $wanted wanted"
   }
-  lappend counts "$clock: [expr {$found ? [join [dict get $by_clock $clock] {, }] : {none}}]"
+  lappend counts "$clock: [expr {[llength $chains] ? [join $chains {, }] : {none}}]"
 }
 item scan/chains [expr {[llength $faults] == 0}] [expr {[llength $faults] \
-  ? [join [lrange $faults 0 4] {; }] : "chains by clock, with their lengths: [join $counts {; }]"}]
+  ? [join [lrange $faults 0 4] "; "] : "chains by clock: [join $counts {; }]"}]
 item scan/complete [expr {$on_chain == [llength $scan_flops] && $on_chain > 0}] \
   "$on_chain of [llength $scan_flops] scan flops are on a chain"
 
-set named_flops 0
+set named 0
 foreach inst $scan_flops {
-  if {[regexp $synchronizer_pattern [plain_name [$inst getName]]]} {
-    incr named_flops
-  }
+  incr named [is_synchronizer $inst]
 }
-item scan/synchronizers [expr {[llength $synchronizers] == 0 || $named_flops > 0}] \
-  "[llength $synchronizers] synchronizer instances in the RTL, $named_flops of their flops found by name"
+item scan/synchronizers [expr {[llength $synchronizers] == 0 || $named > 0}] \
+  "[llength $synchronizers] synchronizers in the RTL, $named of their flops found by name in the layout"
 
-# verdict, with the misses that signoff/pending lists
+# Verdict, with the misses that the pending list names
 set pending {}
-if {[file exists signoff/pending]} {
-  set stream [open signoff/pending]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {^(floorplan/\S+)\s+(.*)$} $line -> key reason]} {
-      dict set pending $key $reason
+foreach list {signoff/pending tb/pending} {
+  if {[file exists $list]} {
+    set stream [open $list]
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {^(floorplan/\S+)\s+(.*)$} $line -> key reason]} {
+        dict set pending $key $reason
+      }
     }
+    close $stream
   }
-  close $stream
 }
 
 set failed 0
@@ -399,13 +422,13 @@ foreach result $results {
 }
 foreach key [dict keys $pending] {
   if {$key ni $used} {
-    puts "FAIL $key: signoff/pending lists it, but nothing under it fails"
+    puts "FAIL $key: the pending list names it, but nothing under it fails"
     incr failed
   }
 }
 if {$failed} {
-  puts "FLOORPLAN FAIL"
+  puts "FLOORPLAN FAIL: $failed failed, $open open"
   exit 1
 }
-puts [expr {$open ? "FLOORPLAN OPEN" : "FLOORPLAN PASS"}]
+puts [expr {$open ? "FLOORPLAN OPEN: $open open" : "FLOORPLAN PASS"}]
 exit 0

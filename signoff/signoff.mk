@@ -11,8 +11,6 @@ SLICE_PLACED_DEF ?= build/zc_slice/3_place.def
 TOP_PLACED_DEF ?= build/zc_top/3_place.def
 TOP_SYNTH_NETLIST ?= build/zc_top/synth.v
 
-OPENROAD_EXE_FOR_CHECKS ?= openroad
-
 $(SIGNOFF_WORK):
 	mkdir -p $@
 
@@ -52,8 +50,9 @@ signoff-early-top: | $(SIGNOFF_WORK)
 
 # Floorplan and scan targets of the placed slice
 check-floorplan: | $(SIGNOFF_WORK)
-	$(OPENROAD_EXE_FOR_CHECKS) -no_splash -threads 1 -exit scripts/check_floorplan.tcl \
-	  -def $(SLICE_PLACED_DEF)
+	FLOORPLAN_DEF=$(SLICE_PLACED_DEF) openroad -no_splash -threads 1 -exit scripts/check_floorplan.tcl \
+	  > $(SIGNOFF_WORK)/floorplan.log 2>&1 || { grep -v '^\[' $(SIGNOFF_WORK)/floorplan.log; exit 1; }
+	grep -v '^\[' $(SIGNOFF_WORK)/floorplan.log
 
 check-floorplan-selftest: | $(SIGNOFF_WORK)
 	tclsh tests/cases/floorplan_pin_moved.tcl $(SLICE_PLACED_DEF) $(SIGNOFF_WORK)/floorplan_pin_moved.def

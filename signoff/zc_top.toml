@@ -43,13 +43,17 @@ model = [
   "rtl/zc_sram_64x64.sv",
   "rtl/zc_clock_gate.sv",
   "rtl/zc_sync.sv",
+  "rtl/zs_first_one.sv",
+  "rtl/zs_round_robin.sv",
+  "rtl/zs_queue.sv",
   "rtl/zs_bist_collar.sv",
   "rtl/zs_ingress.sv",
   "rtl/zs_group.sv",
   "rtl/zs_rob.sv",
   "rtl/zs_tags.sv",
-  "rtl/zs_depth_store.sv",
+  "rtl/zs_issue.sv",
   "rtl/zs_depth_test.sv",
+  "rtl/zs_depth_store.sv",
   "rtl/zs_miss.sv",
   "rtl/zs_ring_node.sv",
   "rtl/zc_slice.sv",

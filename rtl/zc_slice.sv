@@ -139,7 +139,7 @@ module zc_slice
   logic  in_clk;
 
   assign accept = quad_valid && quad_ready;
-  assign quad_ready = quad_ready_q && !rst;
+  assign quad_ready = quad_ready_q;
 
   zc_clock_gate u_in_gate (
     .clk         (clk),
@@ -256,9 +256,7 @@ module zc_slice
   logic [3:0]             rob_index;
   logic [2:0]             rob_set;
   logic [TILE_ADDR_W-1:0] rob_tile;
-  logic [DEPTH_W-1:0]     rob_depth;
   logic [COV_W-1:0]       rob_coverage;
-  logic [TAG_W-1:0]       rob_tag;
   logic [3:0]             rob_group;
   logic                   rob_clk;
 
@@ -275,9 +273,7 @@ module zc_slice
       rob_index <= addr_index;
       rob_set <= {addr_key[KEY_X_W], addr_key[1:0]};
       rob_tile <= addr_tile;
-      rob_depth <= addr_quad.depth;
       rob_coverage <= addr_quad.coverage;
-      rob_tag <= addr_quad.tag;
     end
   end
 
@@ -357,13 +353,14 @@ module zc_slice
     .free_entry       (free_entry),
     .rob_available    (rob_available),
     .rob_empty        (rob_empty),
+    .group_depth      (addr_quad.depth),
+    .group_coverage   (addr_quad.coverage),
+    .group_tag        (addr_quad.tag),
     .write_valid      (join_valid),
     .write_entry      (rob_entry),
     .write_group      (rob_group),
     .write_index      (rob_index),
-    .write_depth      (rob_depth),
     .write_coverage   (rob_coverage),
-    .write_tag        (rob_tag),
     .enqueue_valid    (enqueue_valid),
     .enqueue_entry    (enqueue_entry),
     .enqueue_group    (enqueue_group),
@@ -554,7 +551,6 @@ module zc_slice
   );
 
   // results
-  logic             result_out_valid;
   logic             result_backlog;
   logic [3:0]       result_count;
 
@@ -567,15 +563,13 @@ module zc_slice
     .scan_en    (scan_en),
     .push_valid (write_valid),
     .push_data  ({write_tag, write_pass}),
-    .out_valid  (result_out_valid),
+    .out_valid  (result_valid),
     .out_data   ({result_tag, result_mask}),
     .out_ready  (result_ready),
     .count      (result_count)
   );
 
   assign result_backlog = (result_count > 4'd1);
-
-  assign result_valid = result_out_valid && !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -585,18 +579,9 @@ module zc_slice
     end
   end
 
-  // memory response edge register
+  // memory response edge register; the beat's data goes straight into the fill buffer
   logic                 response_valid;
   logic [MISS_ID_W-1:0] response_id;
-  logic [LINE_W-1:0]    response_data;
-  logic                 response_clk;
-
-  zc_clock_gate u_response_gate (
-    .clk         (clk),
-    .enable      (mem_rsp_valid),
-    .test_enable (scan_en),
-    .gated_clk   (response_clk)
-  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -606,16 +591,13 @@ module zc_slice
     end
   end
 
-  always_ff @(posedge response_clk) begin
+  always_ff @(posedge clk) begin
     if (mem_rsp_valid) begin
       response_id <= mem_rsp_id;
-      response_data <= mem_rsp_data;
     end
   end
 
   // miss buffers and memory link
-  logic request_valid;
-
   zs_miss u_miss (
     .clk               (clk),
     .rst               (rst),
@@ -642,12 +624,13 @@ module zc_slice
     .fill_done         (fill_done),
     .fill_done_group   (fill_done_group),
     .fill_done_slot    (fill_done_slot),
+    .response_arriving (mem_rsp_valid && !rst),
+    .response_data     (mem_rsp_data),
     .response_valid    (response_valid),
     .response_id       (response_id),
-    .response_data     (response_data),
     .response_credit   (mem_rsp_credit),
     .response_dropped  (response_dropped),
-    .request_valid     (request_valid),
+    .request_valid     (mem_req_valid),
     .request_ready     (mem_req_ready),
     .request_write     (mem_req_write),
     .request_addr      (mem_req_addr),
@@ -655,8 +638,6 @@ module zc_slice
     .request_data      (mem_req_data),
     .memory_idle       (memory_idle)
   );
-
-  assign mem_req_valid = request_valid && !rst;
 
   // admission
   logic in_flight;
@@ -718,10 +699,11 @@ module zc_slice
   assert property (@(posedge clk) disable iff (rst)
     $past(on_time, 4) |-> (write_valid && write_entry == $past(select_entry, 4)));
   assert property (@(posedge clk) disable iff (rst)
-    (write_valid && !result_backlog && (!result_out_valid || result_ready)) |=> (result_valid && result_tag == $past(write_tag)));
+    (write_valid && !result_backlog && (!result_valid || result_ready)) |=> (result_valid && result_tag == $past(write_tag)));
 
-  // nothing is taken or offered in reset
-  assert property (@(posedge clk) rst |-> (!quad_ready && !result_valid && !mem_req_valid));
+  // nothing is taken or offered in reset; the ports are registered, so this holds from the
+  // second cycle of rst, and in the first the top's side is already one retiming stage into reset
+  assert property (@(posedge clk) (rst && $past(rst)) |-> (!quad_ready && !result_valid && !mem_req_valid));
 
   // payload reads feed DATA in the next cycle
   assert property (@(posedge clk) disable iff (rst) read_valid |=> u_depth_store.data_valid);

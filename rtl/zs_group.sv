@@ -166,24 +166,20 @@ module zs_group
       if (rst) begin
         valid_q <= 1'b0;
         count_q <= '0;
-        bitmap_q <= '0;
         probe_needed_q <= 1'b0;
         resident_q <= 1'b0;
       end else if (allocate[g]) begin
         valid_q <= 1'b1;
         count_q <= COUNT_W'(1);
-        bitmap_q <= set_bits;
         probe_needed_q <= 1'b1;
         resident_q <= 1'b0;
       end else if (close[g]) begin
         valid_q <= 1'b0;
-        bitmap_q <= '0;
         probe_needed_q <= 1'b0;
         resident_q <= 1'b0;
       end else begin
         if (join_now[g] || completing) begin
           count_q <= count_q + COUNT_W'(join_now[g]) - COUNT_W'(completing);
-          bitmap_q <= (bitmap_q & ~(completing ? clear_bits : '0)) | (join_now[g] ? set_bits : '0);
         end
         if (probed) begin
           probe_needed_q <= 1'b0;
@@ -191,6 +187,15 @@ module zs_group
         if ((probed && probe_hit) || filled) begin
           resident_q <= 1'b1;
         end
+      end
+    end
+
+    // an empty group has an empty bitmap, so a new group starts from this quad alone
+    always_ff @(posedge gated_clk) begin
+      if (allocate[g]) begin
+        bitmap_q <= set_bits;
+      end else if (join_now[g] || completing) begin
+        bitmap_q <= (bitmap_q & ~(completing ? clear_bits : '0)) | (join_now[g] ? set_bits : '0);
       end
     end
 
@@ -247,11 +252,15 @@ module zs_group
   assign groups_empty = !(|valid);
 
   // lock release, at most one group closes per cycle
+  logic [3:0] close_index;
+
   always_comb begin
     close_valid = |close;
     close_slot = '0;
+    close_index = '0;
     for (int g = 0; g < NUM_GROUPS; g++) begin
       close_slot |= close[g] ? slot[g] : 5'd0;
+      close_index |= close[g] ? 4'(g) : 4'd0;
     end
   end
 
@@ -309,6 +318,8 @@ module zs_group
       retry_tile <= retry_tile_next;
     end
   end
+
+  assert property (@(posedge clk) disable iff (rst) close_valid |-> bitmap[close_index] == '0);
 
   assign group_resident = resident;
   assign group_slot = slot;

@@ -42,10 +42,12 @@ module zs_miss
   output logic [NUM_GROUPS-1:0]    fill_done_group,
   output logic [4:0]               fill_done_slot,
 
-  // memory response, from the slice edge register
+  // memory response: the data goes straight into the fill buffer, the
+  // valid and id a cycle later from the slice edge register
+  input  logic                     response_arriving,
+  input  logic [LINE_W-1:0]        response_data,
   input  logic                     response_valid,
   input  logic [MISS_ID_W-1:0]     response_id,
-  input  logic [LINE_W-1:0]        response_data,
   output logic                     response_credit,
   output logic                     response_dropped,
 
@@ -103,6 +105,7 @@ module zs_miss
   localparam int FILL_W = LINE_W + MISS_ID_W + 3 + 1;
   logic [FILL_CREDITS-1:0][FILL_W-1:0] fill_entry;
   logic [$clog2(FILL_CREDITS)-1:0] fill_read;
+  logic [$clog2(FILL_CREDITS)-1:0] fill_data_write;
   logic [$clog2(FILL_CREDITS)-1:0] fill_write;
   logic [$clog2(FILL_CREDITS+1)-1:0] fill_count;
   logic                         fill_push_beat;
@@ -341,37 +344,49 @@ module zs_miss
   end
 
   for (genvar i = 0; i < FILL_CREDITS; i++) begin : g_fill
-    logic write_here;
-    logic gated_clk;
+    logic                         data_here;
+    logic                         tag_here;
+    logic                         data_clk;
+    logic [LINE_W-1:0]            data_q;
+    logic [FILL_W-LINE_W-1:0]     tag_q;
 
-    assign write_here = fill_push_beat && fill_write == $clog2(FILL_CREDITS)'(i);
+    assign data_here = response_arriving && fill_data_write == $clog2(FILL_CREDITS)'(i);
+    assign tag_here = fill_push_beat && fill_write == $clog2(FILL_CREDITS)'(i);
 
     zc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_here),
+      .enable      (data_here),
       .test_enable (scan_en),
-      .gated_clk   (gated_clk)
+      .gated_clk   (data_clk)
     );
 
-    logic [FILL_W-1:0] entry_q;
-
-    always_ff @(posedge gated_clk) begin
-      if (write_here) begin
-        entry_q <= {!response_accept, response_id, received[response_id][2:0], response_data};
+    always_ff @(posedge data_clk) begin
+      if (data_here) begin
+        data_q <= response_data;
       end
     end
 
-    assign fill_entry[i] = entry_q;
+    always_ff @(posedge clk) begin
+      if (tag_here) begin
+        tag_q <= {!response_accept, response_id, received[response_id][2:0]};
+      end
+    end
+
+    assign fill_entry[i] = {tag_q, data_q};
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_read <= '0;
+      fill_data_write <= '0;
       fill_write <= '0;
       fill_count <= '0;
     end else begin
       if (fill_pop) begin
         fill_read <= fill_read + 1'b1;
+      end
+      if (response_arriving) begin
+        fill_data_write <= fill_data_write + 1'b1;
       end
       if (fill_push_beat) begin
         fill_write <= fill_write + 1'b1;

@@ -1,7 +1,8 @@
 // Reorder buffer of the slice
 //
-// Quads wait here from ROB until they pass WRITE. The payload (depths,
-// coverage, tag) sits in three 64x64 SRAMs; group, quad index, owned pixels
+// Quads wait here from GROUP until they pass WRITE. The payload (depths,
+// coverage, tag) sits in three 64x64 SRAMs, written in GROUP into the entry
+// chosen a cycle ahead; group, quad index, owned pixels
 // and the late-list link sit in flops. A quad that misses its own SELECT cycle
 // joins its group's late list, which issues strictly in arrival order, and a
 // newer quad of the same group and position takes over the pixels it covers.
@@ -18,14 +19,17 @@ module zs_rob
   output logic                     rob_available,
   output logic                     rob_empty,
 
+  // payload of the quad in GROUP
+  input  logic [DEPTH_W-1:0]       group_depth,
+  input  logic [COV_W-1:0]         group_coverage,
+  input  logic [TAG_W-1:0]         group_tag,
+
   // quad in ROB
   input  logic                     write_valid,
   input  logic [5:0]               write_entry,
   input  logic [3:0]               write_group,
   input  logic [3:0]               write_index,
-  input  logic [DEPTH_W-1:0]       write_depth,
   input  logic [COV_W-1:0]         write_coverage,
-  input  logic [TAG_W-1:0]         write_tag,
 
   // late lists
   input  logic                     enqueue_valid,
@@ -267,9 +271,9 @@ module zs_rob
   logic [2:0][63:0] payload_out;
   logic [2:0][63:0] payload_mask;
 
-  assign payload_in[0] = write_depth[63:0];
-  assign payload_in[1] = write_depth[127:64];
-  assign payload_in[2] = {{(64 - COV_W - TAG_W){1'b0}}, write_coverage, write_tag};
+  assign payload_in[0] = group_depth[63:0];
+  assign payload_in[1] = group_depth[127:64];
+  assign payload_in[2] = {{(64 - COV_W - TAG_W){1'b0}}, group_coverage, group_tag};
   assign payload_mask[0] = '1;
   assign payload_mask[1] = '1;
   assign payload_mask[2] = {{(64 - COV_W - TAG_W){1'b0}}, {(COV_W + TAG_W){1'b1}}};
@@ -283,8 +287,8 @@ module zs_rob
       .read_enable  (read_valid && !bist_active),
       .read_addr    (read_entry),
       .read_data    (payload_out[m]),
-      .write_enable (write_valid && !bist_active),
-      .write_addr   (write_entry),
+      .write_enable (group_valid && !bist_active),
+      .write_addr   (free_entry),
       .write_data   (payload_in[m]),
       .write_mask   (payload_mask[m]),
       .bist_active  (bist_active),

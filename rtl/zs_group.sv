@@ -153,7 +153,8 @@ module zs_group
     assign completing = complete_valid && complete_group[g];
     assign probed = probe_done && probe_done_group[g];
     assign filled = fill_done && fill_done_group[g];
-    assign enable = rst || join_now[g] || completing || close[g] || probed || filled;
+    // a wider enable than the update needs, so that it does not wait for the match of all groups
+    assign enable = rst || match[g] || (addr_valid && free_first[g]) || (valid[g] && empty[g]) || completing || probed || filled;
 
     zc_clock_gate u_gate (
       .clk         (clk),
@@ -236,31 +237,53 @@ module zs_group
     end
   end
 
-  // open groups, for admission
+  // open groups, for admission, counted a cycle late
   localparam int OPEN_W = $clog2(NUM_GROUPS) + 1;
   logic [OPEN_W-1:0] open_count;
+  logic              opened;
+  logic              closed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      opened <= 1'b0;
+      closed <= 1'b0;
       open_count <= '0;
-    end else if (open_new || (|close)) begin
-      open_count <= open_count + OPEN_W'(open_new) - OPEN_W'(|close);
+    end else begin
+      opened <= open_new;
+      closed <= |close;
+      if (opened || closed) begin
+        open_count <= open_count + OPEN_W'(opened) - OPEN_W'(closed);
+      end
     end
   end
 
-  assign groups_available = (open_count <= OPEN_W'(NUM_GROUPS - 4));
+  assign groups_available = (open_count <= OPEN_W'(NUM_GROUPS - 5));
   assign groups_empty = !(|valid);
 
-  // lock release, at most one group closes per cycle
+  // lock release, registered; at most one group closes per cycle
+  logic [4:0] close_slot_next;
   logic [3:0] close_index;
 
   always_comb begin
-    close_valid = |close;
-    close_slot = '0;
+    close_slot_next = '0;
     close_index = '0;
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      close_slot |= close[g] ? slot[g] : 5'd0;
+      close_slot_next |= close[g] ? slot[g] : 5'd0;
       close_index |= close[g] ? 4'(g) : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_valid <= 1'b0;
+    end else begin
+      close_valid <= |close;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|close) begin
+      close_slot <= close_slot_next;
     end
   end
 
@@ -319,7 +342,7 @@ module zs_group
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) close_valid |-> bitmap[close_index] == '0);
+  assert property (@(posedge clk) disable iff (rst) (|close) |-> bitmap[close_index] == '0);
 
   assign group_resident = resident;
   assign group_slot = slot;

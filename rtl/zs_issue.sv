@@ -83,36 +83,62 @@ module zs_issue
   logic [3:0]            candidate_group;
   logic [5:0]            candidate_entry;
   logic [NUM_GROUPS-1:0] candidate_last;
+  logic [NUM_GROUPS-1:0] candidate_onehot;
   logic [NUM_GROUPS-1:0] candidate_request;
-  logic [NUM_GROUPS-1:0] candidate_grant;
-  logic [NUM_GROUPS-1:0] dequeue_onehot;
+  logic [NUM_GROUPS-1:0] candidate_other;
+  logic [NUM_GROUPS-1:0] grant_any;
+  logic [NUM_GROUPS-1:0] grant_other;
 
   always_comb begin
-    dequeue_onehot = '0;
-    dequeue_onehot[dequeue_group] = dequeue_valid;
+    candidate_onehot = '0;
+    candidate_onehot[candidate_group] = candidate_valid;
   end
 
-  assign candidate_request = late_waiting & group_resident & ~dequeue_onehot;
+  // the next candidate is chosen twice, with and without the current one's group,
+  // and the issue of the current candidate picks between them at the end
+  assign candidate_request = late_waiting & group_resident;
+  assign candidate_other = candidate_request & ~candidate_onehot;
 
   zs_round_robin #(
     .WIDTH (NUM_GROUPS)
-  ) u_arbiter (
+  ) u_arbiter_any (
     .request (candidate_request),
     .last    (candidate_last),
-    .grant   (candidate_grant)
+    .grant   (grant_any)
   );
 
+  zs_round_robin #(
+    .WIDTH (NUM_GROUPS)
+  ) u_arbiter_other (
+    .request (candidate_other),
+    .last    (candidate_last),
+    .grant   (grant_other)
+  );
+
+  logic [3:0] group_any;
+  logic [3:0] group_other;
+  logic [5:0] entry_any;
+  logic [5:0] entry_other;
+  logic       next_valid;
   logic [3:0] candidate_group_next;
   logic [5:0] candidate_entry_next;
 
   always_comb begin
-    candidate_group_next = '0;
-    candidate_entry_next = '0;
+    group_any = '0;
+    group_other = '0;
+    entry_any = '0;
+    entry_other = '0;
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      candidate_group_next |= candidate_grant[g] ? 4'(g) : 4'd0;
-      candidate_entry_next |= candidate_grant[g] ? late_head[g] : 6'd0;
+      group_any |= grant_any[g] ? 4'(g) : 4'd0;
+      group_other |= grant_other[g] ? 4'(g) : 4'd0;
+      entry_any |= grant_any[g] ? late_head[g] : 6'd0;
+      entry_other |= grant_other[g] ? late_head[g] : 6'd0;
     end
   end
+
+  assign next_valid = dequeue_valid ? (|candidate_other) : (|candidate_request);
+  assign candidate_group_next = dequeue_valid ? group_other : group_any;
+  assign candidate_entry_next = dequeue_valid ? entry_other : entry_any;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -120,7 +146,7 @@ module zs_issue
       candidate_last <= '0;
       candidate_last[NUM_GROUPS-1] <= 1'b1;
     end else begin
-      candidate_valid <= |candidate_request;
+      candidate_valid <= next_valid;
       if (dequeue_valid) begin
         candidate_last <= '0;
         candidate_last[dequeue_group] <= 1'b1;
@@ -129,7 +155,7 @@ module zs_issue
   end
 
   always_ff @(posedge clk) begin
-    if (|candidate_request) begin
+    if (next_valid) begin
       candidate_group <= candidate_group_next;
       candidate_entry <= candidate_entry_next;
     end

@@ -274,7 +274,7 @@ module zs_tags
   end
 
   always_ff @(posedge clk) begin
-    if (miss_alloc || walk_alloc) begin
+    if (probe_valid || (flush_state == FLUSH_WALK)) begin
       alloc_buffer <= buffer_first;
       alloc_fill <= miss_alloc;
       alloc_fill_tile <= probe_tile;

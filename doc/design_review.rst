@@ -111,9 +111,9 @@ planned has not run yet. Testbench runs are named as ``test=<name>``.
        slice would be about 35 x 353 um. Sizing before scan mapping would
        also land near 60% utilization.
      - High
-     - Four SRAM columns on the far edge with pins toward the spine, a core
-       of about 13,000 um2 near square, sized from the scan-mapped netlist
-       plus placement, clock tree and hold growth.
+     - Three SRAM columns on the far edge with pins toward the spine, a core
+       of about 13,000 um2 (about 98 x 133 um), sized from the scan-mapped
+       netlist plus placement, clock tree and hold growth.
      - First slice floorplan and placement, utilization and macro checks in
        CI (planned)
    * - B2
@@ -123,7 +123,8 @@ planned has not run yet. Testbench runs are named as ``test=<name>``.
      - High
      - A band along each slice's spine edge where the slice routes on M4 and
        below, so the top uses M5 to M7 there. At 75% track use it needs
-       31.5 um a side, and the floorplan starts at 35 um.
+       31.5 um a side. The floorplan starts at 30 um, and the top's global
+       route sets the width.
      - The top's global route on the placed slice abstracts (planned)
    * - B3
      - With the clock entering at the north and the gates at the spine's
@@ -196,7 +197,7 @@ planned has not run yet. Testbench runs are named as ``test=<name>``.
 
 The budget review also worked through these cases and found that they close,
 on estimates: slice pins (864 at every second M4 track need 83 um of the
-108 um edge), SRAM read timing in READ and DATA (about 450 of 888 ps on the
+133 um edge), SRAM read timing in READ and DATA (about 450 of 888 ps on the
 typical-only SRAM view), the root-gate enable path (about 120 ps of slack),
 the slice's hit latency and throughput, the IR split, and about 290 cells per
 tile group, so that 12 to 24 groups move about 3,500 cells. Whether the

@@ -491,14 +491,19 @@ synthesis does not count. All these figures are estimates until the routed
 slice is measured.
 
 One column of eleven macros would be 353 um long and force a slice of about
-35 x 353 um. Instead the SRAMs stand in four columns along the edge opposite
-the spine, three macros tall at most (3 x 33.6 = 100.8 um), flipped so that
-their pins face the spine, with a routing gap of about 4 um on the pin side of
-each column. Wires to the outer columns cross the inner ones on M5 and M6. The
-depth banks stand nearest the depth test and the reorder buffer SRAMs nearest
-the issue logic. A column height of 100.8 um plus keep-outs gives a core about
-108 um tall, and 13,000 um2 then gives about 120 um of width, an aspect ratio
-of 1.1. The four columns take about 50 um of that width.
+35 x 353 um. Instead the SRAMs stand in three columns along the west edge,
+opposite the spine, mirrored so that their pins face the spine, with a 4 um
+routing gap on the pin side of each column and 1.08 um between macros in a
+column. Wires to the outer columns cross the inner ones on M5 and M6. Each
+column has a reorder buffer SRAM at its north end, beside the issue logic that
+the quad pins draw north, and depth banks below it, beside the depth test and
+the memory pins to the south. From the logic outwards the columns hold
+{rob0, bank0, bank1}, {rob1, bank2, bank3, bank4} and {rob2, bank5, bank6,
+bank7}. The short column is the inner one, so the rows south of it run on into
+the logic. The tallest column is 28 + 3 x 33.6 + 3 x 1.08 = 132.0 um, which
+sets a core about 133 um tall, and 13,000 um2 then gives about 98 um of width,
+an aspect ratio of 0.74. The three columns take 3 x 12.36 = 37 um of that
+width.
 
 Slice pins
 ~~~~~~~~~~
@@ -533,7 +538,7 @@ data-flow order with ``clk`` in the middle.
    * - Total
      - 864
 
-At every second M4 track (96 nm), 864 pins need 83 um of the 108 um edge. With
+At every second M4 track (96 nm), 864 pins need 83 um of the 133 um edge. With
 M6 as well (every second track, 128 nm) they would need 48 um, which is held in
 reserve.
 
@@ -554,17 +559,19 @@ in which its own routing stays on M4 and below, and the top routes on M5, M6
 and M7 there. A band gives 20.8 tracks per um on M5 and 15.6 on M7, 36.5 in
 all, on each side. At 75% use of every track, the spine gives 578 and the
 remaining 1,722 wires need 1,722 / (2 x 36.5 x 0.75) = 31.5 um of band a side.
-The first estimate of 30 um is therefore about 5% short, and the floorplan
-starts from 35 um, which gives 2,493 usable tracks and 8% margin. The final
-width is set from the top's global route on the placed slice abstracts. Every
+The 30 um band that the slice floorplan starts from is therefore about 5%
+short in that section at that use, and 35 um would leave 8% margin (2,493
+usable tracks). The width is set from the top's global route on the placed
+slice abstracts, which shows whether the spine's own tracks can be used above
+75%. Every
 link has one register rank at each boundary, and the top-side register of each
 slice link is that row's distributor or crossbar stage.
 
 Top size
 ~~~~~~~~
 
-Four slices of about 108 um with three 12 um channels give a height of about
-470 um, and two slices of about 120 um with the spine a width of about 252 um
+Four slices of about 133 um with three 12 um channels give a height of about
+570 um, and two slices of about 98 um with the spine a width of about 208 um
 (estimates from the slice figures above).
 
 Power grid and IR drop

@@ -648,8 +648,33 @@ to 100 ps of skew across the hierarchy (estimates).
 Model checking
 --------------
 
-The miss and fill protocol and the slice pipeline (group, hazard, reorder
-buffer, tags, issue, depth writes, with the stalls and forwarding stated
-above) are model-checked at two groups, two ways of one set and three reorder
-buffer entries. What the models found and what they leave out are recorded
-here from their runs.
+Two Murphi models check the miss protocol and the slice pipeline at the
+smallest sizes at which requests collide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Model
+     - Size
+     - Invariants
+   * - Miss, fill and writeback messages
+     - One tag set of two ways, three tiles, two miss buffers, a two-entry
+       request queue, the crossbar and both in-order L2 ports
+     - One copy of a tile in the set, one miss per tile, a miss buffer owns
+       a filling way, a present tile holds the latest data, the L2 holds
+       every write after a flush, and every miss completes
+   * - Slice pipeline, cycle by cycle
+     - Two groups, three reorder buffer entries, two ways, three tiles, two
+       pixels, two miss buffers, two fill slots, two beats a tile, a bubble
+       after two cycles of waiting
+     - One copy of a tile, one open group per tile, a resident group owns a
+       present way and a missing group a filling way, one group per way, the
+       pending bitmap covers every waiting pixel, the owner masks name
+       exactly the pending pixels, and every write lands
+
+The miss model has a switch that drops the victim address compare of a probe
+miss (L2 and O1 of the design review), and the pipeline model has switches for
+the owner masks (R5) and for the probe's comparison with the probe ahead (R4),
+so that each fix can be seen to matter. The models' results, their run times
+and what they leave out are recorded here from their runs.

@@ -22,10 +22,10 @@ module zc_l2_xbar
   input  logic [NUM_SLICES-1:0][MISS_ID_W-1:0]   slice_req_id,
   input  logic [NUM_SLICES-1:0][LINE_W-1:0]      slice_req_data,
 
-  // slice response links; both slices of a row share id and data
+  // slice response links
   output logic [NUM_SLICES-1:0]                  slice_rsp_valid,
-  output logic [NUM_SLICES/2-1:0][MISS_ID_W-1:0] row_rsp_id,
-  output logic [NUM_SLICES/2-1:0][LINE_W-1:0]    row_rsp_data,
+  output logic [NUM_SLICES-1:0][MISS_ID_W-1:0]   slice_rsp_id,
+  output logic [NUM_SLICES-1:0][LINE_W-1:0]      slice_rsp_data,
   input  logic [NUM_SLICES-1:0]                  slice_rsp_credit,
 
   // slice clocks and resets
@@ -190,6 +190,7 @@ module zc_l2_xbar
     // and arrival[j] marks a beat that reaches the queue j edges from now.
     logic [COUNT_W-1:0]    owed;
     logic [ROWS+1:1]       arrival;
+    logic [ROWS+1:1]       burst_arrival;
     logic [2:0]            pointer;
     logic [2:0]            burst_count;
     logic [2:0]            burst_slice;
@@ -204,6 +205,9 @@ module zc_l2_xbar
     logic                  granted;
     logic [2:0]            winner_slice;
     logic [ROWS+1:1]       arrival_next;
+    logic [ROWS+1:1]       burst_arrival_next;
+    logic [ROWS+1:1]       after_all;
+    logic                  ordered;
 
     always_comb begin
       wasted = 1'b0;
@@ -225,17 +229,31 @@ module zc_l2_xbar
     assign locked = burst_count_next != '0;
     assign locked_slice = write_now ? xfer_slice : burst_slice;
 
+    // Rows reach the queue after different numbers of stages, so beats granted later
+    // can overtake earlier ones. after_all[j] says that a beat arriving j edges from now
+    // comes after every booked beat. Burst beats, and any beat while burst beats are on
+    // their way, keep that order, which keeps each burst whole at the port.
+    always_comb begin
+      for (int j = 1; j <= ROWS + 1; j++) begin
+        after_all[j] = (arrival >> (j - 1)) == '0;
+      end
+    end
+
+    assign ordered = locked || (burst_arrival != '0);
+
     // A slice whose head leaves at this edge shows its next head only after it, so it
     // is granted again only inside a burst, whose beats all go to this port.
     always_comb begin
       for (int s = 0; s < NUM_SLICES; s++) begin
-        logic slot_free;
-        slot_free = !arrival[2 + hops(p, s / 2)];
+        int  slot;
+        logic in_order;
+        slot = 2 + hops(p, s / 2);
+        in_order = after_all[slot] || !(ordered || slice_req_write[s]);
         if (locked) begin
-          eligible[s] = (3'(s) == locked_slice) && slot_free;
+          eligible[s] = (3'(s) == locked_slice) && after_all[slot];
         end else begin
           eligible[s] = slice_req_valid[s] && (slice_req_addr[s][0] == 1'(p)) && !xfer_any[s]
-                        && !slice_in_reset[s] && slot_free;
+                        && !slice_in_reset[s] && !arrival[slot] && in_order;
         end
       end
       if (owed == COUNT_W'(REQ_QUEUE_DEPTH) || bist_running || !top_enable_next) begin
@@ -263,8 +281,10 @@ module zc_l2_xbar
 
     always_comb begin
       arrival_next = arrival >> 1;
+      burst_arrival_next = burst_arrival >> 1;
       if (granted) begin
         arrival_next[1 + hops(p, int'(winner_slice) / 2)] = 1'b1;
+        burst_arrival_next[1 + hops(p, int'(winner_slice) / 2)] = locked || slice_req_write[winner_slice];
       end
     end
 
@@ -272,12 +292,14 @@ module zc_l2_xbar
       if (rst) begin
         owed <= '0;
         arrival <= '0;
+        burst_arrival <= '0;
         pointer <= '0;
         burst_count <= '0;
         burst_slice <= '0;
       end else begin
         owed <= owed + COUNT_W'(granted) - COUNT_W'(wasted) - COUNT_W'(queue_pop[p]);
         arrival <= arrival_next;
+        burst_arrival <= burst_arrival_next;
         if (granted) begin
           pointer <= winner_slice + 3'd1;
         end
@@ -442,7 +464,8 @@ module zc_l2_xbar
     end
   end
 
-  // delivery: at most one of the two stages of a row holds a beat for a given slice
+  // Delivery. The two slices of a row can each take a beat from a different port in
+  // one cycle, so each slice has its own choice between the two row stages.
   for (genvar r = 0; r < ROWS; r++) begin : g_delivery
     logic [PORTS-1:0] here;
 
@@ -459,15 +482,13 @@ module zc_l2_xbar
       end
 
       assign slice_rsp_valid[S] = mine != '0;
+      assign slice_rsp_id[S] = mine[0] ? rsp_beat[0][r].id : rsp_beat[1][r].id;
+      assign slice_rsp_data[S] = mine[0] ? rsp_beat[0][r].data : rsp_beat[1][r].data;
 
       assert property (@(posedge clk) disable iff (rst) !(mine[0] && mine[1]));
       assert property (@(posedge clk) disable iff (rst) slice_rsp_valid[S] |-> (slice_on[S] && !slice_in_reset[S]));
       assert property (@(posedge clk) disable iff (rst) slice_rsp_valid[S] == booked[S][0]);
     end
-
-    // the port 0 stage wins the shared wires when it holds a beat for this row
-    assign row_rsp_id[r] = here[0] ? rsp_beat[0][r].id : rsp_beat[1][r].id;
-    assign row_rsp_data[r] = here[0] ? rsp_beat[0][r].data : rsp_beat[1][r].data;
   end
 
   // ================================================================ status

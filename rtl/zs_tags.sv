@@ -72,14 +72,29 @@ module zs_tags
   logic [TILE_SLOTS-1:0][TILE_ADDR_W-1:0] tile;
   logic [TAG_SETS-1:0][2:0]               lru;
 
+  // flush walk
+  typedef enum logic [1:0] {
+    FLUSH_IDLE,
+    FLUSH_DRAIN,
+    FLUSH_WALK,
+    FLUSH_FINISH
+  } flush_state_t;
+
+  flush_state_t           flush_state;
+  logic [4:0]             walk_slot;
+  logic                   walk_dirty;
+  logic                   walk_step;
+  logic                   walk_alloc;
+
   // probe source, a new group first
   logic                   probe_valid;
   logic [2:0]             probe_set;
   logic [TILE_ADDR_W-1:0] probe_tile;
 
+  // a flush walk reads its entries through the probe's set mux, as no probe runs then
   assign probe_valid = new_valid || retry_valid;
   assign probe_group = new_valid ? new_group : retry_group;
-  assign probe_set = new_valid ? new_set : retry_set;
+  assign probe_set = new_valid ? new_set : (retry_valid ? retry_set : walk_slot[4:2]);
   assign probe_tile = new_valid ? new_tile : retry_tile;
   assign probe_fire = probe_valid;
 
@@ -198,21 +213,7 @@ module zs_tags
 
   assign miss_alloc = probe_valid && !hit && victim_any && (|buffer_open);
 
-  // flush walk
-  typedef enum logic [1:0] {
-    FLUSH_IDLE,
-    FLUSH_DRAIN,
-    FLUSH_WALK,
-    FLUSH_FINISH
-  } flush_state_t;
-
-  flush_state_t           flush_state;
-  logic [4:0]             walk_slot;
-  logic                   walk_dirty;
-  logic                   walk_step;
-  logic                   walk_alloc;
-
-  assign walk_dirty = valid[walk_slot] && dirty[walk_slot];
+  assign walk_dirty = way_valid[walk_slot[1:0]] && way_dirty[walk_slot[1:0]];
   assign walk_alloc = (flush_state == FLUSH_WALK) && walk_dirty && (|buffer_open);
   assign walk_step = (flush_state == FLUSH_WALK) && (!walk_dirty || (|buffer_open));
 
@@ -281,7 +282,7 @@ module zs_tags
       alloc_slot <= miss_alloc ? {probe_set, victim_index} : walk_slot;
       alloc_group <= probe_group;
       alloc_writeback <= miss_alloc ? victim_dirty : 1'b1;
-      alloc_victim_tile <= miss_alloc ? victim_tile : tile[walk_slot];
+      alloc_victim_tile <= miss_alloc ? victim_tile : way_tile[walk_slot[1:0]];
     end
   end
 

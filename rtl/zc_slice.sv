@@ -107,12 +107,19 @@ module zc_slice
       bist_write_q <= 1'b0;
       bist_read_q <= 1'b0;
       bist_clear_q <= 1'b0;
-      bist_fail <= '0;
     end else begin
       bist_active_q <= bist_active;
       bist_write_q <= bist_write;
       bist_read_q <= bist_read;
       bist_clear_q <= bist_clear;
+    end
+  end
+
+  // the fail flags settle after the last read, so their register stays on the free clock
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bist_fail <= '0;
+    end else begin
       bist_fail <= {payload_fail, bank_fail};
     end
   end
@@ -468,6 +475,7 @@ module zc_slice
   zs_issue u_issue (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .select_valid    (select_valid),
     .select_entry    (select_entry),
     .select_group    (select_group),

@@ -229,7 +229,16 @@ module zs_group
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic join_clk;
+
+  zc_clock_gate u_join_gate (
+    .clk         (clk),
+    .enable      (addr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (join_clk)
+  );
+
+  always_ff @(posedge join_clk) begin
     if (addr_valid) begin
       join_group <= join_now;
       join_new <= open_new;
@@ -334,7 +343,16 @@ module zs_group
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic retry_clk;
+
+  zc_clock_gate u_retry_gate (
+    .clk         (clk),
+    .enable      (|retry_request),
+    .test_enable (scan_en),
+    .gated_clk   (retry_clk)
+  );
+
+  always_ff @(posedge retry_clk) begin
     if (|retry_request) begin
       retry_group <= retry_grant;
       retry_set <= retry_set_next;

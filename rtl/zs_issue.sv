@@ -14,6 +14,7 @@ module zs_issue
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
 
   // quad in SELECT
   input  logic                     select_valid,
@@ -154,7 +155,16 @@ module zs_issue
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic candidate_clk;
+
+  zc_clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (next_valid),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
     if (next_valid) begin
       candidate_group <= candidate_group_next;
       candidate_entry <= candidate_entry_next;
@@ -229,7 +239,16 @@ module zs_issue
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  zc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (issue) begin
       read_entry <= on_time ? select_entry : candidate_entry;
       read_slot <= on_time ? slot_now : group_slot[candidate_group];

@@ -266,7 +266,16 @@ module zs_tags
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic result_clk;
+
+  zc_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (probe_valid),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (probe_valid) begin
       result_group <= probe_group;
       result_hit <= hit;
@@ -274,7 +283,16 @@ module zs_tags
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic alloc_clk;
+
+  zc_clock_gate u_alloc_gate (
+    .clk         (clk),
+    .enable      (probe_valid || (flush_state == FLUSH_WALK)),
+    .test_enable (scan_en),
+    .gated_clk   (alloc_clk)
+  );
+
+  always_ff @(posedge alloc_clk) begin
     if (probe_valid || (flush_state == FLUSH_WALK)) begin
       alloc_buffer <= buffer_first;
       alloc_fill <= miss_alloc;

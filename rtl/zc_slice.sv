@@ -63,8 +63,6 @@ module zc_slice
   output logic [SLICE_SCAN_CHAINS-1:0] scan_out
 );
 
-  // Depth cache slice
-  //
   // Quads pass IN, ADDR, GROUP and ROB in fixed cycles, so SELECT sees every
   // quad in its own cycle 4 and an on-time hit reaches WRITE in cycle 8 and
   // the result port in cycle 9. Nothing after the slice edge stalls: quad_ready

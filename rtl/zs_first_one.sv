@@ -8,7 +8,7 @@ module zs_first_one #(
 
   logic [WIDTH-1:0] below;
 
-  // OR of all lower bits, as a prefix tree
+  // OR of all lower bits
   always_comb begin
     below = '0;
     for (int i = 1; i < WIDTH; i++) begin

@@ -1,12 +1,11 @@
 // Issue select of the slice (SELECT)
 //
 // The quad in SELECT issues on time when its group is resident, the result
-// path has a credit, and it is no hazard or its group has no late quad. Every
-// other quad joins its group's late list. A cycle without an on-time quad is a
-// bubble: it goes to the late candidate (round robin over groups whose list
-// head can issue, chosen a cycle ahead), unless a memory beat has waited too
-// long. Work that waits THRESHOLD cycles asks for a bubble, which the slice
-// makes by holding quad_ready low for a cycle.
+// path has a credit, and it is no hazard or its group has no late quad; any
+// other quad joins its group's late list. A cycle without an on-time quad goes
+// to the late candidate, a list head chosen round robin a cycle ahead, unless a
+// memory beat has asked for a bubble. Work that waits THRESHOLD cycles asks for
+// one, and the slice makes it by holding quad_ready low for a cycle.
 module zs_issue
   import zc_pkg::*;
 #(

@@ -1,12 +1,10 @@
 // Miss buffers, eviction read-out, fill buffer and the memory request queue
 //
 // Each miss buffer holds a fill and an optional dirty victim. One eviction
-// engine reads a victim out beat by beat whenever the depth banks' read ports
-// have room, and its eight writeback beats enter the request queue with no
-// other request between them. A fill request waits for its own writeback and
-// for any buffer whose victim is the tile being filled. Fill beats wait in a
-// buffer of FILL_CREDITS entries until the banks' write ports have room, and
-// each beat written or dropped returns one credit.
+// engine reads victims out beat by beat into the request queue, and no other
+// request enters the queue between the eight beats of a burst. A fill request
+// waits for its own writeback and for any buffer whose victim is the tile
+// being filled, and each fill beat written or dropped returns one credit.
 module zs_miss
   import zc_pkg::*;
 (

@@ -1,12 +1,10 @@
 // Tag store of the slice: 8 sets of 4 ways in flops
 //
-// A group probes once, in its opener's ROB cycle or later as a retry. The probe
-// compares the set's tile addresses and picks a victim (an invalid way, else
-// the pseudo-LRU order over unlocked ways) and a free miss buffer; the result
-// is registered and written back in the next cycle. Since that write lands one
-// cycle late, a probe treats the way that the previous probe took in the same
-// set as locked, and as a miss if the previous probe replaced it. A flush walks
-// every entry, hands dirty ones to the miss buffers and invalidates them.
+// A group probes once, in its opener's ROB cycle or later as a retry, and the
+// probe picks either the hit way or a victim (an invalid way, else pseudo-LRU
+// order over unlocked ways) and a free miss buffer. The result is written back
+// a cycle later, so a probe treats the way that the previous probe took in the
+// same set as locked, and as a miss if the previous probe replaced it.
 module zs_tags
   import zc_pkg::*;
 (

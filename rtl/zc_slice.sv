@@ -331,6 +331,8 @@ module zc_slice
   logic [3:0]                dequeue_group;
   logic [NUM_GROUPS-1:0]     late_waiting;
   logic [NUM_GROUPS-1:0][5:0] late_head;
+  logic [5:0]                late_next;
+  logic                      late_last;
   logic [5:0]                lookup_entry;
   logic [3:0]                lookup_index;
   logic                      read_valid;
@@ -373,6 +375,8 @@ module zc_slice
     .dequeue_group    (dequeue_group),
     .late_waiting     (late_waiting),
     .late_head        (late_head),
+    .late_next        (late_next),
+    .late_last        (late_last),
     .lookup_entry     (lookup_entry),
     .lookup_index     (lookup_index),
     .read_valid       (read_valid),
@@ -486,6 +490,8 @@ module zc_slice
     .probe_slot      (probe_slot),
     .late_waiting    (late_waiting),
     .late_head       (late_head),
+    .late_next       (late_next),
+    .late_last       (late_last),
     .enqueue_valid   (enqueue_valid),
     .enqueue_entry   (enqueue_entry),
     .enqueue_group   (enqueue_group),

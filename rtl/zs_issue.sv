@@ -32,6 +32,8 @@ module zs_issue
   // late lists
   input  logic [NUM_GROUPS-1:0]    late_waiting,
   input  logic [NUM_GROUPS-1:0][5:0] late_head,
+  input  logic [5:0]               late_next,
+  input  logic                     late_last,
   output logic                     enqueue_valid,
   output logic [5:0]               enqueue_entry,
   output logic [3:0]               enqueue_group,
@@ -95,7 +97,8 @@ module zs_issue
   end
 
   // the next candidate is chosen twice, with and without the current one's group,
-  // and the issue of the current candidate picks between them at the end
+  // and the issue of the current candidate picks between them at the end; with no
+  // other group waiting, the issued quad's successor in its list follows it
   assign candidate_request = late_waiting & group_resident;
   assign candidate_other = candidate_request & ~candidate_onehot;
 
@@ -136,9 +139,12 @@ module zs_issue
     end
   end
 
-  assign next_valid = dequeue_valid ? (|candidate_other) : (|candidate_request);
-  assign candidate_group_next = dequeue_valid ? group_other : group_any;
-  assign candidate_entry_next = dequeue_valid ? entry_other : entry_any;
+  logic follow;
+
+  assign follow = !(|candidate_other) && !late_last;
+  assign next_valid = dequeue_valid ? ((|candidate_other) || follow) : (|candidate_request);
+  assign candidate_group_next = (dequeue_valid && !follow) ? group_other : (dequeue_valid ? candidate_group : group_any);
+  assign candidate_entry_next = (dequeue_valid && !follow) ? entry_other : (dequeue_valid ? late_next : entry_any);
 
   always_ff @(posedge clk) begin
     if (rst) begin

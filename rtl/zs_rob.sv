@@ -39,6 +39,8 @@ module zs_rob
   input  logic [3:0]               dequeue_group,
   output logic [NUM_GROUPS-1:0]    late_waiting,
   output logic [NUM_GROUPS-1:0][5:0] late_head,
+  output logic [5:0]               late_next,
+  output logic                     late_last,
 
   // quad index of an entry
   input  logic [5:0]               lookup_entry,
@@ -190,6 +192,8 @@ module zs_rob
 
   assign late_waiting = waiting;
   assign late_head = head;
+  assign late_next = dequeue_next;
+  assign late_last = dequeue_last;
 
   // pixels taken over by the quad in ROB
   logic [ROB_ENTRIES-1:0] takeover;

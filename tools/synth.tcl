@@ -47,6 +47,9 @@ synthesize -effort $::env(SYNTH_EFFORT) -stages [file join $out stages]
 
 write_netlist -flat -paths [file join $out synth.v]
 write_register_record -flat [file join $out synth_registers.tsv]
+
+# hints and stages for the equivalence checker (clock gating moves registers behind gates)
+write_hints [file join $out hints]
 report_results > [file join $out synth_results.txt]
 report_estimate -path_count 4 > [file join $out synth_estimate.txt]
 report_cell_usage -flat > [file join $out synth_cells.txt]

@@ -2,11 +2,14 @@
 #
 # Environment: FLOW_BUILD, FLOW_THREADS, FLOW_CHECK_STAGE (a saved stage),
 # FLOW_CHECK_SDC (the mode's constraints), FLOW_CHECK_ORIENT (the macros'
-# orientation, optional). The run fails on a constraint that matches nothing
-# or that the timer refuses, an unconstrained endpoint, an illegal macro, a
-# supply pin left unconnected or a supply net that is not one grid.
+# orientation, optional), FLOW_CHECK_CHAINS (scan input and output port
+# pairs, optional). The run fails on a constraint that matches nothing or
+# that the timer refuses, an unconstrained endpoint, an illegal macro, a
+# supply pin left unconnected, a supply net that is not one grid, or a scan
+# chain that does not run from its input port to its output port.
 
 source flow/lib/setup.tcl
+source flow/lib/scan.tcl
 
 flow_read_views SS
 flow_load_stage $::env(FLOW_CHECK_STAGE)
@@ -90,6 +93,15 @@ foreach net [$block getNets] {
   }
   if {[catch {check_power_grid -net [$net getName]} message]} {
     lappend failures "supply: [$net getName]: $message"
+  }
+}
+
+# Scan chains
+if {[info exists ::env(FLOW_CHECK_CHAINS)]} {
+  foreach {scan_in scan_out} $::env(FLOW_CHECK_CHAINS) {
+    if {[catch {scan_trace $scan_in $scan_out} message]} {
+      lappend failures "scan: $message"
+    }
   }
 }
 

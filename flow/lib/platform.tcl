@@ -46,7 +46,14 @@ set platform_site asap7sc7p5t
 set platform_tap_cell TAPCELL_ASAP7_75t_L
 set platform_tie_high {TIEHIx1_ASAP7_75t_L H}
 set platform_tie_low {TIELOx1_ASAP7_75t_L L}
-set platform_fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# Fill for each threshold voltage, since each has its own implant
+set platform_fill_cells {}
+foreach tag {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend platform_fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
 
 # Cells kept out of synthesis and repair. The smallest drive strengths are hard
 # to reach on M1; DFFHQx4 has no scan twin; scan flops only come in by the swap.

@@ -124,6 +124,11 @@ proc scan_remove_unloaded {} {
   }
 }
 
+# Buffers and inverters of ASAP7, the clock ones included
+proc scan_is_repeater {master} {
+  expr {[string match BUF* $master] || [string match *INV* $master] || [string match HB* $master]}
+}
+
 # The port that clocks a flop, traced back through clock gates and buffers
 proc scan_clock_port {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -146,7 +151,7 @@ proc scan_clock_port {inst} {
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
       set net [[$driver findITerm CLK] getNet]
-    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+    } elseif {[scan_is_repeater $master]} {
       set net [[$driver findITerm A] getNet]
     } else {
       return ""
@@ -210,6 +215,55 @@ proc scan_stitch {chains avoid_last band_um} {
   }
   scan_remove_unloaded
   return $report
+}
+
+# Follow a chain from its scan input to its scan output, through the buffers
+# and inverters that repair may have put in; returns the flops passed.
+proc scan_trace {scan_in scan_out} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $scan_in] getNet]
+  set flops 0
+  while {1} {
+    set reached [scan_reach $net $scan_out]
+    if {[llength $reached] != 1} {
+      error "scan: after $flops flops the chain from $scan_in reaches [llength $reached] scan inputs or ports"
+    }
+    set next [lindex $reached 0]
+    if {$next eq $scan_out} {
+      return $flops
+    }
+    incr flops
+    set net [[$next findITerm QN] getNet]
+  }
+}
+
+# Scan flops whose SI a net reaches through buffers and inverters, and the
+# scan output port if it does
+proc scan_reach {net scan_out} {
+  set reached {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $scan_out} {
+        lappend reached $scan_out
+      }
+    }
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      set term [[$pin getMTerm] getName]
+      if {[string match SDF* $master] && $term eq "SI"} {
+        lappend reached $inst
+      } elseif {[scan_is_repeater $master] && $term eq "A"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $reached
 }
 
 # Start the chain at the end nearer its scan input pin

@@ -9,21 +9,26 @@ set flow_block $::env(FLOW_BLOCK)
 set flow_build $::env(FLOW_BUILD)
 set_thread_count $::env(FLOW_THREADS)
 
-# views
-proc flow_read_views {corners} {
-  foreach lef [platform_lefs] {
+# Views of the kit and the SRAMs at the corners named, and those of hardened
+# blocks: block_lefs is a list, block_libs a dict from corner to a list.
+proc flow_read_views {corners {block_lefs {}} {block_libs {}}} {
+  foreach lef [concat [platform_lefs] $block_lefs] {
     read_lef $lef
   }
-  if {[llength $corners] == 1} {
-    foreach lib [platform_libs [lindex $corners 0]] {
-      read_liberty $lib
-    }
-    return
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  define_corners {*}$corners
   foreach corner $corners {
-    foreach lib [platform_libs $corner] {
-      read_liberty -corner $corner $lib
+    set libs [platform_libs $corner]
+    if {[dict exists $block_libs $corner]} {
+      lappend libs {*}[dict get $block_libs $corner]
+    }
+    foreach lib $libs {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
     }
   }
 }

@@ -78,23 +78,31 @@ source [file join $platform_dir openRoad make_tracks.tcl]
 puts [format "floorplan: cells %.0f um2 (scan-mapped), SRAMs %.0f um2, core %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height]
 
-# SRAM columns, the outer one flush with the west edge of the core. Each
-# macro is mirrored so that its M4 pins face the spine, and the gap on its
-# pin side carries their wires up to M5 and M6. A macro's lower edge sits on
-# the M4 pitch, which puts its pins on tracks.
+# SRAM columns, the outer one against the west edge of the core. Each macro
+# is mirrored so that its M4 pins face the spine, and the gap on its pin side
+# carries their wires up to M5 and M6. A macro's lower edge sits on the M4
+# pitch, which puts its pins on tracks. Its west edge is set so that an M5
+# track runs 1 nm inside the pins' outer edge: the router's via onto a pin
+# then keeps its M4 pad on the pin, clear of the SRAM's obstruction and of
+# its M4 supply bars, which end 24 nm from the pins.
 set m4 [[ord::get_db_tech] findLayer $pin_layer]
 set m4_pitch [flow_microns [$m4 getPitch]]
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] m5_origin m5_count m5_step
+set m5_origin [flow_microns $m5_origin]
+set m5_step [flow_microns $m5_step]
 set sram_width [flow_microns [[[dict get $srams bank0] getMaster] getWidth]]
-set column_pitch [expr {$sram_width + $sram_gap}]
+set column_pitch [expr {ceil(($sram_width + $sram_gap) / $m5_step) * $m5_step}]
+set phase [expr {$m5_origin - $sram_width + 0.001}]
+set outer_x [expr {$phase + ceil(($core_margin - $phase) / $m5_step) * $m5_step}]
 set columns [llength $sram_columns]
 for {set column 0} {$column < $columns} {incr column} {
-  set x [expr {$core_margin + ($columns - 1 - $column) * $column_pitch}]
+  set x [expr {$outer_x + ($columns - 1 - $column) * $column_pitch}]
   set y $core_top
   foreach role [lindex $sram_columns $column] {
     set inst [dict get $srams $role]
     set height [flow_microns [[$inst getMaster] getHeight]]
     set y [expr {floor(($y - $height) / $m4_pitch) * $m4_pitch}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
+    place_macro -macro_name [$inst getName] -location [list [format %.3f $x] [format %.3f $y]] -orientation MY -exact
     $inst setPlacementStatus FIRM
     set y [expr {$y - $sram_stack_gap}]
   }
@@ -116,11 +124,13 @@ set pin_pitch [expr {$pin_tracks * [flow_microns [$m4 getPitch]]}]
 set pin_x [expr {$die_width - $pin_length / 2}]
 set middle [expr {$die_height / 2}]
 
+# The nearest track of the pin layer, from the block's track grid
 proc slice_track {y} {
-  set m4 [[ord::get_db_tech] findLayer $::pin_layer]
-  set pitch [flow_microns [$m4 getPitch]]
-  set offset [flow_microns [$m4 getOffset]]
-  expr {$offset + round(($y - $offset) / $pitch) * $pitch}
+  set layer [[ord::get_db_tech] findLayer $::pin_layer]
+  lassign [[[ord::get_db_block] findTrackGrid $layer] getGridPatternY 0] origin count step
+  set origin [flow_microns $origin]
+  set step [flow_microns $step]
+  expr {$origin + round(($y - $origin) / $step) * $step}
 }
 
 proc slice_group_ports {group} {

@@ -42,6 +42,29 @@ foreach layer $band_layers {
   odb::dbObstruction_create $block [$tech findLayer $layer] $band_left [$die yMin] [$die xMax] [$die yMax]
 }
 
+# The pins' strip on M4 holds the pins alone, since the abstract leaves it
+# open for the top to reach them. A block wider than a wire keeps the wide
+# spacing from the pins.
+set m4 [$tech findLayer $pin_layer]
+set strip_left [expr {[$die xMax] - [flow_dbu $pin_length]}]
+set edges [list [$die yMin]]
+foreach box [lsort -integer -index 0 [lmap bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  list [$pin yMin] [$pin yMax]
+}]] {
+  lappend edges [lindex $box 0] [lindex $box 1]
+}
+lappend edges [$die yMax]
+foreach {low high} $edges {
+  set spacing [$m4 getSpacing [expr {$high - $low - 2 * [$m4 getSpacing]}] 0]
+  set bottom [expr {$low == [$die yMin] ? $low : $low + $spacing}]
+  set top [expr {$high == [$die yMax] ? $high : $high - $spacing}]
+  if {$top - $bottom >= [$m4 getWidth]} {
+    odb::dbObstruction_create $block $m4 $strip_left $bottom [$die xMax] $top
+  }
+}
+
 report_floorplan [flow_report_file 2_2_pdn.txt]
 flow_save_stage 2_2_pdn
 

@@ -32,6 +32,15 @@ detailed_placement
 improve_placement
 check_placement
 
+# The chains as built, traced from port to port
+set report [open [flow_report_file 3_place.scan.txt] a]
+dict for {clock ports} $scan_chains {
+  foreach pair $ports {
+    puts $report "traced [lindex $pair 0] to [lindex $pair 1]: [scan_trace {*}$pair] flops"
+  }
+}
+close $report
+
 estimate_parasitics -placement
 report_floorplan [flow_report_file 3_place.txt]
 report_units [flow_report_file 3_place.units.txt]

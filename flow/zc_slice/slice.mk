@@ -55,10 +55,12 @@ $(SLICE_BUILD)/zc_slice.lef: $(SLICE_BUILD)/2_2_pdn.odb
 FORCE:
 
 # CI: the flow through placement, then its checks in each mode
+SLICE_CHAINS := scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]
+
 slice-ci: $(SLICE_BUILD)/3_place.odb
 	for sdc in $(SLICE_SDC); do \
 	  mode=$$(basename $$sdc .sdc); \
-	  FLOW_CHECK_STAGE=3_place FLOW_CHECK_SDC=$$sdc FLOW_CHECK_ORIENT=MY \
+	  FLOW_CHECK_STAGE=3_place FLOW_CHECK_SDC=$$sdc FLOW_CHECK_ORIENT=MY FLOW_CHECK_CHAINS='$(SLICE_CHAINS)' \
 	    $(SLICE_PNR) flow/lib/checks.tcl > $(SLICE_BUILD)/checks.$$mode.log 2>&1 \
 	    || { grep -E "^CHECK FAILED|^checks:|Error" $(SLICE_BUILD)/checks.$$mode.log; exit 1; }; \
 	  grep "^checks:" $(SLICE_BUILD)/checks.$$mode.log; \
@@ -88,15 +90,16 @@ $(SLICE_BUILD)/3_place.png: $(SLICE_BUILD)/3_place.odb flow/lib/picture.tcl
 .PHONY: slice-views slice-picture
 
 # The CI checks, each seen to fail on a bad input: an exception that names
-# nothing, an output without a delay, an SRAM moved onto another and a cell
-# off its supply
+# nothing, an output without a delay, an SRAM moved onto another, a cell off
+# its supply and a flop out of its chain
 SLICE_SELFTEST := $(SLICE_BUILD)/selftest
 
 slice-ci-selftest: $(SLICE_BUILD)/3_place.odb
 	FLOW_DAMAGED=$(SLICE_SELFTEST) $(SLICE_PNR) tests/cases/zc_slice_damage.tcl > $(SLICE_SELFTEST).log 2>&1
 	@expect() { \
 	  log=$(SLICE_SELFTEST).$$3.log; \
-	  if FLOW_CHECK_STAGE=3_place FLOW_CHECK_SDC=$$2 FLOW_CHECK_ORIENT=MY FLOW_BLOCK=zc_slice FLOW_BUILD=$$1 \
+	  if FLOW_CHECK_STAGE=3_place FLOW_CHECK_SDC=$$2 FLOW_CHECK_ORIENT=MY FLOW_CHECK_CHAINS='$(SLICE_CHAINS)' \
+	      FLOW_BLOCK=zc_slice FLOW_BUILD=$$1 \
 	      $(PNR_CMD) flow/lib/checks.tcl > $$log 2>&1; then \
 	    echo "selftest: the checks passed $$2 on $$1"; exit 1; \
 	  fi; \
@@ -106,6 +109,7 @@ slice-ci-selftest: $(SLICE_BUILD)/3_place.odb
 	expect $(SLICE_BUILD) tests/cases/zc_slice_unmatched.sdc constraints && \
 	expect $(SLICE_BUILD) tests/cases/zc_slice_unconstrained.sdc endpoints && \
 	expect $(SLICE_SELFTEST) constraints/zc_slice.sdc macro && \
-	expect $(SLICE_SELFTEST) constraints/zc_slice.sdc supply
+	expect $(SLICE_SELFTEST) constraints/zc_slice.sdc supply && \
+	expect $(SLICE_SELFTEST) constraints/zc_slice.sdc scan
 
 .PHONY: slice-ci-selftest

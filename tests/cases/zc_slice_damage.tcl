@@ -1,5 +1,6 @@
-# A placed slice with one SRAM moved onto another and one cell off its supply,
-# for the CI check's own test: writes FLOW_DAMAGED/3_place.odb
+# A placed slice with one SRAM moved onto another, one cell off its supply
+# and one scan flop out of its chain, for the CI check's own test: writes
+# FLOW_DAMAGED/3_place.odb
 
 source flow/lib/setup.tcl
 
@@ -16,8 +17,9 @@ $moved setPlacementStatus PLACED
 $moved setLocation {*}[$target getLocation]
 
 foreach inst [$block getInsts] {
-  if {[string match DFF* [[$inst getMaster] getName]] || [string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
     [$inst findITerm VDD] disconnect
+    [$inst findITerm SI] disconnect
     break
   }
 }

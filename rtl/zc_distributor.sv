@@ -1,13 +1,14 @@
-// Quad distributor: a beat of up to eight quads enters the port register, moves into
-// one of two queue slots, and a selector per slice sends the oldest unsent quad of the
-// two slots that the slice owns into that slice's row register, one per clock. A slot
-// frees when all its quads are sent. A quad leaves its row register only at an edge
-// that the slice's clock gate lets through.
+// Quad distributor: a beat of up to eight quads waits in the port register, and each
+// clock every slice takes the oldest quad of the beat that it owns into its own
+// two-entry queue, whose head is the slice link's row register. The port register
+// takes the next beat once every quad has moved. A quad leaves its row register only
+// at an edge that the slice's clock gate lets through.
 module zc_distributor
   import zc_pkg::*;
 (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             test_mode,
 
   // quad input pins
   input  logic [NUM_SLICES-1:0]            quad_valid,
@@ -37,6 +38,7 @@ module zc_distributor
 );
 
   localparam int LANES = NUM_SLICES;
+  localparam int QUEUE_DEPTH = 2;
 
   // owner of a quad: s = {ty[0], tx[1:0]} XOR {tx[2], ty[2:1]}
   function automatic logic [2:0] owner(input logic [4:2] x, input logic [4:2] y);
@@ -46,172 +48,141 @@ module zc_distributor
   // port register
   logic [LANES-1:0]  port_valid;
   quad_t [LANES-1:0] port_quad;
-  logic              port_full;
   logic              capture;
-  logic              move;
 
-  assign port_full = port_valid != '0;
   assign capture = quad_ready && (quad_valid != '0);
+
+  for (genvar l = 0; l < LANES; l++) begin : g_port_lane
+    logic  lane_clk;
+    quad_t lane_quad;
+
+    zc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (capture && quad_valid[l]),
+      .test_enable (test_mode),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      lane_quad <= '{
+        x:        quad_x[l*COORD_W +: COORD_W],
+        y:        quad_y[l*COORD_W +: COORD_W],
+        depth:    quad_depth[l*DEPTH_W +: DEPTH_W],
+        coverage: quad_coverage[l*COV_W +: COV_W],
+        tag:      quad_tag[l*TAG_W +: TAG_W]
+      };
+    end
+
+    assign port_quad[l] = lane_quad;
+  end
+
+  // each slice picks the lowest waiting lane that it owns
+  logic [LANES-1:0][2:0]            lane_owner;
+  logic [NUM_SLICES-1:0][LANES-1:0] pick;
+  logic [NUM_SLICES-1:0]            found;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_owner[l] = owner(port_quad[l].x[4:2], port_quad[l].y[4:2]);
+    end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      logic [LANES-1:0] mine;
+      for (int l = 0; l < LANES; l++) begin
+        mine[l] = port_valid[l] && (lane_owner[l] == 3'(s));
+      end
+      pick[s] = mine & (~mine + 1'b1);
+      found[s] = mine != '0;
+    end
+  end
+
+  // per-slice queues; the head is the row register of the slice link
+  logic [NUM_SLICES-1:0]      push;
+  logic [NUM_SLICES-1:0]      take;
+  logic [NUM_SLICES-1:0][1:0] count;
+  logic [NUM_SLICES-1:0][1:0] count_next;
+  logic [LANES-1:0]           moved;
+
+  assign take = slice_valid & slice_ready & slice_on & ~slice_in_reset;
+
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_queue
+    quad_t chosen;
+
+    always_comb begin
+      chosen = '0;
+      for (int l = 0; l < LANES; l++) begin
+        chosen = chosen | (port_quad[l] & {QUAD_W{pick[s][l]}});
+      end
+    end
+
+    // A push needs room without counting on this cycle's take.
+    assign push[s] = found[s] && (count[s] != 2'(QUEUE_DEPTH));
+    assign count_next[s] = count[s] + 2'(push[s]) - 2'(take[s]);
+
+    zc_port_fifo #(
+      .WIDTH (QUAD_W),
+      .DEPTH (QUEUE_DEPTH)
+    ) u_queue (
+      .clk       (clk),
+      .rst       (rst),
+      .test_mode (test_mode),
+      .push      (push[s]),
+      .push_data (chosen),
+      .pop       (take[s]),
+      .out_valid (slice_valid[s]),
+      .out_data  (slice_quad[s]),
+      .count     (count[s])
+    );
+  end
+
+  always_comb begin
+    moved = '0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (push[s]) begin
+        moved = moved | pick[s];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       port_valid <= '0;
     end else if (capture) begin
       port_valid <= quad_valid;
-    end else if (move) begin
-      port_valid <= '0;
-    end
-  end
-
-  for (genvar l = 0; l < LANES; l++) begin : g_port_lane
-    always_ff @(posedge clk) begin
-      if (capture && quad_valid[l]) begin
-        port_quad[l] <= '{
-          x:        quad_x[l*COORD_W +: COORD_W],
-          y:        quad_y[l*COORD_W +: COORD_W],
-          depth:    quad_depth[l*DEPTH_W +: DEPTH_W],
-          coverage: quad_coverage[l*COV_W +: COV_W],
-          tag:      quad_tag[l*TAG_W +: TAG_W]
-        };
-      end
-    end
-  end
-
-  // queue slots; unsent marks the quads still to go
-  logic [1:0][LANES-1:0]  unsent;
-  quad_t [1:0][LANES-1:0] slot_quad;
-  logic                   older;
-  logic [1:0]             slot_free;
-  logic                   target;
-
-  assign slot_free[0] = unsent[0] == '0;
-  assign slot_free[1] = unsent[1] == '0;
-  assign move = port_full && (slot_free != 2'b00);
-  assign target = !slot_free[0];
-
-  for (genvar k = 0; k < 2; k++) begin : g_slot
-    for (genvar l = 0; l < LANES; l++) begin : g_lane
-      always_ff @(posedge clk) begin
-        if (move && (target == 1'(k)) && port_valid[l]) begin
-          slot_quad[k][l] <= port_quad[l];
-        end
-      end
-    end
-  end
-
-  // selectors: candidates of the older slot come first, lane 0 first within a slot
-  logic [1:0][LANES-1:0][2:0]            slot_owner;
-  logic [NUM_SLICES-1:0][1:0][LANES-1:0] pick;
-  logic [NUM_SLICES-1:0]                 found;
-  logic [NUM_SLICES-1:0]                 send;
-  logic [NUM_SLICES-1:0]                 take;
-
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      for (int l = 0; l < LANES; l++) begin
-        slot_owner[k][l] = owner(slot_quad[k][l].x[4:2], slot_quad[k][l].y[4:2]);
-      end
-    end
-  end
-
-  always_comb begin
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      logic [2*LANES-1:0] ordered;
-      logic [2*LANES-1:0] first;
-
-      for (int l = 0; l < LANES; l++) begin
-        ordered[l] = unsent[older][l] && (slot_owner[older][l] == 3'(s));
-        ordered[LANES + l] = unsent[!older][l] && (slot_owner[!older][l] == 3'(s));
-      end
-      first = ordered & (~ordered + 1'b1);
-      found[s] = ordered != '0;
-      pick[s][older] = first[LANES-1:0];
-      pick[s][!older] = first[2*LANES-1:LANES];
-    end
-  end
-
-  // a row register is free when empty or when its quad leaves at this edge
-  assign take = slice_valid & slice_ready & slice_on & ~slice_in_reset;
-  assign send = found & (~slice_valid | take);
-
-  // sent quads leave their slot
-  logic [1:0][LANES-1:0] sent;
-  logic [1:0][LANES-1:0] unsent_next;
-
-  always_comb begin
-    sent = '0;
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      if (send[s]) begin
-        sent = sent | pick[s];
-      end
-    end
-    for (int k = 0; k < 2; k++) begin
-      if (move && (target == 1'(k))) begin
-        unsent_next[k] = port_valid;
-      end else begin
-        unsent_next[k] = unsent[k] & ~sent[k];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      unsent <= '0;
-      older <= 1'b0;
     end else begin
-      unsent <= unsent_next;
-      if (move) begin
-        older <= (unsent_next[!target] != '0) ? !target : target;
-      end else if (unsent_next[older] == '0) begin
-        older <= !older;
-      end
-    end
-  end
-
-  // row registers
-  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_row
-    quad_t chosen;
-
-    always_comb begin
-      chosen = '0;
-      for (int k = 0; k < 2; k++) begin
-        for (int l = 0; l < LANES; l++) begin
-          chosen = chosen | (slot_quad[k][l] & {QUAD_W{pick[s][k][l]}});
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        slice_valid[s] <= 1'b0;
-      end else if (send[s]) begin
-        slice_valid[s] <= 1'b1;
-      end else if (take[s]) begin
-        slice_valid[s] <= 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (send[s]) begin
-        slice_quad[s] <= chosen;
-      end
+      port_valid <= port_valid & ~moved;
     end
   end
 
   // The source may present a beat whenever quad_ready is high, so ready promises that
-  // the port register is free at the next edge or moves on then. It also falls before
-  // the top's clock gate closes, so no beat is offered to a stopped clock.
-  logic port_full_next;
-  logic slot_free_next;
+  // every quad left in the port register after this edge moves at the next one: at
+  // most one per slice, into a queue with room. It also falls before the top's clock
+  // gate closes, so no beat is offered to a stopped clock.
+  logic [LANES-1:0]      next_valid;
+  logic [LANES-1:0][2:0] next_owner;
+  logic                  movable;
 
-  assign port_full_next = quad_ready || (port_full && !move);
-  assign slot_free_next = (unsent_next[0] == '0) || (unsent_next[1] == '0);
+  always_comb begin
+    next_valid = capture ? quad_valid : (port_valid & ~moved);
+    for (int l = 0; l < LANES; l++) begin
+      next_owner[l] = capture ? owner(quad_x[l*COORD_W+2 +: 3], quad_y[l*COORD_W+2 +: 3]) : lane_owner[l];
+    end
+    movable = 1'b1;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      logic [LANES-1:0] mine;
+      for (int l = 0; l < LANES; l++) begin
+        mine[l] = next_valid[l] && (next_owner[l] == 3'(s));
+      end
+      if (!$onehot0(mine) || ((mine != '0) && (count_next[s] == 2'(QUEUE_DEPTH)))) begin
+        movable = 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       quad_ready <= 1'b0;
     end else begin
-      quad_ready <= accept_enable && top_enable_next && (!port_full_next || slot_free_next);
+      quad_ready <= accept_enable && top_enable_next && movable;
     end
   end
 
@@ -223,14 +194,13 @@ module zc_distributor
   end
 
   assign slice_take = take;
-  assign holding = port_full || (unsent != '0) || (slice_valid != '0);
+  assign holding = (port_valid != '0) || (slice_valid != '0);
 
   // checks
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_check
     assert property (@(posedge clk) disable iff (rst) take[s] |-> slice_on[s]);
-    assert property (@(posedge clk) disable iff (rst) send[s] |-> $onehot(pick[s]));
   end
   assert property (@(posedge clk) rst |=> !quad_ready);
-  assert property (@(posedge clk) disable iff (rst) capture |-> (!port_full || move));
+  assert property (@(posedge clk) disable iff (rst) capture |-> ((port_valid & ~moved) == '0));
 
 endmodule

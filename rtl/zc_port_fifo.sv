@@ -1,4 +1,4 @@
-// Small FIFO whose head is a register, for the top's pin-side queues
+// Small FIFO whose head is a register, for the top's queues; every entry has its own clock gate
 module zc_port_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2,
@@ -6,6 +6,7 @@ module zc_port_fifo #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               test_mode,
   input  logic               push,
   input  logic [WIDTH-1:0]   push_data,
   input  logic               pop,
@@ -59,18 +60,37 @@ module zc_port_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (from_ring) begin
-      out_data <= ring[read_ptr];
-    end else if (head_load && push) begin
-      out_data <= push_data;
-    end
+  // head
+  logic head_clk;
+
+  zc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (from_ring || (head_load && push)),
+    .test_enable (test_mode),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    out_data <= from_ring ? ring[read_ptr] : push_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (ring_push) begin
-      ring[write_ptr] <= push_data;
+  // ring entries
+  for (genvar i = 0; i < RING; i++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry;
+
+    zc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ring_push && (int'(write_ptr) == i)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= push_data;
     end
+
+    assign ring[i] = entry;
   end
 
   assert property (@(posedge clk) disable iff (rst) !(push && !pop && count == COUNT_W'(DEPTH)));

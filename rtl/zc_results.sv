@@ -1,9 +1,10 @@
-// Result path: a row register per slice link and a three-entry queue per lane at the pins
+// Result path: a three-entry queue per lane between the slice link and the pins
 module zc_results
   import zc_pkg::*;
 (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        test_mode,
   input  logic                        top_enable_next,
 
   // slice links
@@ -28,41 +29,22 @@ module zc_results
   localparam int WIDTH = TAG_W + COV_W;
   localparam int DEPTH = 3;
 
-  logic [NUM_SLICES-1:0] row_valid;
   logic [NUM_SLICES-1:0] lane_busy;
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_lane
-    logic             take;
-    logic             push;
-    logic [WIDTH-1:0] row_data;
-    logic [1:0]       count;
-    logic             row_valid_next;
+    logic       take;
+    logic [1:0] count;
 
     assign take = slice_valid[s] && slice_ready[s] && slice_on[s] && !slice_in_reset[s];
-    assign push = row_valid[s] && (count != 2'(DEPTH));
-    assign row_valid_next = take || (row_valid[s] && !push);
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        row_valid[s] <= 1'b0;
-      end else begin
-        row_valid[s] <= row_valid_next;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (take) begin
-        row_data <= {slice_tag[s*TAG_W +: TAG_W], slice_mask[s*COV_W +: COV_W]};
-      end
-    end
 
     // The ready promises room at the next edge without looking at result_ready, so
-    // the pin only reaches the queue beside it.
+    // the pin only reaches the queue's head beside it. Three entries keep one result
+    // a clock flowing.
     always_ff @(posedge clk) begin
       if (rst) begin
         slice_ready[s] <= 1'b0;
       end else begin
-        slice_ready[s] <= top_enable_next && (!row_valid_next || (count + 2'(push) < 2'(DEPTH)));
+        slice_ready[s] <= top_enable_next && (count + 2'(take) < 2'(DEPTH));
       end
     end
 
@@ -72,8 +54,9 @@ module zc_results
     ) u_queue (
       .clk       (clk),
       .rst       (rst),
-      .push      (push),
-      .push_data (row_data),
+      .test_mode (test_mode),
+      .push      (take),
+      .push_data ({slice_tag[s*TAG_W +: TAG_W], slice_mask[s*COV_W +: COV_W]}),
       .pop       (result_valid[s] && result_ready[s]),
       .out_valid (result_valid[s]),
       .out_data  ({result_tag[s*TAG_W +: TAG_W], result_mask[s*COV_W +: COV_W]}),
@@ -81,7 +64,7 @@ module zc_results
     );
 
     assign slice_take[s] = take;
-    assign lane_busy[s] = row_valid[s] || (count != '0);
+    assign lane_busy[s] = count != '0;
   end
 
   assign holding = lane_busy != '0;

@@ -50,9 +50,10 @@ module zc_top
 
   // Slices 2r and 2r + 1 form floorplan row r, row 0 at the north edge beside the quad
   // input, the result output and L2 port 0, row 3 at the south edge beside L2 port 1.
-  // Every slice link has one register rank on the top side, the row stage of the
-  // distributor, the result path or the crossbar. The top's logic and each slice run
-  // on their own root clock gate, opened a cycle ahead from ordinary flops.
+  // Every slice link has one register rank on the top side: the head of the slice's
+  // quad queue, or the result, request and response queues at the pins. The top's
+  // logic and each slice run on their own root clock gate, opened a cycle ahead from
+  // ordinary flops.
 
   localparam int ROWS = NUM_SLICES / 2;
 
@@ -103,8 +104,8 @@ module zc_top
   logic [NUM_SLICES-1:0][MISS_ID_W-1:0]   slice_req_id;
   logic [NUM_SLICES-1:0][LINE_W-1:0]      slice_req_data;
   logic [NUM_SLICES-1:0]                  slice_rsp_valid;
-  logic [NUM_SLICES-1:0][MISS_ID_W-1:0]   slice_rsp_id;
-  logic [NUM_SLICES-1:0][LINE_W-1:0]      slice_rsp_data;
+  logic [ROWS-1:0][MISS_ID_W-1:0]         row_rsp_id;
+  logic [ROWS-1:0][LINE_W-1:0]            row_rsp_data;
   logic [NUM_SLICES-1:0]                  slice_rsp_credit;
   logic [NUM_SLICES:0]                    chain_valid;
   logic [NUM_SLICES:0][RING_W-1:0]        chain_data;
@@ -167,6 +168,7 @@ module zc_top
   zc_distributor u_distributor (
     .clk             (top_clk),
     .rst             (rst),
+    .test_mode       (test_mode),
     .quad_valid      (quad_valid),
     .quad_ready      (quad_ready),
     .quad_x          (quad_x),
@@ -193,6 +195,7 @@ module zc_top
   zc_results u_results (
     .clk             (top_clk),
     .rst             (rst),
+    .test_mode       (test_mode),
     .top_enable_next (top_enable_next),
     .slice_valid     (slice_result_valid),
     .slice_ready     (slice_result_ready),
@@ -216,6 +219,7 @@ module zc_top
   zc_l2_xbar u_l2_xbar (
     .clk              (top_clk),
     .rst              (rst),
+    .test_mode        (test_mode),
     .top_enable_next  (top_enable_next),
     .bist_running     (bist_running || bist_active),
     .slice_req_valid  (slice_req_valid),
@@ -225,8 +229,8 @@ module zc_top
     .slice_req_id     (slice_req_id),
     .slice_req_data   (slice_req_data),
     .slice_rsp_valid  (slice_rsp_valid),
-    .slice_rsp_id     (slice_rsp_id),
-    .slice_rsp_data   (slice_rsp_data),
+    .row_rsp_id       (row_rsp_id),
+    .row_rsp_data     (row_rsp_data),
     .slice_rsp_credit (slice_rsp_credit),
     .slice_on         (slice_on),
     .slice_was_on     (slice_was_on),
@@ -375,8 +379,8 @@ module zc_top
     .mem_req_id     (slice_req_id[0]),
     .mem_req_data   (slice_req_data[0]),
     .mem_rsp_valid  (slice_rsp_valid[0]),
-    .mem_rsp_id     (slice_rsp_id[0]),
-    .mem_rsp_data   (slice_rsp_data[0]),
+    .mem_rsp_id     (row_rsp_id[0]),
+    .mem_rsp_data   (row_rsp_data[0]),
     .mem_rsp_credit (slice_rsp_credit[0]),
     .ring_in_valid  (chain_valid[0]),
     .ring_in_data   (chain_data[0]),
@@ -420,8 +424,8 @@ module zc_top
     .mem_req_id     (slice_req_id[1]),
     .mem_req_data   (slice_req_data[1]),
     .mem_rsp_valid  (slice_rsp_valid[1]),
-    .mem_rsp_id     (slice_rsp_id[1]),
-    .mem_rsp_data   (slice_rsp_data[1]),
+    .mem_rsp_id     (row_rsp_id[0]),
+    .mem_rsp_data   (row_rsp_data[0]),
     .mem_rsp_credit (slice_rsp_credit[1]),
     .ring_in_valid  (chain_valid[1]),
     .ring_in_data   (chain_data[1]),
@@ -465,8 +469,8 @@ module zc_top
     .mem_req_id     (slice_req_id[2]),
     .mem_req_data   (slice_req_data[2]),
     .mem_rsp_valid  (slice_rsp_valid[2]),
-    .mem_rsp_id     (slice_rsp_id[2]),
-    .mem_rsp_data   (slice_rsp_data[2]),
+    .mem_rsp_id     (row_rsp_id[1]),
+    .mem_rsp_data   (row_rsp_data[1]),
     .mem_rsp_credit (slice_rsp_credit[2]),
     .ring_in_valid  (chain_valid[2]),
     .ring_in_data   (chain_data[2]),
@@ -510,8 +514,8 @@ module zc_top
     .mem_req_id     (slice_req_id[3]),
     .mem_req_data   (slice_req_data[3]),
     .mem_rsp_valid  (slice_rsp_valid[3]),
-    .mem_rsp_id     (slice_rsp_id[3]),
-    .mem_rsp_data   (slice_rsp_data[3]),
+    .mem_rsp_id     (row_rsp_id[1]),
+    .mem_rsp_data   (row_rsp_data[1]),
     .mem_rsp_credit (slice_rsp_credit[3]),
     .ring_in_valid  (chain_valid[3]),
     .ring_in_data   (chain_data[3]),
@@ -555,8 +559,8 @@ module zc_top
     .mem_req_id     (slice_req_id[4]),
     .mem_req_data   (slice_req_data[4]),
     .mem_rsp_valid  (slice_rsp_valid[4]),
-    .mem_rsp_id     (slice_rsp_id[4]),
-    .mem_rsp_data   (slice_rsp_data[4]),
+    .mem_rsp_id     (row_rsp_id[2]),
+    .mem_rsp_data   (row_rsp_data[2]),
     .mem_rsp_credit (slice_rsp_credit[4]),
     .ring_in_valid  (chain_valid[4]),
     .ring_in_data   (chain_data[4]),
@@ -600,8 +604,8 @@ module zc_top
     .mem_req_id     (slice_req_id[5]),
     .mem_req_data   (slice_req_data[5]),
     .mem_rsp_valid  (slice_rsp_valid[5]),
-    .mem_rsp_id     (slice_rsp_id[5]),
-    .mem_rsp_data   (slice_rsp_data[5]),
+    .mem_rsp_id     (row_rsp_id[2]),
+    .mem_rsp_data   (row_rsp_data[2]),
     .mem_rsp_credit (slice_rsp_credit[5]),
     .ring_in_valid  (chain_valid[5]),
     .ring_in_data   (chain_data[5]),
@@ -645,8 +649,8 @@ module zc_top
     .mem_req_id     (slice_req_id[6]),
     .mem_req_data   (slice_req_data[6]),
     .mem_rsp_valid  (slice_rsp_valid[6]),
-    .mem_rsp_id     (slice_rsp_id[6]),
-    .mem_rsp_data   (slice_rsp_data[6]),
+    .mem_rsp_id     (row_rsp_id[3]),
+    .mem_rsp_data   (row_rsp_data[3]),
     .mem_rsp_credit (slice_rsp_credit[6]),
     .ring_in_valid  (chain_valid[6]),
     .ring_in_data   (chain_data[6]),
@@ -690,8 +694,8 @@ module zc_top
     .mem_req_id     (slice_req_id[7]),
     .mem_req_data   (slice_req_data[7]),
     .mem_rsp_valid  (slice_rsp_valid[7]),
-    .mem_rsp_id     (slice_rsp_id[7]),
-    .mem_rsp_data   (slice_rsp_data[7]),
+    .mem_rsp_id     (row_rsp_id[3]),
+    .mem_rsp_data   (row_rsp_data[3]),
     .mem_rsp_credit (slice_rsp_credit[7]),
     .ring_in_valid  (chain_valid[7]),
     .ring_in_data   (chain_data[7]),

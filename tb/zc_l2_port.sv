@@ -53,7 +53,11 @@ module zc_l2_port
   longint unsigned bursts_dropped;
   int unsigned     max_owed;
 
+  // +trace prints every transfer on the port
+  bit trace;
+
   initial begin
+    trace = $test$plusargs("trace");
     latency = 24;
     jitter = 0;
     req_stall_pct = 0;
@@ -108,6 +112,9 @@ module zc_l2_port
 
     // response beats
     if (rsp_taken) begin
+      if (trace) begin
+        $display("%0.3f ns L2 port %0d response beat %0d id %0d taken", $realtime, PORT, rsp_beat, fills[0].id);
+      end
       rsp_taken = 1'b0;
       rsp_shown = 1'b0;
       rsp_beats++;
@@ -138,8 +145,14 @@ module zc_l2_port
     // requests
     ready = $urandom_range(99) >= req_stall_pct;
     req_ready <= ready;
+    if (trace && rsp_valid && !rsp_ready) begin
+      $display("%0.3f ns L2 port %0d response beat %0d id %0d waits for l2_rsp_ready", $realtime, PORT, rsp_beat, rsp_id);
+    end
     if (req_valid === 1'b1 && ready && rst_n) begin
       req_beats++;
+      if (trace) begin
+        $display("%0.3f ns L2 port %0d %s tile %07h id %0d", $realtime, PORT, req_write ? "write" : "read", req_addr, req_id);
+      end
       if (req_addr[0] != 1'(PORT)) begin
         sb.fail($sformatf("L2 port %0d got a request for tile %07h, whose address bit 0 selects the other port", PORT, req_addr));
       end

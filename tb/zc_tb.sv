@@ -734,6 +734,29 @@ module zc_tb;
     flush_and_check();
   endtask
 
+  // the top half of one tile per slice, outside the random pool, with special values
+  task automatic push_specials(int unsigned shift);
+    logic [31:0] values[12];
+    quad_t       quads[$];
+    quad_t       quad;
+    tile_xy_t    t;
+    values = '{32'h0000_0000, 32'h8000_0000, 32'h7fc0_0000, 32'hffc0_0001, 32'h7f80_0000, 32'hff80_0000,
+               32'h0000_0001, 32'h007f_ffff, 32'h8000_0001, 32'h3f80_0000, 32'hbf80_0000, 32'h0080_0000};
+    for (int q = 0; q < 8; q++) begin
+      quads.delete();
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        t = source.tile_in_block(s, 4, 0);
+        quad = source.quad_at(t.tx, t.ty, q % 4, q / 4, 4'b1111);
+        for (int i = 0; i < 4; i++) begin
+          quad.depth[32*i +: 32] = values[(4 * q + i + shift) % 12];
+        end
+        quads.push_back(quad);
+      end
+      u_quads.push(source.beat_of(quads));
+    end
+    wait_drained(5000);
+  endtask
+
   // same pixel and same word, back to back and spaced, then every compare function
   task automatic test_hazard();
     logic [3:0]  words[10];
@@ -817,10 +840,13 @@ module zc_tb;
     end
     wait_drained(10000);
 
-    // every compare function, and writes off
+    // Every compare function, and writes off. Each phase first tests a tile of special
+    // values (zeros of both signs, NaNs, infinities, denormals) against other specials.
     funcs = '{FUNC_EQUAL, FUNC_LEQUAL, FUNC_GREATER, FUNC_NOTEQUAL, FUNC_GEQUAL, FUNC_ALWAYS, FUNC_NEVER};
     source.equal_pct = 25;
     source.special_pct = 15;
+    set_depth_ctrl_all(FUNC_ALWAYS, 1'b1);
+    push_specials(0);
     for (int f = 0; f < 8; f++) begin
       if (f < 7) begin
         set_depth_ctrl_all(funcs[f], 1'b1);
@@ -828,6 +854,7 @@ module zc_tb;
       else begin
         set_depth_ctrl_all(FUNC_LESS, 1'b0);
       end
+      push_specials(5 * f + 3);
       for (int i = 0; i < 60; i++) begin
         u_quads.push(source.pool_beat(70));
       end
@@ -1022,11 +1049,27 @@ module zc_tb;
       end
     end
 
-    // a response that no read asked for is dropped and flagged in that slice alone
+    // A response that no read asked for (an L2 breaking the reset rule) is dropped and
+    // flagged in its own slice. The other slices' quads keep the top's clock running.
     set_backpressure(0, 0, 0);
-    clocks(20);
+    wait_drained(20000);
+    source.sweep_over(0, 0, 8, 4);
     u_l2_1.inject({3'd3, 2'd2});
-    clocks(40);
+    for (int i = 0; i < 100; i++) begin
+      beat_t beat;
+      beat = source.balanced_beat();
+      for (int lane = 0; lane < NUM_SLICES; lane++) begin
+        if (slice_of(beat.quad[lane].x, beat.quad[lane].y) == 3'd3) begin
+          beat.valid[lane] = 1'b0;
+        end
+      end
+      u_quads.push(beat);
+    end
+    wait_drained(20000);
+    if (u_l2_1.fills.size() != 0) begin
+      sb.fail($sformatf("the block took %0d of the stray response's eight beats", u_l2_1.rsp_beat));
+    end
+    clocks(20);
     for (int s = 0; s < NUM_SLICES; s++) begin
       read_status(s, value);
       if (value[STATUS_DROPPED] !== (s == 3)) begin
@@ -1233,9 +1276,10 @@ module zc_tb;
     warm_sweep();
     set_backpressure(10, 10, 5);
 
-    // refused with the global enable on
-    push_balanced(200, 1'b0);
+    // refused with the global enable on, idle and busy
     expect_bist_refused("with the global enable on");
+    push_balanced(200, 1'b0);
+    expect_bist_refused("with the global enable on during traffic");
 
     // refused with the enable off while fills are owed
     wait_drained(5000);

@@ -103,7 +103,10 @@ planned has not run yet. Testbench runs are named as ``test=<name>``.
        per clock through a two-beat window.
      - Medium
      - None in logic. Deeper buffering costs about 10,000 cells for traffic
-       the rasterizer's interleave avoids. The rate loss is specified.
+       the rasterizer's interleave avoids. The rate loss is specified. The
+       top's first synthesis then exceeded its cell limit, and the two-beat
+       window gave way to one beat and a two-entry queue per slice, which
+       brings these beats to 2.7 per clock.
      - ``test=balanced`` for the figure, ``test=uneven`` reported beside it
        (planned)
    * - B1
@@ -143,7 +146,10 @@ planned has not run yet. Testbench runs are named as ``test=<name>``.
      - Medium
      - One register rank per boundary, the top-side register of each slice
        link being the row stage. The top estimate is about 18,000 cells.
-     - First synthesis of the top, counted by unit (planned)
+     - The top's first synthesis gave 63,000 cells. A clock gate per register
+       bank, a one-beat distributor with per-slice queues, and memory links
+       straight into the port queues brought it to about 29,600 against the
+       limit of 30,000.
    * - B5
      - One dirty miss per 32 quads per slice needs 2.25 request beats per
        clock against the two ports' 2.0, so the peak workload could not run.
@@ -165,8 +171,10 @@ planned has not run yet. Testbench runs are named as ``test=<name>``.
        for one slice granted in different cycles reach it in the same cycle
        after different row delays, and one is lost.
      - High
-     - The crossbar schedules each response by the cycle in which it will
-       reach the slice, and never lets two arrive together.
+     - The crossbar first booked each response's arrival cycle at its
+       slice. It now has no row stages, so both ports reach every slice in
+       the same cycle, and it never lets both ports send to one row (whose
+       two slices share response wires) in the same cycle.
      - ``test=two_ports`` (planned)
    * - R3
      - A flush arrives over the ring while the top's clock is gated. The

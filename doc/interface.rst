@@ -222,10 +222,10 @@ lane 0 is the oldest. This input order is the "arrival order" used below.
 
 ``quad_ready`` is low while the core logic is in reset, while the global
 enable (root register ``GLOBAL_CTRL``) is off, while BIST runs, and while the
-distributor's two-beat queue has no room. After an idle period the top's clock
-gate is closed and ``quad_ready`` is low. When nothing else holds it low, it
-rises no later than the fourth rising edge of ``clk`` after the first cycle in
-which a ``quad_valid`` bit is set.
+quads of the beat that the block holds cannot all move on at the next edge.
+After an idle period the top's clock gate is closed and ``quad_ready`` is low.
+When nothing else holds it low, it rises no later than the fourth rising edge
+of ``clk`` after the first cycle in which a ``quad_valid`` bit is set.
 
 Tiles and slices
 ~~~~~~~~~~~~~~~~
@@ -280,12 +280,13 @@ Throughput
 
 Each slice takes at most one quad per clock. The block sustains eight quads
 per clock when every beat holds at most one quad for each slice, in any lane
-order, when every quad hits, and when ``result_ready`` is high. Beats that hold
-several quads for one slice lose rate, because a beat retires only when all of
-its quads have been sent and the distributor looks at no more than two beats.
-For example, beats that send three quads to one slice each give about 5.3
-quads per clock. The testbench measures the first case as the throughput
-figure and reports the second beside it.
+order, when every quad hits, and when ``result_ready`` is high. Beats that
+hold several quads for one slice lose rate, because the block holds one beat
+at a time and passes it on at one quad per slice per clock. A beat with k
+quads for one slice therefore takes k cycles. For example, beats that send
+three quads to one slice each give 8/3, about 2.7 quads per clock. The
+testbench measures the first case as the throughput figure and reports the
+second beside it.
 
 
 Depth test
@@ -354,9 +355,9 @@ applied one at a time in arrival order. All other results of a slice may leave
 in any order, so a testbench that matches results by tag should keep tags
 unique among a slice's outstanding quads. The block never reads the tag.
 
-Backpressure on one result lane stops only its own slice at first. The
-distributor then cannot retire a beat that holds a quad for that slice, so
-once such a beat reaches the head of its queue, ``quad_ready`` stays low for
+Backpressure on one result lane stops only its own slice at first. Once the
+two-entry quad queue that the top keeps for that slice is full, a beat that
+holds a quad for the slice cannot move on, and ``quad_ready`` stays low for
 all lanes.
 
 Hit latency

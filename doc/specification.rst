@@ -28,8 +28,9 @@ Levels, clocks and modes
      - Value
    * - Top level
      - ``zc_top``
-     - Flat logic of about 18,000 cells (estimate) plus eight slice
-       instances ``u_slice_0`` to ``u_slice_7``
+     - Flat logic, about 29,600 cells in the top's first synthesis against
+       a limit of 30,000, plus eight slice instances ``u_slice_0`` to
+       ``u_slice_7``
    * - Hardened partition
      - ``zc_slice``
      - One layout, placed eight times, about 26,000 cells (estimate)
@@ -68,18 +69,18 @@ Top level
      - Function
    * - Quad distributor
      - ``zc_distributor``
-     - Port register, a two-beat queue, and a selector per slice that sends
-       the oldest unsent quad owned by that slice from the head beats into
-       the slice's row register, one per clock. A beat retires when all its
-       quads have been sent. A quad goes to slice ``s`` only in a cycle in
-       which that slice's clock is enabled.
+     - Port register for one beat, and for each slice a selector and a
+       two-entry queue whose head drives the slice's quad link. Each clock
+       every slice takes the oldest quad of the beat that it owns. The port
+       register takes the next beat once every quad has moved. A quad goes
+       to slice ``s`` only at an edge that the slice's clock gate passes.
    * - L2 crossbar
      - ``zc_l2_xbar``
      - Routes each slice's request link to the port chosen by tile address
        bit 0, with a round-robin arbiter per port that keeps a writeback
-       burst whole. Routes responses by ``l2_rsp_id`` against per-slice
-       credits. One register stage per floorplan row, without backpressure
-       of its own.
+       burst whole, into a three-entry queue per port. Routes responses by
+       ``l2_rsp_id`` from a two-entry response register per port against
+       per-slice credits.
    * - Ring root
      - ``zc_ring_root``
      - Ring node 8 (global enable, BIST control and status, version) and
@@ -87,42 +88,44 @@ Top level
    * - Memory BIST
      - ``zc_mbist``
      - One March C- sequencer on ``clk`` for all 88 SRAMs.
+   * - Result path
+     - ``zc_results``
+     - A three-entry queue per lane between the slice link and the pins.
    * - Clock control
      - ``zc_clock_ctrl``
      - Nine root clock gates, one for the top's logic and one for each slice.
+       Every register bank of the top has its own clock gate below the
+       root.
    * - Reset synchronizers
      - ``zc_reset_sync``
      - One per domain, bypassed by ``test_mode``.
 
-The distributor looks at two beats at most. With each beat holding at most one
-quad per slice, every selector finds a quad in every cycle and the block takes
-eight quads per clock. When a beat holds several quads for one slice, that
-slice needs several cycles for it and the other selectors run dry. With three
-quads for one slice in each beat, a two-beat window sends 16 quads in three
-cycles, about 5.3 per clock. A deeper window or per-slice queues would cost a
-24- or 32-to-1 selector of 162 bits per slice, about 10,000 cells, for traffic
-that the rasterizer's interleave avoids, so the rate loss is accepted and
-stated.
+The distributor holds one beat and passes it on at one quad per slice per
+clock. With each beat holding at most one quad per slice, the beat moves in
+one cycle and the block takes eight quads per clock. A beat with k quads for
+one slice needs k cycles, so beats with three quads for one slice run at 8/3,
+about 2.7 quads per clock. The first version of the distributor kept a
+two-beat window, which gave 5.3 quads per clock for the same beats, but the
+top's first synthesis came to 63,000 cells against the limit of 30,000. The
+one-beat register with an 8-to-1 selector and a two-entry queue per slice
+brought it to about 29,600. The rate loss falls only on traffic that the
+rasterizer's interleave avoids, and it is stated in the interface
+specification.
 
 The crossbar sends fill beats to a slice only against credits. It starts with
 ``FILL_CREDITS`` (4) per slice after a core reset, one per entry of the
 slice's fill buffer, and gets one back for each ``mem_rsp_credit`` pulse. The
-spine stages are then plain registers, and the only point of backpressure is
-each port's two-entry response register, which drives ``l2_rsp_ready``.
-Port 0 sits at the north edge next to row 0 and port 1 at the south edge next
-to row 3, so a beat between row r and port 0 passes r row stages and a beat
-to port 1 passes 3 - r. A beat from each port therefore takes a different
-number of cycles to reach a given slice. The response scheduler sends a port's
-head beat to its slice only with a fill credit and an arrival cycle at that
-slice that no other beat has booked, so two beats never reach one slice in
-the same cycle, and the loser waits in its port's response register. On the
-request side, each port's arbiter grants one slice a cycle, round-robin,
-keeps a writeback burst whole, and books the cycle in which the beat will
-reach the port's six-entry request queue together with an entry in it, so the
-row stages never stall.
-
-Results pass a row register per slice link and a three-entry queue per lane
-at the pins.
+only point of backpressure is each port's two-entry response register, which
+drives ``l2_rsp_ready``. Port 0 sits at the north edge and port 1 at the
+south edge. Both response registers reach every slice in the same cycle, and
+the two slices of a row share one set of response wires, so the scheduler
+never lets both ports send to one row in the same cycle. It alternates
+between the ports when they clash, and a slice takes at most one beat a
+cycle. On the request side, each port's arbiter grants one slice a cycle,
+round-robin, only with a free entry in the port's three-entry queue, and a
+writeback burst locks the port from its first beat to its eighth. The granted
+beat goes straight into the queue at the next edge, so the slice link never
+stalls.
 
 
 Slice
@@ -563,9 +566,18 @@ The 30 um band that the slice floorplan starts from is therefore about 5%
 short in that section at that use, and 35 um would leave 8% margin (2,493
 usable tracks). The width is set from the top's global route on the placed
 slice abstracts, which shows whether the spine's own tracks can be used above
-75%. Every
-link has one register rank at each boundary, and the top-side register of each
-slice link is that row's distributor or crossbar stage.
+75%.
+
+This count takes one 292-bit request bus and one 258-bit response bus per
+port along the spine, which each row joins beside it. The crossbar now
+selects a port's request among eight slice links at the port's queue and
+sends each port's response register to all four rows. If these selections
+are placed as eight request links running to each port, the section north of
+row 1 carries the requests of six slices to port 0 (1,734 wires), those of
+row 0 to port 1 (578) and both response buses (516), about 4,000 wires with
+the quads and results, which would need bands of about 63 um a side. The
+selection at each port must therefore be built as an AND-OR chain along the
+spine that each row joins, and the top's global route checks it.
 
 Top size
 ~~~~~~~~
@@ -634,15 +646,22 @@ why every port register stands next to its pin.
 
 Each slice link has one register rank at each boundary, so a slice port path
 runs from the slice's edge register to its pin and on through the top-side
-wire to the row register, or back. The cycle is split between the two levels.
+wire to the top's register, or back. The cycle is split between the two
+levels.
 The top's side (its register's clock-to-output, the spine wire and the pin)
 gets 40% of the period each way, 0.40 x 888 = 355 ps, which is the slice's
 input and output delay. The slice keeps 888 - 355 - 27 = 506 ps from its pin
 to its edge register, or from the register to the pin. The ring hop uses 40%
-of the 5.0 ns ring clock, 2.0 ns, and scan 40% of the shift clock. The row
-register stands beside its slice in the spine, about 40 um away, so the top's
-355 ps covers a clock-to-output of about 45 ps, the wire and a buffer, and up
-to 100 ps of skew across the hierarchy (estimates).
+of the 5.0 ns ring clock, 2.0 ns, and scan 40% of the shift clock. A quad
+queue can stand beside its slice, about 40 um away, where the top's 355 ps
+covers a clock-to-output of about 45 ps, the wire and a buffer, and up to
+100 ps of skew across the hierarchy (estimates). The result queues, the L2
+port queues and the response registers stand at the edges, up to about
+550 um from the farthest slice's pins, so for those links the top's 355 ps
+must carry a repeated wire of that length. The flat timing across the
+hierarchy decides it. Should it fail, a register rank per row on the memory
+and result links adds a cycle to misses and to the top's result path, and
+none to the slice's hit latency.
 
 
 Model checking

@@ -76,8 +76,8 @@ one quad per clock.
 Results come back on the lane of the slice that tested the quad, not on the
 lane the quad arrived on. Results of quads that share no pixel may come back
 in any order, so the tag must identify the quad. Holding ``result_ready`` low
-on one lane stops the whole input once a beat for that slice reaches the head
-of the distributor's queue.
+on one lane soon stops the whole input, because the next beat with a quad for
+that slice cannot move on.
 
 
 Register ring

@@ -12,6 +12,7 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/M6" visible true
 gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Blockages/*" visible false
 
 # The offscreen viewer draws nothing until it has tried one image and been
 # fitted, so a throwaway image goes first.

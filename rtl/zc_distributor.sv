@@ -49,8 +49,9 @@ module zc_distributor
   logic [LANES-1:0]  port_valid;
   quad_t [LANES-1:0] port_quad;
   logic              capture;
+  logic              ready_internal;
 
-  assign capture = quad_ready && (quad_valid != '0);
+  assign capture = ready_internal && (quad_valid != '0);
 
   for (genvar l = 0; l < LANES; l++) begin : g_port_lane
     logic  lane_clk;
@@ -102,7 +103,9 @@ module zc_distributor
   logic [NUM_SLICES-1:0][1:0] count_next;
   logic [LANES-1:0]           moved;
 
-  assign take = slice_valid & slice_ready & slice_on & ~slice_in_reset;
+  logic [NUM_SLICES-1:0] head_valid;
+
+  assign take = head_valid & slice_ready & slice_on & ~slice_in_reset;
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_queue
     quad_t chosen;
@@ -119,8 +122,9 @@ module zc_distributor
     assign count_next[s] = count[s] + 2'(push[s]) - 2'(take[s]);
 
     zc_port_fifo #(
-      .WIDTH (QUAD_W),
-      .DEPTH (QUEUE_DEPTH)
+      .WIDTH    (QUAD_W),
+      .DEPTH    (QUEUE_DEPTH),
+      .PIN_COPY (1'b1)
     ) u_queue (
       .clk       (clk),
       .rst       (rst),
@@ -128,7 +132,8 @@ module zc_distributor
       .push      (push[s]),
       .push_data (chosen),
       .pop       (take[s]),
-      .out_valid (slice_valid[s]),
+      .out_valid (head_valid[s]),
+      .pin_valid (slice_valid[s]),
       .out_data  (slice_quad[s]),
       .count     (count[s])
     );
@@ -155,46 +160,67 @@ module zc_distributor
 
   // The source may present a beat whenever quad_ready is high, so ready promises that
   // every quad left in the port register after this edge moves at the next one: at
-  // most one per slice, into a queue with room. It also falls before the top's clock
+  // most one per slice, into a queue with room. For a beat taken at this edge the
+  // pins are checked for two quads of one slice only, and every queue must have room,
+  // which keeps the path from the pins short. Ready also falls before the top's clock
   // gate closes, so no beat is offered to a stopped clock.
-  logic [LANES-1:0]      next_valid;
-  logic [LANES-1:0][2:0] next_owner;
-  logic                  movable;
+  logic [LANES-1:0][2:0] pin_owner;
+  logic                  pins_spread;
+  logic                  all_room;
+  logic                  rest_movable;
+  logic                  ready_next;
 
   always_comb begin
-    next_valid = capture ? quad_valid : (port_valid & ~moved);
     for (int l = 0; l < LANES; l++) begin
-      next_owner[l] = capture ? owner(quad_x[l*COORD_W+2 +: 3], quad_y[l*COORD_W+2 +: 3]) : lane_owner[l];
+      pin_owner[l] = owner(quad_x[l*COORD_W+2 +: 3], quad_y[l*COORD_W+2 +: 3]);
     end
-    movable = 1'b1;
+    pins_spread = 1'b1;
+    for (int i = 0; i < LANES; i++) begin
+      for (int j = i + 1; j < LANES; j++) begin
+        if (quad_valid[i] && quad_valid[j] && (pin_owner[i] == pin_owner[j])) begin
+          pins_spread = 1'b0;
+        end
+      end
+    end
+    all_room = 1'b1;
+    rest_movable = 1'b1;
     for (int s = 0; s < NUM_SLICES; s++) begin
       logic [LANES-1:0] mine;
       for (int l = 0; l < LANES; l++) begin
-        mine[l] = next_valid[l] && (next_owner[l] == 3'(s));
+        mine[l] = port_valid[l] && !moved[l] && (lane_owner[l] == 3'(s));
+      end
+      if (count_next[s] == 2'(QUEUE_DEPTH)) begin
+        all_room = 1'b0;
       end
       if (!$onehot0(mine) || ((mine != '0) && (count_next[s] == 2'(QUEUE_DEPTH)))) begin
-        movable = 1'b0;
+        rest_movable = 1'b0;
       end
     end
   end
 
+  assign ready_next = accept_enable && top_enable_next
+                   && (capture ? (pins_spread && all_room) : rest_movable);
+
+  // quad_ready drives only its pin; a copy serves the logic
   always_ff @(posedge clk) begin
     if (rst) begin
       quad_ready <= 1'b0;
+      ready_internal <= 1'b0;
     end else begin
-      quad_ready <= accept_enable && top_enable_next && movable;
+      quad_ready <= ready_next;
+      ready_internal <= ready_next;
     end
   end
 
   // status for the clock gates and the busy flag
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      slice_pending[s] = slice_valid[s] || found[s];
+      slice_pending[s] = head_valid[s] || found[s];
     end
   end
 
   assign slice_take = take;
-  assign holding = (port_valid != '0) || (slice_valid != '0);
+  assign holding = (port_valid != '0) || (head_valid != '0);
 
   // checks
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_check

@@ -93,6 +93,7 @@ module zc_l2_xbar
     logic [COUNT_W-1:0]    queue_count;
     logic                  push;
     logic                  pop;
+    logic                  queue_valid;
     request_t              beat;
     request_t              head;
     logic [2:0]            pointer;
@@ -133,11 +134,12 @@ module zc_l2_xbar
     end
 
     assign push = xfer[p] != '0;
-    assign pop = l2_req_valid[p] && l2_req_ready[p];
+    assign pop = queue_valid && l2_req_ready[p];
 
     zc_port_fifo #(
-      .WIDTH ($bits(request_t)),
-      .DEPTH (REQ_QUEUE_DEPTH)
+      .WIDTH    ($bits(request_t)),
+      .DEPTH    (REQ_QUEUE_DEPTH),
+      .PIN_COPY (1'b1)
     ) u_queue (
       .clk       (clk),
       .rst       (rst),
@@ -145,7 +147,8 @@ module zc_l2_xbar
       .push      (push),
       .push_data (beat),
       .pop       (pop),
-      .out_valid (l2_req_valid[p]),
+      .out_valid (queue_valid),
+      .pin_valid (l2_req_valid[p]),
       .out_data  (head),
       .count     (queue_count)
     );
@@ -243,10 +246,12 @@ module zc_l2_xbar
 
   for (genvar p = 0; p < PORTS; p++) begin : g_rsp_port
     logic       push;
+    logic       ready;
+    logic       unused_pin_valid;
     logic [1:0] count;
     logic [1:0] count_next;
 
-    assign push = l2_rsp_valid[p] && l2_rsp_ready[p];
+    assign push = l2_rsp_valid[p] && ready;
     assign count_next = count + 2'(push) - 2'(launch[p]);
 
     zc_port_fifo #(
@@ -260,15 +265,19 @@ module zc_l2_xbar
       .push_data ({l2_rsp_id[p*L2_ID_W +: L2_ID_W], l2_rsp_data[p*LINE_W +: LINE_W]}),
       .pop       (launch[p]),
       .out_valid (head_valid[p]),
+      .pin_valid (unused_pin_valid),
       .out_data  (head[p]),
       .count     (count)
     );
 
+    // l2_rsp_ready drives only its pin; a copy serves the logic
     always_ff @(posedge clk) begin
       if (rst) begin
         l2_rsp_ready[p] <= 1'b0;
+        ready <= 1'b0;
       end else begin
         l2_rsp_ready[p] <= top_enable_next && (count_next != 2'd2);
+        ready <= top_enable_next && (count_next != 2'd2);
       end
     end
   end

@@ -2,6 +2,7 @@
 module zc_port_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2,
+  parameter bit PIN_COPY = 1'b0,
   localparam int COUNT_W = $clog2(DEPTH + 1)
 ) (
   input  logic               clk,
@@ -11,6 +12,7 @@ module zc_port_fifo #(
   input  logic [WIDTH-1:0]   push_data,
   input  logic               pop,
   output logic               out_valid,
+  output logic               pin_valid,
   output logic [WIDTH-1:0]   out_data,
   output logic [COUNT_W-1:0] count
 );
@@ -58,6 +60,19 @@ module zc_port_fifo #(
         write_ptr <= next_ptr(write_ptr);
       end
     end
+  end
+
+  // A queue that drives pins gets a copy of the head's valid with no other load.
+  if (PIN_COPY) begin : g_pin_copy
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pin_valid <= 1'b0;
+      end else if (head_load) begin
+        pin_valid <= from_ring || push;
+      end
+    end
+  end else begin : g_no_copy
+    assign pin_valid = out_valid;
   end
 
   // head

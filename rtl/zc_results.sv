@@ -33,6 +33,7 @@ module zc_results
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_lane
     logic       take;
+    logic       head_valid;
     logic [1:0] count;
 
     assign take = slice_valid[s] && slice_ready[s] && slice_on[s] && !slice_in_reset[s];
@@ -49,16 +50,18 @@ module zc_results
     end
 
     zc_port_fifo #(
-      .WIDTH (WIDTH),
-      .DEPTH (DEPTH)
+      .WIDTH    (WIDTH),
+      .DEPTH    (DEPTH),
+      .PIN_COPY (1'b1)
     ) u_queue (
       .clk       (clk),
       .rst       (rst),
       .test_mode (test_mode),
       .push      (take),
       .push_data ({slice_tag[s*TAG_W +: TAG_W], slice_mask[s*COV_W +: COV_W]}),
-      .pop       (result_valid[s] && result_ready[s]),
-      .out_valid (result_valid[s]),
+      .pop       (head_valid && result_ready[s]),
+      .out_valid (head_valid),
+      .pin_valid (result_valid[s]),
       .out_data  ({result_tag[s*TAG_W +: TAG_W], result_mask[s*COV_W +: COV_W]}),
       .count     (count)
     );

@@ -112,7 +112,14 @@ module zs_miss
   logic                         head_drop;
   logic [MISS_ID_W-1:0]         head_id;
   logic [2:0]                   head_beat;
+  logic [4:0]                   head_slot;
   logic                         response_accept;
+  localparam int TAG_BITS = FILL_W - LINE_W;
+  logic [$clog2(FILL_CREDITS)-1:0]   read_next;
+  logic [$clog2(FILL_CREDITS+1)-1:0] count_next;
+  logic [TAG_BITS-1:0]               incoming_tag;
+  logic [TAG_BITS-1:0]               head_tag_next;
+  logic [MISS_ID_W-1:0]              head_id_next;
   logic                         fill_finish;
   logic [MISS_BUFFERS-1:0]      fill_finish_onehot;
 
@@ -327,10 +334,8 @@ module zs_miss
 
   // fill buffer
   assign fill_push_beat = response_valid;
-  assign head_valid = (fill_count != '0);
-  assign {head_drop, head_id, head_beat} = fill_entry[fill_read][FILL_W-1 -: (1 + MISS_ID_W + 3)];
   assign fill_request = head_valid && !head_drop;
-  assign fill_slot = slot[head_id];
+  assign fill_slot = head_slot;
   assign fill_beat = head_beat;
   assign fill_data = fill_entry[fill_read][LINE_W-1:0];
   assign fill_pop = head_valid && (head_drop || fill_grant);
@@ -366,7 +371,7 @@ module zs_miss
 
     always_ff @(posedge clk) begin
       if (tag_here) begin
-        tag_q <= {!response_accept, response_id, received[response_id][2:0]};
+        tag_q <= incoming_tag;
       end
     end
 
@@ -390,8 +395,30 @@ module zs_miss
         fill_write <= fill_write + 1'b1;
       end
       if (fill_pop || fill_push_beat) begin
-        fill_count <= fill_count + ($clog2(FILL_CREDITS+1))'(fill_push_beat) - ($clog2(FILL_CREDITS+1))'(fill_pop);
+        fill_count <= count_next;
       end
+    end
+  end
+
+  // head of the fill buffer, registered so that the bank write enables start from flops
+  assign incoming_tag = {!response_accept, response_id, received[response_id][2:0]};
+  assign read_next = fill_pop ? fill_read + 1'b1 : fill_read;
+  assign count_next = fill_count + ($clog2(FILL_CREDITS+1))'(fill_push_beat) - ($clog2(FILL_CREDITS+1))'(fill_pop);
+  assign head_tag_next = (fill_push_beat && fill_write == read_next) ? incoming_tag : fill_entry[read_next][FILL_W-1 -: TAG_BITS];
+  assign head_id_next = head_tag_next[3 +: MISS_ID_W];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= (count_next != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_pop || fill_push_beat) begin
+      {head_drop, head_id, head_beat} <= head_tag_next;
+      head_slot <= slot[head_id_next];
     end
   end
 

@@ -335,17 +335,29 @@ module zc_top
     end
   end
 
+  // The slices invalidate their tags a few edges after bist_active falls, so their
+  // clocks run on for three cycles.
+  logic [2:0] bist_tail;
+
+  always_ff @(posedge top_clk) begin
+    if (rst) begin
+      bist_tail <= '0;
+    end else begin
+      bist_tail <= {bist_tail[1:0], bist_active};
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       slice_enable_next[s] = rst_row[s / 2] || rst_row_late[s / 2] || distributor_pending[s]
                           || slice_busy[s] || xbar_pending[s] || ring_wake_sync[s]
-                          || bist_active || recent[s] || recent_late[s];
+                          || bist_active || (bist_tail != '0) || recent[s] || recent_late[s];
     end
   end
 
   assign top_enable_next = rst || quad_wake || root_wake || (slice_busy != '0)
                         || (ring_wake_sync != '0) || distributor_holding || results_holding
-                        || xbar_holding || bist_active || bist_running || bist_ack
+                        || xbar_holding || bist_active || (bist_tail != '0) || bist_running || bist_ack
                         || (recent != '0) || (recent_late != '0) || top_busy;
 
   // scan: slice s chain c is top chain 4s + c; the top's own chains are tied off until

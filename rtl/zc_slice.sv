@@ -557,13 +557,14 @@ module zc_slice
     .bist_fail        (bank_fail)
   );
 
-  // results
+  // results; the issue holds eight credits, and the ninth place keeps the
+  // buffer behind the output register a power of two deep
   logic             result_backlog;
   logic [3:0]       result_count;
 
   zs_queue #(
     .WIDTH (TAG_W + COV_W),
-    .DEPTH (8)
+    .DEPTH (9)
   ) u_result_queue (
     .clk        (clk),
     .rst        (rst),

@@ -1389,10 +1389,10 @@ module zc_tb;
     end
   endfunction
 
-  // watchdog
+  // watchdog: the longest run takes about 14 us
   initial begin
     longint unsigned limit_ns;
-    limit_ns = 200000;
+    limit_ns = 40000;
     void'($value$plusargs("watchdog_ns=%d", limit_ns));
     #(limit_ns * 1.0);
     $display("BENCH FAIL: watchdog at %0d ns in test %s", limit_ns, test);

@@ -79,6 +79,7 @@ module zc_distributor
 
   // each slice picks the lowest waiting lane that it owns
   logic [LANES-1:0][2:0]            lane_owner;
+  logic [NUM_SLICES-1:0][LANES-1:0] owned_lanes;
   logic [NUM_SLICES-1:0][LANES-1:0] pick;
   logic [NUM_SLICES-1:0]            found;
 
@@ -87,12 +88,11 @@ module zc_distributor
       lane_owner[l] = owner(port_quad[l].x[4:2], port_quad[l].y[4:2]);
     end
     for (int s = 0; s < NUM_SLICES; s++) begin
-      logic [LANES-1:0] mine;
       for (int l = 0; l < LANES; l++) begin
-        mine[l] = port_valid[l] && (lane_owner[l] == 3'(s));
+        owned_lanes[s][l] = port_valid[l] && (lane_owner[l] == 3'(s));
       end
-      pick[s] = mine & (~mine + 1'b1);
-      found[s] = mine != '0;
+      pick[s] = owned_lanes[s] & (~owned_lanes[s] + 1'b1);
+      found[s] = owned_lanes[s] != '0;
     end
   end
 
@@ -170,29 +170,69 @@ module zc_distributor
   logic                  rest_movable;
   logic                  ready_next;
 
+  // two or more bits set, as a tree of (any, two) pairs
+  function automatic logic two_or_more(input logic [LANES-1:0] bits);
+    logic [LANES-1:0] any;
+    logic [LANES-1:0] two;
+    any = bits;
+    two = '0;
+    for (int width = LANES; width > 1; width = width / 2) begin
+      for (int i = 0; i < width / 2; i++) begin
+        two[i] = two[2*i] || two[2*i+1] || (any[2*i] && any[2*i+1]);
+        any[i] = any[2*i] || any[2*i+1];
+      end
+    end
+    return two[0];
+  endfunction
+
+  // number of bits set, saturating at 3, as a tree
+  function automatic logic [1:0] lanes_up_to_three(input logic [LANES-1:0] bits);
+    logic [LANES-1:0][1:0] sum;
+    for (int i = 0; i < LANES; i++) begin
+      sum[i] = 2'(bits[i]);
+    end
+    for (int width = LANES; width > 1; width = width / 2) begin
+      for (int i = 0; i < width / 2; i++) begin
+        sum[i] = ((sum[2*i] + sum[2*i+1]) > 3'd3) ? 2'd3 : 2'(sum[2*i] + sum[2*i+1]);
+      end
+    end
+    return sum[0];
+  endfunction
+
+  logic [NUM_SLICES-1:0][LANES-1:0] pin_lanes;
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       pin_owner[l] = owner(quad_x[l*COORD_W+2 +: 3], quad_y[l*COORD_W+2 +: 3]);
-    end
-    pins_spread = 1'b1;
-    for (int i = 0; i < LANES; i++) begin
-      for (int j = i + 1; j < LANES; j++) begin
-        if (quad_valid[i] && quad_valid[j] && (pin_owner[i] == pin_owner[j])) begin
-          pins_spread = 1'b0;
-        end
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        pin_lanes[s][l] = quad_valid[l] && (pin_owner[l] == 3'(s));
       end
     end
+    pins_spread = 1'b1;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (two_or_more(pin_lanes[s])) begin
+        pins_spread = 1'b0;
+      end
+    end
+    // Quads left after this edge: those owned by the slice, less the one it takes now.
+    // Counting the owned lanes before the move keeps the path short.
     all_room = 1'b1;
     rest_movable = 1'b1;
     for (int s = 0; s < NUM_SLICES; s++) begin
-      logic [LANES-1:0] mine;
-      for (int l = 0; l < LANES; l++) begin
-        mine[l] = port_valid[l] && !moved[l] && (lane_owner[l] == 3'(s));
+      logic [1:0] owned;
+      logic       room;
+      logic       ok;
+      owned = lanes_up_to_three(owned_lanes[s]);
+      room = count_next[s] != 2'(QUEUE_DEPTH);
+      if (push[s]) begin
+        ok = (owned == 2'd1) || ((owned == 2'd2) && room);
+      end else begin
+        ok = (owned == 2'd0) || ((owned == 2'd1) && room);
       end
-      if (count_next[s] == 2'(QUEUE_DEPTH)) begin
+      if (!room) begin
         all_room = 1'b0;
       end
-      if (!$onehot0(mine) || ((mine != '0) && (count_next[s] == 2'(QUEUE_DEPTH)))) begin
+      if (!ok) begin
         rest_movable = 1'b0;
       end
     end

@@ -4,6 +4,7 @@
 SLICE_EQ_DIR := build/signoff-work/equivalence
 SLICE_EQ_NETLIST ?= build/zc_slice/3_place.v
 SLICE_EQ_STAGES ?= build/zc_slice/stages
+SLICE_EQ_HINTS ?= build/zc_slice/hints
 SLICE_EQ_THREADS ?= 2
 SLICE_EQ_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/zc_slice.json"))["files"]))')
 SLICE_EQ_LIBS = $(shell echo 'source flow/lib/platform.tcl; puts [platform_libs SS]' | FLOW_HOME=$(FLOW_HOME) tclsh)
@@ -19,6 +20,7 @@ slice-equivalence:
 	  $(SLICE_EQ_RTL) > $(SLICE_EQ_DIR)/reference.log 2>&1 || { tail -20 $(SLICE_EQ_DIR)/reference.log; exit 1; }
 	tclsh tools/drop_port.tcl scan_out $(SLICE_EQ_NETLIST) $(SLICE_EQ_DIR)/in/netlist.v
 	cp -r $(SLICE_EQ_STAGES) $(SLICE_EQ_DIR)/in/stages
+	cp -r $(SLICE_EQ_HINTS) $(SLICE_EQ_DIR)/in/hints
 	sed -e "s|@LIBERTY@|$$(echo $(SLICE_EQ_LIBS) | sed 's/ /, /g')|" -e "s|@THREADS@|$(SLICE_EQ_THREADS)|" \
 	  tools/slice_equivalence.yaml > $(SLICE_EQ_DIR)/job.yaml
 	cd "$$(realpath $(SLICE_EQ_DIR))" && eqcheck --config job.yaml > eqcheck.out 2>&1 \

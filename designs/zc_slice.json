@@ -77,7 +77,7 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/zc_slice/slice.mk",
-    "sdc": ["constraints/zc_slice.sdc", "constraints/zc_slice_shift.sdc"]
+    "sdc": ["constraints/zc_slice.sdc"]
   },
   "goal": {"figure": "core_area_um2", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

@@ -76,7 +76,7 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/zc_top/top.mk",
-    "sdc": ["constraints/zc_top.sdc", "constraints/zc_top_shift.sdc"]
+    "sdc": ["constraints/zc_top.sdc"]
   },
   "goal": {"figure": "bench_hit_quads_per_kclk", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

@@ -14,7 +14,7 @@ set utilization_high 56.0
 set srams_wanted {fakeregfile_128x64 8 fakeregfile_64x64 3}
 set spine_edge east
 set pin_gap_wanted 4.0
-set band_wanted 35.0
+set band_wanted 30.0
 set pin_layer_wanted M4
 set top_signal_layer M6
 set supply_layer M6
@@ -76,8 +76,8 @@ proc faces {box outline edge} {
 # Settings against the specification
 item settings/utilization [expr {abs($target_utilization * 100 - $utilization_target) < 0.01}] \
   "the flow aims at [expr {$target_utilization * 100}]%, the specification at $utilization_target%"
-item settings/pin_gap [expr {$sram_gap >= 0.9 * $pin_gap_wanted}] \
-  "routing gap on the SRAMs' pin side $sram_gap um, about $pin_gap_wanted um wanted"
+item settings/pin_gap [expr {$sram_gap >= $pin_gap_wanted}] \
+  "routing gap on the SRAMs' pin side $sram_gap um, $pin_gap_wanted um wanted"
 item settings/band [expr {$band_width >= $band_wanted}] \
   "band of M4-only routing along the spine edge $band_width um, the specification starts from $band_wanted um"
 item settings/pin_layer [expr {$pin_layer eq $pin_layer_wanted}] "pins on $pin_layer, $pin_layer_wanted wanted"

@@ -90,18 +90,18 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.copy_request"]
-reason = "request of the configuration handshake, ring_clk to clk"
+from = ["u_ring_node.req", "u_ring_node.drop_ack"]
+reason = "request of the configuration handshake and the acknowledge of a dropped-response flag, ring_clk to clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.copy_acknowledge"]
-reason = "acknowledge of the configuration handshake, clk to ring_clk"
+from = ["u_ring_node.ack", "u_ring_node.want", "u_ring_node.refused", "u_ring_node.flush_done", "u_ring_node.core_busy", "u_ring_node.drop_flag"]
+reason = "acknowledge of the configuration handshake, the core's request for a copy and its status bits, clk to ring_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.copy_data"]
-reason = "holding register loaded only while request and acknowledge are low, read once the synchronized request is seen"
+from = ["u_ring_node.hold_cfg", "u_ring_node.hold_flush"]
+reason = "holding register, loaded only while request and acknowledge are both low and read by the core only once it sees the synchronized request"
 
 # Power and IR
 

@@ -68,18 +68,44 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # Crossings
+#
+# The reset bypass is live only in test mode, so the functional mode judges
+# the synchronizers and the shift mode has an entry of its own.
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["rst_n", "ring_rst_n"]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage"]
 modes = ["func"]
-reason = "asynchronous reset pins, each synchronized once at the top"
+reason = "asynchronous core reset pin, asserted at once and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst_sync.stage"]
+modes = ["func"]
+reason = "asynchronous ring reset pin, asserted at once and released through its synchronizer"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the pins drive the resets directly while scan shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["top_busy", "u_mbist.done", "u_mbist.refused", "u_mbist.running", "u_mbist.start_ack"]
+reason = "BIST handshake and status and the top's busy flag, clk to the ring root on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_root.enable", "u_ring_root.request", "u_ring_root.wake_ring", "u_slice_*.ring_wake"]
+reason = "global enable, BIST request and the wake requests of the ring root and of each slice, ring_clk to clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail"]
+reason = "sticky fail flags, which change only while BIST runs and are read by the ring root only while the synchronized done is set"
 
 # Power and IR
 

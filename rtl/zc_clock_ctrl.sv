@@ -8,22 +8,20 @@ module zc_clock_ctrl
   input  logic [NUM_SLICES-1:0] slice_enable_next,
   output logic                  top_clk,
   output logic [NUM_SLICES-1:0] slice_clk,
-  output logic                  top_on,
   output logic [NUM_SLICES-1:0] slice_on,
   output logic [NUM_SLICES-1:0] slice_was_on
 );
 
   // Each gate's enable is one flop on the ungated clock beside the gate, with no logic
-  // after it, because the gate sits at almost no insertion delay. A copy of each flop
-  // tells the top's logic which edges the slice will see, and a delayed copy whether
-  // the slice saw the last one.
+  // after it, because the gate sits at almost no insertion delay. A copy of each slice
+  // flop tells the top's logic which edges the slice will see, and a delayed copy
+  // whether the slice saw the last one.
   logic                  top_enable;
   logic [NUM_SLICES-1:0] slice_enable;
 
   always_ff @(posedge clk) begin
     top_enable <= top_enable_next;
     slice_enable <= slice_enable_next;
-    top_on <= top_enable_next;
     slice_on <= slice_enable_next;
     slice_was_on <= slice_on;
   end

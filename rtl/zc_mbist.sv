@@ -168,21 +168,19 @@ module zc_mbist
     end
   end
 
-  // results
+  // The slices keep their sticky fail flags from the clear at the start until the next
+  // start or core reset, so the flags are read there and not copied.
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
-      fail <= '0;
-    end else begin
-      if (accept) begin
-        running <= 1'b1;
-        fail <= '0;
-      end else if ((state == DRAIN) && (drain_count == '0)) begin
-        running <= 1'b0;
-        fail <= slice_fail;
-      end
+    end else if (accept) begin
+      running <= 1'b1;
+    end else if ((state == DRAIN) && (drain_count == '0)) begin
+      running <= 1'b0;
     end
   end
+
+  assign fail = slice_fail;
 
   assert property (@(posedge clk) disable iff (rst) !(bist_read && bist_write));
   assert property (@(posedge clk) disable iff (rst) accept |-> !running);

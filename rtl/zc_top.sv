@@ -122,7 +122,6 @@ module zc_top
   // clock control
   logic                  top_clk;
   logic [NUM_SLICES-1:0] slice_clk;
-  logic                  top_on;
   logic [NUM_SLICES-1:0] slice_on;
   logic [NUM_SLICES-1:0] slice_was_on;
   logic                  top_enable_next;
@@ -135,7 +134,6 @@ module zc_top
     .slice_enable_next (slice_enable_next),
     .top_clk           (top_clk),
     .slice_clk         (slice_clk),
-    .top_on            (top_on),
     .slice_on          (slice_on),
     .slice_was_on      (slice_was_on)
   );
@@ -365,7 +363,7 @@ module zc_top
   logic unused_scan;
 
   assign scan_out[TOP_SCAN_CHAINS-1:NUM_SLICES*SLICE_SCAN_CHAINS] = '0;
-  assign unused_scan = ^scan_in[TOP_SCAN_CHAINS-1:NUM_SLICES*SLICE_SCAN_CHAINS] ^ top_on;
+  assign unused_scan = ^scan_in[TOP_SCAN_CHAINS-1:NUM_SLICES*SLICE_SCAN_CHAINS];
 
   // slices
   zc_slice u_slice_0 (

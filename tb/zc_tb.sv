@@ -260,6 +260,15 @@ module zc_tb;
     end
   end
 
+  // cycles in which both L2 ports offer a fill beat for one slice
+  int unsigned both_ports_one_slice;
+
+  always @(negedge clk) begin
+    if (l2_rsp_valid == 2'b11 && l2_rsp_id[L2_ID_W-1:MISS_ID_W] == l2_rsp_id[2*L2_ID_W-1:L2_ID_W+MISS_ID_W]) begin
+      both_ports_one_slice++;
+    end
+  end
+
   always @(negedge ring_clk) begin
     if (sb != null && ring_quiet && ring_out_valid !== 1'b0) begin
       sb.fail($sformatf("ring_out_valid is %b while the ring domain is in reset", ring_out_valid));
@@ -894,26 +903,26 @@ module zc_tb;
     end
     wait_drained(30000);
 
-    // Six tiles per slice that differ only in tx bits 5 and up, so they share their key's
-    // low bits and fall in one set. A victim and its replacement are probed back to back.
+    // Six tiles per slice that differ only in tx bits 5 and up share the set index
+    // {ty[1], tx[3:2]}. With the first four resident, the fifth evicts the oldest, and the
+    // victim is probed in the next cycle: a dirty victim (tile 0) and a clean one (tile 2,
+    // whose depth fails against every stored depth).
     order = '{0, 1, 2, 3, 4, 0, 4, 1, 5, 2, 5, 3};
     for (int round = 0; round < 3; round++) begin
       for (int i = 0; i < 12; i++) begin
         quads.delete();
         for (int s = 0; s < NUM_SLICES; s++) begin
-          int unsigned tx;
-          int unsigned ty;
           t = source.tile_in_block(s, 0, 16 + 8 * round);
-          tx = t.tx + 32 * order[i];
-          ty = t.ty;
-          // tile 2 stays clean: its depth fails against every stored depth
-          quads.push_back(source.quad_flat(tx, ty, i % 4, (i / 4) % 4, 4'b1111,
+          quads.push_back(source.quad_flat(t.tx + 32 * order[i], t.ty, i % 4, (i / 4) % 4, 4'b1111,
                                            order[i] == 2 ? 32'h4000_0000 : 32'h3c00_0000 + 32'(i + 16 * round)));
         end
         u_quads.push(source.beat_of(quads));
+        if (i == 3) begin
+          wait_drained(5000);
+        end
       end
+      wait_drained(10000);
     end
-    wait_drained(30000);
 
     // fill beats against a stream that writes the same bank half
     set_backpressure(0, 0, 0);
@@ -932,27 +941,26 @@ module zc_tb;
 
     // Two misses of one slice whose tiles differ in address bit 0, so both ports answer
     // that slice in the same cycles. The tile pair (tx, ty), (tx ^ 1, ty ^ 2) has one owner.
+    // A flush first leaves invalid ways, so no writeback goes between the two reads.
+    both_ports_one_slice = 0;
     set_latency(24, 0);
+    wait_drained(20000);
+    flush_all(1'b1);
     for (int round = 0; round < 2; round++) begin
       for (int s = 0; s < NUM_SLICES; s++) begin
         t = source.cold_tile(s);
-        for (int k = 0; k < 2; k++) begin
-          quads.delete();
-          for (int r = 0; r < NUM_SLICES; r++) begin
-            if (r == s) begin
-              quads.push_back(source.quad_at(k == 0 ? t.tx : t.tx ^ 1, k == 0 ? t.ty : t.ty ^ 2,
-                                             $urandom_range(3), $urandom_range(3), 4'b1111));
-            end
-            else begin
-              quads.push_back(source.sweep_next(r));
-            end
-          end
-          u_quads.push(source.beat_of(quads));
-        end
-        for (int i = 0; i < 40; i++) begin
-          u_quads.push(source.balanced_beat());
-        end
+        quads.delete();
+        quads.push_back(source.quad_at(t.tx, t.ty, $urandom_range(3), $urandom_range(3), 4'b1111));
+        quads.push_back(source.quad_at(t.tx ^ 1, t.ty ^ 2, $urandom_range(3), $urandom_range(3), 4'b1111));
+        u_quads.push(source.beat_of(quads));
+        push_empty(4);
       end
+      push_empty(60);
+    end
+    wait_drained(10000);
+    $display("both L2 ports offered a fill beat to one slice in %0d cycles", both_ports_one_slice);
+    if (both_ports_one_slice == 0) begin
+      sb.fail("the two-port case never came up");
     end
     flush_and_check();
   endtask

@@ -674,7 +674,8 @@ module zc_slice
     end
   end
 
-  // configuration ring node
+  // configuration ring node; a quad taken in the cycle a copy arrives keeps the
+  // slice from being idle, so that it runs under the old configuration
   zs_ring_node u_ring_node (
     .clk              (clk),
     .rst              (rst),
@@ -688,7 +689,7 @@ module zc_slice
     .cfg              (cfg),
     .cfg_hold         (cfg_hold),
     .flush_start      (flush_start),
-    .core_idle        (!busy),
+    .core_idle        (!busy && !accept),
     .core_tiles_valid (tiles_valid),
     .flush_busy       (flush_busy),
     .response_dropped (response_dropped)

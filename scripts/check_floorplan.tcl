@@ -293,9 +293,13 @@ proc source_of {net {clocks 0}} {
   return ""
 }
 
-# Synchronizer instances, by their names in the RTL
+# Synchronizer instances, by their names in the slice's RTL
+package require json
+set stream [open designs/zc_slice.json]
+set rtl_files [dict get [json::json2dict [read $stream]] files]
+close $stream
 set synchronizers {}
-foreach file [glob rtl/*.sv] {
+foreach file $rtl_files {
   set stream [open $file]
   set text [read $stream]
   close $stream
@@ -303,10 +307,15 @@ foreach file [glob rtl/*.sv] {
     lappend synchronizers $name
   }
 }
-set synchronizer_pattern "(^|\[./\])([join [lsort -unique $synchronizers] |])\[./\]"
+set synchronizers [lsort -unique $synchronizers]
+set synchronizer_pattern "(?:^|\[./\])([join $synchronizers |])\[./\]"
 
-proc is_synchronizer {inst} {
-  regexp $::synchronizer_pattern [string map {\\ ""} [$inst getName]]
+# The synchronizer instance that holds a flop, or nothing
+proc synchronizer_of {inst} {
+  if {[regexp $::synchronizer_pattern [string map {\\ ""} [$inst getName]] -> name]} {
+    return $name
+  }
+  return ""
 }
 
 set scan_flops {}
@@ -364,7 +373,7 @@ foreach bterm [$block getBTerms] {
     lappend faults "chain $chain mixes clocks [join [dict keys $clocks] {, }]"
     continue
   }
-  if {[is_synchronizer $last]} {
+  if {[synchronizer_of $last] ne ""} {
     lappend faults "chain $chain ends on synchronizer flop [$last getName]"
   }
   dict lappend by_clock [lindex [dict keys $clocks] 0] "$chain ($length flops)"
@@ -382,12 +391,19 @@ item scan/chains [expr {[llength $faults] == 0}] [expr {[llength $faults] \
 item scan/complete [expr {$on_chain == [llength $scan_flops] && $on_chain > 0}] \
   "$on_chain of [llength $scan_flops] scan flops are on a chain"
 
-set named 0
+# Every synchronizer of the RTL must be found in the layout, or the end
+# check above could pass by missing them.
+set stages [dict create]
 foreach inst $scan_flops {
-  incr named [is_synchronizer $inst]
+  set name [synchronizer_of $inst]
+  if {$name ne ""} {
+    dict incr stages $name
+  }
 }
-item scan/synchronizers [expr {[llength $synchronizers] == 0 || $named > 0}] \
-  "[llength $synchronizers] synchronizers in the RTL, $named of their flops found by name in the layout"
+set missing [lmap name $synchronizers {expr {[dict exists $stages $name] && [dict get $stages $name] >= 2 ? [continue] : $name}}]
+item scan/synchronizers [expr {[llength $synchronizers] > 0 && [llength $missing] == 0}] [expr {[llength $missing] \
+  ? "synchronizers of the RTL without two flops in the layout: [some $missing]" \
+  : "all [llength $synchronizers] synchronizers of the RTL found, [join [lmap {name count} $stages {expr {"$name $count"}}] {, }] flops"}]
 
 # Verdict, with the misses that the pending list names
 set pending {}

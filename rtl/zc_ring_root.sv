@@ -8,6 +8,7 @@ module zc_ring_root
   // ring side
   input  logic                                    ring_clk,
   input  logic                                    ring_rst,
+  input  logic                                    test_mode,
   input  logic                                    ring_in_valid,
   input  logic [RING_W-1:0]                       ring_in_data,
   output logic                                    ring_out_valid,
@@ -41,10 +42,18 @@ module zc_ring_root
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (ring_in_valid) begin
-      chain_out_data <= ring_in_data;
-    end
+  // the data registers clock only for a packet, since ring_clk runs when idle
+  logic entry_clk;
+
+  zc_clock_gate u_entry_gate (
+    .clk         (ring_clk),
+    .enable      (ring_in_valid),
+    .test_enable (test_mode),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    chain_out_data <= ring_in_data;
   end
 
   // node 8
@@ -163,10 +172,17 @@ module zc_ring_root
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (chain_in_valid) begin
-      ring_out_data <= packet_out;
-    end
+  logic exit_clk;
+
+  zc_clock_gate u_exit_gate (
+    .clk         (ring_clk),
+    .enable      (chain_in_valid),
+    .test_enable (test_mode),
+    .gated_clk   (exit_clk)
+  );
+
+  always_ff @(posedge exit_clk) begin
+    ring_out_data <= packet_out;
   end
 
   // crossings into the core clock

@@ -295,6 +295,7 @@ module zc_top
   zc_ring_root u_ring_root (
     .ring_clk        (ring_clk),
     .ring_rst        (ring_rst),
+    .test_mode       (test_mode),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
     .ring_out_valid  (ring_out_valid),

@@ -1,0 +1,75 @@
+# Top placement: port buffers, timing-driven global placement, repair and legalization
+
+source flow/zc_top/setup.tcl
+
+top_read_libs
+flow_load_stage 2_1_floorplan
+top_read_constraints
+top_routing_layers
+set block [ord::get_db_block]
+
+# Ports
+buffer_ports -inputs -outputs
+
+# Global placement
+#
+# The cells gather round the registers pinned at the ports, in the spine and
+# at the root gates. The density target leaves the spine room for its buses.
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Repair and legalization
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement
+
+# Scan chains of the top's own flops, stitched by location
+set chains [scan_stitch $scan_chains $scan_avoid_last $scan_band]
+
+# Each chain's pins move to the die edge nearest its first and last flops,
+# since the scan output is timed against the functional clock too.
+set die [$block getDieArea]
+proc edge_point {inst} {
+  global die
+  lassign [$inst getLocation] x y
+  set gaps [list [list west [expr {$x - [$die xMin]}]] [list east [expr {[$die xMax] - $x}]] \
+    [list south [expr {$y - [$die yMin]}]] [list north [expr {[$die yMax] - $y}]]]
+  switch [lindex [lsort -integer -index 1 $gaps] 0 0] {
+    west { return [list M4 [$die xMin] $y] }
+    east { return [list M4 [$die xMax] $y] }
+    south { return [list M5 $x [$die yMin]] }
+    north { return [list M5 $x [$die yMax]] }
+  }
+}
+
+proc move_pin {name inst} {
+  lassign [edge_point $inst] layer x y
+  place_pin -pin_name $name -layer $layer -location [list [flow_microns $x] [flow_microns $y]] -force_to_die_boundary
+}
+
+foreach chain $chains {
+  lassign $chain scan_in scan_out clock count
+  foreach iterm [[[$block findBTerm $scan_in] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      move_pin $scan_in [$iterm getInst]
+    }
+  }
+  foreach iterm [[[$block findBTerm $scan_out] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      move_pin $scan_out [$iterm getInst]
+    }
+  }
+  puts "scan chain: $scan_in to $scan_out on $clock, $count flops"
+}
+
+flow_save_stage 3_place
+
+# Placed timing at the slow corner, ideal clocks
+estimate_parasitics -placement
+report_stage_timing 3_place
+report_units [flow_report_file 3_place.units.txt]
+report_vt [flow_report_file 3_place.vt.txt]
+report_floorplan [flow_report_file 3_place.txt]

@@ -1,0 +1,95 @@
+# Ossipee-ZC top: names, sizes and margins of the layout
+
+source flow/lib/setup.tcl
+source flow/lib/scan.tcl
+source flow/lib/report.tcl
+
+set design zc_top
+set netlist [file join $flow_build synth.v]
+set sdc constraints/zc_top.sdc
+
+# Slice views: the abstract from the slice's floorplan on, Liberty once the
+# slice has timing views
+set slice_lef build/zc_slice/zc_slice.lef
+if {[info exists ::env(TOP_SLICE_LEF)]} {
+  set slice_lef $::env(TOP_SLICE_LEF)
+}
+set slice_lib build/zc_slice/zc_slice_SS.lib
+
+# Floorplan
+#
+# Two rows of four slices stand either side of a vertical spine, the east row
+# mirrored, with channels between the rows. The spine and the channels are at
+# most 12 um wide. The north band holds the quad distributor, the port
+# registers of the quad, result and L2 port 0 pins and the crossbar's port 0
+# end; the south band holds L2 port 1's end.
+set channel_limit 12.0
+set north_band 40.0
+set south_band 16.0
+
+# Band along each slice's spine edge in which the slice routes on M4 and
+# below, so that the top can use M5 and M6 there
+set band_width 30.0
+if {[info exists ::env(TOP_BAND_UM)]} {
+  set band_width $::env(TOP_BAND_UM)
+}
+
+# Strip along the slice's pin edge left open on M4 for pin access
+set pin_strip 1.0
+
+set tap_distance 25
+set macro_halo 1.0
+
+# Registers placed beside their pins stand this far inside the spine
+set row_stage_inset 1.5
+
+# Placement: the whole die, and the spine between the first and last rows
+set place_density 0.60
+set spine_density 40
+
+# Scan: the top's own eight chains, the last on ring_clk
+set scan_enable scan_en
+set scan_chains {
+  clk {
+    {scan_in[32] scan_out[32]} {scan_in[33] scan_out[33]} {scan_in[34] scan_out[34]}
+    {scan_in[35] scan_out[35]} {scan_in[36] scan_out[36]} {scan_in[37] scan_out[37]}
+    {scan_in[38] scan_out[38]}
+  }
+  ring_clk {{scan_in[39] scan_out[39]}}
+}
+set scan_avoid_last {*_sync.stage\[0\]*}
+set scan_band 5.4
+
+# Views at the slow corner: Liberty in every stage, LEF where a stage starts
+# from the netlist
+proc top_read_libs {} {
+  global slice_lib
+  foreach lib [platform_libs SS] {
+    read_liberty $lib
+  }
+  if {[file exists $slice_lib]} {
+    read_liberty $slice_lib
+  }
+}
+
+proc top_read_lefs {} {
+  global slice_lef
+  foreach lef [platform_lefs] {
+    read_lef $lef
+  }
+  read_lef $slice_lef
+}
+
+proc top_read_constraints {} {
+  global platform_dir sdc
+  flow_read_constraints $sdc
+  flow_set_wires_and_cells
+  # The platform gives M8 and M9 no resistance, which stops drop analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
+}
+
+# Signals up to M7; supply up to M9
+proc top_routing_layers {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}

@@ -1,0 +1,67 @@
+# Ossipee-ZC top: synthesis with the slice as a black box, floorplan, placement and global route
+#
+# Each stage writes its database, DEF and netlist to build/zc_top and runs
+# again when the content of one of its inputs changes (flow/lib/inputs.tcl).
+
+TOP_BUILD := build/zc_top
+TOP_THREADS ?= 4
+TOP_CPUS ?= 8-11
+TOP_PIN = taskset -c $(TOP_CPUS)
+TOP_SLICE_LEF ?= build/zc_slice/zc_slice.lef
+TOP_SLICE_LIB := $(wildcard build/zc_slice/zc_slice_SS.lib)
+TOP_ENV = FLOW_BLOCK=zc_top FLOW_BUILD=$(TOP_BUILD) TOP_SLICE_LEF=$(TOP_SLICE_LEF)
+TOP_VIEW = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(TOP_THREADS)
+
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/zc_top.json"))["files"]))')
+TOP_LIB_SCRIPTS := flow/lib/setup.tcl flow/lib/platform.tcl flow/lib/scan.tcl flow/lib/report.tcl
+TOP_SDC := constraints/zc_top.sdc
+
+$(TOP_BUILD)/synth.v $(TOP_BUILD)/2_1_floorplan.odb $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/5_1_groute.odb: \
+	SYNTH_THREADS = $(TOP_THREADS)
+$(TOP_BUILD)/synth.v $(TOP_BUILD)/2_1_floorplan.odb $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/5_1_groute.odb: \
+	PNR_THREADS = $(TOP_THREADS)
+
+# Synthesis
+top-synth: $(TOP_BUILD)/synth.v
+
+$(TOP_BUILD)/synth.inputs: FORCE
+	tclsh flow/lib/inputs.tcl $@ $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk flow/lib/platform.tcl
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
+	$(TOP_PIN) env SYNTH_TOP=zc_top SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=zc_slice SYNTH_SDC=$(TOP_SDC) \
+	  SYNTH_OUT=$(TOP_BUILD) $(SYNTH_CMD) > $(TOP_BUILD)/synth.log 2>&1
+
+# Floorplan, pins, power grid and the registers placed by their pins
+top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
+
+$(TOP_BUILD)/2_1_floorplan.inputs: $(TOP_BUILD)/synth.v FORCE
+	tclsh flow/lib/inputs.tcl $@ $< $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SDC) $(TOP_LIB_SCRIPTS) \
+	  flow/zc_top/setup.tcl flow/zc_top/floorplan.tcl flow/zc_top/pdn.tcl
+
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/2_1_floorplan.inputs
+	$(TOP_PIN) env $(TOP_ENV) $(PNR_CMD) flow/zc_top/floorplan.tcl > $(TOP_BUILD)/2_1_floorplan.log 2>&1
+
+# Placement and placed timing
+top-place: $(TOP_BUILD)/3_place.odb
+
+$(TOP_BUILD)/3_place.inputs: $(TOP_BUILD)/2_1_floorplan.odb FORCE
+	tclsh flow/lib/inputs.tcl $@ $< $(TOP_SLICE_LIB) $(TOP_SDC) $(TOP_LIB_SCRIPTS) \
+	  flow/zc_top/setup.tcl flow/zc_top/place.tcl
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.inputs
+	$(TOP_PIN) env $(TOP_ENV) $(PNR_CMD) flow/zc_top/place.tcl > $(TOP_BUILD)/3_place.log 2>&1
+
+# Global route of the spine, its demand against capacity, and pictures
+top-groute: $(TOP_BUILD)/5_1_groute.odb
+
+$(TOP_BUILD)/5_1_groute.inputs: $(TOP_BUILD)/3_place.odb FORCE
+	tclsh flow/lib/inputs.tcl $@ $< $(TOP_SLICE_LIB) $(TOP_SDC) $(TOP_LIB_SCRIPTS) \
+	  flow/zc_top/setup.tcl flow/zc_top/route.tcl flow/zc_top/images.tcl
+
+$(TOP_BUILD)/5_1_groute.odb: $(TOP_BUILD)/5_1_groute.inputs
+	$(TOP_PIN) env $(TOP_ENV) $(PNR_CMD) flow/zc_top/route.tcl > $(TOP_BUILD)/5_1_groute.log 2>&1
+	$(TOP_PIN) env $(TOP_ENV) $(TOP_VIEW) -exit flow/zc_top/images.tcl > $(TOP_BUILD)/images.log 2>&1
+
+FORCE:
+
+.PHONY: top-synth top-floorplan top-place top-groute FORCE

@@ -1,5 +1,6 @@
 # Picture of a stage from its DEF, in OpenROAD's viewer:
-# openroad -gui flow/lib/picture.tcl, with FLOW_BUILD, FLOW_STAGE and FLOW_PICTURE set
+# openroad -gui flow/lib/picture.tcl, with FLOW_BUILD, FLOW_STAGE and FLOW_PICTURE
+# set, and optionally FLOW_PICTURE_LAYERS, FLOW_PICTURE_NETS and FLOW_PICTURE_WIDTH
 
 source flow/lib/platform.tcl
 
@@ -8,9 +9,18 @@ foreach lef [platform_lefs] {
 }
 read_def [file join $::env(FLOW_BUILD) $::env(FLOW_STAGE).def]
 
-gui::set_display_controls "Nets/*" visible false
+# Layers shown: M6 alone unless FLOW_PICTURE_LAYERS lists others; the
+# wiring only with FLOW_PICTURE_NETS set
+set nets [expr {[info exists ::env(FLOW_PICTURE_NETS)] && $::env(FLOW_PICTURE_NETS)}]
+gui::set_display_controls "Nets/*" visible $nets
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M6" visible true
+set layers M6
+if {[info exists ::env(FLOW_PICTURE_LAYERS)]} {
+  set layers $::env(FLOW_PICTURE_LAYERS)
+}
+foreach layer $layers {
+  gui::set_display_controls "Layers/$layer" visible true
+}
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Blockages/*" visible false
 
@@ -22,5 +32,9 @@ gui::fit
 set die [[ord::get_db_block] getDieArea]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $units} }]
-save_image -area $area -width 1000 $picture
+set width 1000
+if {[info exists ::env(FLOW_PICTURE_WIDTH)]} {
+  set width $::env(FLOW_PICTURE_WIDTH)
+}
+save_image -area $area -width $width $picture
 exit

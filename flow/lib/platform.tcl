@@ -68,3 +68,11 @@ lappend platform_dont_use DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 # The RVT XOR and XNOR gates lack their A-to-Y arcs in the FF library, so
 # hold through them would go untimed there.
 lappend platform_dont_use XOR2x*_ASAP7_75t_R XNOR2x*_ASAP7_75t_R
+
+# Cell layouts and the LEF/DEF layer map for the GDS merge. The SRAMs have
+# no layout and stay empty cells.
+proc platform_gds {} {
+  global platform_dir
+  lmap tag {L R SL} { file join $platform_dir gds asap7sc7p5t_28_${tag}_220121a.gds }
+}
+set platform_layer_map [file join $platform_dir KLayout asap7.lyt]

@@ -12,6 +12,10 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# The SRAM clock pins stay on the tree as plain sinks. This tree builder
+# makes no separate macro tree and balances them with the registers, which
+# the arrival report below shows; taking them off and hanging them on the
+# nearest register leaves put them 90 to 300 ps late (runs/ has the record).
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size
 
@@ -31,4 +35,5 @@ report_vt [flow_report_file 4_cts.vt.txt]
 report_stage_timing 4_cts
 sta::with_output_to_variable skew {report_clock_skew; report_clock_skew -hold}
 report_write [flow_report_file 4_cts.clock.txt] $skew
+report_write [flow_report_file 4_cts.sram_clock_arrival.txt] [macro_clock_arrivals]
 flow_save_stage 4_cts

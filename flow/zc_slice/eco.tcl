@@ -1,5 +1,5 @@
-# Slice ECO round on the routed database: timing repair on extracted wires,
-# then incremental routing of what moved
+# Slice ECO round on the routed database: setup and hold repair on extracted
+# wires, then incremental routing of what moved
 
 source flow/zc_slice/setup.tcl
 
@@ -12,53 +12,65 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
 extract_parasitics -for_timing
 
-# Only new and resized cells move: the rest is locked around the legalizer
 set block [ord::get_db_block]
-set before {}
+set before [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
-  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Repair
 remove_fillers
+set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
+
+# Only new and resized cells move: the rest is locked around the legalizer
+set unchanged {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [$inst getMaster]} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
 }
 
 # Nets whose pins changed or moved lose their wires and are routed again
+set touched 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   foreach pin [$net getITerms] {
-    set name [[$pin getInst] getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$pin getInst] getLocation]
-        || [lindex [dict get $before $name] 0] ne [[$pin getInst] getMaster]} {
+    set inst [$pin getInst]
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
+      incr touched
       break
     }
   }
 }
 global_route -end_incremental
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $touched nets routed again"
+
 detailed_route -output_drc [flow_report_file 6_eco.drc.rpt] -droute_end_iter $route_iterations
 filler_placement $platform_fill_cells
 global_connect
+check_placement
 
-extract_parasitics -for_timing
-report_stage_timing 6_eco
 flow_save_stage 6_eco
+
+# Timing after the round
+extract_parasitics -for_timing
+report_floorplan [flow_report_file 6_eco.txt]
+report_vt [flow_report_file 6_eco.vt.txt]
+report_stage_timing 6_eco

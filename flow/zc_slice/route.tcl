@@ -24,10 +24,12 @@ filler_placement $platform_fill_cells
 global_connect
 check_placement
 
+# The database is saved ahead of extraction, which drops the router's patches
+flow_save_stage 5_route
+
 # Timing on extracted wires
 set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
 extract_parasitics -for_timing
 report_floorplan [flow_report_file 5_route.txt]
 report_vt [flow_report_file 5_route.vt.txt]
 report_stage_timing 5_route
-flow_save_stage 5_route

@@ -3,6 +3,7 @@
 source flow/lib/setup.tcl
 source flow/lib/scan.tcl
 source flow/lib/report.tcl
+source flow/lib/macro_clock.tcl
 
 set design zc_slice
 set netlist [file join $flow_build synth.v]

@@ -15,6 +15,9 @@ slice-floorplan: $(SLICE_BUILD)/2_2_pdn.odb $(SLICE_BUILD)/zc_slice.lef
 slice-place: $(SLICE_BUILD)/3_place.odb
 slice-clock: $(SLICE_BUILD)/4_cts.odb
 slice-route: $(SLICE_BUILD)/5_route.odb
+slice-eco: $(SLICE_BUILD)/6_eco.odb
+slice-final: $(SLICE_BUILD)/final.odb
+slice-gds: $(SLICE_BUILD)/final.gds
 slice-lef: $(SLICE_BUILD)/zc_slice.lef
 
 $(SLICE_BUILD):
@@ -47,11 +50,28 @@ $(eval $(call slice_stage,2_2_pdn,flow/zc_slice/pdn.tcl,$(SLICE_BUILD)/2_1_floor
 $(eval $(call slice_stage,3_place,flow/zc_slice/place.tcl,$(SLICE_BUILD)/2_2_pdn.odb))
 $(eval $(call slice_stage,4_cts,flow/zc_slice/clock.tcl,$(SLICE_BUILD)/3_place.odb))
 $(eval $(call slice_stage,5_route,flow/zc_slice/route.tcl,$(SLICE_BUILD)/4_cts.odb))
+$(eval $(call slice_stage,6_eco,flow/zc_slice/eco.tcl,$(SLICE_BUILD)/5_route.odb))
+$(eval $(call slice_stage,final,flow/zc_slice/final.tcl,$(SLICE_BUILD)/6_eco.odb))
+
+# the final stage also writes the DEF, the netlist and the parasitics
+$(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.v $(SLICE_BUILD)/zc_slice.spef: $(SLICE_BUILD)/final.odb
+
+# GDS: the routed DEF with the kit's cell layouts, in KLayout
+PYTHON_EXE ?= python3
+SLICE_GDS_VIEWS = $(shell echo 'source flow/lib/platform.tcl; \
+  puts "--lyt $$platform_layer_map --lef [platform_lefs] --gds [platform_gds] --empty $$platform_macros"' | FLOW_HOME=$(FLOW_HOME) tclsh)
+
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def flow/lib/gds.py flow/lib/platform.tcl
+	@echo "slice: gds"
+	rm -f $@
+	$(PYTHON_EXE) flow/lib/gds.py --def $< $(SLICE_GDS_VIEWS) --out $@ > $(SLICE_BUILD)/gds.log 2>&1 \
+	  || { tail -20 $(SLICE_BUILD)/gds.log; exit 1; }
+	tail -1 $(SLICE_BUILD)/gds.log
 
 # the abstract comes with the power grid, so the top can start on it
 $(SLICE_BUILD)/zc_slice.lef: $(SLICE_BUILD)/2_2_pdn.odb
 
-.PHONY: slice-synth slice-floorplan slice-place slice-clock slice-route slice-lef FORCE
+.PHONY: slice-synth slice-floorplan slice-place slice-clock slice-route slice-eco slice-final slice-gds slice-lef FORCE
 FORCE:
 
 # CI: the flow through placement, then its checks in each mode
@@ -68,24 +88,32 @@ slice-ci: $(SLICE_BUILD)/3_place.odb
 
 .PHONY: slice-ci
 
-# Liberty views for the top, one session a corner, from the routed slice
-# (SLICE_VIEW_STAGE=4_cts gives early ones from the clock tree stage)
-SLICE_VIEW_STAGE ?= 5_route
+# Views for the top: the abstract, Liberty at each corner (one session a
+# corner, from the final slice; SLICE_VIEW_STAGE=4_cts gives early ones from
+# the clock tree stage), the netlist, the parasitics and the GDS
+SLICE_VIEW_STAGE ?= final
 SLICE_CORNERS := SS TT FF
 
-slice-views: $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/zc_slice_$(corner).lib)
+slice-views: $(SLICE_BUILD)/zc_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/zc_slice_$(corner).lib) \
+  $(SLICE_BUILD)/final.v $(SLICE_BUILD)/zc_slice.spef $(SLICE_BUILD)/final.gds
 
 $(SLICE_BUILD)/zc_slice_%.lib: $(SLICE_BUILD)/$(SLICE_VIEW_STAGE).odb constraints/zc_slice.sdc flow/lib/timing_view.tcl
 	FLOW_VIEW_STAGE=$(SLICE_VIEW_STAGE) FLOW_VIEW_SDC=constraints/zc_slice.sdc FLOW_CORNER=$* FLOW_VIEW_FILE=$@ \
 	  $(SLICE_PNR) flow/lib/timing_view.tcl > $(SLICE_BUILD)/view_$*.log 2>&1 || { tail -20 $(SLICE_BUILD)/view_$*.log; exit 1; }
 
-# Picture of the placed slice
-slice-picture: $(SLICE_BUILD)/3_place.png
+# Pictures of the placed slice, and of the routed one for runs/
+slice-picture: $(SLICE_BUILD)/3_place.png runs/zc_slice_layout.png
 
 $(SLICE_BUILD)/3_place.png: $(SLICE_BUILD)/3_place.odb flow/lib/picture.tcl
 	FLOW_BUILD=$(SLICE_BUILD) FLOW_STAGE=3_place FLOW_PICTURE=$@ \
 	  $(VIEW_CMD) flow/lib/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
 	test -s $@
+
+runs/zc_slice_layout.png: $(SLICE_BUILD)/final.def flow/lib/picture.tcl
+	FLOW_BUILD=$(SLICE_BUILD) FLOW_STAGE=final FLOW_PICTURE=$@ FLOW_PICTURE_LAYERS="M4 M5" \
+	  FLOW_PICTURE_NETS=1 FLOW_PICTURE_WIDTH=420 $(VIEW_CMD) flow/lib/picture.tcl > $(SLICE_BUILD)/picture_final.log 2>&1
+	test -s $@
+	test $$(stat -c %s $@) -lt 300000 || { echo "slice: $@ is over 300 kB"; rm -f $@; exit 1; }
 
 .PHONY: slice-views slice-picture
 

@@ -85,8 +85,10 @@ module zc_port_fifo #(
     .gated_clk   (head_clk)
   );
 
+  // The data choice looks only at the ring, so a pop that comes from a pin reaches
+  // the head's clock gate alone and not every data bit.
   always_ff @(posedge head_clk) begin
-    out_data <= from_ring ? ring[read_ptr] : push_data;
+    out_data <= (ring_count != '0) ? ring[read_ptr] : push_data;
   end
 
   // ring entries

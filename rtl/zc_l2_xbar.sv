@@ -97,14 +97,13 @@ module zc_l2_xbar
     request_t              beat;
     request_t              head;
     logic [2:0]            pointer;
+    logic                  burst_active;
     logic [2:0]            burst_count;
     logic [2:0]            burst_slice;
     logic                  wasted;
     logic                  write_now;
-    logic [2:0]            xfer_slice;
-    logic [2:0]            burst_count_next;
-    logic                  locked;
-    logic [2:0]            locked_slice;
+    logic                  burst_start;
+    logic                  last_beat_granted;
     logic [NUM_SLICES-1:0] eligible;
     logic [NUM_SLICES-1:0] winner;
     logic                  granted;
@@ -115,7 +114,6 @@ module zc_l2_xbar
       beat = '0;
       wasted = 1'b0;
       write_now = 1'b0;
-      xfer_slice = '0;
       for (int s = 0; s < NUM_SLICES; s++) begin
         if (grant[p][s]) begin
           beat = '{
@@ -128,7 +126,6 @@ module zc_l2_xbar
         end
         if (xfer[p][s]) begin
           write_now = slice_req_write[s];
-          xfer_slice = 3'(s);
         end
       end
     end
@@ -158,22 +155,25 @@ module zc_l2_xbar
     assign l2_req_id[p*L2_ID_W +: L2_ID_W] = head.id;
     assign l2_req_data[p*LINE_W +: LINE_W] = head.data;
 
-    // a writeback burst locks the port from its first beat until its eighth
-    assign burst_count_next = burst_count + 3'(write_now);
-    assign locked = burst_count_next != '0;
-    assign locked_slice = write_now ? xfer_slice : burst_slice;
+    // A writeback burst locks the port from the grant of its first beat until its
+    // eighth beat has gone. Inside the burst the slice is granted every cycle, since
+    // its next head is the next beat; in the cycle its eighth beat leaves, the other
+    // slices compete instead.
+    logic burst_ends;
+
+    assign last_beat_granted = (burst_count == 3'd7) && grant[p][burst_slice];
+    assign burst_ends = last_beat_granted && xfer[p][burst_slice];
 
     // Every grant holds a queue entry until its beat leaves the pins, or until the
-    // granted cycle passes without a beat. A slice whose head leaves at this edge shows
-    // its next head only after it, so it is granted again only inside a burst, whose
-    // beats all go to this port.
+    // granted cycle passes without a beat. A slice granted in this cycle shows its next
+    // head only after the next edge, so outside a burst it waits a cycle.
     always_comb begin
       for (int s = 0; s < NUM_SLICES; s++) begin
-        if (locked) begin
-          eligible[s] = 3'(s) == locked_slice;
+        if (burst_active && !burst_ends) begin
+          eligible[s] = 3'(s) == burst_slice;
         end else begin
-          eligible[s] = slice_req_valid[s] && (slice_req_addr[s][0] == 1'(p)) && !xfer_any[s]
-                        && !slice_in_reset[s];
+          eligible[s] = slice_req_valid[s] && (slice_req_addr[s][0] == 1'(p))
+                        && !grant[0][s] && !grant[1][s] && !slice_in_reset[s];
         end
       end
       if (owed == COUNT_W'(REQ_QUEUE_DEPTH) || bist_running || !top_enable_next) begin
@@ -199,10 +199,13 @@ module zc_l2_xbar
       end
     end
 
+    assign burst_start = granted && (!burst_active || burst_ends) && slice_req_write[winner_slice];
+
     always_ff @(posedge clk) begin
       if (rst) begin
         owed <= '0;
         pointer <= '0;
+        burst_active <= 1'b0;
         burst_count <= '0;
         burst_slice <= '0;
       end else begin
@@ -210,13 +213,22 @@ module zc_l2_xbar
         if (granted) begin
           pointer <= winner_slice + 3'd1;
         end
-        burst_count <= burst_count_next;
-        burst_slice <= locked_slice;
+        if (burst_start) begin
+          burst_active <= 1'b1;
+          burst_slice <= winner_slice;
+        end else if (burst_ends) begin
+          burst_active <= 1'b0;
+        end
+        if (write_now) begin
+          burst_count <= burst_count + 3'd1;
+        end
       end
     end
 
     assign grant_next[p] = winner;
-    assign arbiter_busy[p] = (owed != '0) || (burst_count != '0);
+    assign arbiter_busy[p] = (owed != '0) || burst_active;
+
+    assert property (@(posedge clk) disable iff (rst) write_now |-> burst_active);
 
     assert property (@(posedge clk) disable iff (rst) owed >= queue_count);
     assert property (@(posedge clk) disable iff (rst) $onehot0(grant[p]));

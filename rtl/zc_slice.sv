@@ -193,8 +193,6 @@ module zc_slice
   logic [NUM_GROUPS-1:0]  join_group;
   logic                   join_new;
   logic                   join_hazard;
-  logic                   match_any;
-  logic [3:0]             match_group;
   logic                   probe_fire;
   logic [NUM_GROUPS-1:0]  probe_group;
   logic                   probe_valid;
@@ -214,6 +212,8 @@ module zc_slice
   logic [4:0]             close_slot;
   logic                   complete_valid;
   logic [NUM_GROUPS-1:0]  complete_group;
+  logic [3:0]             complete_index;
+  logic [COV_W-1:0]       complete_owned;
   logic                   fill_done;
   logic [NUM_GROUPS-1:0]  fill_done_group;
   logic [4:0]             fill_done_slot;
@@ -224,14 +224,17 @@ module zc_slice
     .scan_en          (scan_en),
     .addr_valid       (addr_valid),
     .addr_key         (addr_key),
+    .addr_index       (addr_index),
+    .addr_coverage    (addr_quad.coverage),
     .addr_tile        (addr_tile),
     .join_valid       (join_valid),
     .join_group       (join_group),
     .join_new         (join_new),
-    .match_any        (match_any),
-    .match_group      (match_group),
+    .join_hazard      (join_hazard),
     .complete_valid   (complete_valid),
     .complete_group   (complete_group),
+    .complete_index   (complete_index),
+    .complete_owned   (complete_owned),
     .probe_fire       (probe_fire),
     .probe_group      (probe_group),
     .probe_done       (probe_valid && probe_done),
@@ -343,6 +346,7 @@ module zc_slice
   logic                      write_valid;
   logic [5:0]                write_entry;
   logic [3:0]                write_group;
+  logic [3:0]                write_index;
   logic [4:0]                write_slot;
   logic                      write_dirty;
   logic [TAG_W-1:0]          write_tag;
@@ -356,10 +360,6 @@ module zc_slice
     .free_entry       (free_entry),
     .rob_available    (rob_available),
     .rob_empty        (rob_empty),
-    .group_match      (match_any),
-    .group_id         (match_group),
-    .group_index      (addr_index),
-    .write_hazard     (join_hazard),
     .group_depth      (addr_quad.depth),
     .group_coverage   (addr_quad.coverage),
     .group_tag        (addr_quad.tag),
@@ -386,6 +386,9 @@ module zc_slice
     .read_tag         (payload_tag),
     .complete_valid   (write_valid),
     .complete_entry   (write_entry),
+    .complete_group   (write_group),
+    .complete_index   (write_index),
+    .complete_owned   (complete_owned),
     .bist_active      (bist_active_q),
     .bist_write       (bist_write_q),
     .bist_read        (bist_read_q),
@@ -396,6 +399,7 @@ module zc_slice
   );
 
   assign complete_valid = write_valid;
+  assign complete_index = write_index;
 
   always_comb begin
     complete_group = '0;
@@ -544,6 +548,7 @@ module zc_slice
     .write_valid      (write_valid),
     .write_entry      (write_entry),
     .write_group      (write_group),
+    .write_index      (write_index),
     .write_slot       (write_slot),
     .write_dirty      (write_dirty),
     .write_tag        (write_tag),

@@ -47,6 +47,7 @@ module zs_depth_store
   output logic                     write_valid,
   output logic [5:0]               write_entry,
   output logic [3:0]               write_group,
+  output logic [3:0]               write_index,
   output logic [4:0]               write_slot,
   output logic                     write_dirty,
   output logic [TAG_W-1:0]         write_tag,
@@ -361,6 +362,7 @@ module zs_depth_store
   assign write_valid = write_stage_valid;
   assign write_entry = write_stage_entry;
   assign write_group = write_stage_group;
+  assign write_index = write_stage_index;
   assign write_slot = write_stage_slot;
   assign write_dirty = write_any;
   assign write_tag = write_stage_tag;

@@ -1,10 +1,11 @@
 // Tile groups of the slice
 //
 // Each quad from ADDR is matched in one cycle against every open group by its
-// local tile key and joins that group, or opens the first free group, so that
-// the next quad already sees this one. The matched group goes to the reorder
-// buffer, which tests the quad against that group's waiting and in-flight
-// quads. A group closes in a cycle in which it is empty and no quad joins it.
+// local tile key, tested against that group's pending bitmap and joined to it,
+// or opens the first free group, so that the next quad already sees this one.
+// A bitmap bit stays set while the newest quad that covered that pixel is
+// waiting or in flight: a completing quad clears only the pixels it still owns.
+// A group closes in a cycle in which it is empty and no quad joins it.
 module zs_group
   import zc_pkg::*;
 (
@@ -15,20 +16,21 @@ module zs_group
   // quad from ADDR
   input  logic                   addr_valid,
   input  logic [KEY_W-1:0]       addr_key,
+  input  logic [3:0]             addr_index,
+  input  logic [COV_W-1:0]       addr_coverage,
   input  logic [TILE_ADDR_W-1:0] addr_tile,
 
   // GROUP result, registered
   output logic                   join_valid,
   output logic [NUM_GROUPS-1:0]  join_group,
   output logic                   join_new,
-
-  // matched group of the quad in GROUP, for the hazard test
-  output logic                   match_any,
-  output logic [3:0]             match_group,
+  output logic                   join_hazard,
 
   // completion of a quad at WRITE
   input  logic                   complete_valid,
   input  logic [NUM_GROUPS-1:0]  complete_group,
+  input  logic [3:0]             complete_index,
+  input  logic [COV_W-1:0]       complete_owned,
 
   // probe results
   input  logic                   probe_fire,
@@ -61,24 +63,28 @@ module zs_group
 
   logic [NUM_GROUPS-1:0]                  valid;
   logic [NUM_GROUPS-1:0][KEY_W-1:0]       key;
+  logic [NUM_GROUPS-1:0][63:0]            bitmap;
   logic [NUM_GROUPS-1:0][COUNT_W-1:0]     count;
   logic [NUM_GROUPS-1:0]                  probe_needed;
   logic [NUM_GROUPS-1:0]                  resident;
   logic [NUM_GROUPS-1:0][4:0]             slot;
   logic [NUM_GROUPS-1:0][TILE_ADDR_W-1:0] tile;
 
-  // match
+  // match and hazard
   logic [NUM_GROUPS-1:0] match;
+  logic [NUM_GROUPS-1:0] overlap;
+  logic                  match_any;
+  logic                  hazard;
 
   always_comb begin
-    match_group = '0;
     for (int g = 0; g < NUM_GROUPS; g++) begin
       match[g] = valid[g] && (key[g] == addr_key);
-      match_group |= match[g] ? 4'(g) : 4'd0;
+      overlap[g] = |(bitmap[g][addr_index*4 +: 4] & addr_coverage);
     end
   end
 
   assign match_any = |match;
+  assign hazard = |(match & overlap);
 
   // join or open
   logic [NUM_GROUPS-1:0] free_first;
@@ -117,6 +123,17 @@ module zs_group
     end
   end
 
+  // pixels of this quad and of the completing quad
+  logic [63:0] set_bits;
+  logic [63:0] clear_bits;
+
+  always_comb begin
+    set_bits = '0;
+    clear_bits = '0;
+    set_bits[addr_index*4 +: 4] = addr_coverage;
+    clear_bits[complete_index*4 +: 4] = complete_owned;
+  end
+
   // entries
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_entry
     logic                   completing;
@@ -126,6 +143,7 @@ module zs_group
     logic                   gated_clk;
     logic                   valid_q;
     logic [KEY_W-1:0]       key_q;
+    logic [63:0]            bitmap_q;
     logic [COUNT_W-1:0]     count_q;
     logic                   probe_needed_q;
     logic                   resident_q;
@@ -173,6 +191,28 @@ module zs_group
       end
     end
 
+    // A group is closed only when empty, and an empty group has an empty
+    // bitmap, so an allocation needs no clear.
+    logic        bitmap_enable;
+    logic        bitmap_clk;
+
+    assign bitmap_enable = rst || (addr_valid && (match[g] || free_first[g])) || completing;
+
+    zc_clock_gate u_bitmap_gate (
+      .clk         (clk),
+      .enable      (bitmap_enable),
+      .test_enable (scan_en),
+      .gated_clk   (bitmap_clk)
+    );
+
+    always_ff @(posedge bitmap_clk) begin
+      if (rst) begin
+        bitmap_q <= '0;
+      end else begin
+        bitmap_q <= (bitmap_q & ~(completing ? clear_bits : '0)) | (join_now[g] ? set_bits : '0);
+      end
+    end
+
     always_ff @(posedge gated_clk) begin
       if (allocate[g]) begin
         key_q <= addr_key;
@@ -185,6 +225,7 @@ module zs_group
 
     assign valid[g] = valid_q;
     assign key[g] = key_q;
+    assign bitmap[g] = bitmap_q;
     assign count[g] = count_q;
     assign probe_needed[g] = probe_needed_q;
     assign resident[g] = resident_q;
@@ -214,6 +255,7 @@ module zs_group
     if (addr_valid) begin
       join_group <= join_now;
       join_new <= open_new;
+      join_hazard <= hazard;
     end
   end
 
@@ -242,11 +284,14 @@ module zs_group
 
   // lock release, registered; at most one group closes per cycle
   logic [4:0] close_slot_next;
+  logic [3:0] close_index;
 
   always_comb begin
     close_slot_next = '0;
+    close_index = '0;
     for (int g = 0; g < NUM_GROUPS; g++) begin
       close_slot_next |= close[g] ? slot[g] : 5'd0;
+      close_index |= close[g] ? 4'(g) : 4'd0;
     end
   end
 
@@ -327,6 +372,8 @@ module zs_group
       retry_tile <= retry_tile_next;
     end
   end
+
+  assert property (@(posedge clk) disable iff (rst) (|close) |-> bitmap[close_index] == '0);
 
   assign group_resident = resident;
   assign group_slot = slot;

@@ -1,11 +1,11 @@
 // Reorder buffer of the slice
 //
-// Quads wait here from GROUP until they pass WRITE. The payload sits in three
-// 64x64 SRAMs, written in GROUP into the entry chosen a cycle ahead, and the
-// group, quad index, coverage and late-list link sit in flops. A quad in GROUP
-// is a hazard when a valid entry of its group at its position shares a covered
-// pixel, and a quad that misses its own SELECT cycle joins its group's late
-// list, which issues strictly in arrival order.
+// Quads wait here from GROUP until they pass WRITE. The payload (depths,
+// coverage, tag) sits in three 64x64 SRAMs, written in GROUP into the entry
+// chosen a cycle ahead; group, quad index, owned pixels
+// and the late-list link sit in flops. A quad that misses its own SELECT cycle
+// joins its group's late list, which issues strictly in arrival order, and a
+// newer quad of the same group and position takes over the pixels it covers.
 module zs_rob
   import zc_pkg::*;
 (
@@ -19,11 +19,7 @@ module zs_rob
   output logic                     rob_available,
   output logic                     rob_empty,
 
-  // hazard test and payload of the quad in GROUP
-  input  logic                     group_match,
-  input  logic [3:0]               group_id,
-  input  logic [3:0]               group_index,
-  output logic                     write_hazard,
+  // payload of the quad in GROUP
   input  logic [DEPTH_W-1:0]       group_depth,
   input  logic [COV_W-1:0]         group_coverage,
   input  logic [TAG_W-1:0]         group_tag,
@@ -60,6 +56,9 @@ module zs_rob
   // completion in WRITE
   input  logic                     complete_valid,
   input  logic [5:0]               complete_entry,
+  input  logic [3:0]               complete_group,
+  input  logic [3:0]               complete_index,
+  output logic [COV_W-1:0]         complete_owned,
 
   // memory BIST
   input  logic                     bist_active,
@@ -76,7 +75,7 @@ module zs_rob
   logic [ROB_ENTRIES-1:0]        valid;
   logic [ROB_ENTRIES-1:0][3:0]   group;
   logic [ROB_ENTRIES-1:0][3:0]   index;
-  logic [ROB_ENTRIES-1:0][3:0]   coverage;
+  logic [ROB_ENTRIES-1:0][3:0]   owned;
   logic [ROB_ENTRIES-1:0][5:0]   next;
 
   // free entry, chosen a cycle ahead
@@ -196,34 +195,26 @@ module zs_rob
   assign late_next = dequeue_next;
   assign late_last = dequeue_last;
 
-  // hazard: a waiting or in-flight quad of the same group and position shares a
-  // pixel; the quad one ahead, in ROB, is not an entry yet and is compared apart
-  logic [ROB_ENTRIES-1:0] conflict;
-  logic                   conflict_ahead;
-  logic                   hazard;
+  // pixels taken over by the quad in ROB
+  logic [ROB_ENTRIES-1:0] takeover;
 
   always_comb begin
     for (int e = 0; e < ROB_ENTRIES; e++) begin
-      conflict[e] = valid[e] && group[e] == group_id && index[e] == group_index && (|(coverage[e] & group_coverage));
+      takeover[e] = write_valid && valid[e] && group[e] == write_group && index[e] == write_index;
     end
   end
 
-  assign conflict_ahead = write_valid && write_group == group_id && write_index == group_index && (|(write_coverage & group_coverage));
-  assign hazard = group_match && ((|conflict) || conflict_ahead);
-
-  always_ff @(posedge clk) begin
-    if (group_valid) begin
-      write_hazard <= hazard;
-    end
-  end
-
-  // completion
+  // completion, with the takeover of this cycle applied
   logic [ROB_ENTRIES-1:0] complete_onehot;
+  logic                   complete_takeover;
 
   always_comb begin
     complete_onehot = '0;
     complete_onehot[complete_entry] = complete_valid;
   end
+
+  assign complete_takeover = write_valid && complete_group == write_group && complete_index == write_index;
+  assign complete_owned = owned[complete_entry] & ~(complete_takeover ? write_coverage : 4'b0000);
 
   // entries
   for (genvar e = 0; e < ROB_ENTRIES; e++) begin : g_entry
@@ -232,7 +223,7 @@ module zs_rob
     logic gated_clk;
 
     assign link_here = enqueue_valid && enqueue_append && enqueue_tail == 6'(e);
-    assign enable = rst || write_onehot[e] || link_here || complete_onehot[e];
+    assign enable = rst || write_onehot[e] || takeover[e] || link_here || complete_onehot[e];
 
     zc_clock_gate u_gate (
       .clk         (clk),
@@ -244,7 +235,7 @@ module zs_rob
     logic       valid_q;
     logic [3:0] group_q;
     logic [3:0] index_q;
-    logic [3:0] coverage_q;
+    logic [3:0] owned_q;
     logic [5:0] next_q;
 
     always_ff @(posedge gated_clk) begin
@@ -261,7 +252,9 @@ module zs_rob
       if (write_onehot[e]) begin
         group_q <= write_group;
         index_q <= write_index;
-        coverage_q <= write_coverage;
+        owned_q <= write_coverage;
+      end else if (takeover[e]) begin
+        owned_q <= owned_q & ~write_coverage;
       end
       if (link_here) begin
         next_q <= enqueue_entry;
@@ -271,7 +264,7 @@ module zs_rob
     assign valid[e] = valid_q;
     assign group[e] = group_q;
     assign index[e] = index_q;
-    assign coverage[e] = coverage_q;
+    assign owned[e] = owned_q;
     assign next[e] = next_q;
   end
 

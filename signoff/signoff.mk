@@ -16,17 +16,27 @@ $(SIGNOFF_WORK):
 
 # CI sequence
 #
-# Each step is a make call of its own, so the first failure stops the rest.
+# The steps run in this order, and the first that fails stops the rest.
+CI_STEPS := signoff-lock signoff-rtl-top signoff-rtl-slice slice-ci slice-equivalence \
+	signoff-early-slice signoff-early-top check-floorplan check-floorplan-selftest
+
 ci:
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  echo "ci: $$step"; \
+	  if ! $(MAKE) --no-print-directory $$step; then \
+	    echo "ci: $$step failed after $$(( $$(date +%s) - start )) s"; \
+	    echo "ci: $$passed passed, 1 failed"; \
+	    exit 1; \
+	  fi; \
+	  passed=$$((passed + 1)); \
+	  echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "ci: $$passed passed, 0 failed"
+
+signoff-lock:
 	signoff lock
-	$(MAKE) --no-print-directory signoff-rtl-top
-	$(MAKE) --no-print-directory signoff-rtl-slice
-	$(MAKE) --no-print-directory slice-ci
-	$(MAKE) --no-print-directory slice-equivalence
-	$(MAKE) --no-print-directory signoff-early-slice
-	$(MAKE) --no-print-directory signoff-early-top
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory check-floorplan-selftest
 
 signoff-rtl-top: | $(SIGNOFF_WORK)
 	signoff run signoff/zc_top.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WORK)/zc_top.rtl
@@ -39,7 +49,7 @@ signoff-early-slice: | $(SIGNOFF_WORK)
 	signoff run signoff/zc_slice.toml --early $(SLICE_PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WORK)/zc_slice.early
 
 # The top is judged on its placed DEF where one exists, and otherwise on its
-# synthesized netlist, which CI builds here.
+# synthesized netlist, which is built here.
 signoff-early-top: | $(SIGNOFF_WORK)
 	if [ -f $(TOP_PLACED_DEF) ]; then \
 	  signoff run signoff/zc_top.toml --early $(TOP_PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WORK)/zc_top.early; \
@@ -50,10 +60,10 @@ signoff-early-top: | $(SIGNOFF_WORK)
 
 # Floorplan and scan targets of the placed slice
 check-floorplan: | $(SIGNOFF_WORK)
-	FLOORPLAN_DEF=$(SLICE_PLACED_DEF) openroad -no_splash -threads 1 -exit scripts/check_floorplan.tcl \
-	  > $(SIGNOFF_WORK)/floorplan.log 2>&1 || { grep -v '^\[' $(SIGNOFF_WORK)/floorplan.log; exit 1; }
-	grep -v '^\[' $(SIGNOFF_WORK)/floorplan.log
+	@FLOORPLAN_DEF=$(SLICE_PLACED_DEF) openroad -no_splash -threads 1 -exit scripts/check_floorplan.tcl \
+	  > $(SIGNOFF_WORK)/floorplan.log 2>&1; status=$$?; grep -v '^\[' $(SIGNOFF_WORK)/floorplan.log; exit $$status
 
+# The same check on a copy with one pin moved to the far edge must fail.
 check-floorplan-selftest: | $(SIGNOFF_WORK)
 	tclsh tests/cases/floorplan_pin_moved.tcl $(SLICE_PLACED_DEF) $(SIGNOFF_WORK)/floorplan_pin_moved.def
 
@@ -70,7 +80,7 @@ signoff-slice:
 signoff-top: signoff-slice
 	signoff run signoff/zc_top.toml -j $(SIGNOFF_JOBS)
 
-.PHONY: ci signoff signoff-slice signoff-top signoff-rtl-top signoff-rtl-slice \
+.PHONY: ci signoff signoff-slice signoff-top signoff-lock signoff-rtl-top signoff-rtl-slice \
 	signoff-early-slice signoff-early-top check-floorplan check-floorplan-selftest
 
 -include tools/equivalence.mk

@@ -55,7 +55,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 18,
     "plusargs": [
       "+test=balanced",
       "+test=uneven",

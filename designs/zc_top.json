@@ -54,7 +54,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 18,
     "plusargs": [
       "+test=balanced",
       "+test=uneven",

@@ -69,18 +69,27 @@ check-floorplan-selftest: | $(SIGNOFF_WORK)
 
 # Whole sign-off of both levels
 #
-# Only one whole run of a level may use build/signoff/NAME at a time, and the
-# top's run reads the slice's report from there, so the levels run in order.
-signoff: signoff-slice signoff-top
+# Each level is built to its final database, GDS and views first. Only one
+# whole run of a level may use build/signoff/NAME at a time, and the top's run
+# reads the slice's report from there, so the levels run in order.
+SLICE_SIGNOFF_BUILD ?= slice-views
+TOP_SIGNOFF_BUILD ?= top-gds
+SIGNOFF_SCRIPTS ?= check-floorplan
+
+signoff: signoff-slice signoff-top signoff-scripts
 
 signoff-slice:
+	$(MAKE) --no-print-directory $(SLICE_SIGNOFF_BUILD)
 	signoff run signoff/zc_slice.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory check-floorplan
 
 signoff-top: signoff-slice
+	$(MAKE) --no-print-directory $(TOP_SIGNOFF_BUILD)
 	signoff run signoff/zc_top.toml -j $(SIGNOFF_JOBS)
 
-.PHONY: ci signoff signoff-slice signoff-top signoff-lock signoff-rtl-top signoff-rtl-slice \
+signoff-scripts: signoff-top
+	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$script || exit 1; done
+
+.PHONY: ci signoff signoff-slice signoff-top signoff-scripts signoff-lock signoff-rtl-top signoff-rtl-slice \
 	signoff-early-slice signoff-early-top check-floorplan check-floorplan-selftest
 
 -include tools/equivalence.mk

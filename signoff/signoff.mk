@@ -76,15 +76,18 @@ SLICE_SIGNOFF_BUILD ?= slice-views
 TOP_SIGNOFF_BUILD ?= top-gds
 SIGNOFF_SCRIPTS ?= check-floorplan
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs.
+SIGNOFF_FLAGS ?=
+
 signoff: signoff-slice signoff-top signoff-scripts
 
 signoff-slice:
 	$(MAKE) --no-print-directory $(SLICE_SIGNOFF_BUILD)
-	signoff run signoff/zc_slice.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/zc_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-slice
 	$(MAKE) --no-print-directory $(TOP_SIGNOFF_BUILD)
-	signoff run signoff/zc_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/zc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-scripts: signoff-top
 	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$script || exit 1; done

@@ -71,18 +71,30 @@ set slice_height [flow_microns [$slice_master getHeight]]
 # Rows of slices step by whole M4 tracks, so the slices' pins line up with the
 # top's tracks. The die spans whole placement sites with both slice columns
 # flush to its edges.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [flow_microns [$master getWidth]] * [flow_microns [$master getHeight]]}]
+  }
+}
 set spine_x0 $slice_width
 set spine_x1 [expr {[snap_down [expr {2 * $slice_width + $channel_limit}] 0.108] - $slice_width}]
 set row_pitch [snap_down [expr {$slice_height + $channel_limit}] 0.048]
 set spine [expr {$spine_x1 - $spine_x0}]
 set channel [expr {$row_pitch - $slice_height}]
 set die_width [expr {$spine_x1 + $slice_width}]
+set rows_needed [expr {$cell_area * (1 + $growth) / $target_utilization}]
+set rows_inside [expr {0.5 * 3 * $channel * $die_width}]
+set band_area [expr {max(0.0, $rows_needed - $rows_inside)}]
+set north_band [expr {max($band_min, $band_area * $north_share / $die_width)}]
+set south_band [expr {max($band_min, $band_area * (1 - $north_share) / $die_width)}]
 set row_y0 [snap_up $south_band 0.048]
 set die_height [snap_up [expr {$row_y0 + 3 * $row_pitch + $slice_height + $north_band}] 0.27]
 set spine_center [expr {($spine_x0 + $spine_x1) / 2}]
 set middle_channel [expr {$row_y0 + 2 * $row_pitch - $channel / 2}]
-puts [format "floorplan: die %.3f x %.3f um, slice %.3f x %.3f um, spine %.3f um, channels %.3f um, north band %.3f um, south band %.3f um" \
-  $die_width $die_height $slice_width $slice_height $spine $channel \
+puts [format "floorplan: cells %.0f um2 (scan-mapped), die %.3f x %.3f um, slice %.3f x %.3f um, spine %.3f um, channels %.3f um, north band %.3f um, south band %.3f um" \
+  $cell_area $die_width $die_height $slice_width $slice_height $spine $channel \
   [expr {$die_height - $row_y0 - 3 * $row_pitch - $slice_height}] $row_y0]
 
 initialize_floorplan -site $platform_site -die_area [list 0 0 $die_width $die_height] \
@@ -232,11 +244,6 @@ if {[llength $unplaced]} {
 # Rows and taps
 tapcell -distance $tap_distance -tapcell_master $platform_tap_cell -endcap_master $platform_tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# The spine carries the buses between the rows, so the placer may fill only
-# part of it.
-create_blockage -region [list $spine_x0 $row_y0 $spine_x1 [expr {$row_y0 + 3 * $row_pitch + $slice_height}]] \
-  -max_density $spine_density
 
 # Power grid
 #

@@ -14,8 +14,27 @@ buffer_ports -inputs -outputs
 # Global placement
 #
 # The cells gather round the registers pinned at the ports, in the spine and
-# at the root gates. The density target leaves the spine room for its buses.
+# at the root gates. The spine carries the buses between the rows, so the
+# placer may fill only part of it; the limit holds for global placement alone,
+# since the legalizer counts the taps and pinned registers under it as faults.
+set die [$block getDieArea]
+set spine [list [$die xMax] [$die yMax] 0 0]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "zc_slice"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] == [$die xMin]} {
+    lset spine 0 [expr {min([lindex $spine 0], [$box xMax])}]
+  } else {
+    lset spine 2 [expr {max([lindex $spine 2], [$box xMin])}]
+  }
+  lset spine 1 [expr {min([lindex $spine 1], [$box yMin])}]
+  lset spine 3 [expr {max([lindex $spine 3], [$box yMax])}]
+}
+set spine_blockage [create_blockage -region [lmap value $spine { flow_microns $value }] -max_density $spine_density]
 global_placement -timing_driven -routability_driven -density $place_density
+odb::dbBlockage_destroy $spine_blockage
 
 # Repair and legalization
 estimate_parasitics -placement
@@ -31,7 +50,6 @@ set chains [scan_stitch $scan_chains $scan_avoid_last $scan_band]
 
 # Each chain's pins move to the die edge nearest its first and last flops,
 # since the scan output is timed against the functional clock too.
-set die [$block getDieArea]
 proc edge_point {inst} {
   global die
   lassign [$inst getLocation] x y

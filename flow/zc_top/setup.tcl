@@ -24,8 +24,17 @@ set slice_lib build/zc_slice/zc_slice_SS.lib
 # registers of the quad, result and L2 port 0 pins and the crossbar's port 0
 # end; the south band holds L2 port 1's end.
 set channel_limit 12.0
-set north_band 40.0
-set south_band 16.0
+
+# The bands are sized from the scan-mapped netlist. Placement repair buffers
+# the long wires along the spine, which grew the cell area by 74% in the
+# first placement of the top. The spine is left to the buses and the
+# channels count at half, and since the top's routing, not its cells, fills
+# the die, its rows are filled to 45% in all. The north band takes three
+# quarters of the rest.
+set growth 0.80
+set target_utilization 0.45
+set north_share 0.75
+set band_min 16.0
 
 # Band along each slice's spine edge in which the slice routes on M4 and
 # below, so that the top can use M5 and M6 there

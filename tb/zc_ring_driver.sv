@@ -15,7 +15,11 @@ module zc_ring_driver
   longint unsigned ring_cycle;
   int unsigned     timeout_cycles;
 
+  // +trace prints every packet
+  bit              trace;
+
   initial begin
+    trace = $test$plusargs("trace");
     ring_cycle = 0;
     timeout_cycles = 40;
     ring_in_valid = 1'b0;
@@ -49,6 +53,9 @@ module zc_ring_driver
     ring_cycle++;
 
     if (ring_rst_n && ring_out_valid === 1'b1) begin
+      if (trace) begin
+        $display("%0.3f ns ring_out %012h", $realtime, ring_out_data);
+      end
       problem = master.receive(ring_out_data, ring_cycle);
       if (problem != "") begin
         sb.fail(problem);
@@ -69,6 +76,9 @@ module zc_ring_driver
     if (master.to_send.size() > 0 && ring_rst_n) begin
       ring_in_valid <= 1'b1;
       ring_in_data <= master.send(ring_cycle);
+      if (trace) begin
+        $display("%0.3f ns ring_in %012h", $realtime, master.in_flight[master.in_flight.size() - 1].request);
+      end
     end
     else begin
       ring_in_valid <= 1'b0;

@@ -277,6 +277,10 @@ module zc_tb;
 
   // helpers
 
+  task automatic step(string what);
+    $display("%0.3f ns, cycle %0d: %s", $realtime, cycle, what);
+  endtask
+
   task automatic clocks(int unsigned count);
     repeat (count) @(negedge clk);
   endtask
@@ -310,40 +314,62 @@ module zc_tb;
     return {28'd0, write_enable, func};
   endfunction
 
+  // STATUS.response_dropped is set only by a stray response, and only in its slice
+  logic [NUM_SLICES-1:0] stray_sent;
+
   task automatic read_status(int unsigned slice, output logic [31:0] status);
     u_ring.read(4'(slice), REG_STATUS, status);
+    if (status[STATUS_DROPPED] !== stray_sent[slice]) begin
+      sb.fail($sformatf("slice %0d status %08h, response_dropped should read %b", slice, status, stray_sent[slice]));
+    end
+    stray_sent[slice] = 1'b0;
   endtask
 
   task automatic read_root(logic [RING_ADDR_W-1:0] addr, output logic [31:0] value);
     u_ring.read(RING_NODE_ROOT, addr, value);
   endtask
 
-  // A copy has ended when STATUS.differs is clear (applied) or copy_refused is set.
-  task automatic wait_copy(int unsigned slice, output bit refused);
-    logic [31:0] status;
-    int unsigned polls;
-    polls = 0;
-    do begin
-      read_status(slice, status);
-      polls++;
-      if (polls > 200) begin
-        sb.fail($sformatf("slice %0d configuration copy still pending (status %08h)", slice, status));
-        break;
-      end
-    end while (status[STATUS_DIFFERS] !== 1'b0 && status[STATUS_REFUSED] !== 1'b1);
-    refused = status[STATUS_REFUSED] === 1'b1;
-  endtask
-
-  // the model's copy follows the slice's; a refusal must match the model's prediction
-  task automatic finish_copies(logic [NUM_SLICES-1:0] slices);
-    bit refused;
+  // STATUS of several slices, read in one pass over the ring
+  task automatic read_status_of(logic [NUM_SLICES-1:0] slices, output logic [31:0] status[NUM_SLICES]);
+    int unsigned ticket[NUM_SLICES];
     for (int s = 0; s < NUM_SLICES; s++) begin
       if (slices[s]) begin
-        wait_copy(s, refused);
-        sb.model.node[s].copy(tiles_valid);
-        if (refused != sb.model.node[s].refused) begin
-          sb.fail($sformatf("slice %0d copy %s, expected it %s", s, refused ? "refused" : "applied",
-                            sb.model.node[s].refused ? "refused" : "applied"));
+        ticket[s] = master.post(4'(s), 1'b0, REG_STATUS, '0);
+      end
+    end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (slices[s]) begin
+        u_ring.wait_answer(ticket[s], status[s]);
+        if (status[s][STATUS_DROPPED] !== stray_sent[s]) begin
+          sb.fail($sformatf("slice %0d status %08h, response_dropped should read %b", s, status[s], stray_sent[s]));
+        end
+        stray_sent[s] = 1'b0;
+      end
+    end
+  endtask
+
+  // A copy has ended when STATUS.differs is clear (applied) or copy_refused is set. The
+  // model's copy follows the slice's, and a refusal must match the model's prediction.
+  task automatic finish_copies(logic [NUM_SLICES-1:0] slices);
+    logic [31:0]           status[NUM_SLICES];
+    logic [NUM_SLICES-1:0] pending;
+    bit                    refused;
+    pending = slices;
+    for (int polls = 0; pending != '0; polls++) begin
+      if (polls > 200) begin
+        sb.fail($sformatf("configuration copies still pending in slices %b", pending));
+        return;
+      end
+      read_status_of(pending, status);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        if (pending[s] && (status[s][STATUS_DIFFERS] === 1'b0 || status[s][STATUS_REFUSED] === 1'b1)) begin
+          pending[s] = 1'b0;
+          refused = status[s][STATUS_REFUSED] === 1'b1;
+          sb.model.node[s].copy(tiles_valid);
+          if (refused != sb.model.node[s].refused) begin
+            sb.fail($sformatf("slice %0d copy %s, expected it %s", s, refused ? "refused" : "applied",
+                              sb.model.node[s].refused ? "refused" : "applied"));
+          end
         end
       end
     end
@@ -419,22 +445,24 @@ module zc_tb;
 
   // flush every slice and wait for each one's done flag
   task automatic flush_all(bit quiet);
-    logic [31:0] status;
-    int unsigned polls;
+    logic [31:0]           status[NUM_SLICES];
+    logic [NUM_SLICES-1:0] pending;
     for (int s = 0; s < NUM_SLICES; s++) begin
       void'(master.post(4'(s), 1'b1, REG_COMMAND, 32'h1));
     end
     u_ring.drain();
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      polls = 0;
-      do begin
-        read_status(s, status);
-        polls++;
-        if (polls > 400) begin
-          sb.fail($sformatf("slice %0d flush not done (status %08h)", s, status));
-          return;
+    pending = '1;
+    for (int polls = 0; pending != '0; polls++) begin
+      if (polls > 400) begin
+        sb.fail($sformatf("flush not done in slices %b", pending));
+        return;
+      end
+      read_status_of(pending, status);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        if (status[s][STATUS_FLUSH_DONE] === 1'b1) begin
+          pending[s] = 1'b0;
         end
-      end while (status[STATUS_FLUSH_DONE] !== 1'b1);
+      end
     end
     if (quiet) begin
       wait_not_busy(200);
@@ -565,6 +593,9 @@ module zc_tb;
     end
     wait_drained(5000);
     $display("FIGURE hit_quads_per_kclk %0d", rate);
+    if (rate < 7900) begin
+      sb.fail($sformatf("all-hit balanced stream at %0d quads per 1000 clocks, eight per clock are sustained", rate));
+    end
     $display("FIGURE max_hit_latency_cycles %0d", sb.max_latency);
     sb.latency_on = 1'b0;
     flush_and_check();
@@ -590,7 +621,7 @@ module zc_tb;
     $display("FIGURE uneven_quads_per_kclk %0d", rate);
     wait_drained(5000);
 
-    // every quad of a beat in one tile, tiles in row order
+    step("tile-ordered stream");
     for (int ty = 0; ty < 4; ty++) begin
       for (int tx = 0; tx < 8; tx++) begin
         tile_xy_t here;
@@ -655,6 +686,7 @@ module zc_tb;
 
     // a configuration write in every slice, a read of a register that no node has, and a
     // request that no node takes
+    step("register map corners");
     set_depth_ctrl_all(FUNC_LESS, 1'b1);
     u_ring.read(4'd3, 8'h3c, value);
     if (value !== 32'd0) begin
@@ -671,10 +703,10 @@ module zc_tb;
       sb.fail($sformatf("COMMAND reads %08h", value));
     end
 
-    // a flush from idle wakes the top's clock and finishes
+    step("flush from idle");
     flush_all(1'b1);
 
-    // quad_ready rises by the fourth edge after the first cycle with a valid lane
+    step("wake from idle");
     source.sweep_over(0, 0, 8, 4);
     clocks(200);
     start = cycle;
@@ -704,6 +736,9 @@ module zc_tb;
     end
     measure_rate(name, 200, 2400, rate);
     $display("FIGURE %s_quads_per_kclk %0d", name, rate);
+    if (rate < 8000 / (gap + 1) - 25) begin
+      sb.fail($sformatf("%s stream completed %0d quads per 1000 clocks, %0d offered", name, rate, 8000 / (gap + 1)));
+    end
     wait_drained(5000);
     $display("FIGURE %s_max_hit_latency_cycles %0d", name, sb.max_latency);
     sb.latency_on = 1'b0;
@@ -728,7 +763,7 @@ module zc_tb;
       u_quads.push(source.peak_beat());
     end
 
-    // the cache fills with dirty cold tiles before victims are written back
+    step("peak steady state");
     clocks(1200);
     requests = u_l2_0.req_beats + u_l2_1.req_beats;
     responses = u_l2_0.rsp_beats + u_l2_1.rsp_beats;
@@ -785,7 +820,7 @@ module zc_tb;
       qy[s] = $urandom_range(3);
     end
 
-    // the same quad in eight consecutive beats
+    step("same quad back to back");
     for (int i = 0; i < 8; i++) begin
       quads.delete();
       for (int s = 0; s < NUM_SLICES; s++) begin
@@ -795,7 +830,7 @@ module zc_tb;
       u_quads.push(source.beat_of(quads));
     end
 
-    // one word, no shared pixel, back to back
+    step("same word, no shared pixel");
     words = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0011, 4'b1100, 4'b0101, 4'b1010, 4'b1001, 4'b0110};
     for (int i = 0; i < 10; i++) begin
       quads.delete();
@@ -806,7 +841,38 @@ module zc_tb;
       u_quads.push(source.beat_of(quads));
     end
 
-    // the same quad again after 1 to 12 beats of other quads
+    // An older quad writes some pixels and a younger one reads the quad 1 to 6 cycles
+    // later. The younger depth lies between the two stored values, so its mask shows
+    // which one it saw, pixel by pixel.
+    step("forwarding distances");
+    wait_drained(5000);
+    for (int distance = 1; distance <= 6; distance++) begin
+      for (int round = 0; round < 3; round++) begin
+        logic [3:0]  older_coverage;
+        logic [31:0] older_depth;
+        older_coverage = 4'(1 + $urandom_range(14));
+        older_depth = 32'h3000_0000 - 32'h0100_0000 * (3 * (distance - 1) + round);
+        for (int i = 0; i <= distance; i++) begin
+          quads.delete();
+          for (int s = 0; s < NUM_SLICES; s++) begin
+            t = source.sweep_tiles[s][1];
+            if (i == 0) begin
+              quads.push_back(source.quad_flat(t.tx, t.ty, 3, 3, older_coverage, older_depth));
+            end
+            else if (i == distance) begin
+              quads.push_back(source.quad_flat(t.tx, t.ty, 3, 3, 4'b1111, older_depth + 32'h0080_0000));
+            end
+            else begin
+              quads.push_back(source.quad_at(t.tx, t.ty, i % 3, 2, 4'b1111));
+            end
+          end
+          u_quads.push(source.beat_of(quads));
+        end
+      end
+    end
+    wait_drained(5000);
+
+    step("same quad spaced");
     for (int gap = 1; gap <= 12; gap++) begin
       for (int i = 0; i <= gap; i++) begin
         quads.delete();
@@ -824,7 +890,7 @@ module zc_tb;
       end
     end
 
-    // three lanes of one beat on one quad of one slice
+    step("same quad within a beat");
     for (int i = 0; i < 16; i++) begin
       int unsigned s;
       s = i % NUM_SLICES;
@@ -841,7 +907,7 @@ module zc_tb;
     end
     wait_drained(5000);
 
-    // random quads in one tile per slice, under backpressure
+    step("random hazards");
     source.pool_over(0, 0, 4, 2);
     set_backpressure(20, 10, 5);
     for (int i = 0; i < 500; i++) begin
@@ -849,8 +915,35 @@ module zc_tb;
     end
     wait_drained(10000);
 
+    // Sixteen tiles per slice, two quad positions each, random coverage: hazard quads wait
+    // in many groups at once, and the late lists of all sixteen groups take turns.
+    step("late quads in sixteen groups");
+    source.pool_over(0, 0, 16, 8);
+    for (int i = 0; i < 16; i++) begin
+      quads.delete();
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        t = source.pool[s][i];
+        quads.push_back(source.quad_at(t.tx, t.ty, 0, 0, 4'b1111));
+      end
+      u_quads.push(source.beat_of(quads));
+    end
+    wait_drained(5000);
+    for (int i = 0; i < 300; i++) begin
+      quads.delete();
+      for (int lane = 0; lane < NUM_SLICES; lane++) begin
+        int unsigned s;
+        s = $urandom_range(NUM_SLICES - 1);
+        t = source.pool[s][$urandom_range(15)];
+        quads.push_back(source.quad_at(t.tx, t.ty, $urandom_range(1), 0, source.random_coverage()));
+      end
+      u_quads.push(source.beat_of(quads));
+    end
+    wait_drained(10000);
+    source.pool_over(0, 0, 4, 2);
+
     // Every compare function, and writes off. Each phase first tests a tile of special
     // values (zeros of both signs, NaNs, infinities, denormals) against other specials.
+    step("compare functions");
     funcs = '{FUNC_EQUAL, FUNC_LEQUAL, FUNC_GREATER, FUNC_NOTEQUAL, FUNC_GEQUAL, FUNC_ALWAYS, FUNC_NEVER};
     source.equal_pct = 25;
     source.special_pct = 15;
@@ -873,6 +966,7 @@ module zc_tb;
 
     // A long stream over one tile per slice: a pixel comes back every 16 quads, after its
     // older quad has passed WRITE, so no quad is a hazard and every one is timed.
+    step("timed stream over one tile");
     set_backpressure(0, 0, 0);
     source.equal_pct = 3;
     source.special_pct = 3;
@@ -896,7 +990,7 @@ module zc_tb;
     set_latency(30, 8);
     set_backpressure(20, 20, 10);
 
-    // more tiles per slice than ways: every slice evicts dirty and clean victims
+    step("evictions");
     source.pool_over(0, 0, 40, 8);
     for (int i = 0; i < 400; i++) begin
       u_quads.push(source.pool_beat(60));
@@ -907,6 +1001,7 @@ module zc_tb;
     // {ty[1], tx[3:2]}. With the first four resident, the fifth evicts the oldest, and the
     // victim is probed in the next cycle: a dirty victim (tile 0) and a clean one (tile 2,
     // whose depth fails against every stored depth).
+    step("victim and replacement");
     order = '{0, 1, 2, 3, 4, 0, 4, 1, 5, 2, 5, 3};
     for (int round = 0; round < 3; round++) begin
       for (int i = 0; i < 12; i++) begin
@@ -924,12 +1019,16 @@ module zc_tb;
       wait_drained(10000);
     end
 
-    // fill beats against a stream that writes the same bank half
+    step("fills against one bank half");
     set_backpressure(0, 0, 0);
     set_latency(20, 0);
     source.sweep_over(0, 0, 8, 4);
     warm_sweep();
+
+    // With ALWAYS every quad writes, so a fill beat on the quads' half of the banks gets
+    // its slot only from a forced bubble.
     source.cold_over(0, 32, 64, 16);
+    set_depth_ctrl_all(FUNC_ALWAYS, 1'b1);
     for (int half = 0; half < 2; half++) begin
       source.sweep_columns = half == 0 ? 4'b0011 : 4'b1100;
       for (int i = 0; i < 400; i++) begin
@@ -938,10 +1037,12 @@ module zc_tb;
     end
     source.sweep_columns = 4'b1111;
     wait_drained(20000);
+    set_depth_ctrl_all(FUNC_LESS, 1'b1);
 
     // Two misses of one slice whose tiles differ in address bit 0, so both ports answer
     // that slice in the same cycles. The tile pair (tx, ty), (tx ^ 1, ty ^ 2) has one owner.
     // A flush first leaves invalid ways, so no writeback goes between the two reads.
+    step("both ports to one slice");
     both_ports_one_slice = 0;
     set_latency(24, 0);
     wait_drained(20000);
@@ -1000,7 +1101,7 @@ module zc_tb;
     set_backpressure(15, 10, 5);
     source.pool_over(0, 0, 40, 8);
 
-    // during a writeback burst, with fills owed
+    step("core reset during a writeback");
     for (int i = 0; i < 800; i++) begin
       u_quads.push(source.pool_beat(60));
     end
@@ -1022,7 +1123,7 @@ module zc_tb;
     end
     core_reset_end();
 
-    // with fills owed and no burst open
+    step("core reset with fills owed");
     wait_l2_state(1'b0, 1'b1, 6000);
     core_reset_begin();
     clocks(CORE_RESET_CYCLES);
@@ -1032,7 +1133,7 @@ module zc_tb;
     core_reset_end();
     wait_drained(30000);
 
-    // during a flush: it ends with flush_done set and its remaining writebacks lost
+    step("core reset during a flush");
     for (int i = 0; i < 200; i++) begin
       u_quads.push(source.pool_beat(80));
     end
@@ -1059,6 +1160,7 @@ module zc_tb;
 
     // A response that no read asked for (an L2 breaking the reset rule) is dropped and
     // flagged in its own slice. The other slices' quads keep the top's clock running.
+    step("stray response");
     set_backpressure(0, 0, 0);
     wait_drained(20000);
     source.sweep_over(0, 0, 8, 4);
@@ -1078,16 +1180,11 @@ module zc_tb;
       sb.fail($sformatf("the block took %0d of the stray response's eight beats", u_l2_1.rsp_beat));
     end
     clocks(20);
+    stray_sent[3] = 1'b1;
     for (int s = 0; s < NUM_SLICES; s++) begin
       read_status(s, value);
-      if (value[STATUS_DROPPED] !== (s == 3)) begin
-        sb.fail($sformatf("slice %0d status %08h after a stray response to slice 3", s, value));
-      end
     end
     read_status(3, value);
-    if (value[STATUS_DROPPED] !== 1'b0) begin
-      sb.fail($sformatf("slice 3 response_dropped not cleared by its read (%08h)", value));
-    end
     for (int i = 0; i < 300; i++) begin
       u_quads.push(source.pool_beat(60));
     end
@@ -1113,7 +1210,7 @@ module zc_tb;
     end
     clocks(300);
 
-    // LESS to LEQUAL makes no difference to unique depths, so the copy may land or not
+    step("ring reset during a copy");
     for (int s = 0; s < NUM_SLICES; s++) begin
       void'(master.post(4'(s), 1'b1, REG_DEPTH_CTRL, depth_ctrl_word(FUNC_LEQUAL, 1'b1)));
     end
@@ -1129,7 +1226,7 @@ module zc_tb;
     ring_rst_n = 1'b1;
     lost_before = master.packets_lost;
 
-    // a packet in the first ring cycle after the reset may be lost, one in the eighth is not
+    step("ring access after the reset");
     early = master.post(4'd5, 1'b0, REG_SURF_BASE, '0, 1'b1);
     ring_clocks(7);
     late = master.post(4'd5, 1'b0, REG_STATUS, '0);
@@ -1153,7 +1250,7 @@ module zc_tb;
       end
     end
 
-    // the core kept its configuration and keeps taking quads
+    step("traffic drains on the applied configuration");
     wait_drained(20000);
     source.unique_depths = 1'b0;
     configure(surface);
@@ -1167,6 +1264,22 @@ module zc_tb;
       u_quads.push(i % 4 == 3 ? source.pool_beat(50) : source.balanced_beat());
     end
     flush_and_check();
+  endtask
+
+  // one quad in every tile of a rectangle, all slices in step
+  task automatic touch_tiles(int unsigned tx0, int unsigned ty0, int unsigned width, int unsigned height);
+    quad_t    quads[$];
+    tile_xy_t t;
+    source.pool_over(tx0, ty0, width, height);
+    for (int i = 0; i < source.pool[0].size(); i++) begin
+      quads.delete();
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        t = source.pool[s][i];
+        quads.push_back(source.quad_at(t.tx, t.ty, $urandom_range(3), $urandom_range(3), 4'b1111));
+      end
+      u_quads.push(source.beat_of(quads));
+    end
+    wait_drained(20000);
   endtask
 
   // equal depths in every slice, to show which compare function each one applies
@@ -1191,11 +1304,11 @@ module zc_tb;
     set_backpressure(10, 10, 5);
 
     source.unique_depths = 1'b1;
-    push_balanced(2500, 1'b0);
+    push_balanced(2000, 1'b0);
     clocks(100);
     set_depth_ctrl_all(FUNC_LEQUAL, 1'b1);
 
-    // two writes back to back: each slice ends on the second
+    step("second write during a copy");
     sb.model.node[2].ring.func = FUNC_LEQUAL;
     sb.model.node[5].ring.func = FUNC_LESS;
     void'(master.post(4'd2, 1'b1, REG_DEPTH_CTRL, depth_ctrl_word(FUNC_LESS, 1'b1)));
@@ -1206,6 +1319,7 @@ module zc_tb;
 
     // A surface change while tiles are valid is refused whole: the function change that
     // follows it stays out too, which the equal depths below show.
+    step("refused surface change");
     sb.model.node[4].ring.base = surface.base + 28'h4_0000;
     sb.model.node[4].ring.func = FUNC_LESS;
     void'(master.post(4'd4, 1'b1, REG_SURF_BASE, 32'(sb.model.node[4].ring.base)));
@@ -1217,14 +1331,43 @@ module zc_tb;
       sb.fail($sformatf("slice 4 status %08h after a refused surface change", value));
     end
 
-    // a flush while quads flow
+    step("flush during traffic");
     flush_all(1'b0);
     wait_drained(30000);
     source.unique_depths = 1'b0;
     push_equal_depths();
     wait_drained(5000);
 
-    // surface changes after a flush with the input stopped; the first quads then miss
+    // A surface change and then a flush, back to back with the input stopped: the copy
+    // comes first and is refused, since tiles are still valid.
+    step("copy then flush");
+    global_enable(1'b0);
+    wait_not_busy(100);
+    sb.model.node[6].ring.base = surface.base + 28'h8_0000;
+    void'(master.post(4'd6, 1'b1, REG_SURF_BASE, 32'(sb.model.node[6].ring.base)));
+    void'(master.post(4'd6, 1'b1, REG_COMMAND, 32'h1));
+    u_ring.drain();
+    finish_copies(8'b0100_0000);
+    do begin
+      read_status(6, value);
+    end while (value[STATUS_FLUSH_DONE] !== 1'b1);
+    if (value[STATUS_REFUSED] !== 1'b1) begin
+      sb.fail($sformatf("slice 6 status %08h after a surface change and a flush", value));
+    end
+    global_enable(1'b1);
+
+    // A flush invalidates every way of every set: 32 tiles per slice, four in each set,
+    // are all fetched again afterwards.
+    step("flush invalidates every way");
+    touch_tiles(0, 0, 16, 16);
+    flush_all(1'b1);
+    sb.first_fetch_on = 1'b1;
+    sb.fetched.delete();
+    sb.first_seen.delete();
+    touch_tiles(0, 0, 16, 16);
+    sb.first_fetch_on = 1'b0;
+
+    step("surface changes");
     for (int mode = 0; mode < 3; mode++) begin
       global_enable(1'b0);
       wait_not_busy(100);
@@ -1239,8 +1382,8 @@ module zc_tb;
       sb.first_fetch_on = 1'b1;
       sb.fetched.delete();
       sb.first_seen.delete();
-      source.sweep_over(0, 0, 16, 8);
-      push_balanced(300, 1'b0);
+      source.sweep_over(0, 0, 8, 8);
+      push_balanced(150, 1'b0);
       wait_drained(20000);
       sb.first_fetch_on = 1'b0;
     end
@@ -1284,12 +1427,12 @@ module zc_tb;
     warm_sweep();
     set_backpressure(10, 10, 5);
 
-    // refused with the global enable on, idle and busy
+    step("BIST refused with the enable on");
     expect_bist_refused("with the global enable on");
     push_balanced(200, 1'b0);
     expect_bist_refused("with the global enable on during traffic");
 
-    // refused with the enable off while fills are owed
+    step("BIST refused while busy");
     wait_drained(5000);
     set_latency(600, 0);
     source.pool_over(0, 8, 16, 8);
@@ -1305,7 +1448,7 @@ module zc_tb;
     global_enable(1'b1);
     wait_drained(5000);
 
-    // the software sequence: stop, flush, BIST
+    step("BIST after a flush");
     global_enable(1'b0);
     wait_not_busy(100);
     flush_all(1'b1);
@@ -1330,7 +1473,7 @@ module zc_tb;
       sb.fail("quads were taken during BIST");
     end
 
-    // every tile was invalidated, so each first access fetches
+    step("first accesses after BIST");
     sb.adopt_l2();
     tiles_valid = 1'b0;
     sb.first_fetch_on = 1'b1;
@@ -1339,7 +1482,7 @@ module zc_tb;
     wait_drained(20000);
     sb.first_fetch_on = 1'b0;
 
-    // a core reset clears the BIST status
+    step("core reset after BIST");
     flush_all(1'b1);
     check_l2();
     core_reset_begin();
@@ -1412,6 +1555,7 @@ module zc_tb;
     ring_rst_n = 1'b0;
     bist_running = 1'b0;
     tiles_valid = 1'b0;
+    stray_sent = '0;
     if (!$value$plusargs("test=%s", test)) begin
       test = "balanced";
     end

@@ -466,10 +466,10 @@ module zc_slice
 
   // issue select
   logic result_returned;
-  logic evict_request;
-  logic evict_grant;
-  logic fill_request;
-  logic fill_grant;
+  logic [1:0] evict_request;
+  logic [1:0] evict_grant;
+  logic [1:0] fill_request;
+  logic [1:0] fill_grant;
   logic on_time;
   logic bubble_request;
   logic issue_pending;
@@ -500,8 +500,8 @@ module zc_slice
     .lookup_entry    (lookup_entry),
     .lookup_index    (lookup_index),
     .result_returned (result_returned),
-    .evict_waiting   (evict_request && !evict_grant),
-    .fill_waiting    (fill_request && !fill_grant),
+    .evict_waiting   (|(evict_request & ~evict_grant)),
+    .fill_waiting    ((|fill_request) && !(|fill_grant)),
     .probe_waiting   (retry_valid && new_probe),
     .read_valid      (read_valid),
     .read_entry      (read_entry),
@@ -514,12 +514,13 @@ module zc_slice
   );
 
   // depth store
-  logic [4:0]        evict_slot;
-  logic [2:0]        evict_beat;
-  logic [LINE_W-1:0] evict_data;
-  logic [4:0]        fill_slot;
-  logic [2:0]        fill_beat;
-  logic [LINE_W-1:0] fill_data;
+  logic [4:0]             evict_slot;
+  logic [1:0][1:0]        evict_row;
+  logic [1:0][LINE_W-1:0] evict_data;
+  logic [1:0][4:0]        fill_slot;
+  logic [1:0][1:0]        fill_row;
+  logic                   fill_older;
+  logic [LINE_W-1:0]      fill_data;
 
   zs_depth_store u_depth_store (
     .clk              (clk),
@@ -537,12 +538,13 @@ module zc_slice
     .payload_tag      (payload_tag),
     .evict_request    (evict_request),
     .evict_slot       (evict_slot),
-    .evict_beat       (evict_beat),
+    .evict_row        (evict_row),
     .evict_grant      (evict_grant),
     .evict_data       (evict_data),
     .fill_request     (fill_request),
     .fill_slot        (fill_slot),
-    .fill_beat        (fill_beat),
+    .fill_row         (fill_row),
+    .fill_older       (fill_older),
     .fill_data        (fill_data),
     .fill_grant       (fill_grant),
     .write_valid      (write_valid),
@@ -626,12 +628,13 @@ module zc_slice
     .buffer_free       (buffer_free),
     .evict_request     (evict_request),
     .evict_slot        (evict_slot),
-    .evict_beat        (evict_beat),
+    .evict_row         (evict_row),
     .evict_grant       (evict_grant),
     .evict_data        (evict_data),
     .fill_request      (fill_request),
     .fill_slot         (fill_slot),
-    .fill_beat         (fill_beat),
+    .fill_row          (fill_row),
+    .fill_older        (fill_older),
     .fill_data         (fill_data),
     .fill_grant        (fill_grant),
     .fill_done         (fill_done),
@@ -667,9 +670,25 @@ module zc_slice
     end
   end
 
+  // The ring node reports a dropped response through a handshake that needs
+  // clk, but its busy state does not reach this slice. busy is held for 128
+  // cycles after the last dropped beat, longer than the two handshakes a burst of
+  // drops takes at the 5.0 ns ring clock (about 90 cycles).
+  logic [6:0] drop_hold;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_hold <= '0;
+    end else if (response_dropped) begin
+      drop_hold <= '1;
+    end else if (drop_hold != '0) begin
+      drop_hold <= drop_hold - 7'd1;
+    end
+  end
+
   // busy
   assign busy_next = accept || in_flight || !groups_empty || !rob_empty || issue_pending || !memory_idle
-                     || (result_count != '0) || response_valid || alloc_valid || flush_busy;
+                     || (result_count != '0) || response_valid || alloc_valid || flush_busy || (drop_hold != '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin

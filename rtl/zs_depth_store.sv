@@ -1,9 +1,9 @@
 // Depth banks and the depth pipeline of the slice, READ to WRITE
 //
 // A quad (qx, qy) of the tile in slot s uses banks qx and qx + 4 at row
-// s * 4 + qy; a memory beat uses the four banks of one half. An eviction beat
-// takes the read ports of the half that the quad in READ leaves free, and a
-// fill beat the write ports of the half that the quad in WRITE leaves free.
+// s * 4 + qy; a memory beat uses the four banks of one half. Eviction reads
+// take each half that the quad in READ leaves free, and a fill beat the write
+// ports of a half that the quad in WRITE leaves free.
 // Reads issued up to three cycles behind a write to the same position see the
 // merged pixels of that write through forwarding, so ordered quads can issue
 // back to back.
@@ -29,19 +29,20 @@ module zs_depth_store
   input  logic [COV_W-1:0]         payload_coverage,
   input  logic [TAG_W-1:0]         payload_tag,
 
-  // eviction reads
-  input  logic                     evict_request,
+  // eviction reads, one beat in each half of the banks
+  input  logic [1:0]               evict_request,
   input  logic [4:0]               evict_slot,
-  input  logic [2:0]               evict_beat,
-  output logic                     evict_grant,
-  output logic [LINE_W-1:0]        evict_data,
+  input  logic [1:0][1:0]          evict_row,
+  output logic [1:0]               evict_grant,
+  output logic [1:0][LINE_W-1:0]   evict_data,
 
-  // fill writes
-  input  logic                     fill_request,
-  input  logic [4:0]               fill_slot,
-  input  logic [2:0]               fill_beat,
+  // fill writes, a beat offered in each half, at most one taken
+  input  logic [1:0]               fill_request,
+  input  logic [1:0][4:0]          fill_slot,
+  input  logic [1:0][1:0]          fill_row,
+  input  logic                     fill_older,
   input  logic [LINE_W-1:0]        fill_data,
-  output logic                     fill_grant,
+  output logic [1:0]               fill_grant,
 
   // quad in WRITE
   output logic                     write_valid,
@@ -109,34 +110,31 @@ module zs_depth_store
   logic [BANKS-1:0][63:0]  bank_write_data;
   logic [BANKS-1:0][63:0]  bank_write_mask;
 
-  // READ: the quad's two banks, an eviction beat in the other half
+  // READ: the quad's two banks, an eviction beat in each half that the quad leaves free
   logic read_half;
 
   assign read_half = read_index[1];
-  assign evict_grant = evict_request && !bist_active && !(read_valid && read_half == evict_beat[0]);
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      evict_grant[h] = evict_request[h] && !bist_active && !(read_valid && read_half == 1'(h));
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic quad_bank;
       logic evict_bank;
       quad_bank = read_valid && (b % 4) == 32'(read_index[1:0]);
-      evict_bank = evict_grant && ((b / 2) % 2) == 32'(evict_beat[0]);
+      evict_bank = evict_grant[(b / 2) % 2];
       bank_read_enable[b] = (quad_bank || evict_bank) && !bist_active;
-      bank_read_addr[b] = evict_bank ? {evict_slot, evict_beat[2:1]} : {read_slot, read_index[3:2]};
+      bank_read_addr[b] = evict_bank ? {evict_slot, evict_row[(b / 2) % 2]} : {read_slot, read_index[3:2]};
     end
   end
 
   // eviction data, the cycle after the read
-  logic evict_half;
-
-  always_ff @(posedge clk) begin
-    if (evict_grant) begin
-      evict_half <= evict_beat[0];
-    end
-  end
-
-  assign evict_data = evict_half ? {bank_read_data[7], bank_read_data[6], bank_read_data[3], bank_read_data[2]}
-                                 : {bank_read_data[5], bank_read_data[4], bank_read_data[1], bank_read_data[0]};
+  assign evict_data[0] = {bank_read_data[5], bank_read_data[4], bank_read_data[1], bank_read_data[0]};
+  assign evict_data[1] = {bank_read_data[7], bank_read_data[6], bank_read_data[3], bank_read_data[2]};
 
   // READ to DATA
   always_ff @(posedge clk) begin
@@ -285,19 +283,29 @@ module zs_depth_store
 
   assign write_half = write_stage_index[1];
   assign write_any = write_stage_valid && (|write_stage_pixels);
-  assign fill_grant = fill_request && !bist_active && !(write_any && write_half == fill_beat[0]);
+
+  // with both halves free, the older beat goes first
+  logic [1:0] fill_free;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      fill_free[h] = fill_request[h] && !bist_active && !(write_any && write_half == 1'(h));
+    end
+    fill_grant[1] = fill_free[1] && (!fill_free[0] || fill_older);
+    fill_grant[0] = fill_free[0] && !fill_grant[1];
+  end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic fill_bank;
       logic quad_bank;
       logic [1:0] quad_pixels;
-      fill_bank = fill_grant && ((b / 2) % 2) == 32'(fill_beat[0]);
+      fill_bank = fill_grant[(b / 2) % 2];
       quad_bank = write_stage_valid && (b % 4) == 32'(write_stage_index[1:0]);
       quad_pixels = (b < 4) ? write_stage_pixels[1:0] : write_stage_pixels[3:2];
       if (fill_bank) begin
         bank_write_enable[b] = !bist_active;
-        bank_write_addr[b] = {fill_slot, fill_beat[2:1]};
+        bank_write_addr[b] = {fill_slot[(b / 2) % 2], fill_row[(b / 2) % 2]};
         bank_write_data[b] = fill_data[64 * (2 * (b / 4) + (b % 2)) +: 64];
         bank_write_mask[b] = '1;
       end else begin
@@ -371,7 +379,7 @@ module zs_depth_store
   // SRAM enables only in cycles that use the data
   for (genvar b = 0; b < BANKS; b++) begin : g_check
     assert property (@(posedge clk) disable iff (rst)
-      bank_read_enable[b] |=> (data_valid && (b % 4) == 32'(data_index[1:0])) || ($past(evict_grant) && ((b / 2) % 2) == 32'(evict_half)));
+      bank_read_enable[b] |=> (data_valid && (b % 4) == 32'(data_index[1:0])) || $past(evict_grant[(b / 2) % 2]));
     assert property (@(posedge clk) disable iff (rst)
       bank_write_enable[b] |-> (bank_write_mask[b] != '0));
   end

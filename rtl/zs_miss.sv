@@ -1,10 +1,12 @@
 // Miss buffers, eviction read-out, fill buffer and the memory request queue
 //
 // Each miss buffer holds a fill and an optional dirty victim. One eviction
-// engine reads victims out beat by beat into the request queue, and no other
-// request enters the queue between the eight beats of a burst. A fill request
-// waits for its own writeback and for any buffer whose victim is the tile
-// being filled, and each fill beat written or dropped returns one credit.
+// engine reads a victim's beats in any order, in whichever half of the depth
+// banks the quad in READ leaves free, and collects them until the whole burst
+// is in the slice; only then does it enter the request register, so the eight
+// beats leave on consecutive cycles. A fill request waits for its own
+// writeback and for any buffer whose victim is the tile being filled, and each
+// fill beat written or dropped returns one credit.
 module zs_miss
   import zc_pkg::*;
 (
@@ -23,19 +25,20 @@ module zs_miss
   input  logic [TILE_ADDR_W-1:0]   alloc_victim_tile,
   output logic [MISS_BUFFERS-1:0]  buffer_free,
 
-  // eviction reads
-  output logic                     evict_request,
+  // eviction reads, one beat in each half of the banks
+  output logic [1:0]               evict_request,
   output logic [4:0]               evict_slot,
-  output logic [2:0]               evict_beat,
-  input  logic                     evict_grant,
-  input  logic [LINE_W-1:0]        evict_data,
+  output logic [1:0][1:0]          evict_row,
+  input  logic [1:0]               evict_grant,
+  input  logic [1:0][LINE_W-1:0]   evict_data,
 
-  // fill writes
-  output logic                     fill_request,
-  output logic [4:0]               fill_slot,
-  output logic [2:0]               fill_beat,
+  // fill writes, the oldest waiting beat of each half
+  output logic [1:0]               fill_request,
+  output logic [1:0][4:0]          fill_slot,
+  output logic [1:0][1:0]          fill_row,
+  output logic                     fill_older,
   output logic [LINE_W-1:0]        fill_data,
-  input  logic                     fill_grant,
+  input  logic [1:0]               fill_grant,
   output logic                     fill_done,
   output logic [NUM_GROUPS-1:0]    fill_done_group,
   output logic [4:0]               fill_done_slot,
@@ -60,15 +63,13 @@ module zs_miss
   output logic                     memory_idle
 );
 
-  localparam int QUEUE_DEPTH = 3;
-  localparam int REQUEST_W = 1 + TILE_ADDR_W + MISS_ID_W + LINE_W;
-
   // miss buffers
   logic [MISS_BUFFERS-1:0]                   busy;
   logic [MISS_BUFFERS-1:0]                   writeback;
   logic [MISS_BUFFERS-1:0]                   fill;
   logic [MISS_BUFFERS-1:0]                   receiving;
   logic [MISS_BUFFERS-1:0][3:0]              received;
+  logic [MISS_BUFFERS-1:0][2:0]              beats_written;
   logic [MISS_BUFFERS-1:0][MISS_BUFFERS-1:0] wait_for;
   logic [MISS_BUFFERS-1:0][TILE_ADDR_W-1:0]  fill_tile;
   logic [MISS_BUFFERS-1:0][TILE_ADDR_W-1:0]  victim_tile;
@@ -78,20 +79,25 @@ module zs_miss
   // eviction engine
   logic                         evict_active;
   logic [MISS_ID_W-1:0]         evict_buffer;
-  logic [2:0]                   evict_next;
-  logic                         evict_read_done;
-  logic                         evict_arriving;
-  logic                         evict_arriving_last;
+  logic [7:0]                   evict_read;
+  logic [1:0]                   arriving;
+  logic [1:0][2:0]              arriving_beat;
   logic [MISS_BUFFERS-1:0]      evict_candidates;
   logic [MISS_BUFFERS-1:0]      evict_first;
   logic                         evict_start;
+  logic                         release_burst;
   logic [MISS_BUFFERS-1:0]      writeback_queued;
 
-  // request queue
-  logic [$clog2(QUEUE_DEPTH+1)-1:0] queue_count;
-  logic                         push_valid;
-  logic [REQUEST_W-1:0]         push_data;
-  logic                         queue_room;
+  // writeback staging: entry k holds beat k, and beat 0 waits in the request register
+  logic [7:1]                   held;
+  logic [7:1][LINE_W-1:0]       stage;
+  logic                         first_held;
+  logic                         first_ok;
+
+  // request register at the slice edge
+  logic                         sending;
+  logic [2:0]                   send_beat;
+  logic                         request_free;
 
   // fill requests
   logic [MISS_BUFFERS-1:0]      fill_candidates;
@@ -100,26 +106,16 @@ module zs_miss
   logic [MISS_ID_W-1:0]         fill_push_id;
 
   // fill buffer
-  localparam int FILL_W = LINE_W + MISS_ID_W + 3 + 1;
-  logic [FILL_CREDITS-1:0][FILL_W-1:0] fill_entry;
-  logic [$clog2(FILL_CREDITS)-1:0] fill_read;
-  logic [$clog2(FILL_CREDITS)-1:0] fill_data_write;
-  logic [$clog2(FILL_CREDITS)-1:0] fill_write;
-  logic [$clog2(FILL_CREDITS+1)-1:0] fill_count;
-  logic                         fill_push_beat;
-  logic                         fill_pop;
-  logic                         head_valid;
-  logic                         head_drop;
-  logic [MISS_ID_W-1:0]         head_id;
-  logic [2:0]                   head_beat;
-  logic [4:0]                   head_slot;
-  logic                         response_accept;
-  localparam int TAG_BITS = FILL_W - LINE_W;
-  logic [$clog2(FILL_CREDITS)-1:0]   read_next;
-  logic [$clog2(FILL_CREDITS+1)-1:0] count_next;
-  logic [TAG_BITS-1:0]               incoming_tag;
-  logic [TAG_BITS-1:0]               head_tag_next;
-  logic [MISS_ID_W-1:0]              head_id_next;
+  localparam int FILL_ENTRIES = FILL_CREDITS;
+  localparam int ENTRY_W = $clog2(FILL_ENTRIES);
+  logic [FILL_ENTRIES-1:0]              full;
+  logic [FILL_ENTRIES-1:0]              waiting;
+  logic [FILL_ENTRIES-1:0][MISS_ID_W-1:0] entry_id;
+  logic [FILL_ENTRIES-1:0][2:0]         entry_beat;
+  logic [FILL_ENTRIES-1:0][LINE_W-1:0]  entry_data;
+  logic [FILL_ENTRIES-1:0][FILL_ENTRIES-1:0] older;
+  logic [ENTRY_W-1:0]                   arrival_entry;
+  logic                                 response_accept;
   logic                         fill_finish;
   logic [MISS_BUFFERS-1:0]      fill_finish_onehot;
 
@@ -134,28 +130,39 @@ module zs_miss
   );
 
   assign evict_start = !evict_active && (|evict_candidates);
-  assign queue_room = (32'(queue_count) + 32'(evict_arriving)) < QUEUE_DEPTH;
-  assign evict_request = evict_active && !evict_read_done && queue_room;
   assign evict_slot = slot[evict_buffer];
-  assign evict_beat = evict_next;
+
+  // The lowest unread beat of each half whose place is free. Beat 0 goes
+  // straight into the request register, so it is read only when nothing else
+  // can load that register in the next cycle.
+  logic [1:0][2:0] candidate_beat;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      evict_request[h] = 1'b0;
+      candidate_beat[h] = 3'(h);
+      for (int j = 3; j >= 0; j--) begin
+        logic room;
+        room = (2 * j + h == 0) ? first_ok : !held[2 * j + h];
+        if (evict_active && !evict_read[2 * j + h] && room) begin
+          evict_request[h] = 1'b1;
+          candidate_beat[h] = 3'(2 * j + h);
+        end
+      end
+      evict_row[h] = candidate_beat[h][2:1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       evict_active <= 1'b0;
-      evict_read_done <= 1'b0;
-      evict_arriving <= 1'b0;
-      evict_arriving_last <= 1'b0;
+      arriving <= '0;
     end else begin
-      evict_arriving <= evict_grant;
-      evict_arriving_last <= evict_grant && evict_next == 3'd7;
+      arriving <= evict_grant;
       if (evict_start) begin
         evict_active <= 1'b1;
-        evict_read_done <= 1'b0;
-      end else if (evict_arriving_last) begin
+      end else if (release_burst) begin
         evict_active <= 1'b0;
-      end
-      if (evict_grant && evict_next == 3'd7) begin
-        evict_read_done <= 1'b1;
       end
     end
   end
@@ -169,18 +176,88 @@ module zs_miss
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic engine_clk;
+
+  zc_clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (evict_start || (|evict_grant)),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
+  always_ff @(posedge engine_clk) begin
     if (evict_start) begin
-      evict_next <= '0;
       evict_buffer <= evict_first_id;
-    end else if (evict_grant) begin
-      evict_next <= evict_next + 3'd1;
+      evict_read <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (evict_grant[h]) begin
+          evict_read[candidate_beat[h]] <= 1'b1;
+        end
+      end
+    end
+    for (int h = 0; h < 2; h++) begin
+      if (evict_grant[h]) begin
+        arriving_beat[h] <= candidate_beat[h];
+      end
+    end
+  end
+
+  // staging entries, each filled from its own half of the banks
+  for (genvar k = 1; k < 8; k++) begin : g_stage
+    logic              write_here;
+    logic              gated_clk;
+    logic [LINE_W-1:0] entry_q;
+
+    assign write_here = arriving[k % 2] && arriving_beat[k % 2] == 3'(k);
+
+    zc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_here),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (write_here) begin
+        entry_q <= evict_data[k % 2];
+      end
+    end
+
+    assign stage[k] = entry_q;
+  end
+
+  // a staged beat leaves its entry when it moves into the request register
+  logic first_arriving;
+  logic advance;
+
+  assign first_arriving = arriving[0] && arriving_beat[0] == 3'd0;
+  assign advance = sending && request_valid && request_ready && send_beat != 3'd7;
+  assign release_burst = evict_active && first_held && (&held);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held <= '0;
+      first_held <= 1'b0;
+    end else begin
+      for (int k = 1; k < 8; k++) begin
+        if (arriving[k % 2] && arriving_beat[k % 2] == 3'(k)) begin
+          held[k] <= 1'b1;
+        end else if (advance && send_beat == 3'(k - 1)) begin
+          held[k] <= 1'b0;
+        end
+      end
+      if (first_arriving) begin
+        first_held <= 1'b1;
+      end else if (release_burst) begin
+        first_held <= 1'b0;
+      end
     end
   end
 
   always_comb begin
     writeback_queued = '0;
-    writeback_queued[evict_buffer] = evict_arriving_last;
+    writeback_queued[evict_buffer] = release_burst;
   end
 
   // fill requests, never inside a writeback burst
@@ -201,8 +278,6 @@ module zs_miss
     .first  (fill_first)
   );
 
-  assign fill_push = !evict_active && (|fill_ready) && (32'(queue_count) < QUEUE_DEPTH);
-
   always_comb begin
     fill_push_id = '0;
     for (int i = 0; i < MISS_BUFFERS; i++) begin
@@ -210,25 +285,68 @@ module zs_miss
     end
   end
 
-  // request queue
-  assign push_valid = evict_arriving || fill_push;
-  assign push_data = evict_arriving ? {1'b1, victim_tile[evict_buffer], evict_buffer, evict_data}
-                                    : {1'b0, fill_tile[fill_push_id], fill_push_id, {LINE_W{1'b0}}};
+  // The request register is free at the next edge unless it holds a beat that
+  // stays, a burst beat other than the last, or the waiting first beat. A fill
+  // takes it first. Beat 0 is read only while the register is empty and no fill
+  // waits, which keeps mem_req_ready out of the bank address path.
+  assign request_free = (!request_valid || (request_ready && !advance)) && !first_held && !first_arriving;
+  assign fill_push = request_free && (|fill_ready);
+  assign first_ok = !request_valid && !first_held && !first_arriving && !(|fill_ready);
 
-  zs_queue #(
-    .WIDTH (REQUEST_W),
-    .DEPTH (QUEUE_DEPTH)
-  ) u_request_queue (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .push_valid (push_valid),
-    .push_data  (push_data),
-    .out_valid  (request_valid),
-    .out_data   ({request_write, request_addr, request_id, request_data}),
-    .out_ready  (request_ready),
-    .count      (queue_count)
+  // request register
+  logic request_enable;
+  logic request_clk;
+
+  assign request_enable = rst || fill_push || first_arriving || advance || release_burst || (request_valid && request_ready);
+
+  zc_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_enable),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
   );
+
+  always_ff @(posedge request_clk) begin
+    if (rst) begin
+      request_valid <= 1'b0;
+      sending <= 1'b0;
+    end else if (release_burst) begin
+      request_valid <= 1'b1;
+      sending <= 1'b1;
+    end else if (fill_push) begin
+      request_valid <= 1'b1;
+      sending <= 1'b0;
+    end else if (request_valid && request_ready && !advance) begin
+      request_valid <= 1'b0;
+      sending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge request_clk) begin
+    if (release_burst) begin
+      send_beat <= 3'd0;
+    end else if (advance) begin
+      send_beat <= send_beat + 3'd1;
+    end
+    if (first_arriving) begin
+      request_write <= 1'b1;
+      request_addr <= victim_tile[evict_buffer];
+      request_id <= evict_buffer;
+    end else if (fill_push) begin
+      request_write <= 1'b0;
+      request_addr <= fill_tile[fill_push_id];
+      request_id <= fill_push_id;
+    end
+  end
+
+  // a read leaves the data field as it was
+  always_ff @(posedge request_clk) begin
+    if (first_arriving) begin
+      request_data <= evict_data[0];
+    end else if (advance) begin
+      request_data <= stage[send_beat + 3'd1];
+    end
+  end
 
   // responses: a beat for a buffer that expects no more is dropped
   assign response_accept = response_valid && busy[response_id] && receiving[response_id] && !received[response_id][3];
@@ -246,6 +364,7 @@ module zs_miss
     logic allocate;
     logic accept_here;
     logic push_here;
+    logic write_here;
     logic finish_here;
     logic enable;
     logic gated_clk;
@@ -253,8 +372,9 @@ module zs_miss
     assign allocate = alloc_valid && alloc_buffer[i];
     assign accept_here = response_accept && response_id == MISS_ID_W'(i);
     assign push_here = fill_push && fill_first[i];
+    assign write_here = written && write_id == MISS_ID_W'(i);
     assign finish_here = fill_finish && fill_finish_onehot[i];
-    assign enable = rst || allocate || accept_here || push_here || finish_here || (|writeback_queued) || (busy[i] && !writeback[i] && !fill[i] && !receiving[i]);
+    assign enable = rst || allocate || accept_here || push_here || write_here || (|writeback_queued) || (busy[i] && !writeback[i] && !fill[i] && !receiving[i]);
 
     zc_clock_gate u_gate (
       .clk         (clk),
@@ -269,6 +389,7 @@ module zs_miss
     logic                         receiving_q;
     logic [MISS_BUFFERS-1:0]      wait_for_q;
     logic [3:0]                   received_q;
+    logic [2:0]                   written_q;
     logic [TILE_ADDR_W-1:0]       fill_tile_q;
     logic [TILE_ADDR_W-1:0]       victim_tile_q;
     logic [4:0]                   slot_q;
@@ -309,12 +430,18 @@ module zs_miss
     always_ff @(posedge gated_clk) begin
       if (allocate) begin
         received_q <= '0;
+        written_q <= '0;
         fill_tile_q <= alloc_fill_tile;
         victim_tile_q <= alloc_victim_tile;
         slot_q <= alloc_slot;
         group_q <= alloc_group;
-      end else if (accept_here) begin
-        received_q <= received_q + 4'd1;
+      end else begin
+        if (accept_here) begin
+          received_q <= received_q + 4'd1;
+        end
+        if (write_here) begin
+          written_q <= written_q + 3'd1;
+        end
       end
     end
 
@@ -324,6 +451,7 @@ module zs_miss
     assign receiving[i] = receiving_q;
     assign wait_for[i] = wait_for_q;
     assign received[i] = received_q;
+    assign beats_written[i] = written_q;
     assign fill_tile[i] = fill_tile_q;
     assign victim_tile[i] = victim_tile_q;
     assign slot[i] = slot_q;
@@ -332,29 +460,69 @@ module zs_miss
 
   assign buffer_free = ~busy;
 
-  // fill buffer
-  assign fill_push_beat = response_valid;
-  assign fill_request = head_valid && !head_drop;
-  assign fill_slot = head_slot;
-  assign fill_beat = head_beat;
-  assign fill_data = fill_entry[fill_read][LINE_W-1:0];
-  assign fill_pop = head_valid && (head_drop || fill_grant);
-  assign fill_finish = fill_request && fill_grant && head_beat == 3'd7;
+  // Fill buffer. A beat's data is written at the slice edge into the first free
+  // entry, and its miss buffer and beat number a cycle later. Any waiting beat
+  // may be written to the banks, so the oldest of each half is offered and the
+  // banks take one whose half the quad in WRITE leaves free.
+  logic [FILL_ENTRIES-1:0] free_first;
+  logic [ENTRY_W-1:0]      free_entry;
+  logic [MISS_ID_W-1:0]    write_id;
+  logic [ENTRY_W-1:0]      write_entry;
+  logic                    written;
+  logic [FILL_ENTRIES-1:0] pop;
+  logic                    drop;
+
+  zs_first_one #(
+    .WIDTH (FILL_ENTRIES)
+  ) u_free_entry (
+    .vector (~full),
+    .first  (free_first)
+  );
+
+  always_comb begin
+    free_entry = '0;
+    for (int e = 0; e < FILL_ENTRIES; e++) begin
+      free_entry |= free_first[e] ? ENTRY_W'(e) : '0;
+    end
+  end
+
+  // the registered head of each half
+  logic [1:0]              head_valid;
+  logic [1:0][ENTRY_W-1:0] head_entry;
+  logic [1:0][MISS_ID_W-1:0] head_id;
+  logic [1:0][2:0]         head_beat;
+
+  assign written = |fill_grant;
+  assign write_entry = fill_grant[1] ? head_entry[1] : head_entry[0];
+  assign write_id = fill_grant[1] ? head_id[1] : head_id[0];
+  assign fill_request = head_valid;
+  assign fill_data = entry_data[write_entry];
+  assign drop = response_valid && !response_accept;
+  assign fill_finish = written && beats_written[write_id] == 3'd7;
+
+  always_comb begin
+    pop = '0;
+    if (written) begin
+      pop[write_entry] = 1'b1;
+    end
+    if (drop) begin
+      pop[arrival_entry] = 1'b1;
+    end
+  end
 
   always_comb begin
     fill_finish_onehot = '0;
-    fill_finish_onehot[head_id] = 1'b1;
+    fill_finish_onehot[write_id] = 1'b1;
   end
 
-  for (genvar i = 0; i < FILL_CREDITS; i++) begin : g_fill
-    logic                         data_here;
-    logic                         tag_here;
-    logic                         data_clk;
-    logic [LINE_W-1:0]            data_q;
-    logic [FILL_W-LINE_W-1:0]     tag_q;
+  for (genvar e = 0; e < FILL_ENTRIES; e++) begin : g_fill
+    logic              data_here;
+    logic              tag_here;
+    logic              data_clk;
+    logic [LINE_W-1:0] data_q;
 
-    assign data_here = response_arriving && fill_data_write == $clog2(FILL_CREDITS)'(i);
-    assign tag_here = fill_push_beat && fill_write == $clog2(FILL_CREDITS)'(i);
+    assign data_here = response_arriving && free_first[e];
+    assign tag_here = response_accept && arrival_entry == ENTRY_W'(e);
 
     zc_clock_gate u_gate (
       .clk         (clk),
@@ -370,75 +538,153 @@ module zs_miss
     end
 
     always_ff @(posedge clk) begin
+      if (rst) begin
+        full[e] <= 1'b0;
+        waiting[e] <= 1'b0;
+      end else begin
+        if (data_here) begin
+          full[e] <= 1'b1;
+        end else if (pop[e]) begin
+          full[e] <= 1'b0;
+        end
+        if (tag_here) begin
+          waiting[e] <= 1'b1;
+        end else if (pop[e]) begin
+          waiting[e] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
       if (tag_here) begin
-        tag_q <= incoming_tag;
+        entry_id[e] <= response_id;
+        entry_beat[e] <= received[response_id][2:0];
       end
     end
 
-    assign fill_entry[i] = {tag_q, data_q};
+    // a new beat is younger than every waiting one
+    always_ff @(posedge clk) begin
+      for (int f = 0; f < FILL_ENTRIES; f++) begin
+        if (tag_here) begin
+          older[e][f] <= 1'b0;
+        end else if (response_accept && arrival_entry == ENTRY_W'(f)) begin
+          older[e][f] <= waiting[e] && !pop[e];
+        end
+      end
+    end
+
+    assign entry_data[e] = data_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_arriving) begin
+      arrival_entry <= free_entry;
+    end
+  end
+
+  // Candidates for the next cycle, from the entries as they will be, so that
+  // the bank write enables start from flops.
+  logic [FILL_ENTRIES-1:0]                waiting_next;
+  logic [FILL_ENTRIES-1:0][MISS_ID_W-1:0] id_next;
+  logic [FILL_ENTRIES-1:0][2:0]           beat_next;
+  logic [FILL_ENTRIES-1:0][FILL_ENTRIES-1:0] older_next;
+  logic [1:0]                             next_valid;
+  logic [1:0][ENTRY_W-1:0]                next_entry;
+
+  always_comb begin
+    for (int e = 0; e < FILL_ENTRIES; e++) begin
+      logic arriving_here;
+      arriving_here = response_accept && arrival_entry == ENTRY_W'(e);
+      waiting_next[e] = arriving_here || (waiting[e] && !pop[e]);
+      id_next[e] = arriving_here ? response_id : entry_id[e];
+      beat_next[e] = arriving_here ? received[response_id][2:0] : entry_beat[e];
+      for (int f = 0; f < FILL_ENTRIES; f++) begin
+        logic arriving_there;
+        arriving_there = response_accept && arrival_entry == ENTRY_W'(f);
+        if (arriving_here) begin
+          older_next[e][f] = 1'b0;
+        end else if (arriving_there) begin
+          older_next[e][f] = waiting[e] && !pop[e];
+        end else begin
+          older_next[e][f] = older[e][f];
+        end
+      end
+    end
+    for (int h = 0; h < 2; h++) begin
+      next_valid[h] = 1'b0;
+      next_entry[h] = '0;
+      for (int e = 0; e < FILL_ENTRIES; e++) begin
+        logic oldest;
+        oldest = waiting_next[e] && beat_next[e][0] == 1'(h);
+        for (int f = 0; f < FILL_ENTRIES; f++) begin
+          if (f != e && waiting_next[f] && beat_next[f][0] == 1'(h) && older_next[f][e]) begin
+            oldest = 1'b0;
+          end
+        end
+        if (oldest) begin
+          next_valid[h] = 1'b1;
+          next_entry[h] = ENTRY_W'(e);
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fill_read <= '0;
-      fill_data_write <= '0;
-      fill_write <= '0;
-      fill_count <= '0;
+      head_valid <= '0;
     end else begin
-      if (fill_pop) begin
-        fill_read <= fill_read + 1'b1;
-      end
-      if (response_arriving) begin
-        fill_data_write <= fill_data_write + 1'b1;
-      end
-      if (fill_push_beat) begin
-        fill_write <= fill_write + 1'b1;
-      end
-      if (fill_pop || fill_push_beat) begin
-        fill_count <= count_next;
-      end
-    end
-  end
-
-  // head of the fill buffer, registered so that the bank write enables start from flops
-  assign incoming_tag = {!response_accept, response_id, received[response_id][2:0]};
-  assign read_next = fill_pop ? fill_read + 1'b1 : fill_read;
-  assign count_next = fill_count + ($clog2(FILL_CREDITS+1))'(fill_push_beat) - ($clog2(FILL_CREDITS+1))'(fill_pop);
-  assign head_tag_next = (fill_push_beat && fill_write == read_next) ? incoming_tag : fill_entry[read_next][FILL_W-1 -: TAG_BITS];
-  assign head_id_next = head_tag_next[3 +: MISS_ID_W];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head_valid <= 1'b0;
-    end else begin
-      head_valid <= (count_next != '0);
+      head_valid <= next_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fill_pop || fill_push_beat) begin
-      {head_drop, head_id, head_beat} <= head_tag_next;
-      head_slot <= slot[head_id_next];
+    for (int h = 0; h < 2; h++) begin
+      if (next_valid[h]) begin
+        head_entry[h] <= next_entry[h];
+        head_id[h] <= id_next[next_entry[h]];
+        head_beat[h] <= beat_next[next_entry[h]];
+        fill_slot[h] <= slot[id_next[next_entry[h]]];
+      end
+    end
+    fill_older <= older_next[next_entry[1]][next_entry[0]];
+  end
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      fill_row[h] = head_beat[h][2:1];
     end
   end
+
+  // one credit a cycle; a dropped beat that meets a write returns its credit later
+  logic [1:0] credits_owed;
+  logic [1:0] credits_due;
+
+  assign credits_due = credits_owed + 2'(written) + 2'(drop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       response_credit <= 1'b0;
       response_dropped <= 1'b0;
+      credits_owed <= '0;
     end else begin
-      response_credit <= fill_pop;
-      response_dropped <= response_valid && !response_accept;
+      response_credit <= credits_due != '0;
+      response_dropped <= drop;
+      credits_owed <= (credits_due != '0) ? credits_due - 2'd1 : '0;
     end
   end
 
   assign fill_done = fill_finish;
-  assign fill_done_group = group[head_id];
-  assign fill_done_slot = slot[head_id];
+  assign fill_done_group = group[write_id];
+  assign fill_done_slot = slot[write_id];
 
-  assign memory_idle = !(|busy) && (fill_count == '0) && (queue_count == '0) && !evict_active;
+  assign memory_idle = !(|busy) && (full == '0) && (credits_owed == '0) && !request_valid && !evict_active && !first_held && (held == '0);
+
+  // a released burst holds the link until its eighth beat is taken, with the next beat in place each cycle
+  assert property (@(posedge clk) disable iff (rst)
+    (request_valid && request_write && !(request_ready && send_beat == 3'd7)) |=> (request_valid && request_write));
+  assert property (@(posedge clk) disable iff (rst) release_burst |-> !request_valid);
 
   // no fill beat arrives at a full fill buffer
-  assert property (@(posedge clk) disable iff (rst) response_valid |-> fill_count < ($clog2(FILL_CREDITS+1))'(FILL_CREDITS));
+  assert property (@(posedge clk) disable iff (rst) response_arriving |-> !(&full));
 
 endmodule

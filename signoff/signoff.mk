@@ -74,7 +74,7 @@ check-floorplan-selftest: | $(SIGNOFF_WORK)
 # reads the slice's report from there, so the levels run in order.
 SLICE_SIGNOFF_BUILD ?= slice-views
 TOP_SIGNOFF_BUILD ?= top-gds
-SIGNOFF_SCRIPTS ?= check-floorplan
+SIGNOFF_SCRIPTS ?= check-floorplan $(if $(wildcard scripts/scripts.mk),own-checks)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs.
 SIGNOFF_FLAGS ?=
@@ -96,3 +96,8 @@ signoff-scripts: signoff-top
 	signoff-early-slice signoff-early-top check-floorplan check-floorplan-selftest
 
 -include tools/equivalence.mk
+
+# the project's other checks, unless the Makefile has read them already
+ifndef OWN_BUILD
+-include scripts/scripts.mk
+endif

@@ -86,6 +86,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Structure
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is in the slice's fixed port list, but the slice has no reset synchronizer to bypass and its clock gates take scan_en as their test enable, so nothing inside reads it"
+
 # Crossings
 
 [[crossing]]

@@ -162,9 +162,7 @@ module zc_slice
   end
 
   always_ff @(posedge in_clk) begin
-    if (accept) begin
-      in_quad <= '{x: quad_x, y: quad_y, depth: quad_depth, coverage: quad_coverage, tag: quad_tag};
-    end
+    in_quad <= '{x: quad_x, y: quad_y, depth: quad_depth, coverage: quad_coverage, tag: quad_tag};
   end
 
   // ADDR
@@ -273,13 +271,11 @@ module zc_slice
   );
 
   always_ff @(posedge rob_clk) begin
-    if (addr_valid) begin
-      rob_entry <= free_entry;
-      rob_index <= addr_index;
-      rob_set <= {addr_key[KEY_X_W], addr_key[1:0]};
-      rob_tile <= addr_tile;
-      rob_coverage <= addr_quad.coverage;
-    end
+    rob_entry <= free_entry;
+    rob_index <= addr_index;
+    rob_set <= {addr_key[KEY_X_W], addr_key[1:0]};
+    rob_tile <= addr_tile;
+    rob_coverage <= addr_quad.coverage;
   end
 
   always_comb begin
@@ -313,12 +309,10 @@ module zc_slice
   end
 
   always_ff @(posedge select_clk) begin
-    if (join_valid) begin
-      select_entry <= rob_entry;
-      select_group <= rob_group;
-      select_index <= rob_index;
-      select_hazard <= join_hazard;
-    end
+    select_entry <= rob_entry;
+    select_group <= rob_group;
+    select_index <= rob_index;
+    select_hazard <= join_hazard;
   end
 
   // reorder buffer

@@ -155,12 +155,10 @@ module zs_depth_store
   );
 
   always_ff @(posedge data_clk) begin
-    if (read_valid) begin
-      data_entry <= read_entry;
-      data_slot <= read_slot;
-      data_index <= read_index;
-      data_group <= read_group;
-    end
+    data_entry <= read_entry;
+    data_slot <= read_slot;
+    data_index <= read_index;
+    data_group <= read_group;
   end
 
   // DATA: old pixels, with the writes of the quads two and three ahead merged in
@@ -212,17 +210,15 @@ module zs_depth_store
   );
 
   always_ff @(posedge test_clk) begin
-    if (data_valid) begin
-      test_entry <= data_entry;
-      test_slot <= data_slot;
-      test_index <= data_index;
-      test_group <= data_group;
-      test_new <= payload_depth;
-      test_old <= data_merged;
-      test_coverage <= payload_coverage;
-      test_tag <= payload_tag;
-      test_forward <= test_valid && {test_slot, test_index} == data_location;
-    end
+    test_entry <= data_entry;
+    test_slot <= data_slot;
+    test_index <= data_index;
+    test_group <= data_group;
+    test_new <= payload_depth;
+    test_old <= data_merged;
+    test_coverage <= payload_coverage;
+    test_tag <= payload_tag;
+    test_forward <= test_valid && {test_slot, test_index} == data_location;
   end
 
   // TEST: the write of the quad one ahead, then the compare
@@ -265,16 +261,14 @@ module zs_depth_store
   );
 
   always_ff @(posedge write_clk) begin
-    if (test_valid) begin
-      write_stage_entry <= test_entry;
-      write_stage_slot <= test_slot;
-      write_stage_index <= test_index;
-      write_stage_group <= test_group;
-      write_stage_new <= test_new;
-      write_stage_pixels <= test_pixels;
-      write_stage_pass <= test_pass;
-      write_stage_tag <= test_tag;
-    end
+    write_stage_entry <= test_entry;
+    write_stage_slot <= test_slot;
+    write_stage_index <= test_index;
+    write_stage_group <= test_group;
+    write_stage_new <= test_new;
+    write_stage_pixels <= test_pixels;
+    write_stage_pass <= test_pass;
+    write_stage_tag <= test_tag;
   end
 
   // WRITE: masked quad write, or a fill beat in the other half
@@ -359,11 +353,9 @@ module zs_depth_store
   );
 
   always_ff @(posedge written_clk) begin
-    if (write_stage_valid) begin
-      written_location <= write_stage_location;
-      written_new <= write_stage_new;
-      written_pixels <= write_stage_pixels;
-    end
+    written_location <= write_stage_location;
+    written_new <= write_stage_new;
+    written_pixels <= write_stage_pixels;
   end
 
   // quad in WRITE

@@ -252,11 +252,9 @@ module zs_group
   );
 
   always_ff @(posedge join_clk) begin
-    if (addr_valid) begin
-      join_group <= join_now;
-      join_new <= open_new;
-      join_hazard <= hazard;
-    end
+    join_group <= join_now;
+    join_new <= open_new;
+    join_hazard <= hazard;
   end
 
   // open groups, for admission, counted a cycle late
@@ -366,11 +364,9 @@ module zs_group
   );
 
   always_ff @(posedge retry_clk) begin
-    if (|retry_request) begin
-      retry_group <= retry_grant;
-      retry_set <= retry_set_next;
-      retry_tile <= retry_tile_next;
-    end
+    retry_group <= retry_grant;
+    retry_set <= retry_set_next;
+    retry_tile <= retry_tile_next;
   end
 
   assert property (@(posedge clk) disable iff (rst) (|close) |-> bitmap[close_index] == '0);

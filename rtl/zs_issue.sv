@@ -170,10 +170,8 @@ module zs_issue
   );
 
   always_ff @(posedge candidate_clk) begin
-    if (next_valid) begin
-      candidate_group <= candidate_group_next;
-      candidate_entry <= candidate_entry_next;
-    end
+    candidate_group <= candidate_group_next;
+    candidate_entry <= candidate_entry_next;
   end
 
   // bubble requests
@@ -254,12 +252,10 @@ module zs_issue
   );
 
   always_ff @(posedge read_clk) begin
-    if (issue) begin
-      read_entry <= on_time ? select_entry : candidate_entry;
-      read_slot <= on_time ? slot_now : group_slot[candidate_group];
-      read_index <= on_time ? select_index : lookup_index;
-      read_group <= on_time ? select_group : candidate_group;
-    end
+    read_entry <= on_time ? select_entry : candidate_entry;
+    read_slot <= on_time ? slot_now : group_slot[candidate_group];
+    read_index <= on_time ? select_index : lookup_index;
+    read_group <= on_time ? select_group : candidate_group;
   end
 
   assign pending = (credits != CREDIT_W'(CREDITS)) || candidate_valid;

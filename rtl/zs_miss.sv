@@ -219,9 +219,7 @@ module zs_miss
     );
 
     always_ff @(posedge gated_clk) begin
-      if (write_here) begin
-        entry_q <= evict_data[k % 2];
-      end
+      entry_q <= evict_data[k % 2];
     end
 
     assign stage[k] = entry_q;
@@ -532,9 +530,7 @@ module zs_miss
     );
 
     always_ff @(posedge data_clk) begin
-      if (data_here) begin
-        data_q <= response_data;
-      end
+      data_q <= response_data;
     end
 
     always_ff @(posedge clk) begin

@@ -81,9 +81,7 @@ module zs_queue #(
     logic [WIDTH-1:0] entry_q;
 
     always_ff @(posedge gated_clk) begin
-      if (write_here) begin
-        entry_q <= push_data;
-      end
+      entry_q <= push_data;
     end
 
     assign buffer[i] = entry_q;

@@ -274,11 +274,9 @@ module zs_tags
   );
 
   always_ff @(posedge result_clk) begin
-    if (probe_valid) begin
-      result_group <= probe_group;
-      result_hit <= hit;
-      result_slot <= {probe_set, hit ? hit_index : victim_index};
-    end
+    result_group <= probe_group;
+    result_hit <= hit;
+    result_slot <= {probe_set, hit ? hit_index : victim_index};
   end
 
   logic alloc_clk;
@@ -291,15 +289,13 @@ module zs_tags
   );
 
   always_ff @(posedge alloc_clk) begin
-    if (probe_valid || (flush_state == FLUSH_WALK)) begin
-      alloc_buffer <= buffer_first;
-      alloc_fill <= miss_alloc;
-      alloc_fill_tile <= probe_tile;
-      alloc_slot <= miss_alloc ? {probe_set, victim_index} : walk_slot;
-      alloc_group <= probe_group;
-      alloc_writeback <= miss_alloc ? victim_dirty : 1'b1;
-      alloc_victim_tile <= miss_alloc ? victim_tile : way_tile[walk_slot[1:0]];
-    end
+    alloc_buffer <= buffer_first;
+    alloc_fill <= miss_alloc;
+    alloc_fill_tile <= probe_tile;
+    alloc_slot <= miss_alloc ? {probe_set, victim_index} : walk_slot;
+    alloc_group <= probe_group;
+    alloc_writeback <= miss_alloc ? victim_dirty : 1'b1;
+    alloc_victim_tile <= miss_alloc ? victim_tile : way_tile[walk_slot[1:0]];
   end
 
   // entries, gated by set

@@ -213,11 +213,23 @@ module zs_group
       end
     end
 
+    // The first free group takes every quad's key and tile address; only an
+    // allocation makes them count, and until then the group is not valid.
+    logic address_clk;
+
+    zc_clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (addr_valid && free_first[g]),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      key_q <= addr_key;
+      tile_q <= addr_tile;
+    end
+
     always_ff @(posedge gated_clk) begin
-      if (allocate[g]) begin
-        key_q <= addr_key;
-        tile_q <= addr_tile;
-      end
       if (probed) begin
         slot_q <= probe_slot;
       end

@@ -326,24 +326,34 @@ module zs_miss
     end else if (advance) begin
       send_beat <= send_beat + 3'd1;
     end
-    if (first_arriving) begin
-      request_write <= 1'b1;
-      request_addr <= victim_tile[evict_buffer];
-      request_id <= evict_buffer;
-    end else if (fill_push) begin
-      request_write <= 1'b0;
-      request_addr <= fill_tile[fill_push_id];
-      request_id <= fill_push_id;
-    end
+  end
+
+  logic header_clk;
+  logic beat_clk;
+
+  zc_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (first_arriving || fill_push),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    request_write <= first_arriving;
+    request_addr <= first_arriving ? victim_tile[evict_buffer] : fill_tile[fill_push_id];
+    request_id <= first_arriving ? evict_buffer : fill_push_id;
   end
 
   // a read leaves the data field as it was
-  always_ff @(posedge request_clk) begin
-    if (first_arriving) begin
-      request_data <= evict_data[0];
-    end else if (advance) begin
-      request_data <= stage[send_beat + 3'd1];
-    end
+  zc_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (first_arriving || advance),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    request_data <= first_arriving ? evict_data[0] : stage[send_beat + 3'd1];
   end
 
   // responses: a beat for a buffer that expects no more is dropped
@@ -425,14 +435,26 @@ module zs_miss
       end
     end
 
+    logic allocate_clk;
+
+    zc_clock_gate u_allocate_gate (
+      .clk         (clk),
+      .enable      (allocate),
+      .test_enable (scan_en),
+      .gated_clk   (allocate_clk)
+    );
+
+    always_ff @(posedge allocate_clk) begin
+      fill_tile_q <= alloc_fill_tile;
+      victim_tile_q <= alloc_victim_tile;
+      slot_q <= alloc_slot;
+      group_q <= alloc_group;
+    end
+
     always_ff @(posedge gated_clk) begin
       if (allocate) begin
         received_q <= '0;
         written_q <= '0;
-        fill_tile_q <= alloc_fill_tile;
-        victim_tile_q <= alloc_victim_tile;
-        slot_q <= alloc_slot;
-        group_q <= alloc_group;
       end else begin
         if (accept_here) begin
           received_q <= received_q + 4'd1;

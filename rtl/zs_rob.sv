@@ -221,15 +221,31 @@ module zs_rob
     logic link_here;
     logic enable;
     logic gated_clk;
+    logic write_clk;
+    logic link_clk;
 
     assign link_here = enqueue_valid && enqueue_append && enqueue_tail == 6'(e);
-    assign enable = rst || write_onehot[e] || takeover[e] || link_here || complete_onehot[e];
+    assign enable = rst || write_onehot[e] || takeover[e] || complete_onehot[e];
 
     zc_clock_gate u_gate (
       .clk         (clk),
       .enable      (enable),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
+    );
+
+    zc_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write_onehot[e]),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    zc_clock_gate u_link_gate (
+      .clk         (clk),
+      .enable      (link_here),
+      .test_enable (scan_en),
+      .gated_clk   (link_clk)
     );
 
     logic       valid_q;
@@ -250,15 +266,19 @@ module zs_rob
 
     always_ff @(posedge gated_clk) begin
       if (write_onehot[e]) begin
-        group_q <= write_group;
-        index_q <= write_index;
         owned_q <= write_coverage;
       end else if (takeover[e]) begin
         owned_q <= owned_q & ~write_coverage;
       end
-      if (link_here) begin
-        next_q <= enqueue_entry;
-      end
+    end
+
+    always_ff @(posedge write_clk) begin
+      group_q <= write_group;
+      index_q <= write_index;
+    end
+
+    always_ff @(posedge link_clk) begin
+      next_q <= enqueue_entry;
     end
 
     assign valid[e] = valid_q;

@@ -382,10 +382,20 @@ module zs_tags
         end
       end
 
-      always_ff @(posedge gated_clk) begin
-        if (apply_miss && apply_here && result_slot == SLOT) begin
-          tile_q <= alloc_fill_tile;
-        end
+      logic replace;
+      logic tile_clk;
+
+      assign replace = apply_miss && apply_here && result_slot == SLOT;
+
+      zc_clock_gate u_tile_gate (
+        .clk         (clk),
+        .enable      (replace),
+        .test_enable (scan_en),
+        .gated_clk   (tile_clk)
+      );
+
+      always_ff @(posedge tile_clk) begin
+        tile_q <= alloc_fill_tile;
       end
 
       assign valid[SLOT] = valid_q;

@@ -1035,6 +1035,28 @@ module zc_tb;
         u_quads.push(i % 16 == 0 ? source.cold_beat(2 * half) : source.balanced_beat());
       end
     end
+    wait_drained(20000);
+
+    // One miss per slice into an invalid way, then an unbroken stream of hits that write
+    // the fill's half of the banks. The fill gets its slots only by forcing bubbles, so
+    // the quad that missed must return while the stream still runs.
+    step("fill under an unbroken stream");
+    flush_all(1'b1);
+    source.sweep_columns = 4'b0011;
+    warm_sweep();
+    beat = source.cold_beat(0);
+    u_quads.push(beat);
+    push_balanced(800, 1'b0);
+    clocks(400);
+    if (u_quads.beats.size() == 0) begin
+      sb.fail("the stream behind the fill ran dry");
+    end
+    for (int lane = 0; lane < NUM_SLICES; lane++) begin
+      if (sb.tag_busy(beat.quad[lane])) begin
+        sb.fail($sformatf("slice %0d: the quad that missed is still waiting after 400 cycles of hits on its fill's bank half",
+                          slice_of(beat.quad[lane].x, beat.quad[lane].y)));
+      end
+    end
     source.sweep_columns = 4'b1111;
     wait_drained(20000);
     set_depth_ctrl_all(FUNC_LESS, 1'b1);

@@ -1,5 +1,6 @@
 """Netlist, Liberty, simulation and verdict helpers of the project's own checks"""
 
+import fnmatch
 import gzip
 import os
 import re
@@ -137,17 +138,6 @@ def evaluate(function, values):
         else:
             raise CheckError(f'unparsed Liberty function "{function}"')
     return bool(eval(''.join(words), {'__builtins__': {}}))
-
-
-def platform_libraries(corner):
-    """The flow's Liberty files for a corner, macros last, from the platform settings."""
-    script = f'source flow/lib/platform.tcl\nputs [platform_libs {corner}]\n'
-    env = dict(os.environ)
-    env.setdefault('FLOW_HOME', '/opt/orfs/flow')
-    result = subprocess.run(['tclsh'], input=script, capture_output=True, text=True, env=env)
-    if result.returncode != 0 or not result.stdout.split():
-        raise CheckError(f'platform settings gave no libraries: {result.stderr.strip()}')
-    return result.stdout.split()
 
 
 # Verilog netlists
@@ -526,7 +516,7 @@ class Verdict:
         for key, passed, text in self.items:
             if passed:
                 print(f'pass {key}: {text}')
-            elif any(re.fullmatch(pattern.replace('*', '.*'), key) for pattern in pending):
+            elif any(fnmatch.fnmatchcase(key, pattern) for pattern in pending):
                 print(f'open {key}: {text}')
                 opened += 1
             else:

@@ -106,4 +106,7 @@ package zc_pkg;
   // memory BIST
   localparam int BIST_ADDR_W = 7;
 
+  // tile group number
+  localparam int GROUP_W = $clog2(NUM_GROUPS);
+
 endpackage

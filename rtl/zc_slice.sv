@@ -260,7 +260,7 @@ module zc_slice
   logic [2:0]             rob_set;
   logic [TILE_ADDR_W-1:0] rob_tile;
   logic [COV_W-1:0]       rob_coverage;
-  logic [3:0]             rob_group;
+  logic [GROUP_W-1:0]     rob_group;
   logic                   rob_clk;
 
   zc_clock_gate u_rob_gate (
@@ -281,14 +281,14 @@ module zc_slice
   always_comb begin
     rob_group = '0;
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      rob_group |= join_group[g] ? 4'(g) : 4'd0;
+      rob_group |= join_group[g] ? GROUP_W'(g) : '0;
     end
   end
 
   // ROB to SELECT
   logic       select_valid;
   logic [5:0] select_entry;
-  logic [3:0] select_group;
+  logic [GROUP_W-1:0] select_group;
   logic [3:0] select_index;
   logic       select_hazard;
   logic       select_clk;
@@ -320,9 +320,9 @@ module zc_slice
   logic                      rob_empty;
   logic                      enqueue_valid;
   logic [5:0]                enqueue_entry;
-  logic [3:0]                enqueue_group;
+  logic [GROUP_W-1:0]        enqueue_group;
   logic                      dequeue_valid;
-  logic [3:0]                dequeue_group;
+  logic [GROUP_W-1:0]        dequeue_group;
   logic [NUM_GROUPS-1:0]     late_waiting;
   logic [NUM_GROUPS-1:0][5:0] late_head;
   logic [5:0]                late_next;
@@ -333,13 +333,13 @@ module zc_slice
   logic [5:0]                read_entry;
   logic [4:0]                read_slot;
   logic [3:0]                read_index;
-  logic [3:0]                read_group;
+  logic [GROUP_W-1:0]        read_group;
   logic [DEPTH_W-1:0]        payload_depth;
   logic [COV_W-1:0]          payload_coverage;
   logic [TAG_W-1:0]          payload_tag;
   logic                      write_valid;
   logic [5:0]                write_entry;
-  logic [3:0]                write_group;
+  logic [GROUP_W-1:0]        write_group;
   logic [3:0]                write_index;
   logic [4:0]                write_slot;
   logic                      write_dirty;

@@ -22,7 +22,7 @@ module zs_depth_store
   input  logic [5:0]               read_entry,
   input  logic [4:0]               read_slot,
   input  logic [3:0]               read_index,
-  input  logic [3:0]               read_group,
+  input  logic [GROUP_W-1:0]       read_group,
 
   // payload from the reorder buffer in DATA
   input  logic [DEPTH_W-1:0]       payload_depth,
@@ -47,7 +47,7 @@ module zs_depth_store
   // quad in WRITE
   output logic                     write_valid,
   output logic [5:0]               write_entry,
-  output logic [3:0]               write_group,
+  output logic [GROUP_W-1:0]       write_group,
   output logic [3:0]               write_index,
   output logic [4:0]               write_slot,
   output logic                     write_dirty,
@@ -73,13 +73,13 @@ module zs_depth_store
   logic [5:0]    data_entry;
   logic [4:0]    data_slot;
   logic [3:0]    data_index;
-  logic [3:0]    data_group;
+  logic [GROUP_W-1:0]    data_group;
 
   logic          test_valid;
   logic [5:0]    test_entry;
   logic [4:0]    test_slot;
   logic [3:0]    test_index;
-  logic [3:0]    test_group;
+  logic [GROUP_W-1:0]    test_group;
   pixels_t       test_new;
   pixels_t       test_old;
   logic [COV_W-1:0] test_coverage;
@@ -90,7 +90,7 @@ module zs_depth_store
   logic [5:0]    write_stage_entry;
   logic [4:0]    write_stage_slot;
   logic [3:0]    write_stage_index;
-  logic [3:0]    write_stage_group;
+  logic [GROUP_W-1:0]    write_stage_group;
   pixels_t       write_stage_new;
   logic [3:0]    write_stage_pixels;
   logic [3:0]    write_stage_pass;

@@ -289,19 +289,22 @@ module zs_group
     end
   end
 
+  // quad_ready is decided three cycles before the quad it admits reaches GROUP,
+  // and open_count lags two cycles, so up to four quads that it has not
+  // counted can open groups first; the admitted quad still finds one free.
   assign groups_available = (open_count <= OPEN_W'(NUM_GROUPS - 5));
   assign groups_empty = !(|valid);
 
   // lock release, registered; at most one group closes per cycle
   logic [4:0] close_slot_next;
-  logic [3:0] close_index;
+  logic [GROUP_W-1:0] close_index;
 
   always_comb begin
     close_slot_next = '0;
     close_index = '0;
     for (int g = 0; g < NUM_GROUPS; g++) begin
       close_slot_next |= close[g] ? slot[g] : 5'd0;
-      close_index |= close[g] ? 4'(g) : 4'd0;
+      close_index |= close[g] ? GROUP_W'(g) : '0;
     end
   end
 

@@ -18,7 +18,7 @@ module zs_issue
   // quad in SELECT
   input  logic                     select_valid,
   input  logic [5:0]               select_entry,
-  input  logic [3:0]               select_group,
+  input  logic [GROUP_W-1:0]       select_group,
   input  logic [3:0]               select_index,
   input  logic                     select_hazard,
 
@@ -36,9 +36,9 @@ module zs_issue
   input  logic                     late_last,
   output logic                     enqueue_valid,
   output logic [5:0]               enqueue_entry,
-  output logic [3:0]               enqueue_group,
+  output logic [GROUP_W-1:0]       enqueue_group,
   output logic                     dequeue_valid,
-  output logic [3:0]               dequeue_group,
+  output logic [GROUP_W-1:0]       dequeue_group,
   output logic [5:0]               lookup_entry,
   input  logic [3:0]               lookup_index,
 
@@ -55,7 +55,7 @@ module zs_issue
   output logic [5:0]               read_entry,
   output logic [4:0]               read_slot,
   output logic [3:0]               read_index,
-  output logic [3:0]               read_group,
+  output logic [GROUP_W-1:0]       read_group,
 
   output logic                     on_time,
   output logic                     bubble_request,
@@ -82,7 +82,7 @@ module zs_issue
 
   // late candidate, chosen a cycle ahead
   logic                  candidate_valid;
-  logic [3:0]            candidate_group;
+  logic [GROUP_W-1:0]    candidate_group;
   logic [5:0]            candidate_entry;
   logic [NUM_GROUPS-1:0] candidate_last;
   logic [NUM_GROUPS-1:0] candidate_onehot;
@@ -118,12 +118,12 @@ module zs_issue
     .grant   (grant_other)
   );
 
-  logic [3:0] group_any;
-  logic [3:0] group_other;
+  logic [GROUP_W-1:0] group_any;
+  logic [GROUP_W-1:0] group_other;
   logic [5:0] entry_any;
   logic [5:0] entry_other;
   logic       next_valid;
-  logic [3:0] candidate_group_next;
+  logic [GROUP_W-1:0] candidate_group_next;
   logic [5:0] candidate_entry_next;
 
   always_comb begin
@@ -132,8 +132,8 @@ module zs_issue
     entry_any = '0;
     entry_other = '0;
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      group_any |= grant_any[g] ? 4'(g) : 4'd0;
-      group_other |= grant_other[g] ? 4'(g) : 4'd0;
+      group_any |= grant_any[g] ? GROUP_W'(g) : '0;
+      group_other |= grant_other[g] ? GROUP_W'(g) : '0;
       entry_any |= grant_any[g] ? late_head[g] : 6'd0;
       entry_other |= grant_other[g] ? late_head[g] : 6'd0;
     end

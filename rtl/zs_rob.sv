@@ -27,16 +27,16 @@ module zs_rob
   // quad in ROB
   input  logic                     write_valid,
   input  logic [5:0]               write_entry,
-  input  logic [3:0]               write_group,
+  input  logic [GROUP_W-1:0]       write_group,
   input  logic [3:0]               write_index,
   input  logic [COV_W-1:0]         write_coverage,
 
   // late lists
   input  logic                     enqueue_valid,
   input  logic [5:0]               enqueue_entry,
-  input  logic [3:0]               enqueue_group,
+  input  logic [GROUP_W-1:0]       enqueue_group,
   input  logic                     dequeue_valid,
-  input  logic [3:0]               dequeue_group,
+  input  logic [GROUP_W-1:0]       dequeue_group,
   output logic [NUM_GROUPS-1:0]    late_waiting,
   output logic [NUM_GROUPS-1:0][5:0] late_head,
   output logic [5:0]               late_next,
@@ -56,7 +56,7 @@ module zs_rob
   // completion in WRITE
   input  logic                     complete_valid,
   input  logic [5:0]               complete_entry,
-  input  logic [3:0]               complete_group,
+  input  logic [GROUP_W-1:0]       complete_group,
   input  logic [3:0]               complete_index,
   output logic [COV_W-1:0]         complete_owned,
 
@@ -73,7 +73,7 @@ module zs_rob
   localparam int COUNT_W = $clog2(ROB_ENTRIES) + 1;
 
   logic [ROB_ENTRIES-1:0]        valid;
-  logic [ROB_ENTRIES-1:0][3:0]   group;
+  logic [ROB_ENTRIES-1:0][GROUP_W-1:0]   group;
   logic [ROB_ENTRIES-1:0][3:0]   index;
   logic [ROB_ENTRIES-1:0][3:0]   owned;
   logic [ROB_ENTRIES-1:0][5:0]   next;
@@ -149,8 +149,8 @@ module zs_rob
     logic enable;
     logic gated_clk;
 
-    assign enqueue_here = enqueue_valid && enqueue_group == 4'(g);
-    assign dequeue_here = dequeue_valid && dequeue_group == 4'(g);
+    assign enqueue_here = enqueue_valid && enqueue_group == GROUP_W'(g);
+    assign dequeue_here = dequeue_valid && dequeue_group == GROUP_W'(g);
     assign enable = rst || enqueue_here || dequeue_here;
 
     zc_clock_gate u_gate (
@@ -249,7 +249,7 @@ module zs_rob
     );
 
     logic       valid_q;
-    logic [3:0] group_q;
+    logic [GROUP_W-1:0] group_q;
     logic [3:0] index_q;
     logic [3:0] owned_q;
     logic [5:0] next_q;

@@ -4,7 +4,7 @@ package zc_pkg;
   // block sizes
   localparam int NUM_SLICES = 8;
   localparam int NUM_L2_PORTS = 2;
-  localparam int NUM_GROUPS = 16;
+  localparam int NUM_GROUPS = 12;
   localparam int ROB_ENTRIES = 64;
   localparam int TAG_SETS = 8;
   localparam int TAG_WAYS = 4;

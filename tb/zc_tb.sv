@@ -915,9 +915,9 @@ module zc_tb;
     end
     wait_drained(10000);
 
-    // Sixteen tiles per slice, two quad positions each, random coverage: hazard quads wait
-    // in many groups at once, and the late lists of all sixteen groups take turns.
-    step("late quads in sixteen groups");
+    // Sixteen tiles per slice, more than it has groups, two quad positions each, random
+    // coverage: hazard quads wait in every group at once, and the late lists take turns.
+    step("late quads in every group");
     source.pool_over(0, 0, 16, 8);
     for (int i = 0; i < 16; i++) begin
       quads.delete();

@@ -414,7 +414,7 @@ module zc_slice
   logic                     memory_idle;
   logic                     new_probe;
 
-  assign new_probe = join_valid && join_new;
+  assign new_probe = join_new;
 
   zs_tags u_tags (
     .clk               (clk),

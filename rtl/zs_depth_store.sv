@@ -278,12 +278,14 @@ module zs_depth_store
   assign write_half = write_stage_index[1];
   assign write_any = write_stage_valid && (|write_stage_pixels);
 
-  // with both halves free, the older beat goes first
+  // A fill beat takes a half that the quad in WRITE leaves free, whether or not
+  // that quad writes a pixel, so the choice starts from flops and not from the
+  // compare. With both halves free, the older beat goes first.
   logic [1:0] fill_free;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      fill_free[h] = fill_request[h] && !bist_active && !(write_any && write_half == 1'(h));
+      fill_free[h] = fill_request[h] && !bist_active && !(write_stage_valid && write_half == 1'(h));
     end
     fill_grant[1] = fill_free[1] && (!fill_free[0] || fill_older);
     fill_grant[0] = fill_free[0] && !fill_grant[1];

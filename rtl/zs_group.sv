@@ -245,12 +245,14 @@ module zs_group
     assign tile[g] = tile_q;
   end
 
-  // GROUP result
+  // GROUP result; join_new implies join_valid, so a new group's probe starts from one flop
   always_ff @(posedge clk) begin
     if (rst) begin
       join_valid <= 1'b0;
+      join_new <= 1'b0;
     end else begin
       join_valid <= addr_valid;
+      join_new <= open_new;
     end
   end
 
@@ -265,26 +267,22 @@ module zs_group
 
   always_ff @(posedge join_clk) begin
     join_group <= join_now;
-    join_new <= open_new;
     join_hazard <= hazard;
   end
 
   // open groups, for admission, counted a cycle late
   localparam int OPEN_W = $clog2(NUM_GROUPS) + 1;
   logic [OPEN_W-1:0] open_count;
-  logic              opened;
   logic              closed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      opened <= 1'b0;
       closed <= 1'b0;
       open_count <= '0;
     end else begin
-      opened <= open_new;
       closed <= |close;
-      if (opened || closed) begin
-        open_count <= open_count + OPEN_W'(opened) - OPEN_W'(closed);
+      if (join_new || closed) begin
+        open_count <= open_count + OPEN_W'(join_new) - OPEN_W'(closed);
       end
     end
   end

@@ -691,9 +691,21 @@ module zs_miss
     end
   end
 
-  assign fill_done = fill_finish;
-  assign fill_done_group = group[write_id];
-  assign fill_done_slot = slot[write_id];
+  // fill completion, registered so that the group and tag gates open from flops
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_done <= 1'b0;
+    end else begin
+      fill_done <= fill_finish;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_finish) begin
+      fill_done_group <= group[write_id];
+      fill_done_slot <= slot[write_id];
+    end
+  end
 
   assign memory_idle = !(|busy) && (full == '0) && (credits_owed == '0) && !request_valid && !evict_active && !first_held && (held == '0);
 

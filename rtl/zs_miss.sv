@@ -713,6 +713,7 @@ module zs_miss
   assert property (@(posedge clk) disable iff (rst)
     (request_valid && request_write && !(request_ready && send_beat == 3'd7)) |=> (request_valid && request_write));
   assert property (@(posedge clk) disable iff (rst) release_burst |-> !request_valid);
+  assert property (@(posedge clk) disable iff (rst) advance |-> held[send_beat + 3'd1]);
 
   // no fill beat arrives at a full fill buffer
   assert property (@(posedge clk) disable iff (rst) response_arriving |-> !(&full));

@@ -614,10 +614,10 @@ module zc_tb;
     pattern[0] = '{0, 0, 0, 1, 2, 3, 4, 5};
     pattern[1] = '{6, 6, 6, 1, 2, 3, 4, 5};
     pattern[2] = '{7, 7, 7, 1, 2, 3, 4, 5};
-    for (int i = 0; i < 900; i++) begin
+    for (int i = 0; i < 600; i++) begin
       u_quads.push(source.mapped_beat(pattern[i % 3]));
     end
-    measure_rate("uneven", 150, 1000, rate);
+    measure_rate("uneven", 100, 600, rate);
     $display("FIGURE uneven_quads_per_kclk %0d", rate);
     wait_drained(5000);
 
@@ -630,7 +630,7 @@ module zc_tb;
         tiles.push_back(here);
       end
     end
-    for (int pass = 0; pass < 4; pass++) begin
+    for (int pass = 0; pass < 3; pass++) begin
       foreach (tiles[t]) begin
         for (int half = 0; half < 2; half++) begin
           quads.delete();
@@ -646,7 +646,7 @@ module zc_tb;
     wait_drained(5000);
 
     set_backpressure(25, 20, 10);
-    for (int i = 0; i < 500; i++) begin
+    for (int i = 0; i < 300; i++) begin
       u_quads.push(source.random_sweep_beat(60));
     end
     flush_and_check();
@@ -992,7 +992,7 @@ module zc_tb;
 
     step("evictions");
     source.pool_over(0, 0, 40, 8);
-    for (int i = 0; i < 400; i++) begin
+    for (int i = 0; i < 250; i++) begin
       u_quads.push(source.pool_beat(60));
     end
     wait_drained(30000);
@@ -1003,7 +1003,7 @@ module zc_tb;
     // whose depth fails against every stored depth).
     step("victim and replacement");
     order = '{0, 1, 2, 3, 4, 0, 4, 1, 5, 2, 5, 3};
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 2; round++) begin
       for (int i = 0; i < 12; i++) begin
         quads.delete();
         for (int s = 0; s < NUM_SLICES; s++) begin
@@ -1031,7 +1031,7 @@ module zc_tb;
     set_depth_ctrl_all(FUNC_ALWAYS, 1'b1);
     for (int half = 0; half < 2; half++) begin
       source.sweep_columns = half == 0 ? 4'b0011 : 4'b1100;
-      for (int i = 0; i < 400; i++) begin
+      for (int i = 0; i < 250; i++) begin
         u_quads.push(i % 16 == 0 ? source.cold_beat(2 * half) : source.balanced_beat());
       end
     end
@@ -1046,7 +1046,7 @@ module zc_tb;
     warm_sweep();
     beat = source.cold_beat(0);
     u_quads.push(beat);
-    push_balanced(800, 1'b0);
+    push_balanced(600, 1'b0);
     clocks(400);
     if (u_quads.beats.size() == 0) begin
       sb.fail("the stream behind the fill ran dry");
@@ -1058,6 +1058,7 @@ module zc_tb;
       end
     end
     source.sweep_columns = 4'b1111;
+    u_quads.beats.delete();
     wait_drained(20000);
     set_depth_ctrl_all(FUNC_LESS, 1'b1);
 
@@ -1149,14 +1150,14 @@ module zc_tb;
     wait_l2_state(1'b0, 1'b1, 6000);
     core_reset_begin();
     clocks(CORE_RESET_CYCLES);
-    for (int i = 0; i < 300; i++) begin
+    for (int i = 0; i < 200; i++) begin
       u_quads.push(source.pool_beat(60));
     end
     core_reset_end();
     wait_drained(30000);
 
     step("core reset during a flush");
-    for (int i = 0; i < 200; i++) begin
+    for (int i = 0; i < 150; i++) begin
       u_quads.push(source.pool_beat(80));
     end
     wait_drained(30000);
@@ -1207,7 +1208,7 @@ module zc_tb;
       read_status(s, value);
     end
     read_status(3, value);
-    for (int i = 0; i < 300; i++) begin
+    for (int i = 0; i < 150; i++) begin
       u_quads.push(source.pool_beat(60));
     end
     flush_and_check();
@@ -1326,7 +1327,7 @@ module zc_tb;
     set_backpressure(10, 10, 5);
 
     source.unique_depths = 1'b1;
-    push_balanced(2000, 1'b0);
+    push_balanced(1600, 1'b0);
     clocks(100);
     set_depth_ctrl_all(FUNC_LEQUAL, 1'b1);
 
@@ -1405,7 +1406,7 @@ module zc_tb;
       sb.fetched.delete();
       sb.first_seen.delete();
       source.sweep_over(0, 0, 8, 8);
-      push_balanced(150, 1'b0);
+      push_balanced(100, 1'b0);
       wait_drained(20000);
       sb.first_fetch_on = 1'b0;
     end

@@ -1,0 +1,191 @@
+The project's own checks
+========================
+
+These are the checks that sign-off does not make: the share of flops behind
+clock gates, the SLVT share of each level, a four-state run of ``zc_top``
+after reset, a shift and capture through every scan chain of the slice, and
+the idle and quarter-rate power ratios. Each one is a make target in
+``scripts/scripts.mk`` (``own-checks`` runs them all), and each was seen to
+fail on its bad input in ``tests/cases`` (``own-checks-selftest``).
+
+We ran them from a clean checkout of commit 3906600 (scripts and RTL) on
+these netlists, copied aside before the runs so that the flows could go on:
+
+========================  ================================  =============
+Netlist                   File                              MD5 (first 8)
+========================  ================================  =============
+``zc_slice`` synthesized  ``build/zc_slice/synth.v``        e2753af7
+``zc_slice`` placed       ``build/zc_slice/3_place.v``      58b02148
+``zc_slice`` final        ``build/zc_slice/final.v``        fa508ed9
+``zc_slice`` parasitics   ``build/zc_slice/zc_slice.spef``  ec98d48b
+``zc_top`` synthesized    ``build/zc_top/synth.v``          74e52926
+``zc_top`` global route   ``build/zc_top/5_1_groute.v``     41faa547
+========================  ================================  =============
+
+The slice netlists were built before commits 1063f4f and 095e1e9, which
+change the slice's clock gates, so the slice figures below describe that
+earlier slice. The top has no final netlist yet.
+
+Results
+-------
+
+===================  ===========================  =============================  ==========  ======
+Check                Netlist                      Figure                         Limit       Result
+===================  ===========================  =============================  ==========  ======
+Flops behind gates   ``zc_slice`` synthesized     7,134 of 7,416 (96.2%)         92% least   pass
+Flops behind gates   ``zc_slice`` final           7,134 of 7,416 (96.2%)         92% least   pass
+Flops behind gates   ``zc_top`` synthesized       7,312 of 7,392 (98.9%)         92% least   pass
+Flops behind gates   ``zc_top`` global route      7,312 of 7,392 (98.9%)         92% least   pass
+SLVT cells           ``zc_slice`` synthesized     635 of 31,337 (2.0%)           32% most    pass
+SLVT cells           ``zc_slice`` final           970 of 39,168 (2.5%)           32% most    pass
+SLVT cells           ``zc_top`` synthesized       390 of 27,967 (1.4%)           32% most    pass
+SLVT cells           ``zc_top`` global route      36,148 of 65,289 (55.4%)       32% most    fail
+Four-state run       ``zc_top`` RTL               no unknown in 5,240 cycles                 pass
+Four-state run       slices synthesized           no unknown in 5,240 cycles                 pass
+Four-state run       slices final                 no unknown in 5,240 cycles                 pass
+Scan shift           ``zc_slice`` placed          4 chains, 0 errors                         pass
+Scan shift           ``zc_slice`` final           4 chains, 0 errors                         pass
+Idle power           ``zc_slice`` final           0.9% of full                   15% most    pass
+Quarter-rate power   ``zc_slice`` final           54.8% of full                  45% most    fail
+===================  ===========================  =============================  ==========  ======
+
+Clock gating
+~~~~~~~~~~~~
+
+The check traces every flop's clock pin back to a port through buffers,
+inverters and clock gates, and counts the flop as gated when at least one
+working gate stands on the way (a gate whose enable is tied high does not
+count). Both levels pass. The slice's 282 ungated flops are mostly in the ring
+node, which keeps 127 of its 217 flops on the free ``ring_clk``:
+
+=================  =====  =======  ======
+Slice unit         Flops  Ungated  Gated
+=================  =====  =======  ======
+``u_ring_node``    217    127      41.5%
+``u_issue``        64     16       75.0%
+(slice top)        254    20       92.1%
+``u_group``        1,054  37       96.5%
+``u_depth_store``  640    29       95.5%
+``u_miss``         2,302  25       98.9%
+=================  =====  =======  ======
+
+At the top the 80 ungated flops are the root gates' enable flops
+(``u_clock_ctrl``, 25), the wake and reset synchronizers (20), 22 flops of
+the ring root and 13 others.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Fill, tap and decap cells and the macros are left out. The top after global
+routing fails. Its repair added about 33,000 buffers (``rebuffer`` and
+``load_slew``), 26,700 of them SLVT, mostly ``BUFx3`` and ``BUFx6f``, which
+took the top from 27,967 cells at 1.4% SLVT to 65,289 at 55.4%. The top's
+layout flow must keep SLVT out of repair, or swap it back afterwards, before
+the top reaches its final netlist.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+The bench starts every flop and memory unknown, resets both domains, writes
+the configuration of every slice over the ring, sends random quads over a
+256 x 64 quad area (about 1,200 quads with 3,000 writeback beats), and then
+resets each domain alone in mid-traffic. From the sixth edge after a reset
+pin falls, ``quad_ready``, ``result_valid``, ``l2_req_valid``,
+``l2_rsp_ready`` and ``ring_out_valid`` must be known in every cycle, and the
+result lanes, the L2 request fields and the ring data whenever their valid is
+high (writeback data only on writes, since a read's data is ignored). The top
+is RTL in every run. With the slices as the final netlist, ``scan_out`` is
+unknown in 3,273 cycles because the last flop of each chain holds data that
+no reset reaches. It belongs to shift mode and is reported but not judged.
+
+Scan
+~~~~
+
+The chains are read from the netlist (scan input to scan output through the
+flops' ``SI`` pins, buffers and inverters), then shifted in a gate-level run
+with the kit's cell models: a random pattern through every chain, one
+capture clock with ``scan_en`` low, and a second pattern that shifts the
+captured state out. The captured state of each flop is read by name and must
+leave the chain in the order and with the inversion that the netlist gives.
+
+=====  ============  =====  =========  ===========  ==========
+Chain  Clock         Flops  Inverters  End to end   Changed at
+                            between    inverts      capture
+=====  ============  =====  =========  ===========  ==========
+0      ``clk``       2,418  72         no           181
+1      ``clk``       2,419  76         yes          208
+2      ``clk``       2,419  54         yes          30
+3      ``ring_clk``  160    4          no           7
+=====  ============  =====  =========  ===========  ==========
+
+These are the final netlist's figures. The placed netlist has the same chains
+with 58 inverters on chain 2.
+
+Power
+~~~~~
+
+The top-level testbench runs each workload with every slice as the final
+netlist, and we dump the first slice (``dut.u_slice_0``) over the window that
+the run itself reports (``FIGURE idle_start_ns`` to ``idle_end_ns`` and so
+on). OpenSTA reads the dump with the routed slice's parasitics at the
+typical corner, and every one of the netlist's 162,936 pins takes its
+activity from the dump. We chose the slice inside the top's bench over a
+slice replayed from recorded port values because the bench then checks the
+netlist as it runs, and the slice's ``clk`` port carries the top's root
+gate exactly.
+
+======== ============ ========== ============= ========== ======= =============
+Workload Window (ns)  Sequential Combinational Std cells  Of full Clock network
+======== ============ ========== ============= ========== ======= =============
+idle     486-3186     0.040 mW   0.045 mW      0.085 mW   0.9%    0.027 mW
+quarter  887-3018     1.527 mW   3.671 mW      5.198 mW   54.8%   2.469 mW
+full     887-3018     3.360 mW   6.126 mW      9.486 mW   100%    3.128 mW
+peak     1789-3565    2.774 mW   6.534 mW      9.308 mW   98.1%   2.865 mW
+======== ============ ========== ============= ========== ======= =============
+
+The clock network (buffers, inverters and clock gates from the clock ports
+to the registers) is part of the two groups. The SRAMs were counted apart:
+68.1 mW in every workload with the clock running and 1.4 mW of leakage in
+idle, from the typical-only SRAM views, an estimate.
+
+The first run read the slice's constraints with their clocks and gave idle
+at 24.5% of full. OpenSTA gives every pin of a defined clock's ungated
+network that clock's full rate, whatever the dump says, so it charged the
+slice's clock tree at 1.125 GHz while the dump showed ``clk`` stopped (one
+transition in the idle window). A user activity on those pins did not
+override it either. The power session now takes only the units, drivers and
+loads from the constraints and a virtual clock at the core period, and the
+clock tree is then charged as the dump drives it. Full power did not move
+(9.486 mW both ways), because ``clk`` runs in every cycle there.
+
+Quarter rate fails. Its ``clk`` port toggles in every cycle of the window,
+because the slice always holds a quad in flight, so the root gate never
+closes, as the specification expects. What does not scale is then the slice's
+own clock tree above its gates:
+
+===============  ========  ========  =======
+Cells            Quarter   Full      Ratio
+===============  ========  ========  =======
+Clock buffers    2.232 mW  2.728 mW  81.8%
+Clock gates      0.237 mW  0.399 mW  59.5%
+Flops            1.527 mW  3.360 mW  45.4%
+Other logic      1.201 mW  2.998 mW  40.1%
+===============  ========  ========  =======
+
+The tree's buffers alone are 23.5% of full power in the quarter workload,
+nearly all of the 26.7% that the specification allows to be fixed, and the
+flops and logic fall only to 45% and 40% where the limit needs them near 25%.
+The tree above the gates needs fewer or smaller buffers (or gates higher in
+the tree), and the gates that stay open at a quarter of the rate need
+finer enables. The slice with commits 1063f4f and 095e1e9 has not been
+measured yet.
+
+Not run
+-------
+
+- The top level's power. The checks measure the slice alone, and the top's
+  clock trunk to the nine root gates runs in idle too.
+- Clock gating, SLVT share and scan on the top's final netlist, which does
+  not exist yet. The make targets default to ``build/zc_top/final.v`` and
+  fail until the top's flow writes it. The top's 40 chains are not shifted.
+- The four-state run at gate level covers the slices only; the top stays RTL.

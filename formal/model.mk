@@ -16,6 +16,7 @@ slice_pipeline_bitmap formal/slice_pipeline.m OWNER_MASKS=false quad touching on
 slice_pipeline_no_miss_bypass formal/slice_pipeline.m PROBE_MISS_BYPASS=false probe hit a way that holds another tile
 slice_pipeline_no_lock_bypass formal/slice_pipeline.m PROBE_LOCK_BYPASS=false victim way is in use
 slice_pipeline_no_bubble formal/slice_pipeline.m $(BUBBLE_SIZES),BUBBLE_REQUESTS=false starved
+slice_pipeline_early_pick formal/slice_pipeline.m PICK_AFTER_ISSUE=false late pick cannot issue
 miss_protocol_no_victim_check formal/miss_protocol.m VICTIM_CHECK=false fill overtook a writeback of its tile
 endef
 export MODEL_TABLE

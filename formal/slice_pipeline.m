@@ -31,6 +31,7 @@ const
   PROBE_LOCK_BYPASS: true;
   PROBE_MISS_BYPASS: true;
   BUBBLE_REQUESTS: true;
+  PICK_AFTER_ISSUE: true;
 
 type
   group_t: 0..GROUP_COUNT-1;
@@ -315,6 +316,24 @@ begin
   if quad_pending(write_stage, g, p) then age_value(write_stage.value[p]); end;
 end;
 
+-- round robin over the groups whose late list head can issue
+procedure choose_late(var pick: group_t);
+var
+  start: group_t;
+begin
+  undefine pick;
+  if !isundefined(last_served) then
+    start := last_served;
+  else
+    start := GROUP_COUNT - 1;
+  end;
+  for i: 1..GROUP_COUNT do
+    if isundefined(pick) & late_ready((start + i) % GROUP_COUNT) then
+      pick := (start + i) % GROUP_COUNT;
+    end;
+  end;
+end;
+
 -- one clock cycle
 
 procedure clock(offer: boolean; offer_tile: tile_t; offer_code: coverage_code_t;
@@ -372,8 +391,9 @@ var
   quiet_fill: boolean;
   remiss: boolean;
   code: 0..(1 << PIXEL_COUNT) - 1;
-  start: group_t;
+  early_pick: group_t;
 begin
+  choose_late(early_pick);
   read_now := read_stage;
   data_now := data_stage;
   test_now := test_stage;
@@ -894,16 +914,14 @@ begin
     end;
   end;
 
-  -- late list chosen a cycle ahead, round robin over the groups
-  undefine late_pick;
-  if !isundefined(last_served) then
-    start := last_served;
+  -- The late list for the next bubble is chosen a cycle ahead. The choice
+  -- must see this cycle's issue, or a list that has just emptied is taken.
+  if PICK_AFTER_ISSUE then
+    choose_late(late_pick);
   else
-    start := GROUP_COUNT - 1;
-  end;
-  for i: 1..GROUP_COUNT do
-    if isundefined(late_pick) & late_ready((start + i) % GROUP_COUNT) then
-      late_pick := (start + i) % GROUP_COUNT;
+    undefine late_pick;
+    if !isundefined(early_pick) then
+      late_pick := early_pick;
     end;
   end;
   if !isundefined(last_served) then

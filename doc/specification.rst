@@ -33,7 +33,8 @@ Levels, clocks and modes
        ``u_slice_7``
    * - Hardened partition
      - ``zc_slice``
-     - One layout, placed eight times, about 26,000 cells (estimate)
+     - One layout, placed eight times, 26,017 cells in synthesis (see
+       Size and group count)
    * - Core clock
      - ``clk``
      - 0.888 ns in ``func``
@@ -51,7 +52,7 @@ Levels, clocks and modes
      - 27 ps setup, 8 ps hold, on every clock in every mode
    * - Tile groups
      - ``NUM_GROUPS``
-     - 16 (12 to 24 accepted, about 290 cells each)
+     - 12 (12 to 24 accepted, about 550 to 700 cells each)
 
 Sizes, link widths, the configuration struct, the ring packet and the register
 addresses are fixed in the package ``zc_pkg``.
@@ -72,8 +73,9 @@ Top level
      - Port register for one beat, and for each slice a selector and a
        two-entry queue whose head drives the slice's quad link. Each clock
        every slice takes the oldest quad of the beat that it owns. The port
-       register takes the next beat once every quad has moved. A quad goes
-       to slice ``s`` only at an edge that the slice's clock gate passes.
+       register takes the next beat once every quad has moved. A quad leaves
+       the queue of slice ``s`` only at an edge that the slice's clock gate
+       passes and after the slice's reset has ended.
    * - L2 crossbar
      - ``zc_l2_xbar``
      - Routes each slice's request link to the port chosen by tile address
@@ -104,13 +106,32 @@ The distributor holds one beat and passes it on at one quad per slice per
 clock. With each beat holding at most one quad per slice, the beat moves in
 one cycle and the block takes eight quads per clock. A beat with k quads for
 one slice needs k cycles, so beats with three quads for one slice run at 8/3,
-about 2.7 quads per clock. The first version of the distributor kept a
-two-beat window, which gave 5.3 quads per clock for the same beats, but the
-top's first synthesis came to 63,000 cells against the limit of 30,000. The
-one-beat register with an 8-to-1 selector and a two-entry queue per slice
-brought it to about 29,600. The rate loss falls only on traffic that the
-rasterizer's interleave avoids, and it is stated in the interface
-specification.
+about 2.7 quads per clock, and tile-ordered beats, whose eight quads all lie
+in one tile, at one quad per clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Beats
+     - Expected
+     - Measured (quads per 1,000 clocks)
+   * - At most one quad per slice
+     - 8
+     - 8,000 (``balanced`` run)
+   * - Three quads for one slice
+     - 8/3
+     - 2,670 (``uneven`` run)
+   * - Tile-ordered
+     - 1
+     - 1,000 (``uneven`` run)
+
+The plan kept a two-beat window, which gives 5.3 quads per clock for the
+second kind of beat, but the top's first synthesis came to 63,000 cells
+against the limit of 30,000. The one-beat register with an 8-to-1 selector and
+a two-entry queue per slice brought it to about 29,600. The rate loss falls
+only on traffic that the rasterizer's interleave avoids, and it is stated in
+the interface specification.
 
 The crossbar sends fill beats to a slice only against credits. It starts with
 ``FILL_CREDITS`` (4) per slice after a core reset, one per entry of the
@@ -144,12 +165,12 @@ Slice
    * - Grouping unit
      - ``zs_group``
      - ``NUM_GROUPS`` entries in flops: tile key, tile address, pending
-       bitmap of 64 bits, state
+       bitmap of 64 bits, quad count, tile slot, state
    * - Reorder buffer
      - ``zs_rob``
      - 64 entries. Payload (depths, coverage, tag) in three
-       ``fakeregfile_64x64``, control in flops (group, quad index, owner
-       mask, hazard, valid, order link)
+       ``fakeregfile_64x64``, control in flops (valid, group, quad index,
+       owner mask, late-list link)
    * - Tag store
      - ``zs_tags``
      - 8 sets of 4 ways in flops: tile address, valid, dirty, lock, fill
@@ -163,7 +184,8 @@ Slice
      - None (four FP32 compares, pass mask, write mask)
    * - Miss unit
      - ``zs_miss``
-     - Four miss buffers, fill buffer of four beats, request queue
+     - Four miss buffers, seven writeback staging entries, the request
+       register, fill buffer of four beats
    * - Ring node
      - ``zs_ring_node``
      - Ring-domain registers, holding register and copy handshake
@@ -176,6 +198,76 @@ SRAMs, clock gates and synchronizers sit behind the wrappers
 SRAM wrappers give read data in the cycle after ``read_enable`` and hold it
 until the next read. A read of a word written in the same cycle returns the
 old word.
+
+Size and group count
+~~~~~~~~~~~~~~~~~~~~
+
+The number of tile groups moves the slice's size most. We synthesized the
+slice of commit dd541c5 with the flow's synthesis script (slow corner, clock
+gates inferred) at each group count, changing nothing else:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30
+
+   * - ``NUM_GROUPS``
+     - Cells
+     - Cells per added group
+   * - 12
+     - 26,017
+     - 
+   * - 16
+     - 28,222
+     - 551
+   * - 20
+     - 30,849
+     - 657
+   * - 24
+     - 33,612
+     - 691
+
+A group costs about 550 to 700 cells, about twice the 290 that the plan
+assumed. Most of it is the group's own 64-bit pending bitmap with its set and
+clear logic and the hazard test over it, and the rest is the wider group
+numbers in the reorder buffer, the issue select and the late lists. Twelve
+groups come nearest the requirement's estimate of 26,000 cells, so
+``NUM_GROUPS`` is 12. With 12 groups the balanced run still completes 8,000
+hit quads per 1,000 clocks. In the peak run the step from 16 to 12 groups cost
+about 2% (5,873 against 5,733 quads per 1,000 clocks on average over seeds 1
+to 8, commit e629938).
+
+At 12 groups the cells divide as follows. The rest is the slice's own logic
+(edge registers, admission, busy), the result queue and the ring node.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20
+
+   * - Unit
+     - Cells
+   * - ``u_miss``
+     - 5,868
+   * - ``u_group``
+     - 5,320
+   * - ``u_rob``
+     - 4,490
+   * - ``u_depth_store``
+     - 3,833
+   * - ``u_tags``
+     - 2,749
+   * - ``u_ingress``
+     - 709
+   * - ``u_issue``
+     - 610
+   * - Rest
+     - 2,438
+   * - Total
+     - 26,017
+
+These counts come before scan flops, hold repair and placement buffers. By
+the synthesis tool's own estimate of the layout the 0.888 ns clock is met
+with 1 ps to spare, on a path from the configuration into the address
+stage's tile address (an estimate).
 
 Hit pipeline
 ~~~~~~~~~~~~
@@ -207,7 +299,9 @@ cycle before.
        is written into the reorder buffer entry chosen a cycle ahead.
    * - 3
      - ROB
-     - A new group probes the tag store.
+     - The quad's control entry is written, and older entries of its group
+       at the same position give up the pixels it covers. A new group
+       probes the tag store.
    * - 4
      - SELECT
      - Tag result. The issue select picks one quad.
@@ -237,6 +331,15 @@ queue (eight entries) takes every quad that reaches WRITE. When more than one
 result waits in the queue, the slice holds ``quad_ready`` low, so a stalled
 result lane stops the slice's input rather than its pipeline.
 
+``quad_ready`` is a register, set three cycles before the quad it admits
+reaches GROUP, and the count of open groups that it reads lags two cycles
+behind the allocations. Up to four quads that the count has not seen can
+therefore open groups ahead of the admitted quad, and the slice admits a quad
+only while at most ``NUM_GROUPS`` - 5 groups are open, 7 of the 12. The
+margin is exact, because the four unseen quads and the admitted one may each
+need a group. The reorder buffer admits a quad while at most 60 of its 64
+entries are in use.
+
 The READ and DATA path through the SRAM takes about 450 ps of the 888 ps
 period on the typical-only SRAM timing view (estimate).
 
@@ -250,32 +353,56 @@ joins its group's late list, which issues strictly in arrival order.
 
 A cycle without an on-time quad is a bubble. It goes to a late quad (round
 robin over the groups whose list head can issue, chosen a cycle ahead), unless
-a fill or eviction beat that needs a forced slot in the depth banks has waited
-too long. Work that has waited eight cycles asks for a bubble, which the slice
-makes by holding its ``quad_ready`` low for one cycle. An all-hit stream
-therefore never stalls, and every on-time quad keeps the nine-cycle bound
-whatever backlog a miss left behind.
+a fill or eviction beat that needs a free half of the depth banks has waited
+too long. A late quad, an eviction beat, a fill beat or a probe retry that has
+waited eight cycles asks for a bubble, which the slice makes by holding its
+``quad_ready`` low for one cycle. A memory beat that has asked keeps late
+quads out of the bubbles until it has gone. An all-hit stream therefore never
+stalls, and every on-time quad keeps the nine-cycle bound whatever backlog a
+miss left behind.
+
+The pick for the next bubble is made a cycle ahead, and it must see the issue
+of its own cycle. When the current candidate issues, the next one comes from
+the other groups with a late quad, or is the next entry of the same list when
+no other group waits. A pick made from the cycle's registers alone would name
+again a list that has just emptied (Protocol models, section Findings).
 
 Ordering rules
 ~~~~~~~~~~~~~~
 
+Each group keeps a pending bitmap of 64 bits, one per pixel of its tile (bit
+4i + p for pixel p of the quad at position i). A quad in GROUP whose covered
+pixels meet the bitmap of the group it joins is a hazard quad, and in the
+same cycle its covered pixels are set, so the quad in the next cycle sees it.
+
 Each reorder buffer entry keeps an owner mask, the pixels of its quad that no
-younger quad of its group has covered since. A group's pending bitmap is the
-OR of the owner masks of its quads that are waiting or in the depth pipeline
-up to WRITE. When a quad passes WRITE, only the pixels it still owns are
-cleared, so a younger quad that covers the same pixel keeps it flagged. A quad
-whose covered pixels meet the bitmap is a hazard quad. It issues only after
-every older quad of its group has issued, and the hazard quads of a group
-issue in arrival order, through the group's late list in the reorder buffer's
-control. All other quads issue in any order. A read issued up to three cycles
-behind a write to the same quad position sees the merged pixels of that write
-through forwarding, so ordered quads can issue back to back. Depth writes use
-the SRAM's bit mask per pixel, so quads that share a 64-bit word but no pixel
-never disturb each other.
+younger quad of its group has covered since. When a quad's entry is written
+in ROB, every older entry of the same group and position gives up the pixels
+that the new quad covers. When a quad passes WRITE it clears only the pixels
+it still owns, so a bit stays set while the newest quad that covers the pixel
+is waiting or in flight. For example, quad A covers pixels 0 and 1 at position
+5 (bits 20 and 21), and quad B follows with pixel 1 at the same position. B is
+a hazard quad, and when its entry is written A keeps only pixel 0. When A
+completes it clears bit 20, and bit 21 stays set until B completes.
+
+Two updates can meet on one edge. A set wins over a clear of the same bit,
+so a quad in GROUP keeps its pixels flagged when an older quad completes in
+that cycle. A completion in the cycle of a takeover clears none of the pixels
+taken over, because the new owner is written at the same edge.
+
+A hazard quad issues only after every older quad of its group has issued,
+and the hazard quads of a group issue in arrival order, through the group's
+late list in the reorder buffer's control. All other quads issue in any order.
+A read issued up to three cycles behind a write to the same quad position sees
+the merged pixels of that write through forwarding, so ordered quads can issue
+back to back. Depth writes use the SRAM's bit mask per pixel, so quads that
+share a 64-bit word but no pixel never disturb each other.
 
 A group closes at the end of a cycle in which it is empty and no quad joined
-it. A tile therefore has at most one open group in its slice, and when a new
-group opens for a tile every quad of the previous one has passed WRITE.
+it. Its bitmap is then empty, which an assertion checks at every close, so a
+new group needs no clear. A tile has at most one open group in its slice, and
+when a new group opens for a tile every quad of the previous one has passed
+WRITE.
 
 Tags, misses and fills
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -292,36 +419,55 @@ names the older pair, bits 1 and 2 the older way in each pair), and a free
 miss buffer. With all four ways locked, or no miss buffer free, it retries.
 The probe's result is written back one cycle late, so a probe treats the way
 that the previous probe took in the same set as locked, and as a miss if the
-previous probe replaced it.
+previous probe replaced it. The choice between a new group's probe and a
+retry starts from one register, the new-group bit of the GROUP result.
 
 A miss buffer holds a fill and an optional dirty victim. One eviction engine
-reads a victim out beat by beat whenever the depth banks' read ports have
-room, and its eight writeback beats enter the slice's request queue (three
-entries) with no other request between them, ahead of the fill request. Every
-probe miss compares its tile address with the victim addresses held in the
-miss buffers. On a match, its fill request waits until that writeback burst
-has entered the request queue. A tile always uses the same L2 port, the
+reads a victim's eight beats in any order, in each half of the depth banks
+that the quad in READ leaves free (both halves when READ is empty). Beat 0
+goes into the request register at the slice edge and beats 1 to 7 into seven
+staging entries. The burst is released only when all eight beats are in the
+slice, and the request register then presents them on consecutive cycles,
+keeping ``mem_req_valid`` high until the eighth beat is taken. A fill request
+takes the request register directly whenever no burst holds it. There is no
+request queue.
+
+A miss buffer's fill request waits for its own writeback. Every probe miss
+also compares its tile address with the victim address of every miss buffer
+whose writeback has not been released, and on a match its fill request waits
+until that burst has been released. A tile always uses the same L2 port, the
 crossbar keeps each slice's order on a port, and the port answers in order, so
 the fill then returns the written data. Quads of a missing group wait in the
 reorder buffer while other groups keep issuing.
 
 A fill beat whose id matches no outstanding fill (possible only if the L2
 breaks the reset rule) is dropped, its credit is returned and the ring node's
-``response_dropped`` bit is set.
+``response_dropped`` bit is set. The ring node reports the drop through a
+handshake that needs ``clk``, so the slice then keeps ``busy`` high for 128
+cycles, longer than the two handshakes that a run of drops takes (about 90
+cycles), and its root clock gate stays open.
 
 Depth store banking
 ~~~~~~~~~~~~~~~~~~~
 
 A quad's two pixel rows are two 64-bit words in two banks. The quad at
 position (qx, qy) of a tile uses banks qx and qx + 4 at row slot * 4 + qy. A
-memory beat is a 4x2-pixel block and uses four banks, either {0, 1, 4, 5} or
-{2, 3, 6, 7}. An eviction beat uses the read ports, so it goes in a cycle in
-which the quad in READ uses the other half. A fill beat uses the write ports,
-so it goes in a cycle in which the quad in WRITE uses the other half or writes
-no pixel. That quad was selected four cycles earlier, so the free slot is
-known in advance. Work that has waited too long takes a forced free cycle (see
-Issue priority). Fill beats arrive at up to one per clock against the four
-credits, so no beat ever finds the fill buffer full.
+memory beat is a 4x2-pixel block and uses four banks, {0, 1, 4, 5} for an
+even beat and {2, 3, 6, 7} for an odd one. An eviction beat uses the read
+ports, so it goes in a half that the quad in READ leaves free, up to one beat
+in each half per cycle.
+
+A fill beat uses the write ports. The fill buffer offers the oldest waiting
+beat of each half, and a beat is written in a half that the quad in WRITE
+leaves free, whether or not that quad writes a pixel, so the choice starts
+from registers and not from the compare. With both halves free the older of
+the two offered beats goes first. Work that has waited too long gets a free
+cycle from a bubble (see Issue priority). Each written beat returns one
+credit, at most one a clock, and fill beats arrive at up to one per clock
+against the four credits, so no beat ever finds the fill buffer full. A fill
+completes when its eighth beat has been written. The completion reaches the
+group and the tag store from a register, so the group becomes resident one
+cycle after the eighth beat is written.
 
 
 Configuration and resets
@@ -667,33 +813,12 @@ none to the slice's hit latency.
 Model checking
 --------------
 
-Two Murphi models check the miss protocol and the slice pipeline at the
-smallest sizes at which requests collide.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 42 40
-
-   * - Model
-     - Size
-     - Invariants
-   * - Miss, fill and writeback messages
-     - One tag set of two ways, three tiles, two miss buffers, a two-entry
-       request queue, the crossbar and both in-order L2 ports
-     - One copy of a tile in the set, one miss per tile, a miss buffer owns
-       a filling way, a present tile holds the latest data, the L2 holds
-       every write after a flush, and every miss completes
-   * - Slice pipeline, cycle by cycle
-     - Two groups, three reorder buffer entries, two ways, three tiles, two
-       pixels, two miss buffers, two fill slots, two beats a tile, a bubble
-       after two cycles of waiting
-     - One copy of a tile, one open group per tile, a resident group owns a
-       present way and a missing group a filling way, one group per way, the
-       pending bitmap covers every waiting pixel, the owner masks name
-       exactly the pending pixels, and every write lands
-
-The miss model has a switch that drops the victim address compare of a probe
-miss (L2 and O1 of the design review), and the pipeline model has switches for
-the owner masks (R5) and for the probe's comparison with the probe ahead (R4),
-so that each fix can be seen to matter. The models' results, their run times
-and what they leave out are recorded here from their runs.
+The miss protocol and the slice pipeline were model-checked in Murphi before
+their RTL was written, at the smallest sizes at which requests collide. Their
+sizes, what they leave out, the runs of ``make model`` and the counterexample
+of each rule switched off are in Protocol models. Every fix that the models
+exercise is stated above: the victim compare and the probe's comparison with
+the probe ahead (Tags, misses and fills), the owner masks (Ordering rules) and
+the bubble rule (Issue priority). One rule came from the models themselves:
+the late pick made a cycle ahead must see the issue of its own cycle (Issue
+priority).

@@ -26,9 +26,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAMs: their M4 supply bars meet the M5 straps that cross them
+# SRAMs: M5 straps of their own, closer than the core's, cross the M4
+# supply bars and meet the M6 straps. With the core's pitch alone one strap
+# of each rail crossed an SRAM and carried all its current, which dropped
+# 0.94% at peak against the slice's 0.8%.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeregfile_.*} -halo {0.5 0.5}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $pdn_sram_strap_pitch -offset 0.300
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD -floorplanning

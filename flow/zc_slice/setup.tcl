@@ -65,9 +65,10 @@ set pin_tracks 2
 set pin_group_gap 1.0
 set pin_length 0.4
 
-# Power grid: M1 and M2 rails, M5 straps (over the SRAMs too, where they meet
-# the SRAMs' M4 supply), M6 straps that are the slice's supply pins.
+# Power grid: M1 and M2 rails, M5 straps, closer over the SRAMs where they
+# meet the SRAMs' M4 supply, and M6 straps that are the slice's supply pins.
 set pdn_strap_pitch 5.4
+set pdn_sram_strap_pitch 1.62
 
 # Scan: three chains on clk, one on ring_clk
 set scan_enable scan_en

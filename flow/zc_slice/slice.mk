@@ -8,7 +8,9 @@ SLICE_BUILD := build/zc_slice
 SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/zc_slice.json"))["files"]))')
 SLICE_SDC := constraints/zc_slice.sdc constraints/zc_slice_shift.sdc
 SLICE_SETUP := flow/zc_slice/setup.tcl $(wildcard flow/lib/*.tcl)
-SLICE_PNR = FLOW_BLOCK=zc_slice FLOW_BUILD=$(SLICE_BUILD) $(PNR_CMD)
+SLICE_CPUS ?= 0-7
+SLICE_PIN = taskset -c $(SLICE_CPUS) env
+SLICE_PNR = FLOW_BLOCK=zc_slice FLOW_BUILD=$(SLICE_BUILD) $(SLICE_PIN) $(PNR_CMD)
 
 slice-synth: $(SLICE_BUILD)/synth.v
 slice-floorplan: $(SLICE_BUILD)/2_2_pdn.odb $(SLICE_BUILD)/zc_slice.lef
@@ -31,7 +33,7 @@ $(SLICE_BUILD)/synth.v: $(SLICE_BUILD)/synth.inputs
 	@echo "slice: synthesis"
 	rm -f $@
 	SYNTH_TOP=zc_slice SYNTH_RESETS="rst ring_rst" SYNTH_FILES="$(SLICE_RTL)" SYNTH_SDC=constraints/zc_slice.sdc SYNTH_OUT=$(SLICE_BUILD) \
-	  $(SYNTH_CMD) > $(SLICE_BUILD)/synth.log 2>&1 || { tail -40 $(SLICE_BUILD)/synth.log; exit 1; }
+	  $(SLICE_PIN) $(SYNTH_CMD) > $(SLICE_BUILD)/synth.log 2>&1 || { tail -40 $(SLICE_BUILD)/synth.log; exit 1; }
 	cat $(SLICE_BUILD)/synth_units.txt
 
 # layout stages: name, script, database or netlist it starts from
@@ -64,7 +66,7 @@ SLICE_GDS_VIEWS = $(shell echo 'source flow/lib/platform.tcl; \
 $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def flow/lib/gds.py flow/lib/platform.tcl
 	@echo "slice: gds"
 	rm -f $@
-	$(PYTHON_EXE) flow/lib/gds.py --def $< $(SLICE_GDS_VIEWS) --out $@ > $(SLICE_BUILD)/gds.log 2>&1 \
+	$(SLICE_PIN) $(PYTHON_EXE) flow/lib/gds.py --def $< $(SLICE_GDS_VIEWS) --out $@ > $(SLICE_BUILD)/gds.log 2>&1 \
 	  || { tail -20 $(SLICE_BUILD)/gds.log; exit 1; }
 	tail -1 $(SLICE_BUILD)/gds.log
 
@@ -106,12 +108,12 @@ slice-picture: $(SLICE_BUILD)/3_place.png runs/zc_slice_layout.png
 
 $(SLICE_BUILD)/3_place.png: $(SLICE_BUILD)/3_place.odb flow/lib/picture.tcl
 	FLOW_BUILD=$(SLICE_BUILD) FLOW_STAGE=3_place FLOW_PICTURE=$@ \
-	  $(VIEW_CMD) flow/lib/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
+	  $(SLICE_PIN) $(VIEW_CMD) flow/lib/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
 	test -s $@
 
 runs/zc_slice_layout.png: $(SLICE_BUILD)/final.def flow/lib/picture.tcl
 	FLOW_BUILD=$(SLICE_BUILD) FLOW_STAGE=final FLOW_PICTURE=$@ FLOW_PICTURE_LAYERS="M4 M5" \
-	  FLOW_PICTURE_NETS=1 FLOW_PICTURE_WIDTH=420 $(VIEW_CMD) flow/lib/picture.tcl > $(SLICE_BUILD)/picture_final.log 2>&1
+	  FLOW_PICTURE_NETS=1 FLOW_PICTURE_WIDTH=420 $(SLICE_PIN) $(VIEW_CMD) flow/lib/picture.tcl > $(SLICE_BUILD)/picture_final.log 2>&1
 	test -s $@
 	test $$(stat -c %s $@) -lt 300000 || { echo "slice: $@ is over 300 kB"; rm -f $@; exit 1; }
 
@@ -128,7 +130,7 @@ slice-ci-selftest: $(SLICE_BUILD)/3_place.odb
 	  log=$(SLICE_SELFTEST).$$3.log; \
 	  if FLOW_CHECK_STAGE=3_place FLOW_CHECK_SDC=$$2 FLOW_CHECK_ORIENT=MY FLOW_CHECK_CHAINS='$(SLICE_CHAINS)' \
 	      FLOW_BLOCK=zc_slice FLOW_BUILD=$$1 \
-	      $(PNR_CMD) flow/lib/checks.tcl > $$log 2>&1; then \
+	      $(SLICE_PIN) $(PNR_CMD) flow/lib/checks.tcl > $$log 2>&1; then \
 	    echo "selftest: the checks passed $$2 on $$1"; exit 1; \
 	  fi; \
 	  grep -q "^CHECK FAILED $$3" $$log || { echo "selftest: no $$3 failure on $$2, $$1"; exit 1; }; \

@@ -18,7 +18,11 @@ module zc_ring_driver
   // +trace prints every packet
   bit              trace;
 
+  // nothing on ring_out is judged before the ring reset has acted
+  bit              armed;
+
   initial begin
+    armed = 1'b0;
     trace = $test$plusargs("trace");
     ring_cycle = 0;
     timeout_cycles = 40;
@@ -51,8 +55,11 @@ module zc_ring_driver
   always @(negedge ring_clk) begin
     string problem;
     ring_cycle++;
+    if (!ring_rst_n) begin
+      armed = 1'b1;
+    end
 
-    if (ring_rst_n && ring_out_valid === 1'b1) begin
+    if (armed && ring_rst_n && ring_out_valid === 1'b1) begin
       if (trace) begin
         $display("%0.3f ns ring_out %012h", $realtime, ring_out_data);
       end
@@ -61,7 +68,7 @@ module zc_ring_driver
         sb.fail(problem);
       end
     end
-    else if (ring_rst_n && ring_out_valid !== 1'b0) begin
+    else if (armed && ring_rst_n && ring_out_valid !== 1'b0) begin
       sb.fail("ring_out_valid is unknown");
     end
 

@@ -1573,9 +1573,17 @@ module zc_tb;
     $finish;
   end
 
+  // Both resets fall before the first clock edge whatever the simulator's start values,
+  // so the synchronizers act before any flop is clocked.
   initial begin
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #0.1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
+  end
+
+  initial begin
     bist_running = 1'b0;
     tiles_valid = 1'b0;
     stray_sent = '0;
@@ -1593,6 +1601,7 @@ module zc_tb;
     source = new(sb.model);
     $display("test %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns", test, seed, period_ns, ring_period_ns);
     check_model();
+    #0.2;
 
     run_test();
 

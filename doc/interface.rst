@@ -994,7 +994,8 @@ which stays open while the slice's ``rst`` is high.
      - 1
      - clk
      - A quad, tile group, probe, miss, eviction, fill or result is in the
-       slice, or a flush is running.
+       slice, a flush is running, or a memory response was dropped in the
+       last 128 cycles.
    * - ``ring_wake``
      - out
      - 1
@@ -1013,11 +1014,16 @@ which stays open while the slice's ``rst`` is high.
 
 The quad, result and memory request links are plain valid/ready links. A slice
 receives its quads in arrival order. The memory request link follows the rules
-of the L2 request port, with ``mem_req_id`` as the miss buffer. The response
-link has no ready and runs on credits. After a core reset the crossbar holds
-four credits for each slice (``FILL_CREDITS``), sends a beat only while it
-holds a credit, sends at most one beat to a slice per cycle, and gets a credit
-back for each ``mem_rsp_credit`` pulse. Beats of one fill arrive in order,
+of the L2 request port, with ``mem_req_id`` as the miss buffer. A slice offers
+the first beat of a writeback burst only when all eight beats are inside it,
+and from then on keeps ``mem_req_valid`` high with the next beat in the cycle
+after each transfer, so a burst takes eight consecutive cycles when
+``mem_req_ready`` stays high.
+
+The response link has no ready and runs on credits. After a core reset the
+crossbar holds four credits for each slice (``FILL_CREDITS``), sends a beat
+only while it holds a credit, sends at most one beat to a slice per cycle, and
+gets a credit back for each ``mem_rsp_credit`` pulse. Beats of one fill arrive in order,
 while beats of two fills on different ports may interleave.
 
 A BIST read and a BIST write may come in the same cycle, and the read then

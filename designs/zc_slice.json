@@ -39,6 +39,8 @@
       "rtl/zc_clock_ctrl.sv",
       "rtl/zc_distributor.sv",
       "rtl/zc_results.sv",
+      "rtl/zc_xbar_slots.sv",
+      "rtl/zc_xbar_row.sv",
       "rtl/zc_l2_xbar.sv",
       "rtl/zc_mbist.sv",
       "rtl/zc_ring_root.sv",

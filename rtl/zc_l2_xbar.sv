@@ -1,18 +1,19 @@
-// L2 crossbar between the eight slices and the two L2 ports. Requests: an arbiter per
-// port grants one slice a cycle, round-robin, keeping a writeback burst whole, and
-// only with a free entry in the port's queue, which takes the beat at the next edge
-// without ever stalling the slice link. Responses: each port's two-entry response
-// register sends its head beat to its slice when the slice holds a fill credit and
-// the other port sends nothing to that slice's row in the same cycle.
+// L2 crossbar between the eight slices and the two L2 ports. Each port has a request
+// bus and a response bus along the spine, registered once in every floorplan row. A
+// port's request slots enter at the far end with grants from its slot generator, pick
+// up beats as they pass the granted slices' rows and end in a three-entry queue at the
+// port's pins; the queue holds the whole bus, two cycles ahead, when it might fill.
+// Responses enter the bus from a two-entry register at the pins and leave at their
+// slice's row against that row's credits; a beat that cannot leave holds its bus.
 module zc_l2_xbar
   import zc_pkg::*;
-#(
-  parameter int REQ_QUEUE_DEPTH = 3
-) (
+(
   input  logic                                   clk,
   input  logic                                   rst,
   input  logic                                   test_mode,
   input  logic                                   top_enable_next,
+  // the top's clock runs at the next edge, from a flop
+  input  logic                                   top_stays_on,
   input  logic                                   bist_running,
 
   // slice request links
@@ -23,16 +24,17 @@ module zc_l2_xbar
   input  logic [NUM_SLICES-1:0][MISS_ID_W-1:0]   slice_req_id,
   input  logic [NUM_SLICES-1:0][LINE_W-1:0]      slice_req_data,
 
-  // slice response links; the two slices of a row share id and data
+  // slice response links
   output logic [NUM_SLICES-1:0]                  slice_rsp_valid,
-  output logic [NUM_SLICES/2-1:0][MISS_ID_W-1:0] row_rsp_id,
-  output logic [NUM_SLICES/2-1:0][LINE_W-1:0]    row_rsp_data,
+  output logic [NUM_SLICES-1:0][MISS_ID_W-1:0]   slice_rsp_id,
+  output logic [NUM_SLICES-1:0][LINE_W-1:0]      slice_rsp_data,
   input  logic [NUM_SLICES-1:0]                  slice_rsp_credit,
 
   // slice clocks and resets
   input  logic [NUM_SLICES-1:0]                  slice_on,
   input  logic [NUM_SLICES-1:0]                  slice_was_on,
   input  logic [NUM_SLICES-1:0]                  slice_in_reset,
+  input  logic [NUM_SLICES-1:0]                  slice_in_reset_next,
 
   // L2 pins
   output logic [NUM_L2_PORTS-1:0]                l2_req_valid,
@@ -52,222 +54,264 @@ module zc_l2_xbar
   output logic                                   holding
 );
 
+  localparam int ROWS = NUM_SLICES / 2;
   localparam int PORTS = NUM_L2_PORTS;
-  localparam int COUNT_W = $clog2(REQ_QUEUE_DEPTH + 1);
-  localparam int CREDIT_W = $clog2(FILL_CREDITS + 1);
+  localparam int REQUEST_W = 1 + TILE_ADDR_W + L2_ID_W + LINE_W;
+  localparam int RESPONSE_W = L2_ID_W + LINE_W;
+  localparam int QUEUE_DEPTH = 3;
+  localparam int QUEUE_COUNT_W = $clog2(QUEUE_DEPTH + 1);
 
-  typedef struct packed {
-    logic                   write;
-    logic [TILE_ADDR_W-1:0] addr;
-    logic [L2_ID_W-1:0]     id;
-    logic [LINE_W-1:0]      data;
-  } request_t;
+  // Port 0 is at the north edge beside row 0 and port 1 at the south edge beside row 3.
+  // Request slots enter at the row farthest from their port; responses enter at the
+  // nearest one.
+  function automatic int request_first_row(input int port);
+    return (port == 0) ? ROWS - 1 : 0;
+  endfunction
 
-  typedef struct packed {
-    logic [2:0]           slice;
-    logic [MISS_ID_W-1:0] id;
-    logic [LINE_W-1:0]    data;
-  } response_t;
+  function automatic int request_last_row(input int port);
+    return (port == 0) ? 0 : ROWS - 1;
+  endfunction
 
-  // requests
+  function automatic int response_first_row(input int port);
+    return (port == 0) ? 0 : ROWS - 1;
+  endfunction
 
-  // grant[p][s]: slice s may hand a beat to port p at the next edge
-  logic [PORTS-1:0][NUM_SLICES-1:0] grant;
-  logic [PORTS-1:0][NUM_SLICES-1:0] xfer;
-  logic [NUM_SLICES-1:0]            xfer_any;
+  // the row a request slot comes from, and the row a response beat comes from
+  function automatic int request_upstream(input int port, input int row);
+    return (port == 0) ? row + 1 : row - 1;
+  endfunction
 
-  always_comb begin
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      for (int p = 0; p < PORTS; p++) begin
-        xfer[p][s] = grant[p][s] && slice_req_valid[s] && slice_on[s] && !slice_in_reset[s];
+  function automatic int response_upstream(input int port, input int row);
+    return (port == 0) ? row - 1 : row + 1;
+  endfunction
+
+  // wires between the rows
+  logic [ROWS-1:0][PORTS-1:0][5:0]             grant_here;
+  logic [ROWS-1:0][PORTS-1:0]                  slot_valid;
+  logic [ROWS-1:0][PORTS-1:0][REQUEST_W-1:0]   slot;
+  logic [ROWS-1:0][PORTS-1:0]                  beat_valid;
+  logic [ROWS-1:0][PORTS-1:0]                  beat_moving;
+  logic [ROWS-1:0][PORTS-1:0][RESPONSE_W-1:0]  beat;
+  logic [ROWS-1:0][PORTS-1:0]                  response_wait;
+  logic [ROWS-1:0][PORTS-1:0][1:0][3:0]        row_report;
+  logic [ROWS-1:0][1:0]                        row_pending;
+  logic [ROWS-1:0][1:0]                        row_take;
+  logic [ROWS-1:0][NUM_SLICES-1:0]             row_claims;
+  logic [ROWS-1:0]                             row_holding;
+
+  // port ends
+  logic [PORTS-1:0][5:0]                       generated;
+  logic [PORTS-1:0]                            request_hold;
+  logic [PORTS-1:0]                            request_hold_next;
+  logic [PORTS-1:0]                            response_freeze;
+  logic [PORTS-1:0]                            response_head_valid;
+  logic [PORTS-1:0][RESPONSE_W-1:0]            response_head;
+
+  // ================================================================ rows
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    logic [PORTS-1:0][5:0]            grant_up;
+    logic [PORTS-1:0]                 slot_up_valid;
+    logic [PORTS-1:0][REQUEST_W-1:0]  slot_up;
+    logic [PORTS-1:0]                 beat_up_moving;
+    logic [PORTS-1:0][RESPONSE_W-1:0] beat_up;
+
+    for (genvar p = 0; p < PORTS; p++) begin : g_port
+      if (r == request_first_row(p)) begin : g_request_first
+        assign grant_up[p] = generated[p];
+        assign slot_up_valid[p] = 1'b0;
+        assign slot_up[p] = '0;
+      end else begin : g_request_next
+        assign grant_up[p] = grant_here[request_upstream(p, r)][p];
+        assign slot_up_valid[p] = slot_valid[request_upstream(p, r)][p];
+        assign slot_up[p] = slot[request_upstream(p, r)][p];
       end
-      xfer_any[s] = xfer[0][s] || xfer[1][s];
+
+      if (r == response_first_row(p)) begin : g_response_first
+        assign beat_up_moving[p] = response_head_valid[p];
+        assign beat_up[p] = response_head[p];
+      end else begin : g_response_next
+        assign beat_up_moving[p] = beat_moving[response_upstream(p, r)][p];
+        assign beat_up[p] = beat[response_upstream(p, r)][p];
+      end
     end
+
+    zc_xbar_row #(
+      .ROW (r)
+    ) u_row (
+      .clk                 (clk),
+      .rst                 (rst),
+      .test_mode           (test_mode),
+      .top_stays_on        (top_stays_on),
+      .grant_up            (grant_up),
+      .grant_here          (grant_here[r]),
+      .slot_up_valid       (slot_up_valid),
+      .slot_up             (slot_up),
+      .slot_valid          (slot_valid[r]),
+      .slot                (slot[r]),
+      .request_hold        (request_hold),
+      .request_hold_next   (request_hold_next),
+      .beat_up_moving      (beat_up_moving),
+      .beat_up             (beat_up),
+      .beat_valid          (beat_valid[r]),
+      .beat_moving         (beat_moving[r]),
+      .beat                (beat[r]),
+      .response_freeze     (response_freeze),
+      .response_wait       (response_wait[r]),
+      .req_valid           (slice_req_valid[2*r +: 2]),
+      .req_ready           (slice_req_ready[2*r +: 2]),
+      .req_write           (slice_req_write[2*r +: 2]),
+      .req_addr            (slice_req_addr[2*r +: 2]),
+      .req_id              (slice_req_id[2*r +: 2]),
+      .req_data            (slice_req_data[2*r +: 2]),
+      .rsp_valid           (slice_rsp_valid[2*r +: 2]),
+      .rsp_id              (slice_rsp_id[2*r +: 2]),
+      .rsp_data            (slice_rsp_data[2*r +: 2]),
+      .rsp_credit          (slice_rsp_credit[2*r +: 2]),
+      .slice_on            (slice_on[2*r +: 2]),
+      .slice_was_on        (slice_was_on[2*r +: 2]),
+      .slice_in_reset      (slice_in_reset[2*r +: 2]),
+      .slice_in_reset_next (slice_in_reset_next[2*r +: 2]),
+      .report              (row_report[r]),
+      .pending             (row_pending[r]),
+      .take                (row_take[r]),
+      .claims              (row_claims[r]),
+      .holding             (row_holding[r])
+    );
   end
 
-  logic [PORTS-1:0][NUM_SLICES-1:0] grant_next;
-  logic [PORTS-1:0]                 arbiter_busy;
+  // ================================================================ request port ends
 
-  for (genvar p = 0; p < PORTS; p++) begin : g_req_port
-    logic [COUNT_W-1:0]    owed;
-    logic [COUNT_W-1:0]    queue_count;
-    logic                  push;
-    logic                  pop;
-    logic                  queue_valid;
-    request_t              beat;
-    request_t              head;
-    logic [2:0]            pointer;
-    logic                  burst_active;
-    logic [2:0]            burst_count;
-    logic [2:0]            burst_slice;
-    logic                  wasted;
-    logic                  write_now;
-    logic                  burst_start;
-    logic                  last_beat_granted;
-    logic [NUM_SLICES-1:0] eligible;
-    logic [NUM_SLICES-1:0] winner;
-    logic                  granted;
-    logic [2:0]            winner_slice;
+  logic [PORTS-1:0]                  queue_valid;
+  logic [PORTS-1:0]                  slots_busy;
+  logic [PORTS-1:0][NUM_SLICES-1:0]  slots_claims;
 
-    // the granted slice's beat goes straight into the queue
-    always_comb begin
-      beat = '0;
-      wasted = 1'b0;
-      write_now = 1'b0;
-      for (int s = 0; s < NUM_SLICES; s++) begin
-        if (grant[p][s]) begin
-          beat = '{
-            write: slice_req_write[s],
-            addr:  slice_req_addr[s],
-            id:    {3'(s), slice_req_id[s]},
-            data:  slice_req_data[s]
-          };
-          wasted = !xfer[p][s];
-        end
-        if (xfer[p][s]) begin
-          write_now = slice_req_write[s];
+  for (genvar p = 0; p < PORTS; p++) begin : g_request_port
+    // Reports travel to the generator at the bus's far end, registered once every two
+    // rows. Every cycle they take decides how many reserved slots a burst leaves unused
+    // after its eighth beat, so they are narrow wires with few stops.
+    logic [NUM_SLICES-1:0][3:0] report;
+
+    for (genvar s = 0; s < NUM_SLICES; s++) begin : g_report
+      localparam int HOPS = ((p == 0) ? ROWS - 1 - s / 2 : s / 2) / 2;
+      logic [HOPS:0][3:0] stage;
+
+      assign stage[0] = row_report[s / 2][p][s % 2];
+
+      for (genvar h = 1; h <= HOPS; h++) begin : g_hop
+        always_ff @(posedge clk) begin
+          if (rst) begin
+            stage[h] <= '0;
+          end else begin
+            stage[h] <= stage[h-1];
+          end
         end
       end
+
+      assign report[s] = stage[HOPS];
     end
 
-    assign push = xfer[p] != '0;
-    assign pop = queue_valid && l2_req_ready[p];
+    zc_xbar_slots u_slots (
+      .clk    (clk),
+      .rst    (rst),
+      .hold   (request_hold[p]),
+      .enable (!bist_running),
+      .report (report),
+      .grant  (generated[p]),
+      .claims (slots_claims[p]),
+      .busy   (slots_busy[p])
+    );
+
+    // port queue; its head drives the pins
+    logic                     push;
+    logic                     pop;
+    logic [QUEUE_COUNT_W-1:0] count;
+    logic [QUEUE_COUNT_W-1:0] count_next;
+    logic [REQUEST_W-1:0]     head;
+
+    assign push = slot_valid[request_last_row(p)][p] && !request_hold[p];
+    assign pop = queue_valid[p] && l2_req_ready[p];
+    assign count_next = count + QUEUE_COUNT_W'(push) - QUEUE_COUNT_W'(pop);
 
     zc_port_fifo #(
-      .WIDTH    ($bits(request_t)),
-      .DEPTH    (REQ_QUEUE_DEPTH),
+      .WIDTH    (REQUEST_W),
+      .DEPTH    (QUEUE_DEPTH),
       .PIN_COPY (1'b1)
     ) u_queue (
       .clk       (clk),
       .rst       (rst),
       .test_mode (test_mode),
       .push      (push),
-      .push_data (beat),
+      .push_data (slot[request_last_row(p)][p]),
       .pop       (pop),
-      .out_valid (queue_valid),
+      .out_valid (queue_valid[p]),
       .pin_valid (l2_req_valid[p]),
       .out_data  (head),
-      .count     (queue_count)
+      .count     (count)
     );
 
-    assign l2_req_write[p] = head.write;
-    assign l2_req_addr[p*TILE_ADDR_W +: TILE_ADDR_W] = head.addr;
-    assign l2_req_id[p*L2_ID_W +: L2_ID_W] = head.id;
-    assign l2_req_data[p*LINE_W +: LINE_W] = head.data;
+    assign {l2_req_write[p], l2_req_addr[p*TILE_ADDR_W +: TILE_ADDR_W], l2_req_id[p*L2_ID_W +: L2_ID_W],
+            l2_req_data[p*LINE_W +: LINE_W]} = head;
 
-    // A writeback burst locks the port from the grant of its first beat until its
-    // eighth beat has gone. Inside the burst the slice is granted every cycle, since
-    // its next head is the next beat; in the cycle its eighth beat leaves, the other
-    // slices compete instead.
-    logic burst_ends;
-
-    assign last_beat_granted = (burst_count == 3'd7) && grant[p][burst_slice];
-    assign burst_ends = last_beat_granted && xfer[p][burst_slice];
-
-    // Every grant holds a queue entry until its beat leaves the pins, or until the
-    // granted cycle passes without a beat. A slice granted in this cycle shows its next
-    // head only after the next edge, so outside a burst it waits a cycle.
-    always_comb begin
-      for (int s = 0; s < NUM_SLICES; s++) begin
-        if (burst_active && !burst_ends) begin
-          eligible[s] = 3'(s) == burst_slice;
-        end else begin
-          eligible[s] = slice_req_valid[s] && (slice_req_addr[s][0] == 1'(p))
-                        && !grant[0][s] && !grant[1][s] && !slice_in_reset[s];
-        end
-      end
-      if (owed == COUNT_W'(REQ_QUEUE_DEPTH) || bist_running || !top_enable_next) begin
-        eligible = '0;
+    // Hold, decided two cycles ahead: the rows set a slice's ready a cycle before the
+    // beat moves, so they must know a cycle earlier still whether the bus will move.
+    // Beats may arrive at the next edge unless it is already held, and at the one after.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        request_hold_next[p] <= 1'b0;
+        request_hold[p] <= 1'b0;
+      end else begin
+        request_hold_next[p] <= (32'(count_next) + (request_hold_next[p] ? 0 : 1)) >= QUEUE_DEPTH;
+        request_hold[p] <= request_hold_next[p];
       end
     end
 
-    // round-robin from the slice after the last winner
-    always_comb begin
-      logic [2*NUM_SLICES-1:0] doubled;
-      logic [2*NUM_SLICES-1:0] masked;
-      logic [2*NUM_SLICES-1:0] first;
-      doubled = {eligible, eligible};
-      masked = doubled & ({2*NUM_SLICES{1'b1}} << pointer);
-      first = masked & (~masked + 1'b1);
-      winner = first[NUM_SLICES-1:0] | first[2*NUM_SLICES-1:NUM_SLICES];
-      granted = winner != '0;
-      winner_slice = '0;
-      for (int s = 0; s < NUM_SLICES; s++) begin
-        if (winner[s]) begin
-          winner_slice = 3'(s);
-        end
-      end
-    end
-
-    assign burst_start = granted && (!burst_active || burst_ends) && slice_req_write[winner_slice];
+    // Writeback bursts reach the pins whole: eight write beats with one address and id,
+    // and nothing else between them.
+    logic [2:0]           burst_beats;
+    logic [L2_ID_W-1:0]   burst_id;
+    logic [TILE_ADDR_W-1:0] burst_addr;
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        owed <= '0;
-        pointer <= '0;
-        burst_active <= 1'b0;
-        burst_count <= '0;
-        burst_slice <= '0;
-      end else begin
-        owed <= owed + COUNT_W'(granted) - COUNT_W'(wasted) - COUNT_W'(pop);
-        if (granted) begin
-          pointer <= winner_slice + 3'd1;
-        end
-        if (burst_start) begin
-          burst_active <= 1'b1;
-          burst_slice <= winner_slice;
-        end else if (burst_ends) begin
-          burst_active <= 1'b0;
-        end
-        if (write_now) begin
-          burst_count <= burst_count + 3'd1;
-        end
+        burst_beats <= '0;
+      end else if (pop && l2_req_write[p]) begin
+        burst_beats <= burst_beats + 3'd1;
+        burst_id <= l2_req_id[p*L2_ID_W +: L2_ID_W];
+        burst_addr <= l2_req_addr[p*TILE_ADDR_W +: TILE_ADDR_W];
       end
     end
 
-    assign grant_next[p] = winner;
-    assign arbiter_busy[p] = (owed != '0) || burst_active;
-
-    assert property (@(posedge clk) disable iff (rst) write_now |-> burst_active);
-
-    assert property (@(posedge clk) disable iff (rst) owed >= queue_count);
-    assert property (@(posedge clk) disable iff (rst) $onehot0(grant[p]));
+    assert property (@(posedge clk) disable iff (rst) (pop && (burst_beats != '0)) |->
+      (l2_req_write[p] && (l2_req_id[p*L2_ID_W +: L2_ID_W] == burst_id)
+       && (l2_req_addr[p*TILE_ADDR_W +: TILE_ADDR_W] == burst_addr)));
+    assert property (@(posedge clk) disable iff (rst) push |-> (count != QUEUE_COUNT_W'(QUEUE_DEPTH)));
+    assert property (@(posedge clk) disable iff (rst) pop |-> (l2_req_addr[p*TILE_ADDR_W] == 1'(p)));
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      grant <= '0;
-      slice_req_ready <= '0;
-    end else begin
-      grant <= grant_next;
-      slice_req_ready <= grant_next[0] | grant_next[1];
-    end
-  end
+  // ================================================================ response port ends
 
-  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_req_check
-    assert property (@(posedge clk) disable iff (rst) !(grant[0][s] && grant[1][s]));
-    assert property (@(posedge clk) disable iff (rst) xfer[0][s] |-> !slice_req_addr[s][0]);
-    assert property (@(posedge clk) disable iff (rst) xfer[1][s] |-> slice_req_addr[s][0]);
-  end
-
-  // responses
-
-  logic [PORTS-1:0]      launch;
-  logic [PORTS-1:0]      head_valid;
-  response_t [PORTS-1:0] head;
-
-  for (genvar p = 0; p < PORTS; p++) begin : g_rsp_port
+  for (genvar p = 0; p < PORTS; p++) begin : g_response_port
     logic       push;
+    logic       pop;
     logic       ready;
     logic       unused_pin_valid;
     logic [1:0] count;
     logic [1:0] count_next;
 
+    always_comb begin
+      response_freeze[p] = 1'b0;
+      for (int r = 0; r < ROWS; r++) begin
+        response_freeze[p] = response_freeze[p] || response_wait[r][p];
+      end
+    end
+
     assign push = l2_rsp_valid[p] && ready;
-    assign count_next = count + 2'(push) - 2'(launch[p]);
+    assign pop = response_head_valid[p] && !response_freeze[p];
+    assign count_next = count + 2'(push) - 2'(pop);
 
     zc_port_fifo #(
-      .WIDTH ($bits(response_t)),
+      .WIDTH ($bits(response_head[p])),
       .DEPTH (2)
     ) u_queue (
       .clk       (clk),
@@ -275,10 +319,10 @@ module zc_l2_xbar
       .test_mode (test_mode),
       .push      (push),
       .push_data ({l2_rsp_id[p*L2_ID_W +: L2_ID_W], l2_rsp_data[p*LINE_W +: LINE_W]}),
-      .pop       (launch[p]),
-      .out_valid (head_valid[p]),
+      .pop       (pop),
+      .out_valid (response_head_valid[p]),
       .pin_valid (unused_pin_valid),
-      .out_data  (head[p]),
+      .out_data  (response_head[p]),
       .count     (count)
     );
 
@@ -294,82 +338,30 @@ module zc_l2_xbar
     end
   end
 
-  // Scheduler. Both ports reach every slice in the same cycle, and the two slices of a
-  // row share one set of response wires, so the ports never send to one row in the
-  // same cycle; a slice then takes at most one beat a cycle. A port also sends only
-  // with a credit and to a slice whose clock passes the next edge.
-  logic [NUM_SLICES-1:0][CREDIT_W-1:0] credit;
-  logic                                favour_south;
-  logic [PORTS-1:0]                    want;
-  logic                                clash;
-  logic [NUM_SLICES-1:0]               credit_return;
+  // ================================================================ status
 
   always_comb begin
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      credit_return[s] = slice_rsp_credit[s] && slice_was_on[s] && !slice_in_reset[s];
+    logic [NUM_SLICES-1:0] claimed;
+    claimed = slots_claims[0] | slots_claims[1];
+    for (int r = 0; r < ROWS; r++) begin
+      claimed = claimed | row_claims[r];
     end
     for (int p = 0; p < PORTS; p++) begin
-      want[p] = head_valid[p] && (credit[head[p].slice] != '0) && slice_on[head[p].slice]
-                && !slice_in_reset[head[p].slice];
-    end
-    clash = want[0] && want[1] && (head[0].slice[2:1] == head[1].slice[2:1]);
-    launch = want;
-    if (clash) begin
-      launch = favour_south ? 2'b10 : 2'b01;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      credit <= {NUM_SLICES{CREDIT_W'(FILL_CREDITS)}};
-      favour_south <= 1'b0;
-    end else begin
-      for (int s = 0; s < NUM_SLICES; s++) begin
-        logic used;
-        used = (launch[0] && (int'(head[0].slice) == s)) || (launch[1] && (int'(head[1].slice) == s));
-        credit[s] <= credit[s] - CREDIT_W'(used) + CREDIT_W'(credit_return[s]);
-      end
-      if (clash) begin
-        favour_south <= !favour_south;
+      if (response_head_valid[p]) begin
+        claimed[response_head[p][RESPONSE_W-1 -: 3]] = 1'b1;
       end
     end
-  end
-
-  // delivery straight from the response registers, one set of wires per row
-  for (genvar r = 0; r < NUM_SLICES / 2; r++) begin : g_delivery
-    logic [PORTS-1:0] here;
-
-    for (genvar p = 0; p < PORTS; p++) begin : g_here
-      assign here[p] = launch[p] && (int'(head[p].slice[2:1]) == r);
-    end
-
-    assign row_rsp_id[r] = here[1] ? head[1].id : head[0].id;
-    assign row_rsp_data[r] = here[1] ? head[1].data : head[0].data;
-
-    for (genvar i = 0; i < 2; i++) begin : g_slice
-      localparam int S = 2 * r + i;
-
-      assign slice_rsp_valid[S] = ((here[0] && (head[0].slice[0] == 1'(i)))
-                                || (here[1] && (head[1].slice[0] == 1'(i))));
-
-      assert property (@(posedge clk) disable iff (rst) slice_rsp_valid[S] |-> (slice_on[S] && !slice_in_reset[S]));
-    end
-
-    assert property (@(posedge clk) disable iff (rst) !(here[0] && here[1]));
-  end
-
-  // status
-
-  always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      slice_pending[s] = grant[0][s] || grant[1][s]
-                      || (credit[s] != CREDIT_W'(FILL_CREDITS))
-                      || (head_valid[0] && (int'(head[0].slice) == s))
-                      || (head_valid[1] && (int'(head[1].slice) == s));
-      slice_take[s] = xfer_any[s] || credit_return[s];
+      slice_pending[s] = claimed[s] || row_pending[s / 2][s % 2];
+      slice_take[s] = row_take[s / 2][s % 2];
     end
   end
 
-  assign holding = (arbiter_busy != '0) || (l2_req_valid != '0) || (head_valid != '0) || (grant != '0);
+  // every row's beats count in its own holding
+  logic unused_beat_valid;
+
+  assign unused_beat_valid = ^beat_valid;
+  assign holding = (row_holding != '0) || (queue_valid != '0) || (response_head_valid != '0)
+                || (slots_busy != '0);
 
 endmodule

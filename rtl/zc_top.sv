@@ -51,7 +51,7 @@ module zc_top
   // Slices 2r and 2r + 1 form floorplan row r, row 0 at the north edge beside the quad
   // input, the result output and L2 port 0, row 3 at the south edge beside L2 port 1.
   // Every slice link has one register rank on the top side: the head of the slice's
-  // quad queue, or the result, request and response queues at the pins. The top's
+  // quad queue, the result queue at the pins, and the crossbar's row stages. The top's
   // logic and each slice run on their own root clock gate, opened a cycle ahead from
   // ordinary flops.
 
@@ -90,6 +90,7 @@ module zc_top
 
   // slice link signals
   logic [NUM_SLICES-1:0]                  slice_in_reset;
+  logic [NUM_SLICES-1:0]                  slice_in_reset_next;
   logic [NUM_SLICES-1:0]                  slice_quad_valid;
   quad_t [NUM_SLICES-1:0]                 slice_quad;
   logic [NUM_SLICES-1:0]                  slice_quad_ready;
@@ -104,8 +105,8 @@ module zc_top
   logic [NUM_SLICES-1:0][MISS_ID_W-1:0]   slice_req_id;
   logic [NUM_SLICES-1:0][LINE_W-1:0]      slice_req_data;
   logic [NUM_SLICES-1:0]                  slice_rsp_valid;
-  logic [ROWS-1:0][MISS_ID_W-1:0]         row_rsp_id;
-  logic [ROWS-1:0][LINE_W-1:0]            row_rsp_data;
+  logic [NUM_SLICES-1:0][MISS_ID_W-1:0]   slice_rsp_id;
+  logic [NUM_SLICES-1:0][LINE_W-1:0]      slice_rsp_data;
   logic [NUM_SLICES-1:0]                  slice_rsp_credit;
   logic [NUM_SLICES:0]                    chain_valid;
   logic [NUM_SLICES:0][RING_W-1:0]        chain_data;
@@ -113,9 +114,40 @@ module zc_top
   logic [NUM_SLICES-1:0]                  slice_busy;
   logic [NUM_SLICES-1:0]                  slice_ring_wake;
 
+  // A slice leaves reset two edges after the top; the next cycle's state is known from
+  // the registers before.
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       slice_in_reset[s] = rst_row[s / 2] || rst_row_late[s / 2];
+      slice_in_reset_next[s] = rst || rst_row[s / 2];
+    end
+  end
+
+  // A slice's busy and BIST fail flags are registered in its row before they travel,
+  // so the paths to the clock gates and the ring root start from top flops.
+  logic [NUM_SLICES-1:0]                 busy_row;
+  logic [NUM_SLICES*SRAMS_PER_SLICE-1:0] bist_fail_row;
+  logic                                  bist_active;
+  logic [2:0]                            bist_tail;
+
+  always_ff @(posedge clk) begin
+    busy_row <= slice_busy;
+  end
+
+  logic fail_clk;
+
+  zc_clock_gate u_fail_gate (
+    .clk         (clk),
+    .enable      (rst || bist_active || (bist_tail != '0)),
+    .test_enable (test_mode),
+    .gated_clk   (fail_clk)
+  );
+
+  always_ff @(posedge fail_clk) begin
+    if (rst) begin
+      bist_fail_row <= '0;
+    end else begin
+      bist_fail_row <= slice_bist_fail;
     end
   end
 
@@ -158,10 +190,10 @@ module zc_top
 
   // quad distributor
   logic                  bist_running;
-  logic                  bist_active;
   logic [NUM_SLICES-1:0] distributor_pending;
   logic [NUM_SLICES-1:0] distributor_take;
   logic                  distributor_holding;
+  logic                  top_busy;
 
   zc_distributor u_distributor (
     .clk             (top_clk),
@@ -191,22 +223,22 @@ module zc_top
   logic                  results_holding;
 
   zc_results u_results (
-    .clk             (top_clk),
-    .rst             (rst),
-    .test_mode       (test_mode),
+    .clk            (top_clk),
+    .rst            (rst),
+    .test_mode      (test_mode),
     .top_enable_next (top_enable_next),
-    .slice_valid     (slice_result_valid),
-    .slice_ready     (slice_result_ready),
-    .slice_tag       (slice_result_tag),
-    .slice_mask      (slice_result_mask),
-    .slice_on        (slice_on),
-    .slice_in_reset  (slice_in_reset),
-    .result_valid    (result_valid),
-    .result_ready    (result_ready),
-    .result_tag      (result_tag),
-    .result_mask     (result_mask),
-    .slice_take      (results_take),
-    .holding         (results_holding)
+    .slice_valid    (slice_result_valid),
+    .slice_ready    (slice_result_ready),
+    .slice_tag      (slice_result_tag),
+    .slice_mask     (slice_result_mask),
+    .slice_on       (slice_on),
+    .slice_in_reset (slice_in_reset),
+    .result_valid   (result_valid),
+    .result_ready   (result_ready),
+    .result_tag     (result_tag),
+    .result_mask    (result_mask),
+    .slice_take     (results_take),
+    .holding        (results_holding)
   );
 
   // L2 crossbar
@@ -215,47 +247,48 @@ module zc_top
   logic                  xbar_holding;
 
   zc_l2_xbar u_l2_xbar (
-    .clk              (top_clk),
-    .rst              (rst),
-    .test_mode        (test_mode),
-    .top_enable_next  (top_enable_next),
-    .bist_running     (bist_running || bist_active),
-    .slice_req_valid  (slice_req_valid),
-    .slice_req_ready  (slice_req_ready),
-    .slice_req_write  (slice_req_write),
-    .slice_req_addr   (slice_req_addr),
-    .slice_req_id     (slice_req_id),
-    .slice_req_data   (slice_req_data),
-    .slice_rsp_valid  (slice_rsp_valid),
-    .row_rsp_id       (row_rsp_id),
-    .row_rsp_data     (row_rsp_data),
-    .slice_rsp_credit (slice_rsp_credit),
-    .slice_on         (slice_on),
-    .slice_was_on     (slice_was_on),
-    .slice_in_reset   (slice_in_reset),
-    .l2_req_valid     (l2_req_valid),
-    .l2_req_ready     (l2_req_ready),
-    .l2_req_write     (l2_req_write),
-    .l2_req_addr      (l2_req_addr),
-    .l2_req_id        (l2_req_id),
-    .l2_req_data      (l2_req_data),
-    .l2_rsp_valid     (l2_rsp_valid),
-    .l2_rsp_ready     (l2_rsp_ready),
-    .l2_rsp_id        (l2_rsp_id),
-    .l2_rsp_data      (l2_rsp_data),
-    .slice_pending    (xbar_pending),
-    .slice_take       (xbar_take),
-    .holding          (xbar_holding)
+    .clk                 (top_clk),
+    .rst                 (rst),
+    .test_mode           (test_mode),
+    .top_enable_next     (top_enable_next),
+    .top_stays_on        (top_busy),
+    .bist_running        (bist_running || bist_active),
+    .slice_req_valid     (slice_req_valid),
+    .slice_req_ready     (slice_req_ready),
+    .slice_req_write     (slice_req_write),
+    .slice_req_addr      (slice_req_addr),
+    .slice_req_id        (slice_req_id),
+    .slice_req_data      (slice_req_data),
+    .slice_rsp_valid     (slice_rsp_valid),
+    .slice_rsp_id        (slice_rsp_id),
+    .slice_rsp_data      (slice_rsp_data),
+    .slice_rsp_credit    (slice_rsp_credit),
+    .slice_on            (slice_on),
+    .slice_was_on        (slice_was_on),
+    .slice_in_reset      (slice_in_reset),
+    .slice_in_reset_next (slice_in_reset_next),
+    .l2_req_valid        (l2_req_valid),
+    .l2_req_ready        (l2_req_ready),
+    .l2_req_write        (l2_req_write),
+    .l2_req_addr         (l2_req_addr),
+    .l2_req_id           (l2_req_id),
+    .l2_req_data         (l2_req_data),
+    .l2_rsp_valid        (l2_rsp_valid),
+    .l2_rsp_ready        (l2_rsp_ready),
+    .l2_rsp_id           (l2_rsp_id),
+    .l2_rsp_data         (l2_rsp_data),
+    .slice_pending       (xbar_pending),
+    .slice_take          (xbar_take),
+    .holding             (xbar_holding)
   );
 
-  // busy: anything in a slice or held by the top
-  logic top_busy;
-
+  // Busy: anything in a slice or held by the top. It also keeps the top's clock running
+  // for a cycle, so the links toward the slices use it to know that the next edge comes.
   always_ff @(posedge top_clk) begin
     if (rst) begin
       top_busy <= 1'b0;
     end else begin
-      top_busy <= (slice_busy != '0) || distributor_holding || results_holding || xbar_holding;
+      top_busy <= (busy_row != '0) || distributor_holding || results_holding || xbar_holding;
     end
   end
 
@@ -288,7 +321,7 @@ module zc_top
     .bist_addr     (bist_addr),
     .bist_data     (bist_data),
     .bist_clear    (bist_clear),
-    .slice_fail    (slice_bist_fail)
+    .slice_fail    (bist_fail_row)
   );
 
   // ring root
@@ -316,11 +349,13 @@ module zc_top
     .bist_fail       (bist_fail)
   );
 
-  // Clock enables, a cycle ahead. A slice also stays clocked for two cycles after
-  // any transfer with the top, because its registered busy follows one cycle late.
+  // Clock enables, a cycle ahead. A slice also stays clocked for three cycles after
+  // any transfer with the top, because its busy reaches the gate two cycles late, once
+  // registered in the slice and once in its row.
   logic [NUM_SLICES-1:0] link_activity;
   logic [NUM_SLICES-1:0] recent;
   logic [NUM_SLICES-1:0] recent_late;
+  logic [NUM_SLICES-1:0] recent_last;
 
   assign link_activity = distributor_take | results_take | xbar_take;
 
@@ -328,16 +363,16 @@ module zc_top
     if (rst) begin
       recent <= '0;
       recent_late <= '0;
+      recent_last <= '0;
     end else begin
       recent <= link_activity;
       recent_late <= recent;
+      recent_last <= recent_late;
     end
   end
 
   // The slices invalidate their tags a few edges after bist_active falls, so their
   // clocks run on for three cycles.
-  logic [2:0] bist_tail;
-
   always_ff @(posedge top_clk) begin
     if (rst) begin
       bist_tail <= '0;
@@ -349,15 +384,15 @@ module zc_top
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       slice_enable_next[s] = rst_row[s / 2] || rst_row_late[s / 2] || distributor_pending[s]
-                          || slice_busy[s] || xbar_pending[s] || ring_wake_sync[s]
-                          || bist_active || (bist_tail != '0) || recent[s] || recent_late[s];
+                          || busy_row[s] || xbar_pending[s] || ring_wake_sync[s]
+                          || bist_active || (bist_tail != '0) || recent[s] || recent_late[s] || recent_last[s];
     end
   end
 
-  assign top_enable_next = rst || quad_wake || root_wake || (slice_busy != '0)
+  assign top_enable_next = rst || quad_wake || root_wake || (busy_row != '0)
                         || (ring_wake_sync != '0) || distributor_holding || results_holding
                         || xbar_holding || bist_active || (bist_tail != '0) || bist_running || bist_ack
-                        || (recent != '0) || (recent_late != '0) || top_busy;
+                        || (recent != '0) || (recent_late != '0) || (recent_last != '0) || top_busy;
 
   // scan: slice s chain c is top chain 4s + c; the top's own chains are tied off until
   // the flow stitches them
@@ -390,8 +425,8 @@ module zc_top
     .mem_req_id     (slice_req_id[0]),
     .mem_req_data   (slice_req_data[0]),
     .mem_rsp_valid  (slice_rsp_valid[0]),
-    .mem_rsp_id     (row_rsp_id[0]),
-    .mem_rsp_data   (row_rsp_data[0]),
+    .mem_rsp_id     (slice_rsp_id[0]),
+    .mem_rsp_data   (slice_rsp_data[0]),
     .mem_rsp_credit (slice_rsp_credit[0]),
     .ring_in_valid  (chain_valid[0]),
     .ring_in_data   (chain_data[0]),
@@ -435,8 +470,8 @@ module zc_top
     .mem_req_id     (slice_req_id[1]),
     .mem_req_data   (slice_req_data[1]),
     .mem_rsp_valid  (slice_rsp_valid[1]),
-    .mem_rsp_id     (row_rsp_id[0]),
-    .mem_rsp_data   (row_rsp_data[0]),
+    .mem_rsp_id     (slice_rsp_id[1]),
+    .mem_rsp_data   (slice_rsp_data[1]),
     .mem_rsp_credit (slice_rsp_credit[1]),
     .ring_in_valid  (chain_valid[1]),
     .ring_in_data   (chain_data[1]),
@@ -480,8 +515,8 @@ module zc_top
     .mem_req_id     (slice_req_id[2]),
     .mem_req_data   (slice_req_data[2]),
     .mem_rsp_valid  (slice_rsp_valid[2]),
-    .mem_rsp_id     (row_rsp_id[1]),
-    .mem_rsp_data   (row_rsp_data[1]),
+    .mem_rsp_id     (slice_rsp_id[2]),
+    .mem_rsp_data   (slice_rsp_data[2]),
     .mem_rsp_credit (slice_rsp_credit[2]),
     .ring_in_valid  (chain_valid[2]),
     .ring_in_data   (chain_data[2]),
@@ -525,8 +560,8 @@ module zc_top
     .mem_req_id     (slice_req_id[3]),
     .mem_req_data   (slice_req_data[3]),
     .mem_rsp_valid  (slice_rsp_valid[3]),
-    .mem_rsp_id     (row_rsp_id[1]),
-    .mem_rsp_data   (row_rsp_data[1]),
+    .mem_rsp_id     (slice_rsp_id[3]),
+    .mem_rsp_data   (slice_rsp_data[3]),
     .mem_rsp_credit (slice_rsp_credit[3]),
     .ring_in_valid  (chain_valid[3]),
     .ring_in_data   (chain_data[3]),
@@ -570,8 +605,8 @@ module zc_top
     .mem_req_id     (slice_req_id[4]),
     .mem_req_data   (slice_req_data[4]),
     .mem_rsp_valid  (slice_rsp_valid[4]),
-    .mem_rsp_id     (row_rsp_id[2]),
-    .mem_rsp_data   (row_rsp_data[2]),
+    .mem_rsp_id     (slice_rsp_id[4]),
+    .mem_rsp_data   (slice_rsp_data[4]),
     .mem_rsp_credit (slice_rsp_credit[4]),
     .ring_in_valid  (chain_valid[4]),
     .ring_in_data   (chain_data[4]),
@@ -615,8 +650,8 @@ module zc_top
     .mem_req_id     (slice_req_id[5]),
     .mem_req_data   (slice_req_data[5]),
     .mem_rsp_valid  (slice_rsp_valid[5]),
-    .mem_rsp_id     (row_rsp_id[2]),
-    .mem_rsp_data   (row_rsp_data[2]),
+    .mem_rsp_id     (slice_rsp_id[5]),
+    .mem_rsp_data   (slice_rsp_data[5]),
     .mem_rsp_credit (slice_rsp_credit[5]),
     .ring_in_valid  (chain_valid[5]),
     .ring_in_data   (chain_data[5]),
@@ -660,8 +695,8 @@ module zc_top
     .mem_req_id     (slice_req_id[6]),
     .mem_req_data   (slice_req_data[6]),
     .mem_rsp_valid  (slice_rsp_valid[6]),
-    .mem_rsp_id     (row_rsp_id[3]),
-    .mem_rsp_data   (row_rsp_data[3]),
+    .mem_rsp_id     (slice_rsp_id[6]),
+    .mem_rsp_data   (slice_rsp_data[6]),
     .mem_rsp_credit (slice_rsp_credit[6]),
     .ring_in_valid  (chain_valid[6]),
     .ring_in_data   (chain_data[6]),
@@ -705,8 +740,8 @@ module zc_top
     .mem_req_id     (slice_req_id[7]),
     .mem_req_data   (slice_req_data[7]),
     .mem_rsp_valid  (slice_rsp_valid[7]),
-    .mem_rsp_id     (row_rsp_id[3]),
-    .mem_rsp_data   (row_rsp_data[3]),
+    .mem_rsp_id     (slice_rsp_id[7]),
+    .mem_rsp_data   (slice_rsp_data[7]),
     .mem_rsp_credit (slice_rsp_credit[7]),
     .ring_in_valid  (chain_valid[7]),
     .ring_in_data   (chain_data[7]),

@@ -39,7 +39,7 @@ package zc_scoreboard;
     int unsigned     max_latency;
     longint unsigned latency_count;
 
-    // after BIST every tile must be fetched before its first result
+    // after BIST or a flush every tile must be fetched before its first result
     bit first_fetch_on;
     bit fetched[tile_addr_t];
     bit first_seen[tile_addr_t];

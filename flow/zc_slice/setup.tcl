@@ -13,11 +13,11 @@ set sdc constraints/zc_slice.sdc
 #
 # The core holds cells and SRAMs at 53% once placement, the clock tree and
 # repair have grown the scan-mapped netlist by about 12%, and the hold
-# buffers into the SRAM inputs at the fast corner (about 1,600 small
-# buffers) are in.
+# buffers at the fast corner are in. The routed slice had 6,216 of them in
+# 477 um2, the area of about 5,500 BUFx2, and most sit on scan shift paths.
 set target_utilization 0.53
 set growth 0.12
-set hold_buffers 1600
+set hold_buffers 5500
 set hold_buffer_cell BUFx2_ASAP7_75t_L
 
 # Band along the spine-facing (east) edge in which the slice routes on M4 and

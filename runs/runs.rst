@@ -1,0 +1,18 @@
+Runs
+====
+
+One line a run that decided something, newest last. WNS and hold are the
+worst setup slack at the slow corner and hold slack at the fast corner, with
+extracted wires where the stage is routed. Overflow is the global router's
+and DRC counts markers beyond those that stock blocks show. Each run named
+here has a record of its own in this folder. The slice picture,
+``zc_slice_layout.png``, is drawn from the final DEF by ``make slice-picture``
+and shows the M4 and M5 wiring, with the SRAM columns on the left and the
+band of M4-only routing along the spine-facing edge on the right.
+
+.. csv-table::
+   :header: "Run", "Stage reached", "WNS (ps)", "TNS (ps)", "Hold (ps)", "Overflow", "DRC", "Area (um2)"
+
+   "zc_slice_sram_clock: SRAM clock pins re-hung on register leaves", "clock tree", "+3.7", "0", "-123.2", "not routed", "not run", "not measured"
+   "zc_slice_signoff_1: first whole sign-off, flow e927366", "GDS, sign-off FAIL", "+18.6", "0", "+9.8", "none reported", "0", "16,763 die"
+   "zc_slice_signoff_1: SRAM straps, ``--only ir``, flow edf4dca", "GDS, IR only", "+27.8 (flow)", "0", "+10.1 (flow)", "none reported", "not run", "17,125 die"

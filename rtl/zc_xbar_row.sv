@@ -5,7 +5,7 @@
 // whose grant reaches its row puts its beat into the slot as it passes into this row's
 // stage, straight from the slice's edge register; the slice's ready is set a cycle
 // ahead from the grant of the slot about to arrive. A reserved slot belongs to a
-// writeback burst. A response beat leaves its port's bus at its slice's row, where the
+// writeback burst, which takes eight of them in a row. A response beat leaves its port's bus at its slice's row, where the
 // row holds the slice's fill credits and picks one port when both have a beat for it.
 module zc_xbar_row
   import zc_pkg::*;
@@ -192,6 +192,13 @@ module zc_xbar_row
       end
 
       assert property (@(posedge clk) disable iff (rst) insert[p][x] |-> (lock_open[p][x] || current[p].first || !req_write[x]));
+
+      // The generator gives a burst exactly eight reserved slots, so each must take a
+      // beat: the slice keeps its burst coming, and its clock runs while grants for it
+      // are on the bus.
+      assert property (@(posedge clk) disable iff (rst)
+        (shift && current[p].valid && current[p].reserved && (current[p].slice == slice_number[x])
+         && (current[p].first || lock_open[p][x])) |-> insert[p][x]);
     end
 
     // the slot's stage

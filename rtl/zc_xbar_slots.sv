@@ -1,8 +1,10 @@
 // Slot generator of one L2 port's request bus, at the bus's far end. Each slot that
 // enters the bus carries a grant, chosen round-robin among the slices that report a
 // head waiting for this port. A read gets one plain grant, and the slice gets no other
-// until that grant's slot has passed its row. A write opens a burst: every slot is
-// reserved for that slice until its row reports the eighth beat, the first one marked.
+// until that grant's slot has passed its row. A write opens a burst of eight reserved
+// slots in a row, the first one marked; a slice keeps its burst's beats coming on
+// consecutive cycles, so each of them carries a beat. The slice then waits for its
+// row's report of the eighth beat before it is granted again.
 module zc_xbar_slots
   import zc_pkg::*;
 (
@@ -42,18 +44,18 @@ module zc_xbar_slots
     end
   end
 
-  // grants in flight and the open burst
+  // grants in flight, bursts whose eighth beat is not yet reported, the burst in issue
   logic [NUM_SLICES-1:0] outstanding;
   logic [NUM_SLICES-1:0] outstanding_now;
-  logic                  lock_active;
-  logic [2:0]            lock_slice;
-  logic                  lock_ends;
+  logic [NUM_SLICES-1:0] bursting;
+  logic [NUM_SLICES-1:0] bursting_now;
   logic                  locked;
+  logic [2:0]            lock_slice;
+  logic [2:0]            lock_left;
   logic [2:0]            pointer;
 
   assign outstanding_now = outstanding & ~passed;
-  assign lock_ends = lock_active && done[lock_slice];
-  assign locked = lock_active && !lock_ends;
+  assign bursting_now = bursting & ~done;
 
   // round-robin from the slice after the last winner
   logic [NUM_SLICES-1:0] eligible;
@@ -61,7 +63,7 @@ module zc_xbar_slots
   logic                  granted;
   logic [2:0]            winner_slice;
 
-  assign eligible = (enable && !locked) ? (waiting & ~outstanding_now) : '0;
+  assign eligible = (enable && !locked) ? (waiting & ~outstanding_now & ~bursting_now) : '0;
 
   always_comb begin
     logic [2*NUM_SLICES-1:0] doubled;
@@ -96,21 +98,28 @@ module zc_xbar_slots
     if (rst) begin
       grant <= '0;
       outstanding <= '0;
-      lock_active <= 1'b0;
+      bursting <= '0;
+      locked <= 1'b0;
       lock_slice <= '0;
+      lock_left <= '0;
       pointer <= '0;
     end else begin
       outstanding <= outstanding_now;
-      if (lock_ends) begin
-        lock_active <= 1'b0;
-      end
+      bursting <= bursting_now;
       if (!hold) begin
         grant <= next_grant;
-        if (!locked && granted) begin
+        if (locked) begin
+          lock_left <= lock_left - 3'd1;
+          if (lock_left == 3'd1) begin
+            locked <= 1'b0;
+          end
+        end else if (granted) begin
           pointer <= winner_slice + 3'd1;
           if (writing[winner_slice]) begin
-            lock_active <= 1'b1;
+            locked <= 1'b1;
             lock_slice <= winner_slice;
+            lock_left <= 3'(BEATS_PER_TILE - 1);
+            bursting[winner_slice] <= 1'b1;
           end else begin
             outstanding[winner_slice] <= 1'b1;
           end
@@ -126,9 +135,9 @@ module zc_xbar_slots
     end
   end
 
-  assign busy = (outstanding != '0) || lock_active || grant[5];
+  assign busy = (outstanding != '0) || (bursting != '0) || locked || grant[5];
 
   assert property (@(posedge clk) disable iff (rst) (passed & ~outstanding) == '0);
-  assert property (@(posedge clk) disable iff (rst) (done != '0) |-> (lock_active && (done == (NUM_SLICES'(1) << lock_slice))));
+  assert property (@(posedge clk) disable iff (rst) (done & ~bursting) == '0);
 
 endmodule

@@ -35,6 +35,7 @@
     "instance": "dut.u_slice_0",
     "files": [
       "rtl/zc_port_fifo.sv",
+      "rtl/zc_link_stage.sv",
       "rtl/zc_reset_sync.sv",
       "rtl/zc_clock_ctrl.sv",
       "rtl/zc_distributor.sv",

@@ -21,6 +21,7 @@
     "rtl/zs_ring_node.sv",
     "rtl/zc_slice.sv",
     "rtl/zc_port_fifo.sv",
+    "rtl/zc_link_stage.sv",
     "rtl/zc_reset_sync.sv",
     "rtl/zc_clock_ctrl.sv",
     "rtl/zc_distributor.sv",

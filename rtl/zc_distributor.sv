@@ -1,8 +1,10 @@
 // Quad distributor: a beat of up to eight quads waits in the port register, and each
 // clock every slice takes the oldest quad of the beat that it owns into its own
-// two-entry queue, whose head is the slice link's row register. The port register
-// takes the next beat once every quad has moved. A quad leaves its row register only
-// at an edge that the slice's clock gate lets through.
+// two-entry queue. The port register takes the next beat once every quad has moved.
+// Slices of row 0 take their quads straight from the queue's head next to them; every
+// other slice has a row register in its own row, a two-entry stage with a registered
+// ready, so the long wire down the spine runs from flop to flop. A quad leaves for a
+// slice only at an edge that the slice's clock gate lets through.
 module zc_distributor
   import zc_pkg::*;
 (
@@ -96,16 +98,17 @@ module zc_distributor
     end
   end
 
-  // per-slice queues; the head is the row register of the slice link
+  // per-slice queues, and the row registers of the slices beyond row 0
+  localparam int NEAR_SLICES = 2;
+
   logic [NUM_SLICES-1:0]      push;
+  logic [NUM_SLICES-1:0]      pop;
   logic [NUM_SLICES-1:0]      take;
   logic [NUM_SLICES-1:0][1:0] count;
   logic [NUM_SLICES-1:0][1:0] count_next;
   logic [LANES-1:0]           moved;
-
-  logic [NUM_SLICES-1:0] head_valid;
-
-  assign take = head_valid & slice_ready & slice_on & ~slice_in_reset;
+  logic [NUM_SLICES-1:0]      head_valid;
+  logic [NUM_SLICES-1:0]      row_holding;
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_queue
     quad_t chosen;
@@ -117,26 +120,67 @@ module zc_distributor
       end
     end
 
-    // A push needs room without counting on this cycle's take.
+    // A push needs room without counting on this cycle's pop.
     assign push[s] = found[s] && (count[s] != 2'(QUEUE_DEPTH));
-    assign count_next[s] = count[s] + 2'(push[s]) - 2'(take[s]);
+    assign count_next[s] = count[s] + 2'(push[s]) - 2'(pop[s]);
+
+    logic  head_pin_valid;
+    quad_t head;
 
     zc_port_fifo #(
       .WIDTH    (QUAD_W),
       .DEPTH    (QUEUE_DEPTH),
-      .PIN_COPY (1'b1)
+      .PIN_COPY (s < NEAR_SLICES)
     ) u_queue (
       .clk       (clk),
       .rst       (rst),
       .test_mode (test_mode),
       .push      (push[s]),
       .push_data (chosen),
-      .pop       (take[s]),
+      .pop       (pop[s]),
       .out_valid (head_valid[s]),
-      .pin_valid (slice_valid[s]),
-      .out_data  (slice_quad[s]),
+      .pin_valid (head_pin_valid),
+      .out_data  (head),
       .count     (count[s])
     );
+
+    if (s < NEAR_SLICES) begin : g_near
+      assign take[s] = head_valid[s] && slice_ready[s] && slice_on[s] && !slice_in_reset[s];
+      assign pop[s] = take[s];
+      assign slice_valid[s] = head_pin_valid;
+      assign slice_quad[s] = head;
+      assign row_holding[s] = 1'b0;
+    end else begin : g_far
+      logic row_ready;
+      logic unused_row_valid;
+      logic unused_row_take;
+      logic unused_head_pin;
+
+      assign unused_head_pin = head_pin_valid;
+
+      assign pop[s] = head_valid[s] && row_ready;
+
+      zc_link_stage #(
+        .WIDTH    (QUAD_W),
+        .PIN_COPY (1'b1)
+      ) u_row (
+        .clk           (clk),
+        .rst           (rst),
+        .test_mode     (test_mode),
+        .in_valid      (head_valid[s]),
+        .in_ready      (row_ready),
+        .in_allow      (1'b1),
+        .in_data       (head),
+        .ready_allow   (1'b1),
+        .out_valid     (unused_row_valid),
+        .out_pin_valid (slice_valid[s]),
+        .out_ready     (slice_ready[s] && slice_on[s] && !slice_in_reset[s]),
+        .out_data      (slice_quad[s]),
+        .take          (unused_row_take),
+        .give          (take[s]),
+        .holding       (row_holding[s])
+      );
+    end
   end
 
   always_comb begin
@@ -255,12 +299,12 @@ module zc_distributor
   // status for the clock gates and the busy flag
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      slice_pending[s] = head_valid[s] || found[s];
+      slice_pending[s] = head_valid[s] || found[s] || row_holding[s];
     end
   end
 
   assign slice_take = take;
-  assign holding = (port_valid != '0) || (head_valid != '0);
+  assign holding = (port_valid != '0) || (head_valid != '0) || (row_holding != '0);
 
   // checks
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_check

@@ -1,11 +1,15 @@
-// Result path: a three-entry queue per lane between the slice link and the pins
+// Result path: each lane takes its slice's result into a two-entry stage in the slice's
+// row, and a second two-entry stage next to the pins drives the lane's output. Both
+// readies are registered, so the slice's valid and result_ready reach only local logic,
+// and the wire between the two stages runs from flop to flop.
 module zc_results
   import zc_pkg::*;
 (
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        test_mode,
-  input  logic                        top_enable_next,
+  // the top's clock runs at the next edge
+  input  logic                        top_stays_on,
 
   // slice links
   input  logic [NUM_SLICES-1:0]       slice_valid,
@@ -27,47 +31,67 @@ module zc_results
 );
 
   localparam int WIDTH = TAG_W + COV_W;
-  localparam int DEPTH = 3;
 
   logic [NUM_SLICES-1:0] lane_busy;
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_lane
-    logic       take;
-    logic       head_valid;
-    logic [1:0] count;
+    logic             row_valid;
+    logic             row_ready;
+    logic [WIDTH-1:0] row_data;
+    logic             row_holding;
+    logic             pin_holding;
+    logic             unused_row_pin;
+    logic             unused_row_give;
+    logic             unused_pin_take;
+    logic             unused_pin_give;
+    logic             unused_pin_valid;
 
-    assign take = slice_valid[s] && slice_ready[s] && slice_on[s] && !slice_in_reset[s];
-
-    // The ready promises room at the next edge without looking at result_ready, so
-    // the pin only reaches the queue's head beside it. Three entries keep one result
-    // a clock flowing.
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        slice_ready[s] <= 1'b0;
-      end else begin
-        slice_ready[s] <= top_enable_next && (count + 2'(take) < 2'(DEPTH));
-      end
-    end
-
-    zc_port_fifo #(
-      .WIDTH    (WIDTH),
-      .DEPTH    (DEPTH),
-      .PIN_COPY (1'b1)
-    ) u_queue (
-      .clk       (clk),
-      .rst       (rst),
-      .test_mode (test_mode),
-      .push      (take),
-      .push_data ({slice_tag[s*TAG_W +: TAG_W], slice_mask[s*COV_W +: COV_W]}),
-      .pop       (head_valid && result_ready[s]),
-      .out_valid (head_valid),
-      .pin_valid (result_valid[s]),
-      .out_data  ({result_tag[s*TAG_W +: TAG_W], result_mask[s*COV_W +: COV_W]}),
-      .count     (count)
+    // row stage beside the slice's result pins
+    zc_link_stage #(
+      .WIDTH (WIDTH)
+    ) u_row (
+      .clk           (clk),
+      .rst           (rst),
+      .test_mode     (test_mode),
+      .in_valid      (slice_valid[s]),
+      .in_ready      (slice_ready[s]),
+      .in_allow      (slice_on[s] && !slice_in_reset[s]),
+      .in_data       ({slice_tag[s*TAG_W +: TAG_W], slice_mask[s*COV_W +: COV_W]}),
+      .ready_allow   (top_stays_on),
+      .out_valid     (row_valid),
+      .out_pin_valid (unused_row_pin),
+      .out_ready     (row_ready),
+      .out_data      (row_data),
+      .take          (slice_take[s]),
+      .give          (unused_row_give),
+      .holding       (row_holding)
     );
 
-    assign slice_take[s] = take;
-    assign lane_busy[s] = count != '0;
+    // pin stage
+    zc_link_stage #(
+      .WIDTH    (WIDTH),
+      .PIN_COPY (1'b1)
+    ) u_pin (
+      .clk           (clk),
+      .rst           (rst),
+      .test_mode     (test_mode),
+      .in_valid      (row_valid),
+      .in_ready      (row_ready),
+      .in_allow      (1'b1),
+      .in_data       (row_data),
+      .ready_allow   (1'b1),
+      .out_valid     (unused_pin_valid),
+      .out_pin_valid (result_valid[s]),
+      .out_ready     (result_ready[s]),
+      .out_data      ({result_tag[s*TAG_W +: TAG_W], result_mask[s*COV_W +: COV_W]}),
+      .take          (unused_pin_take),
+      .give          (unused_pin_give),
+      .holding       (pin_holding)
+    );
+
+    assign lane_busy[s] = row_holding || pin_holding;
+
+    assert property (@(posedge clk) disable iff (rst) slice_take[s] |-> slice_on[s]);
   end
 
   assign holding = lane_busy != '0;

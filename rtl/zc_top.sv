@@ -50,10 +50,10 @@ module zc_top
 
   // Slices 2r and 2r + 1 form floorplan row r, row 0 at the north edge beside the quad
   // input, the result output and L2 port 0, row 3 at the south edge beside L2 port 1.
-  // Every slice link has one register rank on the top side: the head of the slice's
-  // quad queue, the result queue at the pins, and the crossbar's row stages. The top's
-  // logic and each slice run on their own root clock gate, opened a cycle ahead from
-  // ordinary flops.
+  // Every slice link has one register rank on the top side, standing in the slice's row:
+  // the quad row register (the distributor's queue head for row 0), the result row
+  // stage, and the crossbar's row stages. The top's logic and each slice run on their
+  // own root clock gate, opened a cycle ahead from ordinary flops.
 
   localparam int ROWS = NUM_SLICES / 2;
 
@@ -226,7 +226,7 @@ module zc_top
     .clk            (top_clk),
     .rst            (rst),
     .test_mode      (test_mode),
-    .top_enable_next (top_enable_next),
+    .top_stays_on   (top_busy),
     .slice_valid    (slice_result_valid),
     .slice_ready    (slice_result_ready),
     .slice_tag      (slice_result_tag),

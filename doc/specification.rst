@@ -28,8 +28,8 @@ Levels, clocks and modes
      - Value
    * - Top level
      - ``zc_top``
-     - Flat logic, about 29,600 cells in the top's first synthesis against
-       a limit of 30,000, plus eight slice instances ``u_slice_0`` to
+     - Flat logic, 43,743 cells in synthesis at commit 40f469d against a
+       limit of 30,000 (not met), plus eight slice instances ``u_slice_0`` to
        ``u_slice_7``
    * - Hardened partition
      - ``zc_slice``
@@ -71,18 +71,20 @@ Top level
    * - Quad distributor
      - ``zc_distributor``
      - Port register for one beat, and for each slice a selector and a
-       two-entry queue whose head drives the slice's quad link. Each clock
-       every slice takes the oldest quad of the beat that it owns. The port
-       register takes the next beat once every quad has moved. A quad leaves
-       the queue of slice ``s`` only at an edge that the slice's clock gate
-       passes and after the slice's reset has ended.
+       two-entry queue at the north edge. Each clock every slice takes the
+       oldest quad of the beat that it owns. The port register takes the
+       next beat once every quad has moved. The slices of row 0 take their
+       quads from the queue head beside them, and every other slice from a
+       two-entry row register in its own row. A quad leaves for slice ``s``
+       only at an edge that the slice's clock gate passes and after the
+       slice's reset has ended.
    * - L2 crossbar
-     - ``zc_l2_xbar``
-     - Routes each slice's request link to the port chosen by tile address
-       bit 0, with a round-robin arbiter per port that keeps a writeback
-       burst whole, into a three-entry queue per port. Routes responses by
-       ``l2_rsp_id`` from a two-entry response register per port against
-       per-slice credits.
+     - ``zc_l2_xbar``, ``zc_xbar_row``, ``zc_xbar_slots``
+     - For each L2 port, a request bus and a response bus along the spine
+       with one stage in every floorplan row, a slot generator at the far
+       end of the request bus, a three-entry request queue and a two-entry
+       response register at the pins. Fill credits are held in each slice's
+       row.
    * - Ring root
      - ``zc_ring_root``
      - Ring node 8 (global enable, BIST control and status, version) and
@@ -92,7 +94,8 @@ Top level
      - One March C- sequencer on ``clk`` for all 88 SRAMs.
    * - Result path
      - ``zc_results``
-     - A three-entry queue per lane between the slice link and the pins.
+     - For each lane, a two-entry stage in the slice's row and another at
+       the pins, both with registered readies.
    * - Clock control
      - ``zc_clock_ctrl``
      - Nine root clock gates, one for the top's logic and one for each slice.
@@ -129,24 +132,57 @@ in one tile, at one quad per clock.
 The plan kept a two-beat window, which gives 5.3 quads per clock for the
 second kind of beat, but the top's first synthesis came to 63,000 cells
 against the limit of 30,000. The one-beat register with an 8-to-1 selector and
-a two-entry queue per slice brought it to about 29,600. The rate loss falls
-only on traffic that the rasterizer's interleave avoids, and it is stated in
-the interface specification.
+a two-entry queue per slice brought it to about 29,600 in that synthesis. The
+rate loss falls only on traffic that the rasterizer's interleave avoids, and
+it is stated in the interface specification.
 
-The crossbar sends fill beats to a slice only against credits. It starts with
-``FILL_CREDITS`` (4) per slice after a core reset, one per entry of the
-slice's fill buffer, and gets one back for each ``mem_rsp_credit`` pulse. The
-only point of backpressure is each port's two-entry response register, which
-drives ``l2_rsp_ready``. Port 0 sits at the north edge and port 1 at the
-south edge. Both response registers reach every slice in the same cycle, and
-the two slices of a row share one set of response wires, so the scheduler
-never lets both ports send to one row in the same cycle. It alternates
-between the ports when they clash, and a slice takes at most one beat a
-cycle. On the request side, each port's arbiter grants one slice a cycle,
-round-robin, only with a free entry in the port's three-entry queue, and a
-writeback burst locks the port from its first beat to its eighth. The granted
-beat goes straight into the queue at the next edge, so the slice link never
-stalls.
+L2 crossbar
+~~~~~~~~~~~
+
+Each L2 port has a request bus and a response bus along the spine, with one
+register stage in every floorplan row, so that its wide paths cross one row
+pitch a cycle. Port 0 sits at the north edge beside row 0 and port 1 at the
+south edge beside row 3. A request goes to the port given by bit 0 of its tile
+address.
+
+Request slots enter a port's bus at the row farthest from the port, one each
+cycle that the bus moves, and each carries a grant from the port's slot
+generator there. The generator grants round-robin among the slices whose rows
+report a head waiting for the port. These reports reach it through a register
+every two rows. A slice's row sets the slice's ``mem_req_ready`` a cycle ahead
+from the grant of the slot about to arrive, and the beat goes from the
+slice's edge register into that slot as the slot passes into the row's
+stage. The slots end in a three-entry queue at the pins. ``l2_req_ready``
+reaches only this queue, which holds the whole bus when it might fill,
+decided two cycles ahead from a register beside the pins.
+
+The generator keeps these rules:
+
+- A read gets one plain grant, and its slice gets no other grant until that
+  slot has passed the slice's row.
+- A writeback gets eight reserved slots in a row, the first one marked. The
+  slice offers a burst's first beat only with all eight beats inside it and
+  sends them on consecutive cycles (see Tags, misses and fills), so every
+  reserved slot carries a beat, which an assertion in the row checks. The
+  slice's clock runs while grants for it are on the bus.
+- After a burst the slice is granted again only when its row's report of the
+  eighth beat has reached the generator.
+
+A slice's requests therefore reach a port in order and a burst reaches the L2
+whole, which an assertion at the pins checks, and no beat enters two slots.
+
+Responses enter a port's response bus from the two-entry response register at
+the pins, travel away from the port one row a cycle, and leave at the row of
+their slice, named by ``l2_rsp_id``. The row holds the slice's fill credits,
+``FILL_CREDITS`` (4) after a core reset, one per entry of the slice's fill
+buffer, and gets one back for each ``mem_rsp_credit`` pulse. A beat leaves
+only with a credit, at an edge where the slice's clock runs, and after the
+slice's reset has ended. Each slice has response wires of its own. When both
+ports have a beat for one slice, its row takes one of them and alternates
+between the ports from one such clash to the next. A beat that cannot leave
+holds its port's whole response bus through a registered wait. The response
+register at the pins then fills and drops ``l2_rsp_ready``, the only
+backpressure toward the L2.
 
 
 Slice
@@ -321,9 +357,13 @@ cycle before.
 
 The result of a hit without a hazard is at the slice's result port in cycle 9,
 nine cycles after the cycle in which the slice took the quad, which meets the
-requirement of nine. One quad enters and one issues per clock. The address
-stage alone met 740 ps in a trial synthesis of the unit, about 150 ps of
-margin (estimate).
+requirement of nine. One quad enters and one issues per clock. At the top, the
+quad port register, the distributor's queue and the row register before the
+slice and the result row and pin stages after it add up to five cycles (four
+for row 0, whose queue head is its row register), so in a balanced stream a
+hit leaves the result pins at most 14 cycles after its beat is taken (14
+measured, commit 79ae2f0). The address stage alone met 740 ps in a trial
+synthesis of the unit, about 150 ps of margin (estimate).
 
 Nothing after the slice edge stalls. The slice raises ``quad_ready`` only
 when a group and a reorder buffer entry are sure to be free, and the result
@@ -429,8 +469,8 @@ goes into the request register at the slice edge and beats 1 to 7 into seven
 staging entries. The burst is released only when all eight beats are in the
 slice, and the request register then presents them on consecutive cycles,
 keeping ``mem_req_valid`` high until the eighth beat is taken. A fill request
-takes the request register directly whenever no burst holds it. There is no
-request queue.
+takes the request register directly whenever no burst holds it. The slice
+has no request queue.
 
 A miss buffer's fill request waits for its own writeback. Every probe miss
 also compares its tile address with the victim address of every miss buffer
@@ -566,11 +606,13 @@ gate sits at almost no insertion delay, so a long path into it would spend the
 whole tree's delay, and the idle decision is therefore made by ordinary flops
 one cycle earlier. The enable path keeps about 120 ps of slack (estimate). A
 slice's gate is enabled by its reset, a quad for it in the distributor, its
-``busy``, a response for it in the crossbar, its synchronized ``ring_wake``,
-or BIST. The top's gate is enabled by any slice's ``busy`` or synchronized
-``ring_wake``, by anything held in the top, and by a wake flop that samples
-the OR of ``quad_valid`` and the ring root's synchronized wake (a flush or a
-BIST start). While the top's gate is closed, ``quad_ready`` is low.
+``busy``, a grant or a response for it in the crossbar, its synchronized
+``ring_wake``, BIST, and for three cycles after any transfer on its links,
+because its ``busy`` reaches the gate two cycles late (registered in the slice
+and again in its row). The top's gate is enabled by any slice's ``busy`` or
+synchronized ``ring_wake``, by anything held in the top, and by a wake flop
+that samples the OR of ``quad_valid`` and the ring root's synchronized wake (a
+flush or a BIST start). While the top's gate is closed, ``quad_ready`` is low.
 
 Inside the slice, gates sit per unit and per register bank (group entries,
 tag entries, reorder buffer control, pipeline stages, miss buffers, ring
@@ -611,7 +653,8 @@ In ``peak``, each miss costs one read beat and, seven times in eight, an
 eight-beat writeback, so the request rate is 8 x (1 + 7) / 32 = 2.0 beats per
 clock and the response rate 8 x 8 / 32 = 2.0, which fills both ports in both
 directions. The testbench reports the quad rate and port occupancy it
-reached.
+reached: 7,100 quads per 1,000 clocks, with 1.772 request and 1.782 response
+beats per clock (commit 79ae2f0).
 
 
 Floorplan
@@ -714,16 +757,12 @@ usable tracks). The width is set from the top's global route on the placed
 slice abstracts, which shows whether the spine's own tracks can be used above
 75%.
 
-This count takes one 292-bit request bus and one 258-bit response bus per
-port along the spine, which each row joins beside it. The crossbar now
-selects a port's request among eight slice links at the port's queue and
-sends each port's response register to all four rows. If these selections
-are placed as eight request links running to each port, the section north of
-row 1 carries the requests of six slices to port 0 (1,734 wires), those of
-row 0 to port 1 (578) and both response buses (516), about 4,000 wires with
-the quads and results, which would need bands of about 63 um a side. The
-selection at each port must therefore be built as an AND-OR chain along the
-spine that each row joins, and the top's global route checks it.
+This count takes one request bus (a 290-bit slot and its grant) and one
+response bus (261 bits) per port along the spine, registered in every row,
+which is how the crossbar is built (see L2 crossbar). Its first version ran
+every slice's request link to the queue of each port, and the top's global
+route of that version found 4,422 nets against 2,791 free tracks beside row
+1, 158% of what fits. The global route of the row buses has not run yet.
 
 Top size
 ~~~~~~~~
@@ -793,21 +832,21 @@ why every port register stands next to its pin.
 Each slice link has one register rank at each boundary, so a slice port path
 runs from the slice's edge register to its pin and on through the top-side
 wire to the top's register, or back. The cycle is split between the two
-levels.
-The top's side (its register's clock-to-output, the spine wire and the pin)
-gets 40% of the period each way, 0.40 x 888 = 355 ps, which is the slice's
-input and output delay. The slice keeps 888 - 355 - 27 = 506 ps from its pin
-to its edge register, or from the register to the pin. The ring hop uses 40%
-of the 5.0 ns ring clock, 2.0 ns, and scan 40% of the shift clock. A quad
-queue can stand beside its slice, about 40 um away, where the top's 355 ps
-covers a clock-to-output of about 45 ps, the wire and a buffer, and up to
-100 ps of skew across the hierarchy (estimates). The result queues, the L2
-port queues and the response registers stand at the edges, up to about
-550 um from the farthest slice's pins, so for those links the top's 355 ps
-must carry a repeated wire of that length. The flat timing across the
-hierarchy decides it. Should it fail, a register rank per row on the memory
-and result links adds a cycle to misses and to the top's result path, and
-none to the slice's hit latency.
+levels. The top's side (its register's clock-to-output, the spine wire and the
+pin) gets 40% of the period each way, 0.40 x 888 = 355 ps, which is the
+slice's input and output delay. The slice keeps 888 - 355 - 27 = 506 ps from
+its pin to its edge register, or from the register to the pin. The ring hop
+uses 40% of the 5.0 ns ring clock, 2.0 ns, and scan 40% of the shift clock.
+
+Every top-side register of a slice link stands in the slice's own row: the
+quad row register (the distributor's queue head for row 0), the result row
+stage and the crossbar's row stages. At about 40 um from the slice's pins the
+top's 355 ps covers a clock-to-output of about 45 ps, the wire and a buffer,
+and up to 100 ps of skew across the hierarchy (estimates). The long wires
+along the spine run from flop to flop: one row pitch a cycle on the crossbar's
+buses, and up to about 550 um from the north band to the quad row registers
+and from the result row stages to the pins. These row registers cost a cycle
+each way on the top's hit path and none in the slice.
 
 
 Model checking

@@ -356,9 +356,9 @@ in any order, so a testbench that matches results by tag should keep tags
 unique among a slice's outstanding quads. The block never reads the tag.
 
 Backpressure on one result lane stops only its own slice at first. Once the
-two-entry quad queue that the top keeps for that slice is full, a beat that
-holds a quad for the slice cannot move on, and ``quad_ready`` stays low for
-all lanes.
+quads that the top holds for that slice fill its queue (and, beyond row 0,
+its row register), a beat that holds a quad for the slice cannot move on, and
+``quad_ready`` stays low for all lanes.
 
 Hit latency
 ~~~~~~~~~~~
@@ -726,9 +726,10 @@ Where requests meet
    * - Fill beats and depth writes of other tiles in one cycle
      - The slice arbitrates the depth banks between them. No write is lost.
    * - Both L2 ports answer one slice
-     - The slice takes one beat per clock. The other port holds its beat and
-       may drop ``l2_rsp_ready``. The order between the two fills is free,
-       and each fill's beats stay in order.
+     - The slice takes one beat per clock, from the two ports in turn. A
+       port whose beat waits holds its other responses too, and may drop
+       ``l2_rsp_ready``. The order between the two fills is free, and each
+       fill's beats stay in order.
    * - Several slices send requests to one port
      - Round-robin between slices, order free. Each slice's requests keep
        their order and each burst stays whole.
@@ -809,8 +810,9 @@ Slice ports
 -----------
 
 Every slice port is registered just inside the slice edge. The register on
-the top side of each link is the distributor's or the crossbar's stage for the
-slice's row. ``clk`` of a slice is driven by its root clock gate in the top,
+the top side of each link stands in the slice's row: the distributor's queue
+head (row 0) or row register, the result row stage, and the crossbar's row
+stages. ``clk`` of a slice is driven by its root clock gate in the top,
 which stays open while the slice's ``rst`` is high.
 
 .. list-table::
@@ -1018,7 +1020,10 @@ of the L2 request port, with ``mem_req_id`` as the miss buffer. A slice offers
 the first beat of a writeback burst only when all eight beats are inside it,
 and from then on keeps ``mem_req_valid`` high with the next beat in the cycle
 after each transfer, so a burst takes eight consecutive cycles when
-``mem_req_ready`` stays high.
+``mem_req_ready`` stays high. The crossbar relies on both: it reserves exactly
+eight consecutive slots for a burst. It also sets ``mem_req_ready`` a cycle
+ahead for the beat that it sees, so a slice keeps an offered beat unchanged
+until it is taken.
 
 The response link has no ready and runs on credits. After a core reset the
 crossbar holds four credits for each slice (``FILL_CREDITS``), sends a beat

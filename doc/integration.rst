@@ -53,11 +53,13 @@ the eight beats of each read in order, with reads answered in the order they
 were taken. The block relies on this for correctness: a tile always uses the
 port given by its tile address bit 0, and a read after a writeback of the same
 tile must return the written data. The L2 may hold ``l2_req_ready`` low for as
-long as it likes, and the block may hold ``l2_rsp_ready`` low while it steers
-a response to a busy slice.
+long as it likes, and the block may hold ``l2_rsp_ready`` low while a
+response waits for its slice to have room.
 
-At the peak workload the block fills both ports in both directions, one
-request beat and one response beat per port per clock.
+The peak workload offers one request beat and one response beat per port per
+clock. In the peak run the block moved about 0.89 beats per port per clock in
+each direction (specification, section Clocking and power), so the L2 should
+plan for close to the full rate on both ports at once.
 
 
 Rasterizer
@@ -74,7 +76,9 @@ tile-ordered input, in which every quad of a beat lies in one tile, runs at
 one quad per clock.
 
 Results come back on the lane of the slice that tested the quad, not on the
-lane the quad arrived on. Results of quads that share no pixel may come back
+lane the quad arrived on. In a balanced stream a hit without a hazard leaves
+the result pins at most 14 cycles after its beat is taken (specification,
+section Hit pipeline). Results of quads that share no pixel may come back
 in any order, so the tag must identify the quad. Holding ``result_ready`` low
 on one lane soon stops the whole input, because the next beat with a quad for
 that slice cannot move on.

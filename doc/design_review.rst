@@ -1,12 +1,23 @@
 Ossipee-ZC design review
 ========================
 
-The plan was reviewed against the requirements before design work began. Each
-finding below was shown with a concrete failing case, and the plan was then
-fixed. Findings L1 to L5 concern limits, errors and mode changes, O1 to O5
-ordinary operation, and B1 to B5 the area, wiring, timing and power budgets.
-R1 to R5 come from a second review of the fixed plan. A test or run marked
-planned has not run yet. Testbench runs are named as ``test=<name>``.
+The plan was reviewed against the requirements before design work began, and
+the changes to its architecture made during the RTL work were reviewed again
+in the same way. Each finding below was shown with a concrete failing case,
+and the design was then fixed. Testbench runs are named as ``test=<name>``.
+All twelve runs of the top-level testbench (``balanced``, ``uneven``,
+``idle``, ``quarter``, ``full``, ``peak``, ``hazard``, ``miss``,
+``core_reset``, ``ring_reset``, ``config`` and ``bist``) pass on the committed
+RTL with its assertions on, including those named below. A test or run marked
+planned has not run yet.
+
+
+Review of the plan
+------------------
+
+Findings L1 to L5 concern limits, errors and mode changes, O1 to O5 ordinary
+operation, and B1 to B5 the area, wiring, timing and power budgets. R1 to R5
+come from a second review of the fixed plan.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +37,9 @@ planned has not run yet. Testbench runs are named as ``test=<name>``.
        partial burst and every owed response on ``rst_n``, the block keeps
        ``l2_req_valid`` low until its reset ends, and it drops and flags a
        response that matches no outstanding fill.
-     - ``test=core_reset`` (planned)
+     - ``test=core_reset``: a reset during a writeback burst with fills
+       owed, a beat for the interrupted tile in the first cycle after it, a
+       reset with fills owed, a reset during a flush, and a stray response
    * - L2
      - A dirty tile T1 is being read out as a victim when a quad for T1
        misses. Its fill can overtake the writeback, and the L2 returns stale
@@ -34,8 +47,10 @@ planned has not run yet. Testbench runs are named as ``test=<name>``.
      - High
      - Every probe miss compares its tile address with the victims held in
        the miss buffers and holds its fill until that writeback burst has
-       entered the request queue. Queue, crossbar and port keep order.
-     - ``test=miss`` and the miss protocol model (planned)
+       been released to the slice's request register. Register, crossbar
+       and port keep order.
+     - ``test=miss`` (a dirty victim probed again in the next cycle), and
+       the miss protocol model, whose run without the compare fails
    * - L3
      - A ring reset alone copied the default registers to the core. The
        default surface was refused while tiles were valid, the slice stalled
@@ -44,7 +59,9 @@ planned has not run yet. Testbench runs are named as ``test=<name>``.
      - A ring reset alone copies nothing. The core keeps running and
        ``STATUS.differs`` reports the difference. A refused copy ends the
        stall in the cycle it is refused.
-     - ``test=ring_reset``, ``test=config`` (planned)
+     - ``test=ring_reset`` (a reset in traffic, a ring access in the first
+       cycle after it), ``test=config`` (a surface change refused in
+       traffic)
    * - L4
      - BIST started over the ring while quads and fills are in flight
        overwrites depth banks and reorder buffer payload, and dirty tiles are
@@ -53,39 +70,49 @@ planned has not run yet. Testbench runs are named as ``test=<name>``.
      - A start is accepted only with the global enable off and the block not
        busy. During BIST ``quad_ready`` and ``l2_req_valid`` are low, and at
        its end every tile is invalidated. Software flushes first.
-     - ``test=bist`` (planned)
+     - ``test=bist``: starts refused with the enable on and while fills are
+       owed, a run after a flush, then traffic whose first accesses miss.
+       A stuck bit reported by BIST is planned for a gate-level run, because
+       the testbench cannot put a fault inside an SRAM
    * - L5
      - The slice dropped ``mem_rsp_ready`` only when its fill buffer was
        full, but two to four beats were already in the edge and spine
        registers and were lost.
      - High
      - Fill beats go to a slice only against credits, one per fill buffer
-       entry. The only backpressure point is each port's two-entry response
-       register.
-     - ``test=fill_conflict``, ``test=backpressure`` (planned)
+       entry, held in the slice's row. The only backpressure point toward
+       the L2 is each port's two-entry response register.
+     - ``test=miss`` (fills that need forced bubbles, both ports answering
+       one slice, L2 request stalls and response gaps), with the slice's
+       assertion that no fill beat arrives at a full fill buffer and the
+       row's assertion that no beat leaves without a credit
    * - O1
      - As L2, with a clean victim in another way: the fill for T is queued
        before T's writeback and reads stale data.
      - High
      - As L2.
-     - ``test=miss`` (planned)
+     - ``test=miss`` (a clean victim, whose quads fail their test, probed
+       again in the next cycle), and the miss protocol model's case of a
+       re-miss into a clean way
    * - O2
      - A fill beat for bank half {0, 1, 4, 5} waited four cycles and then
        wrote in the same cycle as the quad in WRITE on the same half, so one
        write was lost.
      - High
-     - Fill beats are arbitrated against the quad in WRITE, whose half is
-       known at SELECT. Eviction beats stay arbitrated against READ. A
-       forced slot is a one-cycle issue bubble.
-     - ``test=fill_conflict`` (planned), with the depth buffer checked after
-       a flush
+     - A fill beat takes only a half that the quad in WRITE leaves free.
+       Eviction beats take the halves that the quad in READ leaves free.
+       Work that waits too long gets a one-cycle issue bubble.
+     - ``test=miss``: fills while every quad writes the fill's half, and a
+       fill under an unbroken stream of hits on its half, with the L2
+       checked after a flush
    * - O3
      - Both ports answer one slice in one cycle, and a stall at the pin
        cannot hold the beats already in the spine registers.
      - High
-     - As L5: credits per slice at the crossbar, and the losing port waits in
-       its own response register.
-     - ``test=two_ports`` (planned)
+     - As L5. A beat that cannot leave holds its port's response bus, and
+       the port's response register then drops ``l2_rsp_ready``.
+     - ``test=miss`` (both ports answering one slice, with a check that the
+       case came up)
    * - O4
      - Six quads become ready after a fill and, issued oldest first, push
        every later hit to 14 cycles. Each forced memory slot adds a cycle
@@ -95,8 +122,10 @@ planned has not run yet. Testbench runs are named as ``test=<name>``.
        bubbles, made by dropping ``quad_ready`` for one cycle. Only hazard
        quads keep arrival order.
      - The slice's hit latency assertions (an on-time quad reaches WRITE four
-       cycles after SELECT and the result port one cycle later) in every
-       run, including ``test=miss`` and ``test=peak`` (planned)
+       cycles after SELECT and the result port one cycle later), the
+       testbench's latency check at the pins in ``balanced``, ``quarter``,
+       ``full`` and ``hazard``, and ``test=miss`` (a fill under an unbroken
+       stream of hits)
    * - O5
      - Beats mapping to slices {0,0,0,1,2,3,4,5}, {6,6,6,1,2,3,4,5},
        {7,7,7,1,2,3,4,5} offer one quad per slice per clock but leave at 5.3
@@ -106,9 +135,9 @@ planned has not run yet. Testbench runs are named as ``test=<name>``.
        the rasterizer's interleave avoids. The rate loss is specified. The
        top's first synthesis then exceeded its cell limit, and the two-beat
        window gave way to one beat and a two-entry queue per slice, which
-       brings these beats to 2.7 per clock.
-     - ``test=balanced`` for the figure, ``test=uneven`` reported beside it
-       (planned)
+       brings these beats to 8/3 per clock.
+     - ``test=balanced``: 8,000 quads per 1,000 clocks. ``test=uneven``:
+       2,670 for these beats and 1,000 for tile-ordered beats
    * - B1
      - Eleven SRAMs in one column along the pin edge are 353 um long, so the
        slice would be about 35 x 353 um. Sizing before scan mapping would
@@ -117,8 +146,10 @@ planned has not run yet. Testbench runs are named as ``test=<name>``.
      - Three SRAM columns on the far edge with pins toward the spine, a core
        of about 13,000 um2 (about 98 x 133 um), sized from the scan-mapped
        netlist plus placement, clock tree and hold growth.
-     - First slice floorplan and placement, utilization and macro checks in
-       CI (planned)
+     - The slice's first whole sign-off run (run record Slice sign-off,
+       first whole run): routed to GDS on a 16,763 um2 die with no DRC
+       markers beyond a stock block's. The floorplan check in CI holds the
+       placed slice to the floorplan targets
    * - B2
      - The busiest spine section carries about 2,300 wires against 770
        vertical tracks in 12 um, and M7 over a slice cannot reach the spine
@@ -128,7 +159,9 @@ planned has not run yet. Testbench runs are named as ``test=<name>``.
        below, so the top uses M5 to M7 there. At 75% track use it needs
        31.5 um a side. The floorplan starts at 30 um, and the top's global
        route sets the width.
-     - The top's global route on the placed slice abstracts (planned)
+     - The top's global route on the placed slice abstracts, which found the
+       first crossbar's wiring far above this count (A2). A route of the row
+       buses is planned
    * - B3
      - With the clock entering at the north and the gates at the spine's
        midpoint, a north-edge port register sees about 590 ps of latency
@@ -138,7 +171,7 @@ planned has not run yet. Testbench runs are named as ``test=<name>``.
        are balanced within 5% of the period. The clock pin moved to the west
        edge at the middle channel.
      - Clock-tree stage of both levels, skew across the hierarchy and the
-       sign-off clock check (planned)
+       sign-off clock check (planned: the top's clock tree has not run)
    * - B4
      - Port registers, a two-beat queue, per-slice quad registers, top-side
        edge registers and a crossbar stage per pair come to about 16,100
@@ -148,15 +181,17 @@ planned has not run yet. Testbench runs are named as ``test=<name>``.
        link being the row stage. The top estimate is about 18,000 cells.
      - The top's first synthesis gave 63,000 cells. A clock gate per register
        bank, a one-beat distributor with per-slice queues, and memory links
-       straight into the port queues brought it to about 29,600 against the
-       limit of 30,000.
+       straight into the port queues brought it to about 29,600. The top of
+       commit 40f469d, with the row buses and row registers, gives 43,743
+       against the limit of 30,000, which is not met
    * - B5
      - One dirty miss per 32 quads per slice needs 2.25 request beats per
        clock against the two ports' 2.0, so the peak workload could not run.
      - Medium
      - Seven in eight victims dirty, giving 2.0 request and 2.0 response
        beats per clock. The testbench reports the rate reached.
-     - ``test=peak`` (planned)
+     - ``test=peak``: 7,100 quads per 1,000 clocks, with 1.772 request and
+       1.782 response beats per clock (commit 79ae2f0)
    * - R1
      - A ring reset alone, or a second write during the handshake, changes
        the configuration data while the core may be sampling it, so the
@@ -165,17 +200,20 @@ planned has not run yet. Testbench runs are named as ``test=<name>``.
      - A holding register with no reset, loaded only while request and
        acknowledge are both low, and a pending flag that starts another copy
        after the first.
-     - ``test=ring_reset``, ``test=config`` (planned)
+     - ``test=ring_reset`` (a reset during a copy), ``test=config`` (a second
+       write during a copy)
    * - R2
      - Port 0 enters from the north and port 1 from the south, so two beats
        for one slice granted in different cycles reach it in the same cycle
        after different row delays, and one is lost.
      - High
      - The crossbar first booked each response's arrival cycle at its
-       slice. It now has no row stages, so both ports reach every slice in
-       the same cycle, and it never lets both ports send to one row (whose
-       two slices share response wires) in the same cycle.
-     - ``test=two_ports`` (planned)
+       slice. Each port's responses now travel on a bus of their own, with a
+       stage in every row, and leave at their slice's row, which takes one
+       beat a cycle for the slice and picks one port when both have a beat
+       for it.
+     - ``test=miss`` (both ports answering one slice), and the row's
+       assertion that it never delivers from both ports to one slice
    * - R3
      - A flush arrives over the ring while the top's clock is gated. The
        slice's writebacks go into a crossbar that is not clocked and the
@@ -184,7 +222,8 @@ planned has not run yet. Testbench runs are named as ``test=<name>``.
      - Every slice's ``busy`` and synchronized ``ring_wake`` also wake the
        top's gate, and ``busy`` stays high until the flush's last writeback
        has left the slice.
-     - ``test=idle`` with a flush from idle (planned)
+     - ``test=idle`` (a flush from idle, and a beat taken within six cycles
+       when presented from idle)
    * - R4
      - A probe misses and picks way W as victim. The next probe, one cycle
        later, is for the victim tile and hits W, whose tag is still valid,
@@ -192,8 +231,10 @@ planned has not run yet. Testbench runs are named as ``test=<name>``.
      - High
      - Each probe compares its hit way with the victim way chosen by the
        probe one cycle ahead and counts a match as a miss.
-     - ``test=miss``, the slice pipeline model, and the tag store's
-       assertion that no probe hits a way being filled (planned)
+     - ``test=miss`` (victim and replacement probed back to back), the tag
+       store's assertion that no probe hits a way being filled, and the
+       slice pipeline model, whose runs without either half of the
+       comparison fail
    * - R5
      - The pending bitmap cleared only when a group emptied, so in a long
        stream to one tile every quad touching a pixel of a completed quad
@@ -201,14 +242,113 @@ planned has not run yet. Testbench runs are named as ``test=<name>``.
      - Medium
      - Each reorder buffer entry keeps an owner mask. A completing quad clears
        only the pixels it still owns.
-     - ``test=hazard`` with the hit latency assertions (planned)
+     - ``test=hazard`` (a stream over one tile with the latency check), and
+       the slice pipeline model, whose run with the plan's bitmap rule fails
 
 The budget review also worked through these cases and found that they close,
 on estimates: slice pins (864 at every second M4 track need 83 um of the
 133 um edge), SRAM read timing in READ and DATA (about 450 of 888 ps on the
 typical-only SRAM view), the root-gate enable path (about 120 ps of slack),
 the slice's hit latency and throughput, the IR split, and about 290 cells per
-tile group, so that 12 to 24 groups move about 3,500 cells. Whether the
-quarter-rate power limit holds could not be shown by arithmetic. It holds if
-the part of full-load power that does not scale with load stays at or below
-26.7%, which ``test=quarter`` and ``test=full`` will measure.
+tile group. Two of these have since been measured. A tile group costs 550 to
+700 cells in synthesis, and twelve groups were chosen (specification, section
+Size and group count). Whether the quarter-rate power limit holds could not be
+shown by arithmetic. It holds if the part of full-load power that does not
+scale with load stays at or below 26.7%. Measured on the final slice netlist
+in the ``quarter`` and ``full`` runs, before commits 1063f4f and 095e1e9
+changed its clock gates, quarter-rate power is 54.8% of full, a failure
+recorded in the run record The project's own checks.
+
+
+Review of the architecture changes
+----------------------------------
+
+The changes made during the RTL work (the one-beat distributor with per-slice
+queues, per-group bitmaps with owner masks in place of a compare against the
+reorder buffer's entries, writeback bursts collected in the slice, and the
+crossbar's request links) were reviewed by a reviewer who had no part in them
+and was given only the requirements, the plan and a description of the
+changes. Nothing was run for this review, and its figures are estimates from
+arithmetic. The crossbar's row buses, which fix A2 to A5 (specification,
+section L2 crossbar), came after it and have not been reviewed in turn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A1
+     - A quad moved into the queue of a slice whose clock is gated could be
+       popped at an edge that the slice does not see, and be lost.
+     - High
+     - None needed. The distributor takes a queue head only when that
+       slice's clock runs at the edge and its reset has ended.
+     - The distributor's assertion that no quad is taken by a stopped
+       slice, and ``test=idle`` (wake from idle)
+   * - A2
+     - With every slice's request link running to both edges, the busiest
+       spine section carries about 4,550 wires against 2,958 tracks at full
+       use.
+     - High
+     - One request bus and one response bus per port along the spine,
+       registered once in every floorplan row, which each row's slices join.
+     - The top's global route of the first crossbar: 4,422 nets against
+       2,791 free tracks beside row 1 (158%). A route of the row buses is
+       planned
+   * - A3
+     - With the slice's ready registered, a slice granted again inside a
+       burst could give beat 0 twice, or the port could lose a cycle in
+       every burst.
+     - High
+     - A burst gets exactly eight reserved slots in a row. The slice offers
+       its first beat only with all eight inside it and sends them on
+       consecutive cycles, a beat enters a slot only on that slot's own
+       grant, and the slice is granted again only after its row reports the
+       eighth beat.
+     - The row's assertions that every transfer enters one slot and that no
+       reserved slot of an open burst passes empty, and the assertion at the
+       pins that every burst arrives whole, in all twelve runs
+   * - A4
+     - If two ports never send to one row in the same cycle, two fills for
+       slices of one row halve each port's rate while they overlap.
+     - Medium
+     - Each slice has response wires of its own, so only two fills for one
+       slice share its cycles, and its row alternates between the ports.
+     - ``test=miss`` (both ports answering one slice), and ``test=peak``:
+       1.782 response beats per clock (commit 79ae2f0), where the row rule
+       had lost 29% of the response cycles (commit 2ee2341)
+   * - A5
+     - One arbiter for the whole die in one cycle cannot meet the clock.
+     - High
+     - Each port's slot generator grants one slot a cycle from registered
+       reports, the request bus crosses one row pitch a cycle, and
+       ``l2_req_ready`` reaches only the queue beside the pins.
+     - Placement of the first crossbar: setup WNS -924 ps, on a port's
+       request queue. Timing of the row buses at placement is planned
+   * - A6
+     - Owner masks on one edge: a takeover and a write, or a takeover and a
+       completion, of the same pixels in one cycle.
+     - High
+     - None needed. The takeover happens when the newer quad's entry is
+       written, a completion in that cycle clears none of the pixels taken
+       over, and a set wins over a clear in the bitmap.
+     - ``test=hazard`` (one quad position back to back, within a beat and
+       at random), the assertion that a closing group's bitmap is empty, and
+       the slice pipeline model's owner-mask invariants. The model takes
+       over pixels in GROUP, a cycle earlier than the RTL, and no cover
+       point shows that the runs reach a completion on the edge of a
+       takeover
+   * - A7
+     - Hazards tested against the reorder buffer's entries instead of a
+       bitmap. No failing case was found, but the requirements name a
+       pending-coverage bitmap of 64 bits per group.
+     - Low
+     - The per-group bitmaps were restored, with owner masks in the reorder
+       buffer, which added about 5,300 cells (commit e8593db). Clock gates
+       fitted to each field's own load condition and twelve groups instead
+       of sixteen then brought the slice to 26,017.
+     - As A6

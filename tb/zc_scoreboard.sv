@@ -35,7 +35,7 @@ package zc_scoreboard;
 
     // latency of hits, from acceptance at the quad port to the result transfer
     bit              latency_on;
-    int unsigned     latency_limit;
+    int unsigned     latency_limit[NUM_SLICES];
     int unsigned     max_latency;
     longint unsigned latency_count;
 
@@ -77,7 +77,9 @@ package zc_scoreboard;
       reads = 0;
       writebacks = 0;
       latency_on = 1'b0;
-      latency_limit = 0;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        latency_limit[s] = 0;
+      end
       max_latency = 0;
       latency_count = 0;
       first_fetch_on = 1'b0;
@@ -163,9 +165,9 @@ package zc_scoreboard;
         if (latency > max_latency) begin
           max_latency = latency;
         end
-        if (latency > latency_limit) begin
+        if (latency > latency_limit[slice]) begin
           fail($sformatf("slice %0d tag %0d tile %07h: hit latency %0d cycles, limit %0d",
-                         slice, tag, addr, latency, latency_limit));
+                         slice, tag, addr, latency, latency_limit[slice]));
         end
       end
       model.tile(addr).seen(owed[slice][tag].ordinal);

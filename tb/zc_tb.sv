@@ -20,9 +20,10 @@ module zc_tb;
   localparam int STATUS_BUSY = 4;
 
   // Top stages around a slice on the hit path: quad port register, distributor queue and
-  // row register before the slice's quad link, result row stage and result port register
-  // after it.
+  // row register before the slice's quad link, result row and pin stages after it. Row 0
+  // (slices 0 and 1) has no row register of its own, its queue head stands in for it.
   localparam int TOP_STAGES = 5;
+  localparam int TOP_STAGES_ROW0 = 4;
   localparam int SLICE_HIT_CYCLES = 9;
 
   // outputs must be idle this many edges after a reset pin falls
@@ -550,7 +551,9 @@ module zc_tb;
 
   task automatic hit_latency_on();
     sb.latency_on = 1'b1;
-    sb.latency_limit = SLICE_HIT_CYCLES + TOP_STAGES;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      sb.latency_limit[s] = SLICE_HIT_CYCLES + (s < 2 ? TOP_STAGES_ROW0 : TOP_STAGES);
+    end
   endtask
 
   // core reset alone, held across the given number of cycles

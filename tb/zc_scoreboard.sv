@@ -54,6 +54,7 @@ package zc_scoreboard;
     // last older quad on each of its pixels, which must have returned first.
     longint unsigned last_on_pixel[logic [TILE_ADDR_W+5:0]];
     bit              in_flight[longint unsigned];
+    logic [10:0]     in_flight_quad[longint unsigned];
     longint unsigned arrival;
 
     // owner slice of each tile address that a quad reached
@@ -130,6 +131,7 @@ package zc_scoreboard;
         end
       end
       in_flight[arrival] = 1'b1;
+      in_flight_quad[arrival] = {outcome.slice, quad.tag};
       outstanding[outcome.slice]++;
       outstanding_total++;
       owner[outcome.addr] = outcome.slice;
@@ -153,12 +155,15 @@ package zc_scoreboard;
       end
       for (int i = 0; i < 4; i++) begin
         if (in_flight.exists(owed[slice][tag].older[i])) begin
-          fail($sformatf("slice %0d tag %0d tile %07h left before an older quad on the same pixel",
-                         slice, tag, addr));
+          logic [10:0] older;
+          older = in_flight_quad[owed[slice][tag].older[i]];
+          fail($sformatf("slice %0d tag %0d tile %07h (accepted at cycle %0d) left before tag %0d (accepted at cycle %0d), an older quad on the same pixel",
+                         slice, tag, addr, owed[slice][tag].accepted, older[7:0], owed[older[10:8]][older[7:0]].accepted));
           break;
         end
       end
       in_flight.delete(owed[slice][tag].arrival);
+      in_flight_quad.delete(owed[slice][tag].arrival);
       latency = int'(cycle - owed[slice][tag].accepted);
       if (latency_on && owed[slice][tag].timed) begin
         latency_count++;
@@ -187,6 +192,7 @@ package zc_scoreboard;
     // a core reset discards every quad in the block
     function void drop_owed();
       in_flight.delete();
+      in_flight_quad.delete();
       for (int s = 0; s < NUM_SLICES; s++) begin
         outstanding[s] = 0;
         for (int t = 0; t < (1 << TAG_W); t++) begin

@@ -123,16 +123,14 @@ module zs_group
     end
   end
 
-  // pixels of this quad and of the completing quad
+  // Pixels of this quad and of the completing quad. These are shifts rather than writes
+  // to a variable part-select, which a netlist written back as Verilog turns into a
+  // select at a negative offset that the simulator reads from bit 0.
   logic [63:0] set_bits;
   logic [63:0] clear_bits;
 
-  always_comb begin
-    set_bits = '0;
-    clear_bits = '0;
-    set_bits[addr_index*4 +: 4] = addr_coverage;
-    clear_bits[complete_index*4 +: 4] = complete_owned;
-  end
+  assign set_bits = 64'(addr_coverage) << {addr_index, 2'b00};
+  assign clear_bits = 64'(complete_owned) << {complete_index, 2'b00};
 
   // entries
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_entry

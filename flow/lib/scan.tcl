@@ -23,17 +23,27 @@ proc scan_port_net {name} {
   return $net
 }
 
+# Flops with an asynchronous clear, used only by the reset synchronizers. They
+# have no scan twin, stay as they are and join no chain.
+set scan_async_flops {DFFASRHQNx1_ASAP7_75t_L}
+
 # Replace every flop that has a scan twin, in place and under its own name.
-# Flops without a twin are an error: synthesis must not use them.
+# Other flops are an error, since synthesis must not use them, but for the
+# asynchronous ones, which are listed in scan_kept.
 proc scan_swap_flops {enable_port} {
-  global scan_twins
+  global scan_twins scan_async_flops scan_kept
   set block [ord::get_db_block]
   set db [ord::get_db]
   set enable [scan_port_net $enable_port]
   set swapped 0
+  set scan_kept {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
+    if {$name in $scan_async_flops} {
+      lappend scan_kept [$inst getName]
+      continue
+    }
     if {![dict exists $scan_twins $name]} {
       if {[string match *DFF* $name] || [string match SDF* $name]} {
         error "scan: flop [$inst getName] ($name) has no scan twin"

@@ -3,8 +3,10 @@
 SIGNOFF_JOBS ?= 2
 SIGNOFF_WORK := build/signoff-work
 
-# checks that every landing runs on the RTL and the testbench
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+# Checks that every landing runs on the RTL and the testbench. The slice's
+# mutants check alone took 22.5 minutes at two jobs (--only mutants -j 2), most of
+# it in the mutants' bench runs, and the top's takes longer.
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 
 # placed slice from the CI flow, and the top's early input
 SLICE_PLACED_DEF ?= build/zc_slice/3_place.def

@@ -148,7 +148,7 @@ module zc_l2_port
     if (trace && rsp_valid && !rsp_ready) begin
       $display("%0.3f ns L2 port %0d response beat %0d id %0d waits for l2_rsp_ready", $realtime, PORT, rsp_beat, rsp_id);
     end
-    if (req_valid === 1'b1 && ready && rst_n) begin
+    if (req_valid === 1'b1 && ready && !in_reset) begin
       req_beats++;
       if (trace) begin
         $display("%0.3f ns L2 port %0d %s tile %07h id %0d", $realtime, PORT, req_write ? "write" : "read", req_addr, req_id);

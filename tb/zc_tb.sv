@@ -123,7 +123,18 @@ module zc_tb;
     .scan_out      (scan_out)
   );
 
-  assign core_in_reset = !rst_n;
+  // The ports are judged only once the core reset has been applied, because a gate-level
+  // run starts every flop and the clock at random values and can show a clock edge at
+  // time zero, before the reset pin falls.
+  logic core_reset_seen;
+
+  initial core_reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    core_reset_seen = 1'b1;
+  end
+
+  assign core_in_reset = !rst_n || !core_reset_seen;
 
   zc_quad_driver u_quads (
     .clk           (clk),

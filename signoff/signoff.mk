@@ -4,9 +4,12 @@ SIGNOFF_JOBS ?= 2
 SIGNOFF_WORK := build/signoff-work
 
 # Checks that every landing runs on the RTL and the testbench. The slice's
-# mutants check alone took 22.5 minutes at two jobs (--only mutants -j 2), most of
-# it in the mutants' bench runs, and the top's takes longer.
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+# mutants check took 22.5 minutes at two jobs (--only mutants -j 2), most of
+# it in the mutants' bench runs, so CI runs it at six. The top's draw, which
+# also covers the slice's units, ran past 40 minutes at two jobs, so it runs
+# in make signoff and not in CI.
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_SLICE_CHECKS ?= $(SIGNOFF_CI_CHECKS),mutants
 
 # placed slice from the CI flow, and the top's early input
 SLICE_PLACED_DEF ?= build/zc_slice/3_place.def
@@ -44,7 +47,7 @@ signoff-rtl-top: | $(SIGNOFF_WORK)
 	signoff run signoff/zc_top.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WORK)/zc_top.rtl
 
 signoff-rtl-slice: | $(SIGNOFF_WORK)
-	signoff run signoff/zc_slice.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WORK)/zc_slice.rtl
+	signoff run signoff/zc_slice.toml --only $(SIGNOFF_CI_SLICE_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WORK)/zc_slice.rtl
 
 signoff-early-slice: | $(SIGNOFF_WORK)
 	test -f $(SLICE_PLACED_DEF)

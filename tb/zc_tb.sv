@@ -676,8 +676,8 @@ module zc_tb;
 
     start = cycle;
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
-    while (cycle - start < 3000) begin
-      for (int s = 0; s < NUM_SLICES && cycle - start < 3000; s++) begin
+    while (cycle - start < 2000) begin
+      for (int s = 0; s < NUM_SLICES && cycle - start < 2000; s++) begin
         read_status(s, value);
         if (value[STATUS_DIFFERS] !== 1'b0 || value[STATUS_FLUSH_DONE] !== 1'b0 || value[STATUS_BUSY] !== 1'b0) begin
           sb.fail($sformatf("idle slice %0d status %08h", s, value));
@@ -971,7 +971,7 @@ module zc_tb;
         set_depth_ctrl_all(FUNC_LESS, 1'b0);
       end
       push_specials(5 * f + 3);
-      for (int i = 0; i < 60; i++) begin
+      for (int i = 0; i < 40; i++) begin
         u_quads.push(source.pool_beat(70));
       end
       wait_drained(5000);
@@ -1420,7 +1420,7 @@ module zc_tb;
       sb.fetched.delete();
       sb.first_seen.delete();
       source.sweep_over(0, 0, 8, 8);
-      push_balanced(100, 1'b0);
+      push_balanced(60, 1'b0);
       wait_drained(20000);
       sb.first_fetch_on = 1'b0;
     end

@@ -259,7 +259,7 @@ module zc_tb;
         sb.fail($sformatf("l2_rsp_ready is %b while the core domain is in reset", l2_rsp_ready));
       end
     end
-    if (sb != null && rst_n && (^{quad_ready, l2_rsp_ready}) === 1'bx) begin
+    if (sb != null && !core_in_reset && (^{quad_ready, l2_rsp_ready}) === 1'bx) begin
       sb.fail($sformatf("quad_ready %b or l2_rsp_ready %b is unknown", quad_ready, l2_rsp_ready));
     end
     if (sb != null && bist_running) begin

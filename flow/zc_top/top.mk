@@ -29,6 +29,7 @@ $(TOP_BUILD)/synth.inputs: FORCE
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
 	$(TOP_PIN) env SYNTH_TOP=zc_top SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=zc_slice SYNTH_SDC=$(TOP_SDC) \
+	  SYNTH_ASYNC_CELL=DFFASRHQNx1_ASAP7_75t_L SYNTH_ASYNC_OWNERS="u_rst_sync u_ring_rst_sync" \
 	  SYNTH_OUT=$(TOP_BUILD) $(SYNTH_CMD) > $(TOP_BUILD)/synth.log 2>&1
 
 # Floorplan, pins, power grid and the registers placed by their pins

@@ -23,8 +23,8 @@ module zc_distributor
 
   // quads may be taken: global enable on, no BIST
   input  logic                             accept_enable,
-  // the top's clock runs at the next edge
-  input  logic                             top_enable_next,
+  // the top's clock runs at the next edge, from flops
+  input  logic                             top_stays_on,
 
   // slice links
   output logic [NUM_SLICES-1:0]            slice_valid,
@@ -208,26 +208,10 @@ module zc_distributor
   // pins are checked for two quads of one slice only, and every queue must have room,
   // which keeps the path from the pins short. Ready also falls before the top's clock
   // gate closes, so no beat is offered to a stopped clock.
-  logic [LANES-1:0][2:0] pin_owner;
-  logic                  pins_spread;
-  logic                  all_room;
-  logic                  rest_movable;
-  logic                  ready_next;
-
-  // two or more bits set, as a tree of (any, two) pairs
-  function automatic logic two_or_more(input logic [LANES-1:0] bits);
-    logic [LANES-1:0] any;
-    logic [LANES-1:0] two;
-    any = bits;
-    two = '0;
-    for (int width = LANES; width > 1; width = width / 2) begin
-      for (int i = 0; i < width / 2; i++) begin
-        two[i] = two[2*i] || two[2*i+1] || (any[2*i] && any[2*i+1]);
-        any[i] = any[2*i] || any[2*i+1];
-      end
-    end
-    return two[0];
-  endfunction
+  logic pins_spread;
+  logic all_room;
+  logic rest_movable;
+  logic ready_next;
 
   // number of bits set, saturating at 3, as a tree
   function automatic logic [1:0] lanes_up_to_three(input logic [LANES-1:0] bits);
@@ -243,21 +227,33 @@ module zc_distributor
     return sum[0];
   endfunction
 
-  logic [NUM_SLICES-1:0][LANES-1:0] pin_lanes;
+  // Two valid lanes of one owner, tested pair by pair: each owner bit is the parity of
+  // two pin bits, so a pair differs where a four-bit parity is set, and the OR over the
+  // 28 pairs stays shallow. This is the path from the quad pins.
+  logic [LANES-1:0][5:0] owner_bits;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      pin_owner[l] = owner(quad_x[l*COORD_W+2 +: 3], quad_y[l*COORD_W+2 +: 3]);
-      for (int s = 0; s < NUM_SLICES; s++) begin
-        pin_lanes[s][l] = quad_valid[l] && (pin_owner[l] == 3'(s));
-      end
+      owner_bits[l] = {quad_x[l*COORD_W+2 +: 3], quad_y[l*COORD_W+2 +: 3]};
     end
     pins_spread = 1'b1;
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      if (two_or_more(pin_lanes[s])) begin
-        pins_spread = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      for (int j = i + 1; j < LANES; j++) begin
+        logic [5:0] a;
+        logic [5:0] b;
+        logic       same;
+        a = owner_bits[i];
+        b = owner_bits[j];
+        // bits: {x4 x3 x2 y4 y3 y2}; owner = {y2 ^ x4, x3 ^ y4, x2 ^ y3}
+        same = !(a[0] ^ a[5] ^ b[0] ^ b[5]) && !(a[4] ^ a[2] ^ b[4] ^ b[2]) && !(a[3] ^ a[1] ^ b[3] ^ b[1]);
+        if (quad_valid[i] && quad_valid[j] && same) begin
+          pins_spread = 1'b0;
+        end
       end
     end
+  end
+
+  always_comb begin
     // Quads left after this edge: those owned by the slice, less the one it takes now.
     // Counting the owned lanes before the move keeps the path short.
     all_room = 1'b1;
@@ -282,8 +278,10 @@ module zc_distributor
     end
   end
 
-  assign ready_next = accept_enable && top_enable_next
-                   && (capture ? (pins_spread && all_room) : rest_movable);
+  // With ready high the port register empties at this edge, so a cycle without a beat
+  // needs only the rooms, and the valid pins stay off the select.
+  assign ready_next = accept_enable && top_stays_on
+                   && (ready_internal ? (pins_spread && all_room) : rest_movable);
 
   // quad_ready drives only its pin; a copy serves the logic
   always_ff @(posedge clk) begin

@@ -11,7 +11,6 @@ module zc_l2_xbar
   input  logic                                   clk,
   input  logic                                   rst,
   input  logic                                   test_mode,
-  input  logic                                   top_enable_next,
   // the top's clock runs at the next edge, from a flop
   input  logic                                   top_stays_on,
   input  logic                                   bist_running,
@@ -149,7 +148,6 @@ module zc_l2_xbar
       .slot_up             (slot_up),
       .slot_valid          (slot_valid[r]),
       .slot                (slot[r]),
-      .request_hold        (request_hold),
       .request_hold_next   (request_hold_next),
       .beat_up_moving      (beat_up_moving),
       .beat_up             (beat_up),
@@ -212,14 +210,14 @@ module zc_l2_xbar
     end
 
     zc_xbar_slots u_slots (
-      .clk    (clk),
-      .rst    (rst),
-      .hold   (request_hold[p]),
-      .enable (!bist_running),
-      .report (report),
-      .grant  (generated[p]),
-      .claims (slots_claims[p]),
-      .busy   (slots_busy[p])
+      .clk       (clk),
+      .rst       (rst),
+      .hold_next (request_hold_next[p]),
+      .enable    (!bist_running),
+      .report    (report),
+      .grant     (generated[p]),
+      .claims    (slots_claims[p]),
+      .busy      (slots_busy[p])
     );
 
     // port queue; its head drives the pins
@@ -326,14 +324,15 @@ module zc_l2_xbar
       .count     (count)
     );
 
-    // l2_rsp_ready drives only its pin; a copy serves the logic
+    // l2_rsp_ready drives only its pin; a copy serves the logic. Responses come only to
+    // slices with fills outstanding, which keep the top busy.
     always_ff @(posedge clk) begin
       if (rst) begin
         l2_rsp_ready[p] <= 1'b0;
         ready <= 1'b0;
       end else begin
-        l2_rsp_ready[p] <= top_enable_next && (count_next != 2'd2);
-        ready <= top_enable_next && (count_next != 2'd2);
+        l2_rsp_ready[p] <= top_stays_on && (count_next != 2'd2);
+        ready <= top_stays_on && (count_next != 2'd2);
       end
     end
   end

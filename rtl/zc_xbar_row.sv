@@ -19,14 +19,13 @@ module zc_xbar_row
   input  logic                          top_stays_on,
 
   // request buses: the grant and slot from the row upstream, this row's own, and the
-  // port's hold now and at the next edge
+  // port's hold at the next edge
   input  logic [1:0][5:0]               grant_up,
   output logic [1:0][5:0]               grant_here,
   input  logic [1:0]                    slot_up_valid,
   input  logic [1:0][289:0]             slot_up,
   output logic [1:0]                    slot_valid,
   output logic [1:0][289:0]             slot,
-  input  logic [1:0]                    request_hold,
   input  logic [1:0]                    request_hold_next,
 
   // response buses: the beat upstream and whether it comes on at this edge, this row's
@@ -108,6 +107,18 @@ module zc_xbar_row
   end
 
   // ================================================================ requests
+
+  // Each row keeps its own copy of the port's hold, so the wire from the port's queue
+  // ends at a flop here and not in the row's logic.
+  logic [PORTS-1:0] request_hold;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_hold <= '0;
+    end else begin
+      request_hold <= request_hold_next;
+    end
+  end
 
   grant_t [PORTS-1:0]       current;
   grant_t [PORTS-1:0]       upstream;
@@ -281,14 +292,14 @@ module zc_xbar_row
   response_t [PORTS-1:0]      held;
   logic [PORTS-1:0][1:0]      deliver;
   logic [PORTS-1:0]           delivering;
-  response_t [PORTS-1:0]      coming_beat;
-  logic [PORTS-1:0]           coming_valid;
-  logic [PORTS-1:0]           coming_here;
   logic [1:0][CREDIT_W-1:0]   credit;
   logic [1:0][CREDIT_W-1:0]   credit_next;
   logic [1:0]                 credit_return;
   logic [1:0]                 favour_south;
-  logic [PORTS-1:0][1:0]      want;
+  logic [PORTS-1:0]           here_move;
+  logic [PORTS-1:0]           here_stay;
+  logic [PORTS-1:0][1:0]      want_move;
+  logic [PORTS-1:0][1:0]      want_stay;
   logic [PORTS-1:0][1:0]      deliver_next;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_response
@@ -326,59 +337,79 @@ module zc_xbar_row
 
     assign beat_moving[p] = beat_valid[p] && !delivering[p];
 
-    // the beat that stands here at the next edge
-    assign coming_valid[p] = advance ? beat_up_moving[p] : (beat_valid[p] && !delivering[p]);
-    assign coming_beat[p] = advance ? response_t'(beat_up[p]) : held[p];
-    assign coming_here[p] = coming_valid[p] && ((int'(coming_beat[p].slice) / 2 == ROW) || response_end(p));
+    // The beat that stands here at the next edge, both if the bus moves and if it holds.
+    // The freeze comes from every row, so it only picks between the two at the end.
+    logic [2:0] up_slice;
+
+    assign up_slice = beat_up[p][$bits(response_t)-1 -: 3];
+    assign here_move[p] = beat_up_moving[p] && ((int'(up_slice) / 2 == ROW) || response_end(p));
+    assign here_stay[p] = beat_valid[p] && !delivering[p] && ((int'(held[p].slice) / 2 == ROW) || response_end(p));
 
     for (genvar x = 0; x < 2; x++) begin : g_want
-      assign want[p][x] = coming_here[p] && (coming_beat[p].slice[0] == 1'(x));
+      assign want_move[p][x] = here_move[p] && (up_slice[0] == 1'(x));
+      assign want_stay[p][x] = here_stay[p] && (held[p].slice[0] == 1'(x));
     end
 
     assert property (@(posedge clk) disable iff (rst) (beat_valid[p] && response_end(p)) |-> (int'(held[p].slice) / 2 == ROW));
   end
 
-  // Credits and the choice between the ports, one cycle ahead. A beat leaves only when
-  // the top's clock runs at that edge, so that a beat the slice takes is gone here too.
+  // Credits and the choice between the ports, one cycle ahead, for each way the two
+  // buses may go. A beat leaves only when the top's clock runs at that edge, so that a
+  // beat the slice takes is gone here too.
+  logic [1:0] allowed;
+
   for (genvar x = 0; x < 2; x++) begin : g_credit
     logic [CREDIT_W-1:0] used;
 
     assign credit_return[x] = rsp_credit[x] && slice_was_on[x] && !slice_in_reset[x];
     assign used = CREDIT_W'(deliver[0][x] || deliver[1][x]);
     assign credit_next[x] = credit[x] - used + CREDIT_W'(credit_return[x]);
-
-    always_comb begin
-      logic allowed;
-      allowed = (credit_next[x] != '0) && top_stays_on && !slice_in_reset_next[x];
-      deliver_next[0][x] = allowed && want[0][x] && (!want[1][x] || !favour_south[x]);
-      deliver_next[1][x] = allowed && want[1][x] && (!want[0][x] || favour_south[x]);
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        credit[x] <= CREDIT_W'(FILL_CREDITS);
-        favour_south[x] <= 1'b0;
-      end else begin
-        credit[x] <= credit_next[x];
-        if (want[0][x] && want[1][x] && (credit_next[x] != '0)) begin
-          favour_south[x] <= !favour_south[x];
-        end
-      end
-    end
+    assign allowed[x] = (credit_next[x] != '0) && top_stays_on && !slice_in_reset_next[x];
 
     assert property (@(posedge clk) disable iff (rst) credit[x] <= CREDIT_W'(FILL_CREDITS));
     assert property (@(posedge clk) disable iff (rst) (deliver[0][x] || deliver[1][x]) |-> (credit[x] != '0));
   end
 
-  for (genvar p = 0; p < PORTS; p++) begin : g_wait
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        deliver[p] <= '0;
-        response_wait[p] <= 1'b0;
-      end else begin
-        deliver[p] <= deliver_next[p];
-        response_wait[p] <= coming_here[p] && (deliver_next[p] == '0);
+  logic [3:0][PORTS-1:0][1:0] deliver_case;
+  logic [3:0][PORTS-1:0]      wait_case;
+  logic [3:0][1:0]            flip_case;
+  logic [1:0]                 freeze_case;
+  logic [1:0]                 flip;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      logic [PORTS-1:0]      here;
+      logic [PORTS-1:0][1:0] wants;
+      for (int p = 0; p < PORTS; p++) begin
+        here[p] = c[p] ? here_stay[p] : here_move[p];
+        wants[p] = c[p] ? want_stay[p] : want_move[p];
       end
+      for (int x = 0; x < 2; x++) begin
+        deliver_case[c][0][x] = allowed[x] && wants[0][x] && (!wants[1][x] || !favour_south[x]);
+        deliver_case[c][1][x] = allowed[x] && wants[1][x] && (!wants[0][x] || favour_south[x]);
+        flip_case[c][x] = allowed[x] && wants[0][x] && wants[1][x];
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        wait_case[c][p] = here[p] && (deliver_case[c][p] == '0);
+      end
+    end
+  end
+
+  assign freeze_case = response_freeze;
+  assign deliver_next = deliver_case[freeze_case];
+  assign flip = flip_case[freeze_case];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      deliver <= '0;
+      response_wait <= '0;
+      credit <= {2{CREDIT_W'(FILL_CREDITS)}};
+      favour_south <= '0;
+    end else begin
+      deliver <= deliver_next;
+      response_wait <= wait_case[freeze_case];
+      credit <= credit_next;
+      favour_south <= favour_south ^ flip;
     end
   end
 
@@ -417,6 +448,7 @@ module zc_xbar_row
   end
 
   assign holding = (slot_valid != '0) || (beat_valid != '0) || current[0].valid || current[1].valid
-                || (lock_open != '0) || (deliver != '0);
+                || (lock_open != '0) || (deliver != '0)
+                || (credit[0] != CREDIT_W'(FILL_CREDITS)) || (credit[1] != CREDIT_W'(FILL_CREDITS));
 
 endmodule

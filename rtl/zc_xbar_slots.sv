@@ -10,8 +10,8 @@ module zc_xbar_slots
 (
   input  logic                        clk,
   input  logic                        rst,
-  // the bus holds at this edge
-  input  logic                        hold,
+  // the bus holds at the next edge
+  input  logic                        hold_next,
   input  logic                        enable,
 
   // per slice: head waiting for this port, head is a write, a plain grant passed, the
@@ -41,6 +41,17 @@ module zc_xbar_slots
       writing[s] = report[s][2];
       passed[s] = report[s][1];
       done[s] = report[s][0];
+    end
+  end
+
+  // the hold at this edge, from a flop of its own
+  logic hold;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= hold_next;
     end
   end
 

@@ -18,38 +18,9 @@ proc snap_up {value grid} { expr {ceil($value / $grid - 1e-6) * $grid} }
 # They go in before anything is placed, since they are wider. The reset
 # synchronizers' flops clear asynchronously and have no scan twin, so they
 # stay as they are; every other flop is swapped in place under its own name.
-set enable_net [scan_port_net $scan_enable]
-set swapped 0
-set kept {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match DFFASRHQN* $master]} {
-    lappend kept [$inst getName]
-    continue
-  }
-  if {![dict exists $scan_twins $master]} {
-    if {[string match *DFF* $master] || [string match SDF* $master]} {
-      error "floorplan: flop [$inst getName] ($master) has no scan twin"
-    }
-    continue
-  }
-  set name [$inst getName]
-  set nets [dict create]
-  foreach pin {D CLK QN} {
-    dict set nets $pin [[$inst findITerm $pin] getNet]
-  }
-  odb::dbInst_destroy $inst
-  set scan [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $scan_twins $master]] $name]
-  dict for {pin net} $nets {
-    if {$net ne "NULL"} {
-      [$scan findITerm $pin] connect $net
-    }
-  }
-  [$scan findITerm SE] connect $enable_net
-  incr swapped
-}
+set swapped [scan_swap_flops $scan_enable]
 set gate_enables [scan_connect_gate_enables $scan_enable]
-puts "floorplan: $swapped flops swapped for scan flops, [llength $kept] kept ([join $kept {, }]), $gate_enables clock-gate test enables joined"
+puts "floorplan: $swapped flops swapped for scan flops, [llength $scan_kept] kept ([join $scan_kept {, }]), $gate_enables clock-gate test enables joined"
 
 # Slices by index
 set slices [dict create]
@@ -151,10 +122,24 @@ proc edge_pins {names edge start end layers} {
   }
 }
 
+# A lane's valid and the six position bits that name its slice stand apart, with
+# every other lane's, around quad_ready: they feed the check, in the same cycle,
+# for two quads of one slice in a beat.
+proc quad_lane_owner {lane} {
+  concat "quad_valid\[$lane\]" [bits quad_x [expr {11 * $lane + 2}] 3] [bits quad_y [expr {11 * $lane + 2}] 3]
+}
+
 proc quad_lane {lane} {
-  concat "quad_valid\[$lane\]" [bits quad_x [expr {11 * $lane}] 11] [bits quad_y [expr {11 * $lane}] 11] \
-    [bits quad_depth [expr {128 * $lane}] 128] [bits quad_coverage [expr {4 * $lane}] 4] \
-    [bits quad_tag [expr {8 * $lane}] 8]
+  set owner [quad_lane_owner $lane]
+  set pins {}
+  foreach name [concat [bits quad_x [expr {11 * $lane}] 11] [bits quad_y [expr {11 * $lane}] 11] \
+      [bits quad_depth [expr {128 * $lane}] 128] [bits quad_coverage [expr {4 * $lane}] 4] \
+      [bits quad_tag [expr {8 * $lane}] 8]] {
+    if {$name ni $owner} {
+      lappend pins $name
+    }
+  }
+  return $pins
 }
 
 proc result_lane {lane} {
@@ -187,7 +172,13 @@ lappend north {*}[l2_request 0]
 foreach lane {0 1 2 3} {
   lappend north {*}[quad_lane $lane]
 }
+foreach lane {0 1 2 3} {
+  lappend north {*}[quad_lane_owner $lane]
+}
 lappend north quad_ready
+foreach lane {4 5 6 7} {
+  lappend north {*}[quad_lane_owner $lane]
+}
 foreach lane {4 5 6 7} {
   lappend north {*}[quad_lane $lane]
 }
@@ -347,6 +338,7 @@ proc put_near {inst x y} {
 }
 
 set pinned [dict create]
+set beside [dict create]
 
 # Port registers under their pins
 foreach term [$block getBTerms] {
@@ -372,16 +364,37 @@ dict for {index inst} $slices {
     if {[$iterm getSigType] ne "SIGNAL"} {
       continue
     }
-    set register [register_on [$iterm getNet] [expr {[$iterm isInputSignal] ? "out" : "in"}] 3]
+    set register [register_on [$iterm getNet] [expr {[$iterm isInputSignal] ? "out" : "in"}] $row_stage_depth]
     if {$register eq ""} {
       continue
     }
     lassign [$iterm getAvgXY] found pin_x pin_y
     put_near $register $x [flow_microns $pin_y]
     dict set pinned $register row
+    dict set beside $register $index
   }
 }
 set row_registers [expr {[dict size $pinned] - $port_registers}]
+
+# Each pattern must find its registers beside the slices of their own row, for
+# every row or slice that it names.
+foreach {pattern kind} $row_stage_patterns {
+  set owners [dict create]
+  dict for {register index} $beside {
+    if {![regexp $pattern [string map {\\ ""} [$register getName]] -> number]} {
+      continue
+    }
+    set owner [expr {$kind eq "row" ? $index / 2 : $index}]
+    if {$number != $owner} {
+      error "floorplan: [$register getName] stands beside slice $index, outside its own $kind"
+    }
+    dict incr owners $number
+  }
+  if {[dict size $owners] == 0} {
+    error "floorplan: no register of $pattern beside a slice"
+  }
+  puts "floorplan: $pattern, registers beside the slices of each $kind: $owners"
+}
 
 # Root clock gates, in a block of three by three at the spine's midpoint,
 # each with its enable register beside it

@@ -49,8 +49,25 @@ set pin_strip 1.0
 set tap_distance 25
 set macro_halo 1.0
 
-# Registers placed beside their pins stand this far inside the spine
+# Registers placed beside their pins stand this far inside the spine, and are
+# found at most this many gates from the slice pin. Two gates take the link
+# registers and the crossbar's ready, delivery and credit flops; the wide bus
+# stages behind the crossbar's row muxes stay free, since pinning them all
+# filled the spine and overflowed it by half as much again in global route.
 set row_stage_inset 1.5
+set row_stage_depth 2
+if {[info exists ::env(TOP_ROW_STAGE_DEPTH)]} {
+  set row_stage_depth $::env(TOP_ROW_STAGE_DEPTH)
+}
+
+# Row-stage registers by name, with what the number in the name counts: the
+# crossbar's stages of row r, and the quad and result row registers of slice
+# s. A register found beside a slice's pin must belong to that slice's row.
+set row_stage_patterns {
+  {^u_l2_xbar\.g_row\[(\d)\]\.} row
+  {^u_distributor\.g_queue\[(\d)\]\.g_far\.u_row\.} slice
+  {^u_results\.g_lane\[(\d)\]\.u_row\.} slice
+}
 
 # Placement: the whole die, and the spine between the first and last rows
 set place_density 0.60

@@ -39,7 +39,7 @@ Placed TNS             -1,771 ns       -79.7 ns
 Failing endpoints      5,683           1,225
 Placed hold WNS        -10.9 ps        -9.1 ps
 SLVT share             55.4%           14.5%
-Overflow (tracks)      1,844,959       1,236,058
+Overflow (tracks)      1,844,959       1,238,058
 Busiest section        row 1, 158%     row 1, 97%
 =====================  ==============  ==============
 

@@ -352,3 +352,15 @@ section L2 crossbar), came after it and have not been reviewed in turn.
        fitted to each field's own load condition and twelve groups instead
        of sixteen then brought the slice to 26,017.
      - As A6
+   * - A8
+     - Found in the rework itself, not by the reviewer. A writeback burst
+       takes exactly eight reserved slots on its port's request bus, so a
+       slice that paused between two beats of a burst would leave a
+       reserved slot empty and the L2 would see a short burst.
+     - Medium
+     - The interface makes it the slice's rule: a burst is offered only
+       once all eight beats are inside the slice, then on consecutive
+       cycles. The row-bus rework has not had a review of its own yet.
+     - The crossbar's assertions that every reserved slot of an open burst
+       is filled and that the L2 sees eight beats of one address and id,
+       in every run

@@ -18,3 +18,4 @@ band of M4-only routing along the spine-facing edge on the right.
    "zc_slice_signoff_1: SRAM straps, ``--only ir``, flow edf4dca", "GDS, IR only", "+27.8 (flow)", "0", "+10.1 (flow)", "none reported", "not run", "17,125 die"
    "zc_top_groute: first crossbar, RTL e8593db", "global route", "-924 (placed)", "-1,770,600", "-10.9 (placed)", "1,844,959", "not run", "164,891 die"
    "zc_top_groute: row buses, RTL f59f0db, flow d75e09a", "global route", "-263 (placed)", "-79,659", "-9.1 (placed)", "1,238,058", "not run", "184,329 die"
+   "zc_slice_signoff_2: second whole sign-off, flow a09e5ac", "GDS, sign-off FAIL (gatesim, mutants, record)", "+27.4", "0", "+9.2", "none reported", "0", "17,653 die"

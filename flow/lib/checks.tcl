@@ -1,4 +1,4 @@
-# Checks of a placed stage, for CI: run by laypnr on one mode's SDC
+# Checks of a placed stage, for CI: run in the layout tool on one mode's SDC
 #
 # Environment: FLOW_BUILD, FLOW_THREADS, FLOW_CHECK_STAGE (a saved stage),
 # FLOW_CHECK_SDC (the mode's constraints), FLOW_CHECK_ORIENT (the macros'

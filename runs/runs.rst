@@ -19,3 +19,4 @@ band of M4-only routing along the spine-facing edge on the right.
    "zc_top_groute: first crossbar, RTL e8593db", "global route", "-924 (placed)", "-1,770,600", "-10.9 (placed)", "1,844,959", "not run", "164,891 die"
    "zc_top_groute: row buses, RTL f59f0db, flow d75e09a", "global route", "-263 (placed)", "-79,659", "-9.1 (placed)", "1,238,058", "not run", "184,329 die"
    "zc_slice_signoff_2: second whole sign-off, flow a09e5ac", "GDS, sign-off FAIL (gatesim, mutants, record)", "+27.4", "0", "+9.2", "none reported", "0", "17,653 die"
+   "zc_slice_signoff_3: baseline with --record, flow a09e5ac", "GDS, sign-off FAIL (stale gatesim pending row; mutants open)", "+27.4", "0", "+9.2", "none reported", "0", "17,653 die"

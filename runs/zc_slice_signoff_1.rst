@@ -12,6 +12,8 @@ during the run, from a missing baseline and from the configuration.
 Failing checks
 --------------
 
+The run's check lines stand in ``zc_slice_signoff_1.txt`` beside this record.
+
 ==========  ==================================================================
 Check       Report line
 ==========  ==================================================================

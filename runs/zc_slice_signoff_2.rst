@@ -12,6 +12,8 @@ of them on the layout.
 Failing checks
 --------------
 
+The run's check lines stand in ``zc_slice_signoff_2.txt`` beside this record.
+
 ==========  ==================================================================
 Check       Report line
 ==========  ==================================================================

@@ -6,6 +6,7 @@ module zs_bist_collar
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   // functional port
   input  logic                   read_enable,
@@ -61,9 +62,21 @@ module zs_bist_collar
     end
   end
 
+  // The macro's clock pins are the largest loads of the clock tree, so the
+  // macro is clocked only in cycles that read or write it. Read data holds
+  // between reads either way.
+  logic sram_clk;
+
+  zc_clock_gate u_sram_gate (
+    .clk         (clk),
+    .enable      (sram_read_enable || sram_write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk)
+  );
+
   if (ADDR_W == 7) begin : g_depth_bank
     zc_sram_128x64 u_sram (
-      .clk          (clk),
+      .clk          (sram_clk),
       .read_enable  (sram_read_enable),
       .read_addr    (sram_read_addr),
       .read_data    (read_data),
@@ -74,7 +87,7 @@ module zs_bist_collar
     );
   end else begin : g_rob_payload
     zc_sram_64x64 u_sram (
-      .clk          (clk),
+      .clk          (sram_clk),
       .read_enable  (sram_read_enable),
       .read_addr    (sram_read_addr),
       .read_data    (read_data),

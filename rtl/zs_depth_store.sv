@@ -319,6 +319,7 @@ module zs_depth_store
     ) u_collar (
       .clk          (clk),
       .rst          (rst),
+      .scan_en      (scan_en),
       .read_enable  (bank_read_enable[b]),
       .read_addr    (bank_read_addr[b]),
       .read_data    (bank_read_data[b]),

@@ -308,6 +308,7 @@ module zs_rob
     ) u_collar (
       .clk          (clk),
       .rst          (rst),
+      .scan_en      (scan_en),
       .read_enable  (read_valid && !bist_active),
       .read_addr    (read_entry),
       .read_data    (payload_out[m]),

@@ -88,13 +88,25 @@ module zc_slice
   logic [7:0]             bank_fail;
   logic [2:0]             payload_fail;
   logic                   bist_enable;
+  logic                   bist_settle;
   logic                   bist_clk;
 
-  assign bist_enable = rst || bist_active || bist_active_q || bist_clear || bist_clear_q;
+  // The collars' comparators and fail flags share this clock. A flag can change
+  // in the cycle after the last read or clear, and the fail register here takes
+  // it a cycle later still, so the gate stays open for two cycles after BIST.
+  assign bist_enable = rst || bist_active || bist_active_q || bist_clear || bist_clear_q || bist_ended;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bist_settle <= 1'b0;
+    end else begin
+      bist_settle <= bist_enable;
+    end
+  end
 
   zc_clock_gate u_bist_gate (
     .clk         (clk),
-    .enable      (bist_enable),
+    .enable      (bist_enable || bist_settle),
     .test_enable (scan_en),
     .gated_clk   (bist_clk)
   );
@@ -113,8 +125,7 @@ module zc_slice
     end
   end
 
-  // the fail flags settle after the last read, so their register stays on the free clock
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     if (rst) begin
       bist_fail <= '0;
     end else begin
@@ -383,6 +394,7 @@ module zc_slice
     .complete_group   (write_group),
     .complete_index   (write_index),
     .complete_owned   (complete_owned),
+    .bist_clk         (bist_clk),
     .bist_active      (bist_active_q),
     .bist_write       (bist_write_q),
     .bist_read        (bist_read_q),
@@ -549,6 +561,7 @@ module zc_slice
     .write_dirty      (write_dirty),
     .write_tag        (write_tag),
     .write_pass       (write_pass),
+    .bist_clk         (bist_clk),
     .bist_active      (bist_active_q),
     .bist_write       (bist_write_q),
     .bist_read        (bist_read_q),
@@ -697,6 +710,7 @@ module zc_slice
   zs_ring_node u_ring_node (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .ring_clk         (ring_clk),
     .ring_rst         (ring_rst),
     .ring_in_valid    (ring_in_valid),

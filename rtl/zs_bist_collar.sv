@@ -18,6 +18,7 @@ module zs_bist_collar
   input  logic [63:0]            write_mask,
 
   // test port
+  input  logic                   bist_clk,
   input  logic                   bist_active,
   input  logic                   bist_write,
   input  logic                   bist_read,
@@ -102,7 +103,7 @@ module zs_bist_collar
   logic check;
   logic expected;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     if (rst) begin
       check <= 1'b0;
     end else begin
@@ -110,13 +111,13 @@ module zs_bist_collar
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     if (bist_read) begin
       expected <= bist_data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     if (rst || bist_clear) begin
       bist_fail <= 1'b0;
     end else if (check && (read_data != {64{expected}})) begin

@@ -55,6 +55,7 @@ module zs_depth_store
   output logic [COV_W-1:0]         write_pass,
 
   // memory BIST
+  input  logic                     bist_clk,
   input  logic                     bist_active,
   input  logic                     bist_write,
   input  logic                     bist_read,
@@ -327,6 +328,7 @@ module zs_depth_store
       .write_addr   (bank_write_addr[b]),
       .write_data   (bank_write_data[b]),
       .write_mask   (bank_write_mask[b]),
+      .bist_clk     (bist_clk),
       .bist_active  (bist_active),
       .bist_write   (bist_write),
       .bist_read    (bist_read),

@@ -18,6 +18,7 @@ module zs_ring_node
   // core side
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   output slice_cfg_t        cfg,
   output logic              cfg_hold,
   output logic              flush_start,
@@ -299,7 +300,6 @@ module zs_ring_node
       ack <= 1'b0;
       want <= 1'b1;
       refused <= 1'b0;
-      cfg <= CFG_DEFAULT;
     end else begin
       if (!req_sync) begin
         ack <= 1'b0;
@@ -309,10 +309,25 @@ module zs_ring_node
         ack <= 1'b1;
         want <= 1'b0;
         refused <= refuse;
-        if (!refuse) begin
-          cfg <= hold_cfg;
-        end
       end
+    end
+  end
+
+  // applied configuration, clocked only while a copy is offered
+  logic cfg_clk;
+
+  zc_clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (rst || request),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    if (rst) begin
+      cfg <= CFG_DEFAULT;
+    end else if (request && !hold_flush && !refuse && core_idle) begin
+      cfg <= hold_cfg;
     end
   end
 

@@ -61,6 +61,7 @@ module zs_rob
   output logic [COV_W-1:0]         complete_owned,
 
   // memory BIST
+  input  logic                     bist_clk,
   input  logic                     bist_active,
   input  logic                     bist_write,
   input  logic                     bist_read,
@@ -316,6 +317,7 @@ module zs_rob
       .write_addr   (free_entry),
       .write_data   (payload_in[m]),
       .write_mask   (payload_mask[m]),
+      .bist_clk     (bist_clk),
       .bist_active  (bist_active),
       .bist_write   (bist_write),
       .bist_read    (bist_read),

@@ -186,6 +186,7 @@ module zc_slice
   zs_ingress u_ingress (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .in_valid   (in_valid),
     .in_quad    (in_quad),
     .cfg        (cfg),

@@ -152,7 +152,7 @@ module zs_group
     assign probed = probe_done && probe_done_group[g];
     assign filled = fill_done && fill_done_group[g];
     // a wider enable than the update needs, so that it does not wait for the match of all groups
-    assign enable = rst || match[g] || (addr_valid && free_first[g]) || (valid[g] && empty[g]) || completing || probed || filled;
+    assign enable = rst || (addr_valid && (match[g] || free_first[g])) || (valid[g] && empty[g]) || completing || probed || filled;
 
     zc_clock_gate u_gate (
       .clk         (clk),

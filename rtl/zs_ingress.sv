@@ -4,6 +4,7 @@ module zs_ingress
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   in_valid,
   input  quad_t                  in_quad,
   input  slice_cfg_t             cfg,
@@ -91,13 +92,22 @@ module zs_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid && !stall) begin
-      addr_quad <= in_quad;
-      addr_key <= {tile_y[8:1], tile_x[8:2]};
-      addr_index <= {in_quad.y[1:0], in_quad.x[1:0]};
-      addr_tile <= tile_address;
-    end
+  // One gate for the whole stage; inferred gates would split it into many small
+  // ones, each a sink of the free clock tree.
+  logic addr_clk;
+
+  zc_clock_gate u_addr_gate (
+    .clk         (clk),
+    .enable      (in_valid && !stall),
+    .test_enable (scan_en),
+    .gated_clk   (addr_clk)
+  );
+
+  always_ff @(posedge addr_clk) begin
+    addr_quad <= in_quad;
+    addr_key <= {tile_y[8:1], tile_x[8:2]};
+    addr_index <= {in_quad.y[1:0], in_quad.x[1:0]};
+    addr_tile <= tile_address;
   end
 
 endmodule

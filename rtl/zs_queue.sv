@@ -35,11 +35,11 @@ module zs_queue #(
   assign to_buffer = push_valid && !(out_free && (buffered == '0));
   assign out_load = out_free && (from_buffer || push_valid);
 
-  // output register
+  // output register, clocked when it takes an entry or its entry leaves
   logic out_enable;
   logic out_clk;
 
-  assign out_enable = rst || out_free;
+  assign out_enable = rst || out_load || (out_valid && out_ready);
 
   zc_clock_gate u_out_gate (
     .clk         (clk),
@@ -51,7 +51,7 @@ module zs_queue #(
   always_ff @(posedge out_clk) begin
     if (rst) begin
       out_valid <= 1'b0;
-    end else if (out_free) begin
+    end else begin
       out_valid <= out_load;
     end
   end

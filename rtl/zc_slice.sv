@@ -330,6 +330,7 @@ module zc_slice
   // reorder buffer
   logic                      rob_available;
   logic                      rob_empty;
+  logic                      list_active;
   logic                      enqueue_valid;
   logic [5:0]                enqueue_entry;
   logic [GROUP_W-1:0]        enqueue_group;
@@ -374,6 +375,7 @@ module zc_slice
     .write_group      (rob_group),
     .write_index      (rob_index),
     .write_coverage   (rob_coverage),
+    .list_active      (list_active),
     .enqueue_valid    (enqueue_valid),
     .enqueue_entry    (enqueue_entry),
     .enqueue_group    (enqueue_group),
@@ -517,7 +519,8 @@ module zc_slice
     .read_group      (read_group),
     .on_time         (on_time),
     .bubble_request  (bubble_request),
-    .pending         (issue_pending)
+    .pending         (issue_pending),
+    .list_active     (list_active)
   );
 
   // depth store

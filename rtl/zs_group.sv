@@ -132,6 +132,20 @@ module zs_group
   assign set_bits = 64'(addr_coverage) << {addr_index, 2'b00};
   assign clear_bits = 64'(complete_owned) << {complete_index, 2'b00};
 
+  // Unit gate in front of the entry and join gates, so that the free clock
+  // tree reaches one gate here. Its enable covers theirs and starts from flops.
+  logic unit_enable;
+  logic unit_clk;
+
+  assign unit_enable = rst || addr_valid || complete_valid || probe_done || fill_done || (|(valid & empty));
+
+  zc_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // entries
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_entry
     logic                   completing;
@@ -155,7 +169,7 @@ module zs_group
     assign enable = rst || (addr_valid && (match[g] || free_first[g])) || (valid[g] && empty[g]) || completing || probed || filled;
 
     zc_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (enable),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
@@ -197,7 +211,7 @@ module zs_group
     assign bitmap_enable = rst || (addr_valid && (match[g] || free_first[g])) || completing;
 
     zc_clock_gate u_bitmap_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (bitmap_enable),
       .test_enable (scan_en),
       .gated_clk   (bitmap_clk)
@@ -216,7 +230,7 @@ module zs_group
     logic address_clk;
 
     zc_clock_gate u_address_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (addr_valid && free_first[g]),
       .test_enable (scan_en),
       .gated_clk   (address_clk)
@@ -257,7 +271,7 @@ module zs_group
   logic join_clk;
 
   zc_clock_gate u_join_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (addr_valid),
     .test_enable (scan_en),
     .gated_clk   (join_clk)

@@ -59,7 +59,8 @@ module zs_issue
 
   output logic                     on_time,
   output logic                     bubble_request,
-  output logic                     pending
+  output logic                     pending,
+  output logic                     list_active
 );
 
   localparam int CREDITS = 8;
@@ -259,5 +260,8 @@ module zs_issue
   end
 
   assign pending = (credits != CREDIT_W'(CREDITS)) || candidate_valid;
+
+  // the late lists change only with a quad in SELECT or a candidate waiting
+  assign list_active = select_valid || candidate_valid;
 
 endmodule

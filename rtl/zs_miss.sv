@@ -119,6 +119,23 @@ module zs_miss
   logic                         fill_finish;
   logic [MISS_BUFFERS-1:0]      fill_finish_onehot;
 
+  // Unit gate in front of the unit's own gates, so that the free clock tree
+  // reaches one gate here. Its enable covers theirs and starts from flops. The
+  // fill buffer's data gates stay on the free clock, because their enable comes
+  // straight from the response port.
+  logic unit_enable;
+  logic unit_clk;
+
+  assign unit_enable = rst || alloc_valid || (|busy) || evict_active || (|arriving) || request_valid
+                       || response_valid || (|fill_request) || (|waiting);
+
+  zc_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // eviction engine
   assign evict_candidates = busy & writeback & ~(evict_active ? (MISS_BUFFERS'(1) << evict_buffer) : '0);
 
@@ -179,7 +196,7 @@ module zs_miss
   logic engine_clk;
 
   zc_clock_gate u_engine_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (evict_start || (|evict_grant)),
     .test_enable (scan_en),
     .gated_clk   (engine_clk)
@@ -212,7 +229,7 @@ module zs_miss
     assign write_here = arriving[k % 2] && arriving_beat[k % 2] == 3'(k);
 
     zc_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (write_here),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
@@ -298,7 +315,7 @@ module zs_miss
   assign request_enable = rst || fill_push || first_arriving || advance || release_burst || (request_valid && request_ready);
 
   zc_clock_gate u_request_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (request_enable),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
@@ -332,7 +349,7 @@ module zs_miss
   logic beat_clk;
 
   zc_clock_gate u_header_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (first_arriving || fill_push),
     .test_enable (scan_en),
     .gated_clk   (header_clk)
@@ -346,7 +363,7 @@ module zs_miss
 
   // a read leaves the data field as it was
   zc_clock_gate u_data_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (first_arriving || advance),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
@@ -385,7 +402,7 @@ module zs_miss
     assign enable = rst || allocate || accept_here || push_here || write_here || (|writeback_queued) || (busy[i] && !writeback[i] && !fill[i] && !receiving[i]);
 
     zc_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (enable),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
@@ -438,7 +455,7 @@ module zs_miss
     logic allocate_clk;
 
     zc_clock_gate u_allocate_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (allocate),
       .test_enable (scan_en),
       .gated_clk   (allocate_clk)
@@ -573,11 +590,18 @@ module zs_miss
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (tag_here) begin
-        entry_id[e] <= response_id;
-        entry_beat[e] <= received[response_id][2:0];
-      end
+    logic tag_clk;
+
+    zc_clock_gate u_tag_gate (
+      .clk         (unit_clk),
+      .enable      (tag_here),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      entry_id[e] <= response_id;
+      entry_beat[e] <= received[response_id][2:0];
     end
 
     // a new beat is younger than every waiting one
@@ -655,15 +679,25 @@ module zs_miss
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
-      if (next_valid[h]) begin
-        head_entry[h] <= next_entry[h];
-        head_id[h] <= id_next[next_entry[h]];
-        head_beat[h] <= beat_next[next_entry[h]];
-        fill_slot[h] <= slot[id_next[next_entry[h]]];
-      end
+  for (genvar h = 0; h < 2; h++) begin : g_head
+    logic head_clk;
+
+    zc_clock_gate u_gate (
+      .clk         (unit_clk),
+      .enable      (next_valid[h]),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_entry[h] <= next_entry[h];
+      head_id[h] <= id_next[next_entry[h]];
+      head_beat[h] <= beat_next[next_entry[h]];
+      fill_slot[h] <= slot[id_next[next_entry[h]]];
     end
+  end
+
+  always_ff @(posedge clk) begin
     fill_older <= older_next[next_entry[1]][next_entry[0]];
   end
 
@@ -700,11 +734,18 @@ module zs_miss
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_finish) begin
-      fill_done_group <= group[write_id];
-      fill_done_slot <= slot[write_id];
-    end
+  logic done_clk;
+
+  zc_clock_gate u_done_gate (
+    .clk         (unit_clk),
+    .enable      (fill_finish),
+    .test_enable (scan_en),
+    .gated_clk   (done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
+    fill_done_group <= group[write_id];
+    fill_done_slot <= slot[write_id];
   end
 
   assign memory_idle = !(|busy) && (full == '0) && (credits_owed == '0) && !request_valid && !evict_active && !first_held && (held == '0);
@@ -714,6 +755,10 @@ module zs_miss
     (request_valid && request_write && !(request_ready && send_beat == 3'd7)) |=> (request_valid && request_write));
   assert property (@(posedge clk) disable iff (rst) release_burst |-> !request_valid);
   assert property (@(posedge clk) disable iff (rst) advance |-> held[send_beat + 3'd1]);
+
+  // the unit gate is open whenever a gate behind it is
+  assert property (@(posedge clk) (evict_start || (|evict_grant) || fill_push || (request_valid && request_ready)
+                                   || response_accept || (|next_valid) || fill_finish) |-> unit_enable);
 
   // no fill beat arrives at a full fill buffer
   assert property (@(posedge clk) disable iff (rst) response_arriving |-> !(&full));

@@ -31,7 +31,8 @@ module zs_rob
   input  logic [3:0]               write_index,
   input  logic [COV_W-1:0]         write_coverage,
 
-  // late lists
+  // late lists; list_active covers every cycle in which they can change
+  input  logic                     list_active,
   input  logic                     enqueue_valid,
   input  logic [5:0]               enqueue_entry,
   input  logic [GROUP_W-1:0]       enqueue_group,
@@ -128,6 +129,21 @@ module zs_rob
   assign rob_available = (count <= COUNT_W'(ROB_ENTRIES - 4));
   assign rob_empty = (count == '0);
 
+  // Unit gate in front of the list and entry gates. The free part of the clock
+  // tree then reaches one gate here instead of some two hundred spread over the
+  // unit. Its enable covers every enable behind it and starts from flops.
+  logic unit_enable;
+  logic unit_clk;
+
+  assign unit_enable = rst || write_valid || complete_valid || list_active;
+
+  zc_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // late lists
   logic [NUM_GROUPS-1:0]      waiting;
   logic [NUM_GROUPS-1:0][5:0] head;
@@ -155,7 +171,7 @@ module zs_rob
     assign enable = rst || enqueue_here || dequeue_here;
 
     zc_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (enable),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
@@ -229,21 +245,21 @@ module zs_rob
     assign enable = rst || write_onehot[e] || takeover[e] || complete_onehot[e];
 
     zc_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (enable),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
     zc_clock_gate u_write_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (write_onehot[e]),
       .test_enable (scan_en),
       .gated_clk   (write_clk)
     );
 
     zc_clock_gate u_link_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (link_here),
       .test_enable (scan_en),
       .gated_clk   (link_clk)
@@ -331,5 +347,8 @@ module zs_rob
   assign read_depth = {payload_out[1], payload_out[0]};
   assign read_coverage = payload_out[2][TAG_W +: COV_W];
   assign read_tag = payload_out[2][TAG_W-1:0];
+
+  // the unit gate is open whenever a gate behind it is
+  assert property (@(posedge clk) (enqueue_valid || dequeue_valid) |-> list_active);
 
 endmodule

@@ -251,6 +251,21 @@ module zs_tags
 
   assign flush_busy = (flush_state != FLUSH_IDLE);
 
+  // Unit gate in front of the result, allocation, set and tile gates, so that
+  // the free clock tree reaches one gate here. Its enable covers theirs.
+  logic unit_enable;
+  logic unit_clk;
+
+  assign unit_enable = rst || invalidate_all || probe_valid || result_valid || close_valid || dirty_valid
+                       || fill_done || (flush_state == FLUSH_WALK);
+
+  zc_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // probe result and allocation
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -267,7 +282,7 @@ module zs_tags
   logic result_clk;
 
   zc_clock_gate u_result_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (probe_valid),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
@@ -282,7 +297,7 @@ module zs_tags
   logic alloc_clk;
 
   zc_clock_gate u_alloc_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (probe_valid || (flush_state == FLUSH_WALK)),
     .test_enable (scan_en),
     .gated_clk   (alloc_clk)
@@ -320,7 +335,7 @@ module zs_tags
     assign enable = rst || invalidate_all || apply_here || close_here || dirty_here || fill_here || walk_here;
 
     zc_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (enable),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
@@ -388,7 +403,7 @@ module zs_tags
       assign replace = apply_miss && apply_here && result_slot == SLOT;
 
       zc_clock_gate u_tile_gate (
-        .clk         (clk),
+        .clk         (unit_clk),
         .enable      (replace),
         .test_enable (scan_en),
         .gated_clk   (tile_clk)

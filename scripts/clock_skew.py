@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 import time
@@ -14,6 +15,18 @@ SCRIPT = 'scripts/clock_latency.tcl'
 
 # the specification's limit on every sink of clk at both levels (Targets)
 SKEW_LIMIT_PS = 100.0
+
+
+# An object that the constraints or the netlist name and the timer cannot
+# find is only a warning to it. Fill, decap and tap cells have no timing view.
+MISSING = re.compile(r'(Warning \d+:|\[WARNING [A-Z]+-\d+\]).* not found')
+PHYSICAL_ONLY = re.compile(r'module (FILLER|DECAP|TAPCELL)\w* not found')
+
+
+def missing_objects(lines, log):
+    for line in lines:
+        if MISSING.search(line) and not PHYSICAL_ONLY.search(line):
+            raise CheckError(f'{line.strip()} (log {log})')
 
 
 def corner_files(pairs, option):
@@ -47,6 +60,7 @@ def latencies(settings, program, log, timeout):
     for line in lines:
         if line.startswith('SKEW ERROR'):
             raise CheckError(f'{line[len("SKEW ERROR: "):]} (log {log})')
+    missing_objects(lines, log)
     if result.returncode != 0 or 'SKEW DONE' not in lines:
         raise CheckError(f'the latency run ended without its report (exit {result.returncode}, log {log})')
     print(f'latencies of {settings["SKEW_MODULE"]} at {settings["SKEW_CORNER"]} in {time.time() - started:.0f} s, '

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 import time
@@ -14,6 +15,18 @@ SCRIPT = 'scripts/flat_timing.tcl'
 
 # the slices' files must take at least this share of the drivers inside the slices
 ANNOTATED_SHARE_MIN = 0.95
+
+
+# An object that the constraints or the netlist name and the timer cannot
+# find is only a warning to it. Fill, decap and tap cells have no timing view.
+MISSING = re.compile(r'(Warning \d+:|\[WARNING [A-Z]+-\d+\]).* not found')
+PHYSICAL_ONLY = re.compile(r'module (FILLER|DECAP|TAPCELL)\w* not found')
+
+
+def missing_objects(lines, log):
+    for line in lines:
+        if MISSING.search(line) and not PHYSICAL_ONLY.search(line):
+            raise CheckError(f'{line.strip()} (log {log})')
 
 
 def corner_files(pairs, option):
@@ -46,6 +59,7 @@ def run_corner(args, corner, check, slice_spef, top_spef, log):
     for line in lines:
         if line.startswith('FLAT ERROR'):
             raise CheckError(f'{line[len("FLAT ERROR: "):]} (log {log})')
+    missing_objects(lines, log)
     if result.returncode != 0 or 'FLAT DONE' not in lines:
         raise CheckError(f'timing at {corner} ended without its reports (exit {result.returncode}, log {log})')
     print(f'timed at {corner} in {time.time() - started:.0f} s, log {log}')

@@ -82,6 +82,9 @@ def main():
                 raise CheckError(f'--swap {swap}: {old} is no RTL file of the design')
             sources[sources.index(old)] = new
             print(f'{old} swapped for {new}')
+        for path in [args.top_netlist, args.slice_netlist] + args.sram_models:
+            if path and not os.path.isfile(path):
+                raise CheckError(f'no file {path}')
         slice_files = {'rtl/zc_slice.sv'} | {path for path in sources if os.path.basename(path).startswith('zs_')}
         netlists = []
         if args.top_netlist:
@@ -96,9 +99,6 @@ def main():
             print(f'slices as {file_summary(args.slice_netlist)}')
         else:
             print('slices as RTL')
-        for path in netlists + args.sram_models:
-            if not os.path.isfile(path):
-                raise CheckError(f'no file {path}')
 
         # The kit's cell models hold the clock gate, so the project's own model
         # serves only a run on RTL alone.

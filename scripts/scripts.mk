@@ -68,3 +68,97 @@ own-checks-selftest:
 	@$(call own_expect_fail,$(OWN_PYTHON) scripts/check_vt_mix.py --netlist $(OWN_BUILD)/no_such_netlist.v,missing,cannot run)
 
 .PHONY: check-clock-gating check-vt-mix xcheck scan-shift-sim power-ratio own-checks own-checks-selftest
+
+# Checks across the hierarchy: BIST on the netlists, flat timing and clock skew
+#
+# Their figures and logs go to build/checks2. The netlists and parasitics are
+# variables, so that each check can run on what the flow has built so far.
+
+HIER_BUILD := build/checks2
+
+# prints a check's log and keeps its exit status
+hier_run = mkdir -p $(HIER_BUILD); $(1) > $(HIER_BUILD)/$(2).log 2>&1; status=$$?; cat $(HIER_BUILD)/$(2).log; exit $$status
+
+BIST_TOP_NETLIST ?= $(OWN_TOP_NETLIST)
+BIST_SLICE_NETLIST ?= $(OWN_SLICE_NETLIST)
+
+bist-sim:
+	@$(call hier_run,$(OWN_PYTHON) scripts/bist_sim.py --name netlists --top-netlist $(BIST_TOP_NETLIST) \
+	  --slice-netlist $(BIST_SLICE_NETLIST) --build $(HIER_BUILD)/bist,bist)
+
+# ASAP7 has one set of extraction rules, so one parasitics file serves both
+# corners at each level. FLAT_FINAL=0 times a top without its parasitics
+# (leave FLAT_TOP_SPEF empty) and, unless FLAT_TOP_TREE=1, without its clock
+# tree, and the log says so.
+FLAT_TOP_NETLIST ?= $(OWN_TOP_NETLIST)
+FLAT_TOP_SPEF ?= build/zc_top/zc_top.spef
+FLAT_SLICE_NETLIST ?= $(OWN_SLICE_NETLIST)
+FLAT_SLICE_SPEF ?= $(OWN_SLICE_SPEF)
+FLAT_FINAL ?= 1
+FLAT_TOP_TREE ?= $(FLAT_FINAL)
+
+flat-timing:
+	@$(call hier_run,$(OWN_PYTHON) scripts/flat_timing.py --name $(if $(filter 1,$(FLAT_FINAL)),final,trial) \
+	  --top-netlist $(FLAT_TOP_NETLIST) --slice-netlist $(FLAT_SLICE_NETLIST) \
+	  --slice-spef SS=$(FLAT_SLICE_SPEF) FF=$(FLAT_SLICE_SPEF) \
+	  $(if $(FLAT_TOP_SPEF),--top-spef SS=$(FLAT_TOP_SPEF) FF=$(FLAT_TOP_SPEF)) \
+	  $(if $(filter 1,$(FLAT_FINAL)),--final) $(if $(filter 1,$(FLAT_TOP_TREE)),--top-tree) \
+	  --build $(HIER_BUILD)/flat,flat_timing)
+
+# The top half reads the top after clock tree synthesis as a placed DEF, or
+# as a netlist when SKEW_TOP_SPEF names its parasitics. SKEW_SLICE_ONLY=1
+# judges the slice's own spread alone.
+SKEW_SLICE_NETLIST ?= $(OWN_SLICE_NETLIST)
+SKEW_SLICE_SPEF ?= $(OWN_SLICE_SPEF)
+SKEW_SLICE_LEF ?= build/zc_slice/zc_slice.lef
+SKEW_SLICE_LIB_SS ?= build/zc_slice/zc_slice_SS.lib
+SKEW_SLICE_LIB_FF ?= build/zc_slice/zc_slice_FF.lib
+SKEW_TOP_DEF ?= build/zc_top/4_cts.def
+SKEW_TOP_NETLIST ?= build/zc_top/4_cts.v
+SKEW_TOP_SPEF ?=
+SKEW_SLICE_ONLY ?= 0
+
+clock-skew:
+	@$(call hier_run,$(OWN_PYTHON) scripts/clock_skew.py --name $(if $(filter 1,$(SKEW_SLICE_ONLY)),slice,hierarchy) \
+	  --slice-netlist $(SKEW_SLICE_NETLIST) --slice-spef SS=$(SKEW_SLICE_SPEF) FF=$(SKEW_SLICE_SPEF) \
+	  $(if $(filter 1,$(SKEW_SLICE_ONLY)),--slice-only, \
+	    $(if $(SKEW_TOP_SPEF),--top-netlist $(SKEW_TOP_NETLIST) --top-spef SS=$(SKEW_TOP_SPEF) FF=$(SKEW_TOP_SPEF), \
+	      --top-def $(SKEW_TOP_DEF) --slice-lef $(SKEW_SLICE_LEF)) \
+	    --slice-lib SS=$(SKEW_SLICE_LIB_SS) FF=$(SKEW_SLICE_LIB_FF)) \
+	  --build $(HIER_BUILD)/skew,clock_skew)
+
+OWN_CHECKS += bist-sim flat-timing clock-skew
+
+# Each check on its bad input must fail, and for the right reason. The BIST
+# case runs on the RTL, where a run takes seconds.
+hier_expect_fail = if $(1) > $(HIER_BUILD)/selftest_$(2).log 2>&1; then \
+	  echo "selftest: $(2) passed its bad input"; exit 1; fi; \
+	grep -q '$(3)' $(HIER_BUILD)/selftest_$(2).log || { echo "selftest: $(2) failed without '$(3)'"; \
+	  tail -5 $(HIER_BUILD)/selftest_$(2).log; exit 1; }; \
+	echo "selftest: $(2) failed as it should"
+
+HIER_FLAT_CASE = --top flat_slow_edge_top --slice flat_slow_edge_slice --top-netlist tests/cases/flat_slow_edge_top.v \
+	--slice-netlist tests/cases/flat_slow_edge_slice.v --slice-spef SS=tests/cases/flat_slow_edge_slice.spef \
+	--top-sdc tests/cases/flat_slow_edge_top.sdc --slice-sdc tests/cases/flat_slow_edge_slice.sdc --runs SS:setup
+HIER_SKEW_CASE = --slice skew_late_branch --slice-netlist tests/cases/skew_late_branch.v \
+	--slice-spef SS=tests/cases/skew_late_branch.spef --slice-sdc tests/cases/skew_late_branch.sdc --corners SS --slice-only
+
+hierarchy-checks-selftest:
+	@mkdir -p $(HIER_BUILD)
+	@$(call hier_expect_fail,$(OWN_PYTHON) scripts/bist_sim.py --name selftest_stuck_model --build $(HIER_BUILD)/bist \
+	  --sram-models sim/fakeregfile_128x64.sv tests/cases/bist_sram_stuck_64x64.sv,bist,FAIL bist/selftest_stuck_model/clean:)
+	@$(call hier_expect_fail,$(OWN_PYTHON) scripts/flat_timing.py --name selftest_slow_edge --build $(HIER_BUILD)/flat \
+	  $(HIER_FLAT_CASE),flat_timing,FAIL flat/selftest_slow_edge/SS/setup/edge:)
+	@$(call hier_expect_fail,$(OWN_PYTHON) scripts/clock_skew.py --name selftest_late_branch --build $(HIER_BUILD)/skew \
+	  $(HIER_SKEW_CASE),clock_skew,FAIL skew/selftest_late_branch/SS/slice:)
+	@$(call hier_expect_fail,$(OWN_PYTHON) scripts/flat_timing.py --name selftest_final --build $(HIER_BUILD)/flat \
+	  $(HIER_FLAT_CASE) --final --top-tree,flat_final,cannot run: the final mode needs the top)
+	@$(call hier_expect_fail,$(OWN_PYTHON) scripts/clock_skew.py --name selftest_no_top --build $(HIER_BUILD)/skew \
+	  $(filter-out --slice-only,$(HIER_SKEW_CASE)) --top-def $(HIER_BUILD)/no_such_top.def --slice-lef $(SKEW_SLICE_LEF) \
+	  --slice-lib SS=$(SKEW_SLICE_LIB_SS),skew_no_top,cannot run: no file)
+	@$(call hier_expect_fail,$(OWN_PYTHON) scripts/bist_sim.py --name selftest_missing --build $(HIER_BUILD)/bist \
+	  --top-netlist $(HIER_BUILD)/no_such_netlist.v,bist_missing,cannot run: no file)
+
+own-checks-selftest: hierarchy-checks-selftest
+
+.PHONY: bist-sim flat-timing clock-skew hierarchy-checks-selftest

@@ -189,3 +189,165 @@ Not run
   not exist yet. The make targets default to ``build/zc_top/final.v`` and
   fail until the top's flow writes it. The top's 40 chains are not shifted.
 - The four-state run at gate level covers the slices only; the top stays RTL.
+
+Checks across the hierarchy
+---------------------------
+
+Three more checks look across the boundary between the top and the slices:
+memory BIST on the gate-level netlists, flat timing of the top with every
+slice as its own netlist and parasitics, and the skew of ``clk`` from the
+top's clock pin to every sink at both levels. They are the make targets
+``bist-sim``, ``flat-timing`` and ``clock-skew`` in ``scripts/scripts.mk``,
+each takes its netlists and parasitics as make variables, and all three are
+part of ``own-checks``. ``hierarchy-checks-selftest``, which
+``own-checks-selftest`` runs first, shows each one failing on its bad input in
+``tests/cases`` and on a missing input. Their logs go to ``build/checks2``.
+
+We ran them from a clean checkout of commit fed2366 on copies of these files:
+
+============================  ==================================  =============
+View                          File                                MD5 (first 8)
+============================  ==================================  =============
+``zc_top`` placed netlist     ``build/zc_top/3_place.v``          0aa9cfd6
+``zc_top`` placed DEF         ``build/zc_top/3_place.def``        f8d3849c
+``zc_slice`` final netlist    ``build/zc_slice/final.v``          f29f48f4
+``zc_slice`` parasitics       ``build/zc_slice/zc_slice.spef``    f3d4f2e8
+``zc_slice`` abstract         ``build/zc_slice/zc_slice.lef``     3252253d
+``zc_slice`` SS timing view   ``build/zc_slice/zc_slice_SS.lib``  b82937e8
+============================  ==================================  =============
+
+The slice files are the layout of flow commit a09e5ac, which the second and
+third whole sign-off runs of the slice read. The top's netlist after global
+routing (``5_1_groute.v``) is the same file as the placed one. The top has
+neither a clock tree nor extracted parasitics yet.
+
+==========================  ==============================  ==================================  =========  ===========
+Check                       Netlists                        Figure                              Limit      Result
+==========================  ==============================  ==================================  =========  ===========
+BIST, clean run             top placed, slices final        done, none of 88 flags set                     pass
+BIST, one stuck bit         top placed, slices final        flag 64 alone (slice 5, SRAM 9)     that flag  pass
+Flat setup at SS            top placed, slices final        WNS -145.5 ps, TNS -86.7 ns         0          fail
+Flat hold at FF             top placed, slices final        WNS -110.5 ps, TNS -737.4 ns        0          fail
+Skew at SS, slice alone     slice final                     26.1 ps (203.8 to 229.9 ps)         100 ps     pass
+Skew at FF, slice alone     slice final                     19.6 ps (119.0 to 138.7 ps)         100 ps     pass
+Skew across the hierarchy   top after clock tree            not run, no such database           100 ps     cannot run
+Flat timing, final mode     top final with parasitics       not run, no such netlist                       cannot run
+==========================  ==============================  ==================================  =========  ===========
+
+BIST on the netlists
+~~~~~~~~~~~~~~~~~~~~
+
+The testbench drives ``zc_top`` as software would. It resets both domains,
+reads ``VERSION`` over the ring, clears ``GLOBAL_CTRL.enable``, polls
+``GLOBAL_CTRL.busy``, writes ``BIST_CTRL.start``, polls ``BIST_STATUS`` until
+``done`` is set and reads ``BIST_FAIL0`` to ``BIST_FAIL2``. It then forces
+bit 37 of the write data pin of one SRAM model, the second reorder-buffer
+payload SRAM of slice 5 (SRAM 9, fail flag 64), to 1 and runs BIST again. The
+clean run must end with ``done`` alone and no flag set, and the second with
+``done`` and ``fail`` and flag 64 alone. No quad is sent, so no result and no
+L2 request may leave at any time. Both runs took 44 s together::
+
+    BIST version 5a430100
+    BIST clean took 22 status polls, 1265 ns
+    BIST clean status 00000002 flags 0000000000000000000000
+    BIST stuck took 22 status polls, 1265 ns
+    BIST stuck status 0000000a flags 0000010000000000000000
+    BIST stray 0
+
+The netlists run with the kit's cell models and without timing, as in the
+scan and four-state checks, so this shows the function of the netlists and
+not their timing. The SRAMs are the models in ``sim/``, which have no fault
+of their own, so the stuck bit stands for a stuck column at one SRAM's
+input. On its bad input, a 64x64 model with read data bit 5 stuck at 0, the
+check fails both runs with flags 8 to 10 of every slice set.
+
+Flat timing
+~~~~~~~~~~~
+
+OpenSTA reads the top's netlist and the slice's netlist, links the top, and
+annotates each of the eight copies with the slice's parasitics
+(``read_spef -path``). It reads the top's constraints, and the crossing
+exceptions of the slice's constraints once inside each copy. One run times
+setup at SS and another hold at FF. Each took about 6.5 minutes on one core
+and 3.5 GB. The check fails when the constraints, the netlists or the
+parasitics name an object that the timer cannot find, which OpenSTA reports
+only as a warning.
+
+Since the top has no clock tree, its clock is ideal, while each slice's clock
+is propagated from the first cell behind its ``clk`` and ``ring_clk`` pins,
+as the slice's timing view counts it. The top's own nets have no parasitics
+(72,231 drivers). Every path among the worst at either corner crosses a
+slice's edge:
+
+=============================================================  ==========  =========
+Path (``N`` any slice)                                         Corner      Slack
+=============================================================  ==========  =========
+``u_slice_1`` reorder-buffer chain flop to ``scan_out[6]``     SS setup    -145.5 ps
+``u_slice_0/u_miss.response_credit`` to crossbar row 0         SS setup    -128.2 ps
+``u_slice_1/u_miss.request_valid`` to row 0 request stage      SS setup    -125.4 ps
+``scan_in[28]`` to the first flop of a chain in ``u_slice_7``  FF hold     -110.5 ps
+``u_mbist.bist_clear`` to ``u_slice_N/bist_clear_q``           FF hold     -103.4 ps
+=============================================================  ==========  =========
+
+These misses are the slices' own clock latency. A slice's port registers see
+216 to 230 ps of latency at SS and 121 to 139 ps at FF, counted from the
+slice's ``clk`` pin, while the top's registers sit at the ideal edge. So a
+path out of a slice loses that time in setup, and a path into a slice in
+hold. They close only when the top's tree puts its own registers at the
+slices' whole latency, the top's part up to each slice's ``clk`` pin plus
+about 220 ps at SS, which is also what the skew limit asks. Without the top's
+wires the top's own paths read better than they are. The top's flow gives
+-263 ps at placement with wires estimated from the placement (Top placement
+and global route record).
+
+On its bad input, a two-register top and a slice whose output net carries
+0.5 pF in its parasitics, the check fails setup at SS by 1,099 ps on the path
+through the slice's edge.
+
+Clock skew across the hierarchy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The latency of a sink is the late arrival of the rising clock edge at its
+clock pin, from the level's clock pin, with that level's parasitics and
+constraints and the constraints' 5% late derate. The sinks are the
+rising-edge registers on ``clk`` and the SRAMs' clock pins. Across the
+hierarchy, a slice's sink counts the top's latency to that copy's ``clk`` pin
+plus its own, and the check takes the spread over every sink of both levels
+at SS and at FF. The port registers, those that a data port reaches through
+buffers and inverters alone, are reported beside it, since sign-off judges
+them at each level against their mean.
+
+The slice half ran on the final slice:
+
+=======  =======================  ================================  =========================
+Corner   Sinks                    Latency                           Port registers (1,509)
+=======  =======================  ================================  =========================
+SS       8,986 flops, 22 SRAM     203.8 to 229.9 ps, 26.1 ps apart  216.1 to 229.9 ps
+         clock pins
+FF       same                     119.0 to 138.7 ps, 19.6 ps apart  120.6 to 138.7 ps
+=======  =======================  ================================  =========================
+
+At SS the earliest sink is an SRAM's write clock pin and the latest is
+``quad_ready_q``, a port register. The clock-tree stage's own report gave 23
+ps, without the SRAM pins and the derate. The top half reads the top after
+clock tree synthesis, as a placed DEF with wires estimated from the placement
+or as a netlist with its parasitics, and the slice's abstract and timing
+views. That database does not exist, so ``make clock-skew`` fails as a check
+that cannot run (``no file build/zc_top/4_cts.def``). We ran the top half
+once on the placed DEF only to see the script work. Its figures (1.4 to 1.8
+ns to the slices' pins and up to 14 ns at the top's own registers, all on
+unbuffered nets) describe no design and are not recorded as results. On its
+bad input, a tree with one register six buffers behind the others, the check
+fails with a spread of 140.1 ps at SS.
+
+Not run
+~~~~~~~
+
+- The skew across the hierarchy, and the flat timing and BIST of the final
+  top. The make targets default to ``build/zc_top/4_cts.def``,
+  ``build/zc_top/final.v`` and ``build/zc_top/zc_top.spef``, and fail until
+  the top's flow writes them.
+- BIST with timing. The gate-level runs have no delays, so BIST on the final
+  netlist is a functional result.
+- One stuck bit was injected. Stuck bits in the other SRAMs, stuck-at-0 and
+  address faults were not tried.

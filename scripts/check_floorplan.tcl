@@ -14,7 +14,7 @@ set utilization_high 56.0
 set srams_wanted {fakeregfile_128x64 8 fakeregfile_64x64 3}
 set spine_edge east
 set pin_gap_wanted 4.0
-set band_wanted 30.0
+set band_wanted 50.0
 set pin_layer_wanted M4
 set top_signal_layer M6
 set supply_layer M6
@@ -79,7 +79,7 @@ item settings/utilization [expr {abs($target_utilization * 100 - $utilization_ta
 item settings/pin_gap [expr {$sram_gap >= $pin_gap_wanted}] \
   "routing gap on the SRAMs' pin side $sram_gap um, $pin_gap_wanted um wanted"
 item settings/band [expr {$band_width >= $band_wanted}] \
-  "band of M4-only routing along the spine edge $band_width um, the specification starts from $band_wanted um"
+  "band of M4-only routing along the spine edge $band_width um, the specification sets $band_wanted um"
 item settings/pin_layer [expr {$pin_layer eq $pin_layer_wanted}] "pins on $pin_layer, $pin_layer_wanted wanted"
 set counts {}
 dict for {clock ports} $scan_chains {

@@ -117,10 +117,8 @@ tapcell -distance $tap_distance -tapcell_master $platform_tap_cell -endcap_maste
 
 # Pins
 #
-# On M4 tracks at the east edge, every second track, with a gap between
-# groups; clk sits at the middle of the edge, the north groups run up from
+# On M4 tracks at the east edge, with a gap between groups; clk sits at the middle of the edge, the north groups run up from
 # it and the south groups down.
-set pin_pitch [expr {$pin_tracks * [flow_microns [$m4 getPitch]]}]
 set pin_x [expr {$die_width - $pin_length / 2}]
 set middle [expr {$die_height / 2}]
 

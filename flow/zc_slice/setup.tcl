@@ -21,8 +21,10 @@ set hold_buffers 5500
 set hold_buffer_cell BUFx2_ASAP7_75t_L
 
 # Band along the spine-facing (east) edge in which the slice routes on M4 and
-# below only, so that the top can route M5 to M7 over it.
-set band_width 30.0
+# below only, so that the top can route M5 to M7 over it. The top's global
+# route set it at 50 um: at 30 um the busiest section beside the second row
+# needed 97% of the free tracks of spine and bands together.
+set band_width 50.0
 set band_layers {M5 M6}
 
 # SRAM columns, from the logic outwards, each listed north to south. The ROB
@@ -61,8 +63,12 @@ set pins_south {
 }
 set pin_clock clk
 set pin_layer M4
-set pin_tracks 2
-set pin_group_gap 1.0
+# Pins stand 0.134 um apart, snapped to M4 tracks (two or three tracks), so
+# that the north groups fill their half of the edge. Spread this way, the
+# top's registers beside them are a third less dense than at every second
+# track.
+set pin_pitch 0.134
+set pin_group_gap 0.5
 set pin_length 0.4
 
 # Power grid: M1 and M2 rails, M5 straps, closer over the SRAMs where they

@@ -59,7 +59,7 @@ set rows_needed [expr {$cell_area * (1 + $growth) / $target_utilization}]
 set rows_inside [expr {0.5 * 3 * $channel * $die_width}]
 set band_area [expr {max(0.0, $rows_needed - $rows_inside)}]
 set north_band [expr {max($band_min, $band_area * $north_share / $die_width)}]
-set south_band [expr {max($band_min, $band_area * (1 - $north_share) / $die_width)}]
+set south_band [expr {max($south_band_min, $band_area * (1 - $north_share) / $die_width)}]
 set row_y0 [snap_up $south_band 0.048]
 set die_height [snap_up [expr {$row_y0 + 3 * $row_pitch + $slice_height + $north_band}] 0.27]
 set spine_center [expr {($spine_x0 + $spine_x1) / 2}]
@@ -357,9 +357,20 @@ foreach term [$block getBTerms] {
 }
 set port_registers [dict size $pinned]
 
-# Row-stage registers of each slice link, in the spine beside the slice pin
+# Row-stage registers of each slice link, in the spine beside the slice pin.
+# The quad and result registers serve the pins at the north end of the edge,
+# and the spine beside them is the densest part: they go into the channel
+# just north of their slice instead, in columns from the spine outwards.
+set north_end_patterns {
+  {^u_distributor\.g_queue\[\d\]\.g_far\.u_row\.}
+  {^u_results\.g_lane\[\d\]\.u_row\.}
+}
+set channel_rows [expr {int(($channel - 2 * $row_stage_margin) / 0.27)}]
 dict for {index inst} $slices {
-  set x [expr {$index % 2 ? $spine_x1 - $row_stage_inset : $spine_x0 + $row_stage_inset}]
+  set west [expr {$index % 2 == 0}]
+  set x [expr {$west ? $spine_x0 + $row_stage_inset : $spine_x1 - $row_stage_inset}]
+  set slice_top [flow_microns [[$inst getBBox] yMax]]
+  set slot 0
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ne "SIGNAL"} {
       continue
@@ -368,8 +379,23 @@ dict for {index inst} $slices {
     if {$register eq ""} {
       continue
     }
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    put_near $register $x [flow_microns $pin_y]
+    set name [string map {\\ ""} [$register getName]]
+    set north_end 0
+    foreach pattern $north_end_patterns {
+      if {[regexp $pattern $name]} {
+        set north_end 1
+      }
+    }
+    if {$north_end} {
+      set column [expr {$slot / $channel_rows}]
+      set row [expr {$slot % $channel_rows}]
+      set channel_x [expr {$west ? $spine_x0 - 1.5 - $column * $row_stage_pitch : $spine_x1 + 1.5 + $column * $row_stage_pitch}]
+      put_near $register $channel_x [expr {$slice_top + $row_stage_margin + $row * 0.27}]
+      incr slot
+    } else {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      put_near $register $x [flow_microns $pin_y]
+    }
     dict set pinned $register row
     dict set beside $register $index
   }

@@ -16,7 +16,7 @@ save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {
 # One round of rerouting is enough to show where the congestion lies.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.5
-set_global_routing_layer_adjustment M4-M7 0.25
+set_global_routing_layer_adjustment M4-M7 0.15
 global_route -allow_congestion -congestion_iterations 1 -verbose
 gui::set_heatmap Routing ShowLegend 1
 gui::set_heatmap Routing rebuild

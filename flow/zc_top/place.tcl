@@ -38,7 +38,7 @@ odb::dbBlockage_destroy $spine_blockage
 
 # Repair and legalization
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -max_wire_length $max_wire_length
 detailed_placement
 repair_timing -setup
 detailed_placement

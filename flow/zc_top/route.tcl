@@ -1,22 +1,40 @@
-# Top global route over the placed slice abstracts, and the spine's demand against capacity
+# Top routing: global route, repair on its wires, detailed route, fill
 
 source flow/zc_top/setup.tcl
 
-top_read_libs
-flow_load_stage 3_place
+top_read_corners
+flow_load_stage 4_cts
+set ::clock_tree_built 1
 top_read_constraints
 top_routing_layers
+set_wire_rc -clock -layer M5
 
 # Global route
 #
-# A quarter of every layer is held back for detailed routing, and half of M2
-# and M3, which carry the cells' pin access.
+# Half of M2 and M3, which carry the cells' pin access, is held back for
+# detailed routing, and 15% of M4 to M7: over the bands and the spine these
+# carry long straight runs without pins, which detailed routing packs closely.
 set_global_routing_layer_adjustment M2-M3 0.5
-set_global_routing_layer_adjustment M4-M7 0.25
-set guide_file [file join $flow_build 5_1_groute.guide]
-global_route -guide_file $guide_file -congestion_report_file [flow_report_file 5_1_groute.congestion.rpt] \
-  -allow_congestion -verbose
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route -congestion_report_file [flow_report_file 5_route.congestion.rpt] -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
 
-flow_save_stage 5_1_groute
+# Detailed route, then fill and supplies for the new cells
+detailed_route -output_drc [flow_report_file 5_route.drc.rpt] -droute_end_iter $route_iterations
+filler_placement $platform_fill_cells
+global_connect
+check_placement
 
-source flow/zc_top/spine.tcl
+# The database is saved ahead of extraction, which drops the router's patches
+flow_save_stage 5_route
+
+set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
+extract_parasitics -for_timing
+report_floorplan [flow_report_file 5_route.txt]
+report_vt [flow_report_file 5_route.vt.txt]
+report_stage_timing 5_route

@@ -36,9 +36,14 @@ set target_utilization 0.45
 set north_share 0.75
 set band_min 16.0
 
+# The south band carries L2 port 1's 553 wires from its pins, which span
+# 144 um of the south edge, to the spine, on horizontal tracks; at 24 um its
+# global route overflowed, so it is at least 40 um tall.
+set south_band_min 40.0
+
 # Band along each slice's spine edge in which the slice routes on M4 and
 # below, so that the top can use M5 and M6 there
-set band_width 30.0
+set band_width 50.0
 if {[info exists ::env(TOP_BAND_UM)]} {
   set band_width $::env(TOP_BAND_UM)
 }
@@ -56,6 +61,8 @@ set macro_halo 1.0
 # filled the spine and overflowed it by half as much again in global route.
 set row_stage_inset 1.5
 set row_stage_depth 2
+set row_stage_pitch 2.4
+set row_stage_margin 0.54
 if {[info exists ::env(TOP_ROW_STAGE_DEPTH)]} {
   set row_stage_depth $::env(TOP_ROW_STAGE_DEPTH)
 }
@@ -71,6 +78,10 @@ set row_stage_patterns {
 
 # Placement: the whole die, and the spine between the first and last rows
 set place_density 0.60
+
+# Repeaters on M5 may stand up to 200 um apart: a row pitch of wire (146 um)
+# then needs none, which keeps them out of the spine beside the rows.
+set max_wire_length 200
 set spine_density 40
 
 # Scan: the top's own eight chains, the last on ring_clk
@@ -98,6 +109,20 @@ proc top_read_libs {} {
   }
 }
 
+# Views at SS and FF together, for the stages that repair hold
+proc top_read_corners {} {
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib [platform_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+    set lib build/zc_slice/zc_slice_$corner.lib
+    if {[file exists $lib]} {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 proc top_read_lefs {} {
   global slice_lef
   foreach lef [platform_lefs] {
@@ -110,6 +135,10 @@ proc top_read_constraints {} {
   global platform_dir sdc
   flow_read_constraints $sdc
   flow_set_wires_and_cells
+  # Over the slices the top can only route on M5 to M7, so its long wires are
+  # priced on M5 and not at the platform's lower-layer average, which asked
+  # for twice the repeaters.
+  set_wire_rc -signal -layer M5
   # The platform gives M8 and M9 no resistance, which stops drop analysis.
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
@@ -119,3 +148,12 @@ proc top_read_constraints {} {
 proc top_routing_layers {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
+
+# Clock trees, repair margins and routing
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_max_skew 25
+set cts_cluster_size 24
+set hold_margin 8
+set route_iterations 64
+

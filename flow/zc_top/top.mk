@@ -1,4 +1,4 @@
-# Ossipee-ZC top: synthesis with the slice as a black box, floorplan, placement and global route
+# Ossipee-ZC top: synthesis with the slice as a black box, then the layout stages to GDS
 #
 # Each stage writes its database, DEF and netlist to build/zc_top and runs
 # again when the content of one of its inputs changes (flow/lib/inputs.tcl).
@@ -57,12 +57,52 @@ top-groute: $(TOP_BUILD)/5_1_groute.odb
 
 $(TOP_BUILD)/5_1_groute.inputs: $(TOP_BUILD)/3_place.odb FORCE
 	tclsh flow/lib/inputs.tcl $@ $< $(TOP_SLICE_LIB) $(TOP_SDC) $(TOP_LIB_SCRIPTS) \
-	  flow/zc_top/setup.tcl flow/zc_top/route.tcl flow/zc_top/images.tcl
+	  flow/zc_top/setup.tcl flow/zc_top/groute.tcl flow/zc_top/images.tcl
 
 $(TOP_BUILD)/5_1_groute.odb: $(TOP_BUILD)/5_1_groute.inputs
-	$(TOP_PIN) env $(TOP_ENV) $(PNR_CMD) flow/zc_top/route.tcl > $(TOP_BUILD)/5_1_groute.log 2>&1
+	$(TOP_PIN) env $(TOP_ENV) $(PNR_CMD) flow/zc_top/groute.tcl > $(TOP_BUILD)/5_1_groute.log 2>&1
 	$(TOP_PIN) env $(TOP_ENV) $(TOP_VIEW) -exit flow/zc_top/images.tcl > $(TOP_BUILD)/images.log 2>&1
+
+# Clock trees, routing, the ECO round and the final database
+TOP_STAGE_SCRIPTS := $(TOP_LIB_SCRIPTS) flow/zc_top/setup.tcl $(TOP_SDC)
+TOP_SLICE_LIBS := $(wildcard build/zc_slice/zc_slice_SS.lib build/zc_slice/zc_slice_FF.lib)
+
+define top_stage
+$(TOP_BUILD)/$(1).inputs: $(TOP_BUILD)/$(3).odb FORCE
+	tclsh flow/lib/inputs.tcl $$@ $(TOP_BUILD)/$(3).odb $(2) $(TOP_STAGE_SCRIPTS) $(TOP_SLICE_LIBS)
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).inputs
+	rm -f $$@
+	$(TOP_PIN) env $(TOP_ENV) $(PNR_CMD) $(2) > $(TOP_BUILD)/$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/$(1).log; exit 1; }
+endef
+
+$(eval $(call top_stage,4_cts,flow/zc_top/clock.tcl,3_place))
+$(eval $(call top_stage,5_route,flow/zc_top/route.tcl,4_cts))
+$(eval $(call top_stage,6_eco,flow/zc_top/eco.tcl,5_route))
+$(eval $(call top_stage,final,flow/zc_top/final.tcl,6_eco))
+
+$(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/final.odb: PNR_THREADS = $(TOP_THREADS)
+
+top-clock: $(TOP_BUILD)/4_cts.odb
+top-route: $(TOP_BUILD)/5_route.odb
+top-eco: $(TOP_BUILD)/6_eco.odb
+top-final: $(TOP_BUILD)/final.odb
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/zc_top.spef: $(TOP_BUILD)/final.odb
+
+# GDS: the routed DEF with the kit's cells and the slice's own GDS
+TOP_SLICE_GDS ?= build/zc_slice/final.gds
+TOP_GDS_VIEWS = $(shell echo 'source flow/lib/platform.tcl; \
+  puts "--lyt $$platform_layer_map --lef [platform_lefs] $(TOP_SLICE_LEF) --gds [platform_gds] $(TOP_SLICE_GDS) --empty $$platform_macros"' | FLOW_HOME=$(FLOW_HOME) tclsh)
+
+top-gds: $(TOP_BUILD)/final.gds
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_SLICE_GDS) flow/lib/gds.py flow/lib/platform.tcl
+	rm -f $@
+	$(TOP_PIN) $(PYTHON_EXE) flow/lib/gds.py --def $< $(TOP_GDS_VIEWS) --out $@ > $(TOP_BUILD)/gds.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
+	tail -1 $(TOP_BUILD)/gds.log
 
 FORCE:
 
-.PHONY: top-synth top-floorplan top-place top-groute FORCE
+.PHONY: top-synth top-floorplan top-place top-groute top-clock top-route top-eco top-final top-gds FORCE

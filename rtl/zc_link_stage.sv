@@ -1,7 +1,9 @@
 // Two-entry link stage with a registered ready, so that a link keeps one transfer a clock
 module zc_link_stage #(
   parameter int WIDTH = 8,
-  parameter bit PIN_COPY = 1'b0
+  parameter bit PIN_COPY = 1'b0,
+  // The ready counts a transfer in whenever it is high, so that in_valid stays off it.
+  parameter bit READY_COUNTS_IN = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -27,11 +29,9 @@ module zc_link_stage #(
 );
 
   logic [1:0] count;
-  logic [1:0] count_next;
 
   assign take = in_valid && in_ready && in_allow;
   assign give = out_valid && out_ready;
-  assign count_next = count + 2'(take) - 2'(give);
   assign holding = out_valid;
 
   zc_port_fifo #(
@@ -52,12 +52,24 @@ module zc_link_stage #(
   );
 
   // Ready for the next cycle leaves room for one more transfer whatever happens
-  // downstream, which is what lets the ready come from a flop.
+  // downstream, which is what lets the ready come from a flop. A ready high now means
+  // at most one entry is taken, and a give always leaves room. Counting a transfer in
+  // whenever the ready is high keeps the sender's valid, from across the die or from
+  // a slice, off the ready; a stream that moves on every cycle still keeps one entry,
+  // but a stall downstream then costs the sender a cycle more.
+  logic room_if_hold;
+
+  if (READY_COUNTS_IN) begin : g_counted
+    assign room_if_hold = (count == 2'd0) || ((count == 2'd1) && !in_ready);
+  end else begin : g_seen
+    assign room_if_hold = (count == 2'd0) || ((count == 2'd1) && !take);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= ready_allow && (count_next != 2'd2);
+      in_ready <= ready_allow && (give || room_if_hold);
     end
   end
 

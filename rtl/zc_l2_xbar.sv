@@ -224,12 +224,10 @@ module zc_l2_xbar
     logic                     push;
     logic                     pop;
     logic [QUEUE_COUNT_W-1:0] count;
-    logic [QUEUE_COUNT_W-1:0] count_next;
     logic [REQUEST_W-1:0]     head;
 
     assign push = slot_valid[request_last_row(p)][p] && !request_hold[p];
     assign pop = queue_valid[p] && l2_req_ready[p];
-    assign count_next = count + QUEUE_COUNT_W'(push) - QUEUE_COUNT_W'(pop);
 
     zc_port_fifo #(
       .WIDTH    (REQUEST_W),
@@ -254,12 +252,23 @@ module zc_l2_xbar
     // Hold, decided two cycles ahead: the rows set a slice's ready a cycle before the
     // beat moves, so they must know a cycle earlier still whether the bus will move.
     // Beats may arrive at the next edge unless it is already held, and at the one after.
+    // l2_req_ready only picks between the two outcomes at the end.
+    logic [QUEUE_COUNT_W-1:0] count_if_pop;
+    logic [QUEUE_COUNT_W-1:0] count_if_stay;
+    logic                     hold_if_pop;
+    logic                     hold_if_stay;
+
+    assign count_if_pop = count + QUEUE_COUNT_W'(push) - QUEUE_COUNT_W'(queue_valid[p]);
+    assign count_if_stay = count + QUEUE_COUNT_W'(push);
+    assign hold_if_pop = (32'(count_if_pop) + (request_hold_next[p] ? 0 : 1)) >= QUEUE_DEPTH;
+    assign hold_if_stay = (32'(count_if_stay) + (request_hold_next[p] ? 0 : 1)) >= QUEUE_DEPTH;
+
     always_ff @(posedge clk) begin
       if (rst) begin
         request_hold_next[p] <= 1'b0;
         request_hold[p] <= 1'b0;
       end else begin
-        request_hold_next[p] <= (32'(count_next) + (request_hold_next[p] ? 0 : 1)) >= QUEUE_DEPTH;
+        request_hold_next[p] <= l2_req_ready[p] ? hold_if_pop : hold_if_stay;
         request_hold[p] <= request_hold_next[p];
       end
     end
@@ -295,7 +304,9 @@ module zc_l2_xbar
     logic       ready;
     logic       unused_pin_valid;
     logic [1:0] count;
-    logic [1:0] count_next;
+    logic [1:0] slots_if_pop;
+    logic [1:0] slots_if_stay;
+    logic       ready_next;
 
     always_comb begin
       response_freeze[p] = 1'b0;
@@ -306,11 +317,12 @@ module zc_l2_xbar
 
     assign push = l2_rsp_valid[p] && ready;
     assign pop = response_head_valid[p] && !response_freeze[p];
-    assign count_next = count + 2'(push) - 2'(pop);
 
+    // The pins load the two entries straight; the bus reads the older one.
     zc_port_fifo #(
-      .WIDTH ($bits(response_head[p])),
-      .DEPTH (2)
+      .WIDTH  ($bits(response_head[p])),
+      .DEPTH  (2),
+      .DIRECT (1'b1)
     ) u_queue (
       .clk       (clk),
       .rst       (rst),
@@ -324,15 +336,22 @@ module zc_l2_xbar
       .count     (count)
     );
 
-    // l2_rsp_ready drives only its pin; a copy serves the logic. Responses come only to
-    // slices with fills outstanding, which keep the top busy.
+    // Ready for the next cycle counts a beat in whenever ready is high now, so that
+    // l2_rsp_valid stays off it; a ready beat stream keeps one entry in use. The
+    // freeze comes from every row and picks last. l2_rsp_ready drives only its pin; a
+    // copy serves the logic. Responses come only to slices with fills outstanding,
+    // which keep the top busy.
+    assign slots_if_pop = count + 2'(ready) - 2'd1;
+    assign slots_if_stay = count + 2'(ready);
+    assign ready_next = top_stays_on && (pop ? (slots_if_pop <= 2'd1) : (slots_if_stay <= 2'd1));
+
     always_ff @(posedge clk) begin
       if (rst) begin
         l2_rsp_ready[p] <= 1'b0;
         ready <= 1'b0;
       end else begin
-        l2_rsp_ready[p] <= top_stays_on && (count_next != 2'd2);
-        ready <= top_stays_on && (count_next != 2'd2);
+        l2_rsp_ready[p] <= ready_next;
+        ready <= ready_next;
       end
     end
   end

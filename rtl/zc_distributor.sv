@@ -1,10 +1,9 @@
-// Quad distributor: a beat of up to eight quads waits in the port register, and each
-// clock every slice takes the oldest quad of the beat that it owns into its own
-// two-entry queue. The port register takes the next beat once every quad has moved.
-// Slices of row 0 take their quads straight from the queue's head next to them; every
-// other slice has a row register in its own row, a two-entry stage with a registered
-// ready, so the long wire down the spine runs from flop to flop. A quad leaves for a
-// slice only at an edge that the slice's clock gate lets through.
+// Quad distributor: each beat lands straight from the pins in one of two beat slots,
+// and every clock each slice takes the oldest quad that it owns in the head slot into
+// its own two-entry queue; the head passes on once its beat has moved. quad_ready comes
+// from these registers alone, and the second slot holds the beat that it lets in while
+// the head beat may still need cycles. Row 0 takes its quads from the queue heads, and
+// every other slice from a two-entry row register in its own row.
 module zc_distributor
   import zc_pkg::*;
 (
@@ -31,11 +30,10 @@ module zc_distributor
   output quad_t [NUM_SLICES-1:0]           slice_quad,
   input  logic [NUM_SLICES-1:0]            slice_ready,
   input  logic [NUM_SLICES-1:0]            slice_on,
-  input  logic [NUM_SLICES-1:0]            slice_in_reset,
 
-  // status
+  // status; slice_took is a transfer at the last edge
   output logic [NUM_SLICES-1:0]            slice_pending,
-  output logic [NUM_SLICES-1:0]            slice_take,
+  output logic [NUM_SLICES-1:0]            slice_took,
   output logic                             holding
 );
 
@@ -47,36 +45,56 @@ module zc_distributor
     return {y[2] ^ x[4], x[3] ^ y[4], x[2] ^ y[3]};
   endfunction
 
-  // port register
-  logic [LANES-1:0]  port_valid;
-  quad_t [LANES-1:0] port_quad;
-  logic              capture;
-  logic              ready_internal;
+  // beat slots
+  logic [1:0][LANES-1:0]  slot_valid;
+  quad_t [1:0][LANES-1:0] slot_quad;
+  logic [1:0]             slot_full;
+  logic                   head;
+  logic                   write_slot;
+  logic                   ready_internal;
 
-  assign capture = ready_internal && (quad_valid != '0);
+  assign slot_full[0] = slot_valid[0] != '0;
+  assign slot_full[1] = slot_valid[1] != '0;
 
-  for (genvar l = 0; l < LANES; l++) begin : g_port_lane
-    logic  lane_clk;
-    quad_t lane_quad;
+  // A beat lands in the head slot when that is empty, else in the other one.
+  assign write_slot = slot_full[head] ? !head : head;
 
-    zc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (capture && quad_valid[l]),
-      .test_enable (test_mode),
-      .gated_clk   (lane_clk)
-    );
+  for (genvar e = 0; e < 2; e++) begin : g_slot
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      logic  lane_clk;
+      quad_t lane_quad;
 
-    always_ff @(posedge lane_clk) begin
-      lane_quad <= '{
-        x:        quad_x[l*COORD_W +: COORD_W],
-        y:        quad_y[l*COORD_W +: COORD_W],
-        depth:    quad_depth[l*DEPTH_W +: DEPTH_W],
-        coverage: quad_coverage[l*COV_W +: COV_W],
-        tag:      quad_tag[l*TAG_W +: TAG_W]
-      };
+      zc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (ready_internal && (write_slot == 1'(e)) && quad_valid[l]),
+        .test_enable (test_mode),
+        .gated_clk   (lane_clk)
+      );
+
+      always_ff @(posedge lane_clk) begin
+        lane_quad <= '{
+          x:        quad_x[l*COORD_W +: COORD_W],
+          y:        quad_y[l*COORD_W +: COORD_W],
+          depth:    quad_depth[l*DEPTH_W +: DEPTH_W],
+          coverage: quad_coverage[l*COV_W +: COV_W],
+          tag:      quad_tag[l*TAG_W +: TAG_W]
+        };
+      end
+
+      assign slot_quad[e][l] = lane_quad;
     end
+  end
 
-    assign port_quad[l] = lane_quad;
+  // the head beat
+  logic [LANES-1:0]  head_lanes;
+  quad_t [LANES-1:0] head_quad;
+
+  assign head_lanes = slot_valid[head];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      head_quad[l] = head ? slot_quad[1][l] : slot_quad[0][l];
+    end
   end
 
   // each slice picks the lowest waiting lane that it owns
@@ -87,11 +105,11 @@ module zc_distributor
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_owner[l] = owner(port_quad[l].x[4:2], port_quad[l].y[4:2]);
+      lane_owner[l] = owner(head_quad[l].x[4:2], head_quad[l].y[4:2]);
     end
     for (int s = 0; s < NUM_SLICES; s++) begin
       for (int l = 0; l < LANES; l++) begin
-        owned_lanes[s][l] = port_valid[l] && (lane_owner[l] == 3'(s));
+        owned_lanes[s][l] = head_lanes[l] && (lane_owner[l] == 3'(s));
       end
       pick[s] = owned_lanes[s] & (~owned_lanes[s] + 1'b1);
       found[s] = owned_lanes[s] != '0;
@@ -102,12 +120,10 @@ module zc_distributor
   localparam int NEAR_SLICES = 2;
 
   logic [NUM_SLICES-1:0]      push;
-  logic [NUM_SLICES-1:0]      pop;
   logic [NUM_SLICES-1:0]      take;
   logic [NUM_SLICES-1:0][1:0] count;
-  logic [NUM_SLICES-1:0][1:0] count_next;
   logic [LANES-1:0]           moved;
-  logic [NUM_SLICES-1:0]      head_valid;
+  logic [NUM_SLICES-1:0]      queue_valid;
   logic [NUM_SLICES-1:0]      row_holding;
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_queue
@@ -116,16 +132,26 @@ module zc_distributor
     always_comb begin
       chosen = '0;
       for (int l = 0; l < LANES; l++) begin
-        chosen = chosen | (port_quad[l] & {QUAD_W{pick[s][l]}});
+        chosen = chosen | (head_quad[l] & {QUAD_W{pick[s][l]}});
       end
     end
 
     // A push needs room without counting on this cycle's pop.
     assign push[s] = found[s] && (count[s] != 2'(QUEUE_DEPTH));
-    assign count_next[s] = count[s] + 2'(push[s]) - 2'(pop[s]);
 
+    // The slice's reset as seen here: a copy of the row's retiming register and the
+    // cycle after it, so that no far reset wire enters the link logic.
+    logic reset_seen;
+    logic in_reset;
+
+    always_ff @(posedge clk) begin
+      reset_seen <= rst;
+      in_reset <= rst || reset_seen;
+    end
+
+    logic  pop;
     logic  head_pin_valid;
-    quad_t head;
+    quad_t queue_head;
 
     zc_port_fifo #(
       .WIDTH    (QUAD_W),
@@ -137,18 +163,18 @@ module zc_distributor
       .test_mode (test_mode),
       .push      (push[s]),
       .push_data (chosen),
-      .pop       (pop[s]),
-      .out_valid (head_valid[s]),
+      .pop       (pop),
+      .out_valid (queue_valid[s]),
       .pin_valid (head_pin_valid),
-      .out_data  (head),
+      .out_data  (queue_head),
       .count     (count[s])
     );
 
     if (s < NEAR_SLICES) begin : g_near
-      assign take[s] = head_valid[s] && slice_ready[s] && slice_on[s] && !slice_in_reset[s];
-      assign pop[s] = take[s];
+      assign take[s] = queue_valid[s] && slice_ready[s] && slice_on[s] && !in_reset;
+      assign pop = take[s];
       assign slice_valid[s] = head_pin_valid;
-      assign slice_quad[s] = head;
+      assign slice_quad[s] = queue_head;
       assign row_holding[s] = 1'b0;
     end else begin : g_far
       logic row_ready;
@@ -158,7 +184,7 @@ module zc_distributor
 
       assign unused_head_pin = head_pin_valid;
 
-      assign pop[s] = head_valid[s] && row_ready;
+      assign pop = queue_valid[s] && row_ready;
 
       zc_link_stage #(
         .WIDTH    (QUAD_W),
@@ -167,19 +193,28 @@ module zc_distributor
         .clk           (clk),
         .rst           (rst),
         .test_mode     (test_mode),
-        .in_valid      (head_valid[s]),
+        .in_valid      (queue_valid[s]),
         .in_ready      (row_ready),
         .in_allow      (1'b1),
-        .in_data       (head),
+        .in_data       (queue_head),
         .ready_allow   (1'b1),
         .out_valid     (unused_row_valid),
         .out_pin_valid (slice_valid[s]),
-        .out_ready     (slice_ready[s] && slice_on[s] && !slice_in_reset[s]),
+        .out_ready     (slice_ready[s] && slice_on[s] && !in_reset),
         .out_data      (slice_quad[s]),
         .take          (unused_row_take),
         .give          (take[s]),
         .holding       (row_holding[s])
       );
+    end
+
+    // a transfer, registered beside the link for the slice's clock enable
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        slice_took[s] <= 1'b0;
+      end else begin
+        slice_took[s] <= take[s];
+      end
     end
   end
 
@@ -192,96 +227,40 @@ module zc_distributor
     end
   end
 
+  // The head keeps the quads that did not move. A slot written at this edge loads the
+  // valid pins whole, which leaves a free slot free when no beat comes.
+  logic head_done;
+
+  assign head_done = (head_lanes & ~moved) == '0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      port_valid <= '0;
-    end else if (capture) begin
-      port_valid <= quad_valid;
+      slot_valid <= '0;
+      head <= 1'b0;
     end else begin
-      port_valid <= port_valid & ~moved;
-    end
-  end
-
-  // The source may present a beat whenever quad_ready is high, so ready promises that
-  // every quad left in the port register after this edge moves at the next one: at
-  // most one per slice, into a queue with room. For a beat taken at this edge the
-  // pins are checked for two quads of one slice only, and every queue must have room,
-  // which keeps the path from the pins short. Ready also falls before the top's clock
-  // gate closes, so no beat is offered to a stopped clock.
-  logic pins_spread;
-  logic all_room;
-  logic rest_movable;
-  logic ready_next;
-
-  // number of bits set, saturating at 3, as a tree
-  function automatic logic [1:0] lanes_up_to_three(input logic [LANES-1:0] bits);
-    logic [LANES-1:0][1:0] sum;
-    for (int i = 0; i < LANES; i++) begin
-      sum[i] = 2'(bits[i]);
-    end
-    for (int width = LANES; width > 1; width = width / 2) begin
-      for (int i = 0; i < width / 2; i++) begin
-        sum[i] = ((sum[2*i] + sum[2*i+1]) > 3'd3) ? 2'd3 : 2'(sum[2*i] + sum[2*i+1]);
-      end
-    end
-    return sum[0];
-  endfunction
-
-  // Two valid lanes of one owner, tested pair by pair: each owner bit is the parity of
-  // two pin bits, so a pair differs where a four-bit parity is set, and the OR over the
-  // 28 pairs stays shallow. This is the path from the quad pins.
-  logic [LANES-1:0][5:0] owner_bits;
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      owner_bits[l] = {quad_x[l*COORD_W+2 +: 3], quad_y[l*COORD_W+2 +: 3]};
-    end
-    pins_spread = 1'b1;
-    for (int i = 0; i < LANES; i++) begin
-      for (int j = i + 1; j < LANES; j++) begin
-        logic [5:0] a;
-        logic [5:0] b;
-        logic       same;
-        a = owner_bits[i];
-        b = owner_bits[j];
-        // bits: {x4 x3 x2 y4 y3 y2}; owner = {y2 ^ x4, x3 ^ y4, x2 ^ y3}
-        same = !(a[0] ^ a[5] ^ b[0] ^ b[5]) && !(a[4] ^ a[2] ^ b[4] ^ b[2]) && !(a[3] ^ a[1] ^ b[3] ^ b[1]);
-        if (quad_valid[i] && quad_valid[j] && same) begin
-          pins_spread = 1'b0;
+      for (int e = 0; e < 2; e++) begin
+        if (ready_internal && (write_slot == 1'(e))) begin
+          slot_valid[e] <= quad_valid;
+        end else if (head == 1'(e)) begin
+          slot_valid[e] <= slot_valid[e] & ~moved;
         end
       end
-    end
-  end
-
-  always_comb begin
-    // Quads left after this edge: those owned by the slice, less the one it takes now.
-    // Counting the owned lanes before the move keeps the path short.
-    all_room = 1'b1;
-    rest_movable = 1'b1;
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      logic [1:0] owned;
-      logic       room;
-      logic       ok;
-      owned = lanes_up_to_three(owned_lanes[s]);
-      room = count_next[s] != 2'(QUEUE_DEPTH);
-      if (push[s]) begin
-        ok = (owned == 2'd1) || ((owned == 2'd2) && room);
-      end else begin
-        ok = (owned == 2'd0) || ((owned == 2'd1) && room);
-      end
-      if (!room) begin
-        all_room = 1'b0;
-      end
-      if (!ok) begin
-        rest_movable = 1'b0;
+      if (slot_full[head] && head_done) begin
+        head <= !head;
       end
     end
   end
 
-  // With ready high the port register empties at this edge, so a cycle without a beat
-  // needs only the rooms, and the valid pins stay off the select.
-  assign ready_next = accept_enable && top_stays_on
-                   && (ready_internal ? (pins_spread && all_room) : rest_movable);
+  // Ready for the next cycle counts the slots that may hold a beat after this edge,
+  // taking a beat to arrive now whenever ready is high, so the pins never reach it. A
+  // beat with at most one quad per slice moves in one cycle, so a balanced stream keeps
+  // one slot busy and ready stays high. Ready also falls before the top's clock gate
+  // closes, so no beat is offered to a stopped clock.
+  logic [1:0] slots_after;
+  logic       ready_next;
+
+  assign slots_after = 2'(slot_full[head] && !head_done) + 2'(slot_full[!head]) + 2'(ready_internal);
+  assign ready_next = accept_enable && top_stays_on && (slots_after < 2'd2);
 
   // quad_ready drives only its pin; a copy serves the logic
   always_ff @(posedge clk) begin
@@ -297,18 +276,18 @@ module zc_distributor
   // status for the clock gates and the busy flag
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      slice_pending[s] = head_valid[s] || found[s] || row_holding[s];
+      slice_pending[s] = queue_valid[s] || found[s] || row_holding[s];
     end
   end
 
-  assign slice_take = take;
-  assign holding = (port_valid != '0) || (head_valid != '0) || (row_holding != '0);
+  assign holding = (slot_full != '0) || (queue_valid != '0) || (row_holding != '0);
 
   // checks
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_check
     assert property (@(posedge clk) disable iff (rst) take[s] |-> slice_on[s]);
   end
   assert property (@(posedge clk) rst |=> !quad_ready);
-  assert property (@(posedge clk) disable iff (rst) capture |-> ((port_valid & ~moved) == '0));
+  assert property (@(posedge clk) disable iff (rst) ready_internal |-> !slot_full[write_slot]);
+  assert property (@(posedge clk) disable iff (rst) !slot_full[head] |-> !slot_full[!head]);
 
 endmodule

@@ -170,15 +170,19 @@ module zc_top
     .slice_was_on      (slice_was_on)
   );
 
-  // wake-up terms sampled on the ungated clock
+  // Wake-up terms sampled on the ungated clock. Each quad_valid pin has a flop of its
+  // own, and the OR comes after them.
   logic                  global_enable;
   logic                  root_wake;
+  logic [NUM_SLICES-1:0] quad_seen;
   logic                  quad_wake;
   logic [NUM_SLICES-1:0] ring_wake_sync;
 
   always_ff @(posedge clk) begin
-    quad_wake <= (quad_valid != '0) && global_enable;
+    quad_seen <= quad_valid;
   end
+
+  assign quad_wake = (quad_seen != '0) && global_enable;
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_wake_sync
     zc_sync u_sync (
@@ -191,7 +195,7 @@ module zc_top
   // quad distributor
   logic                  bist_running;
   logic [NUM_SLICES-1:0] distributor_pending;
-  logic [NUM_SLICES-1:0] distributor_take;
+  logic [NUM_SLICES-1:0] distributor_took;
   logic                  distributor_holding;
   logic                  top_busy;
 
@@ -212,9 +216,8 @@ module zc_top
     .slice_quad      (slice_quad),
     .slice_ready     (slice_quad_ready),
     .slice_on        (slice_on),
-    .slice_in_reset  (slice_in_reset),
     .slice_pending   (distributor_pending),
-    .slice_take      (distributor_take),
+    .slice_took      (distributor_took),
     .holding         (distributor_holding)
   );
 
@@ -352,19 +355,21 @@ module zc_top
   // any transfer with the top, because its busy reaches the gate two cycles late, once
   // registered in the slice and once in its row.
   logic [NUM_SLICES-1:0] link_activity;
+  logic [NUM_SLICES-1:0] recent_links;
   logic [NUM_SLICES-1:0] recent;
   logic [NUM_SLICES-1:0] recent_late;
   logic [NUM_SLICES-1:0] recent_last;
 
-  assign link_activity = distributor_take | results_take | xbar_take;
+  assign link_activity = results_take | xbar_take;
+  assign recent = recent_links | distributor_took;
 
   always_ff @(posedge top_clk) begin
     if (rst) begin
-      recent <= '0;
+      recent_links <= '0;
       recent_late <= '0;
       recent_last <= '0;
     end else begin
-      recent <= link_activity;
+      recent_links <= link_activity;
       recent_late <= recent;
       recent_last <= recent_late;
     end
@@ -388,7 +393,9 @@ module zc_top
     end
   end
 
-  assign top_enable_next = rst || quad_wake || root_wake || (busy_row != '0)
+  // The top's clock also runs for the cycle after rst falls, so that the distributor's
+  // copies of the slices' reset window end with the window they copy.
+  assign top_enable_next = rst || (rst_row != '0) || quad_wake || root_wake || (busy_row != '0)
                         || (ring_wake_sync != '0) || distributor_holding || results_holding
                         || xbar_holding || bist_active || (bist_tail != '0) || bist_running || bist_ack
                         || (recent != '0) || (recent_late != '0) || (recent_last != '0) || top_busy;

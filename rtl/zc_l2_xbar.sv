@@ -29,11 +29,9 @@ module zc_l2_xbar
   output logic [NUM_SLICES-1:0][LINE_W-1:0]      slice_rsp_data,
   input  logic [NUM_SLICES-1:0]                  slice_rsp_credit,
 
-  // slice clocks and resets
+  // slice clocks
   input  logic [NUM_SLICES-1:0]                  slice_on,
   input  logic [NUM_SLICES-1:0]                  slice_was_on,
-  input  logic [NUM_SLICES-1:0]                  slice_in_reset,
-  input  logic [NUM_SLICES-1:0]                  slice_in_reset_next,
 
   // L2 pins
   output logic [NUM_L2_PORTS-1:0]                l2_req_valid,
@@ -47,9 +45,9 @@ module zc_l2_xbar
   input  logic [NUM_L2_PORTS*L2_ID_W-1:0]        l2_rsp_id,
   input  logic [NUM_L2_PORTS*LINE_W-1:0]         l2_rsp_data,
 
-  // status
+  // status; slice_took is a transfer or a credit at the last edge
   output logic [NUM_SLICES-1:0]                  slice_pending,
-  output logic [NUM_SLICES-1:0]                  slice_take,
+  output logic [NUM_SLICES-1:0]                  slice_took,
   output logic                                   holding
 );
 
@@ -91,10 +89,11 @@ module zc_l2_xbar
   logic [ROWS-1:0][PORTS-1:0]                  beat_valid;
   logic [ROWS-1:0][PORTS-1:0]                  beat_moving;
   logic [ROWS-1:0][PORTS-1:0][RESPONSE_W-1:0]  beat;
+  logic [ROWS-1:0][PORTS-1:0][1:0]             beat_for;
   logic [ROWS-1:0][PORTS-1:0]                  response_wait;
   logic [ROWS-1:0][PORTS-1:0][1:0][3:0]        row_report;
   logic [ROWS-1:0][1:0]                        row_pending;
-  logic [ROWS-1:0][1:0]                        row_take;
+  logic [ROWS-1:0][1:0]                        row_took;
   logic [ROWS-1:0][NUM_SLICES-1:0]             row_claims;
   logic [ROWS-1:0]                             row_holding;
 
@@ -114,6 +113,7 @@ module zc_l2_xbar
     logic [PORTS-1:0][REQUEST_W-1:0]  slot_up;
     logic [PORTS-1:0]                 beat_up_moving;
     logic [PORTS-1:0][RESPONSE_W-1:0] beat_up;
+    logic [PORTS-1:0][1:0]            beat_up_for;
 
     for (genvar p = 0; p < PORTS; p++) begin : g_port
       if (r == request_first_row(p)) begin : g_request_first
@@ -129,9 +129,13 @@ module zc_l2_xbar
       if (r == response_first_row(p)) begin : g_response_first
         assign beat_up_moving[p] = response_head_valid[p];
         assign beat_up[p] = response_head[p];
+        for (genvar x = 0; x < 2; x++) begin : g_for
+          assign beat_up_for[p][x] = int'(response_head[p][RESPONSE_W-1 -: 3]) == 2 * r + x;
+        end
       end else begin : g_response_next
         assign beat_up_moving[p] = beat_moving[response_upstream(p, r)][p];
         assign beat_up[p] = beat[response_upstream(p, r)][p];
+        assign beat_up_for[p] = beat_for[response_upstream(p, r)][p];
       end
     end
 
@@ -151,9 +155,11 @@ module zc_l2_xbar
       .request_hold_next   (request_hold_next),
       .beat_up_moving      (beat_up_moving),
       .beat_up             (beat_up),
+      .beat_up_for         (beat_up_for),
       .beat_valid          (beat_valid[r]),
       .beat_moving         (beat_moving[r]),
       .beat                (beat[r]),
+      .beat_for            (beat_for[r]),
       .response_freeze     (response_freeze),
       .response_wait       (response_wait[r]),
       .req_valid           (slice_req_valid[2*r +: 2]),
@@ -168,11 +174,9 @@ module zc_l2_xbar
       .rsp_credit          (slice_rsp_credit[2*r +: 2]),
       .slice_on            (slice_on[2*r +: 2]),
       .slice_was_on        (slice_was_on[2*r +: 2]),
-      .slice_in_reset      (slice_in_reset[2*r +: 2]),
-      .slice_in_reset_next (slice_in_reset_next[2*r +: 2]),
       .report              (row_report[r]),
       .pending             (row_pending[r]),
-      .take                (row_take[r]),
+      .took                (row_took[r]),
       .claims              (row_claims[r]),
       .holding             (row_holding[r])
     );
@@ -371,7 +375,7 @@ module zc_l2_xbar
     end
     for (int s = 0; s < NUM_SLICES; s++) begin
       slice_pending[s] = claimed[s] || row_pending[s / 2][s % 2];
-      slice_take[s] = row_take[s / 2][s % 2];
+      slice_took[s] = row_took[s / 2][s % 2];
     end
   end
 

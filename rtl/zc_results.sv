@@ -17,7 +17,6 @@ module zc_results
   input  logic [NUM_SLICES*TAG_W-1:0] slice_tag,
   input  logic [NUM_SLICES*COV_W-1:0] slice_mask,
   input  logic [NUM_SLICES-1:0]       slice_on,
-  input  logic [NUM_SLICES-1:0]       slice_in_reset,
 
   // result pins
   output logic [NUM_SLICES-1:0]       result_valid,
@@ -25,8 +24,8 @@ module zc_results
   output logic [NUM_SLICES*TAG_W-1:0] result_tag,
   output logic [NUM_SLICES*COV_W-1:0] result_mask,
 
-  // status
-  output logic [NUM_SLICES-1:0]       slice_take,
+  // status; slice_took is a transfer at the last edge
+  output logic [NUM_SLICES-1:0]       slice_took,
   output logic                        holding
 );
 
@@ -45,32 +44,44 @@ module zc_results
     logic             unused_pin_take;
     logic             unused_pin_give;
     logic             unused_pin_valid;
+    logic             take;
+
+    // the slice's reset, a local copy of the row's retiming register and the cycle after
+    logic reset_seen;
+    logic in_reset;
+
+    always_ff @(posedge clk) begin
+      reset_seen <= rst;
+      in_reset <= rst || reset_seen;
+    end
 
     // row stage beside the slice's result pins
     zc_link_stage #(
-      .WIDTH (WIDTH)
+      .WIDTH           (WIDTH),
+      .READY_COUNTS_IN (1'b1)
     ) u_row (
       .clk           (clk),
       .rst           (rst),
       .test_mode     (test_mode),
       .in_valid      (slice_valid[s]),
       .in_ready      (slice_ready[s]),
-      .in_allow      (slice_on[s] && !slice_in_reset[s]),
+      .in_allow      (slice_on[s] && !in_reset),
       .in_data       ({slice_tag[s*TAG_W +: TAG_W], slice_mask[s*COV_W +: COV_W]}),
       .ready_allow   (top_stays_on),
       .out_valid     (row_valid),
       .out_pin_valid (unused_row_pin),
       .out_ready     (row_ready),
       .out_data      (row_data),
-      .take          (slice_take[s]),
+      .take          (take),
       .give          (unused_row_give),
       .holding       (row_holding)
     );
 
     // pin stage
     zc_link_stage #(
-      .WIDTH    (WIDTH),
-      .PIN_COPY (1'b1)
+      .WIDTH           (WIDTH),
+      .PIN_COPY        (1'b1),
+      .READY_COUNTS_IN (1'b1)
     ) u_pin (
       .clk           (clk),
       .rst           (rst),
@@ -91,7 +102,15 @@ module zc_results
 
     assign lane_busy[s] = row_holding || pin_holding;
 
-    assert property (@(posedge clk) disable iff (rst) slice_take[s] |-> slice_on[s]);
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        slice_took[s] <= 1'b0;
+      end else begin
+        slice_took[s] <= take;
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (rst) take |-> slice_on[s]);
   end
 
   assign holding = lane_busy != '0;

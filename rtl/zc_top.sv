@@ -55,14 +55,13 @@ module zc_top
   // stage, and the crossbar's row stages. The top's logic and each slice run on their
   // own root clock gate, opened a cycle ahead from ordinary flops.
 
-  localparam int ROWS = NUM_SLICES / 2;
-
   // resets
-  logic            rst;
-  logic            ring_rst;
-  logic [ROWS-1:0] rst_row;
-  logic [ROWS-1:0] rst_row_late;
-  logic [ROWS-1:0] ring_rst_row;
+  logic                  rst;
+  logic                  ring_rst;
+  logic [NUM_SLICES-1:0] rst_slice;
+  logic [NUM_SLICES-1:0] ring_rst_slice;
+  logic                  rst_seen;
+  logic                  slices_in_reset;
 
   zc_reset_sync u_rst_sync (
     .clk       (clk),
@@ -78,19 +77,20 @@ module zc_top
     .rst       (ring_rst)
   );
 
-  // one retiming register per row on the way to the slices
+  // One retiming register for each slice on the way to it, which drives nothing else.
+  // A slice leaves reset two edges after the top; each unit keeps its own copy of
+  // that window, and the clock enables read these two.
   always_ff @(posedge clk) begin
-    rst_row <= {ROWS{rst}};
-    rst_row_late <= rst_row;
+    rst_slice <= {NUM_SLICES{rst}};
+    rst_seen <= rst;
+    slices_in_reset <= rst || rst_seen;
   end
 
   always_ff @(posedge ring_clk) begin
-    ring_rst_row <= {ROWS{ring_rst}};
+    ring_rst_slice <= {NUM_SLICES{ring_rst}};
   end
 
   // slice link signals
-  logic [NUM_SLICES-1:0]                  slice_in_reset;
-  logic [NUM_SLICES-1:0]                  slice_in_reset_next;
   logic [NUM_SLICES-1:0]                  slice_quad_valid;
   quad_t [NUM_SLICES-1:0]                 slice_quad;
   logic [NUM_SLICES-1:0]                  slice_quad_ready;
@@ -114,21 +114,13 @@ module zc_top
   logic [NUM_SLICES-1:0]                  slice_busy;
   logic [NUM_SLICES-1:0]                  slice_ring_wake;
 
-  // A slice leaves reset two edges after the top; the next cycle's state is known from
-  // the registers before.
-  always_comb begin
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      slice_in_reset[s] = rst_row[s / 2] || rst_row_late[s / 2];
-      slice_in_reset_next[s] = rst || rst_row[s / 2];
-    end
-  end
-
   // A slice's busy and BIST fail flags are registered in its row before they travel,
   // so the paths to the clock gates and the ring root start from top flops.
   logic [NUM_SLICES-1:0]                 busy_row;
   logic [NUM_SLICES*SRAMS_PER_SLICE-1:0] bist_fail_row;
   logic                                  bist_active;
-  logic [2:0]                            bist_tail;
+  logic [1:0]                            bist_tail;
+  logic                                  bist_window;
 
   always_ff @(posedge clk) begin
     busy_row <= slice_busy;
@@ -138,7 +130,7 @@ module zc_top
 
   zc_clock_gate u_fail_gate (
     .clk         (clk),
-    .enable      (rst || bist_active || (bist_tail != '0)),
+    .enable      (rst || bist_active || bist_window),
     .test_enable (test_mode),
     .gated_clk   (fail_clk)
   );
@@ -222,7 +214,7 @@ module zc_top
   );
 
   // result path
-  logic [NUM_SLICES-1:0] results_take;
+  logic [NUM_SLICES-1:0] results_took;
   logic                  results_holding;
 
   zc_results u_results (
@@ -235,18 +227,17 @@ module zc_top
     .slice_tag      (slice_result_tag),
     .slice_mask     (slice_result_mask),
     .slice_on       (slice_on),
-    .slice_in_reset (slice_in_reset),
     .result_valid   (result_valid),
     .result_ready   (result_ready),
     .result_tag     (result_tag),
     .result_mask    (result_mask),
-    .slice_take     (results_take),
+    .slice_took     (results_took),
     .holding        (results_holding)
   );
 
   // L2 crossbar
   logic [NUM_SLICES-1:0] xbar_pending;
-  logic [NUM_SLICES-1:0] xbar_take;
+  logic [NUM_SLICES-1:0] xbar_took;
   logic                  xbar_holding;
 
   zc_l2_xbar u_l2_xbar (
@@ -267,8 +258,6 @@ module zc_top
     .slice_rsp_credit    (slice_rsp_credit),
     .slice_on            (slice_on),
     .slice_was_on        (slice_was_on),
-    .slice_in_reset      (slice_in_reset),
-    .slice_in_reset_next (slice_in_reset_next),
     .l2_req_valid        (l2_req_valid),
     .l2_req_ready        (l2_req_ready),
     .l2_req_write        (l2_req_write),
@@ -280,7 +269,7 @@ module zc_top
     .l2_rsp_id           (l2_rsp_id),
     .l2_rsp_data         (l2_rsp_data),
     .slice_pending       (xbar_pending),
-    .slice_take          (xbar_take),
+    .slice_took          (xbar_took),
     .holding             (xbar_holding)
   );
 
@@ -353,51 +342,49 @@ module zc_top
 
   // Clock enables, a cycle ahead. A slice also stays clocked for three cycles after
   // any transfer with the top, because its busy reaches the gate two cycles late, once
-  // registered in the slice and once in its row.
-  logic [NUM_SLICES-1:0] link_activity;
-  logic [NUM_SLICES-1:0] recent_links;
+  // registered in the slice and once in its row. Each unit registers its transfers
+  // beside the links, so every term here starts at a flop.
   logic [NUM_SLICES-1:0] recent;
   logic [NUM_SLICES-1:0] recent_late;
   logic [NUM_SLICES-1:0] recent_last;
 
-  assign link_activity = results_take | xbar_take;
-  assign recent = recent_links | distributor_took;
+  assign recent = distributor_took | results_took | xbar_took;
 
   always_ff @(posedge top_clk) begin
     if (rst) begin
-      recent_links <= '0;
       recent_late <= '0;
       recent_last <= '0;
     end else begin
-      recent_links <= link_activity;
       recent_late <= recent;
       recent_last <= recent_late;
     end
   end
 
   // The slices invalidate their tags a few edges after bist_active falls, so their
-  // clocks run on for three cycles.
+  // clocks run on for three cycles; the window is one flop.
   always_ff @(posedge top_clk) begin
     if (rst) begin
       bist_tail <= '0;
+      bist_window <= 1'b0;
     end else begin
-      bist_tail <= {bist_tail[1:0], bist_active};
+      bist_tail <= {bist_tail[0], bist_active};
+      bist_window <= bist_active || (bist_tail != '0);
     end
   end
 
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      slice_enable_next[s] = rst_row[s / 2] || rst_row_late[s / 2] || distributor_pending[s]
-                          || busy_row[s] || xbar_pending[s] || ring_wake_sync[s]
-                          || bist_active || (bist_tail != '0) || recent[s] || recent_late[s] || recent_last[s];
+      slice_enable_next[s] = slices_in_reset || distributor_pending[s] || busy_row[s] || xbar_pending[s]
+                          || ring_wake_sync[s] || bist_active || bist_window
+                          || recent[s] || recent_late[s] || recent_last[s];
     end
   end
 
-  // The top's clock also runs for the cycle after rst falls, so that the distributor's
-  // copies of the slices' reset window end with the window they copy.
-  assign top_enable_next = rst || (rst_row != '0) || quad_wake || root_wake || (busy_row != '0)
+  // The top's clock also runs for the cycle after rst falls, so that every unit's copy
+  // of the slices' reset window ends with the window itself.
+  assign top_enable_next = rst || rst_seen || quad_wake || root_wake || (busy_row != '0)
                         || (ring_wake_sync != '0) || distributor_holding || results_holding
-                        || xbar_holding || bist_active || (bist_tail != '0) || bist_running || bist_ack
+                        || xbar_holding || bist_active || bist_window || bist_running || bist_ack
                         || (recent != '0) || (recent_late != '0) || (recent_last != '0) || top_busy;
 
   // scan: slice s chain c is top chain 4s + c; the top's own chains are tied off until
@@ -411,8 +398,9 @@ module zc_top
   zc_slice u_slice_0 (
     .clk            (slice_clk[0]),
     .ring_clk       (ring_clk),
-    .rst            (rst_row[0]),
-    .ring_rst       (ring_rst_row[0]),
+    .rst            (rst_slice[0]),
+    
+    .ring_rst       (ring_rst_slice[0]),
     .quad_valid     (slice_quad_valid[0]),
     .quad_ready     (slice_quad_ready[0]),
     .quad_x         (slice_quad[0].x),
@@ -456,8 +444,9 @@ module zc_top
   zc_slice u_slice_1 (
     .clk            (slice_clk[1]),
     .ring_clk       (ring_clk),
-    .rst            (rst_row[0]),
-    .ring_rst       (ring_rst_row[0]),
+    .rst            (rst_slice[1]),
+    
+    .ring_rst       (ring_rst_slice[1]),
     .quad_valid     (slice_quad_valid[1]),
     .quad_ready     (slice_quad_ready[1]),
     .quad_x         (slice_quad[1].x),
@@ -501,8 +490,9 @@ module zc_top
   zc_slice u_slice_2 (
     .clk            (slice_clk[2]),
     .ring_clk       (ring_clk),
-    .rst            (rst_row[1]),
-    .ring_rst       (ring_rst_row[1]),
+    .rst            (rst_slice[2]),
+    
+    .ring_rst       (ring_rst_slice[2]),
     .quad_valid     (slice_quad_valid[2]),
     .quad_ready     (slice_quad_ready[2]),
     .quad_x         (slice_quad[2].x),
@@ -546,8 +536,9 @@ module zc_top
   zc_slice u_slice_3 (
     .clk            (slice_clk[3]),
     .ring_clk       (ring_clk),
-    .rst            (rst_row[1]),
-    .ring_rst       (ring_rst_row[1]),
+    .rst            (rst_slice[3]),
+    
+    .ring_rst       (ring_rst_slice[3]),
     .quad_valid     (slice_quad_valid[3]),
     .quad_ready     (slice_quad_ready[3]),
     .quad_x         (slice_quad[3].x),
@@ -591,8 +582,9 @@ module zc_top
   zc_slice u_slice_4 (
     .clk            (slice_clk[4]),
     .ring_clk       (ring_clk),
-    .rst            (rst_row[2]),
-    .ring_rst       (ring_rst_row[2]),
+    .rst            (rst_slice[4]),
+    
+    .ring_rst       (ring_rst_slice[4]),
     .quad_valid     (slice_quad_valid[4]),
     .quad_ready     (slice_quad_ready[4]),
     .quad_x         (slice_quad[4].x),
@@ -636,8 +628,9 @@ module zc_top
   zc_slice u_slice_5 (
     .clk            (slice_clk[5]),
     .ring_clk       (ring_clk),
-    .rst            (rst_row[2]),
-    .ring_rst       (ring_rst_row[2]),
+    .rst            (rst_slice[5]),
+    
+    .ring_rst       (ring_rst_slice[5]),
     .quad_valid     (slice_quad_valid[5]),
     .quad_ready     (slice_quad_ready[5]),
     .quad_x         (slice_quad[5].x),
@@ -681,8 +674,9 @@ module zc_top
   zc_slice u_slice_6 (
     .clk            (slice_clk[6]),
     .ring_clk       (ring_clk),
-    .rst            (rst_row[3]),
-    .ring_rst       (ring_rst_row[3]),
+    .rst            (rst_slice[6]),
+    
+    .ring_rst       (ring_rst_slice[6]),
     .quad_valid     (slice_quad_valid[6]),
     .quad_ready     (slice_quad_ready[6]),
     .quad_x         (slice_quad[6].x),
@@ -726,8 +720,9 @@ module zc_top
   zc_slice u_slice_7 (
     .clk            (slice_clk[7]),
     .ring_clk       (ring_clk),
-    .rst            (rst_row[3]),
-    .ring_rst       (ring_rst_row[3]),
+    .rst            (rst_slice[7]),
+    
+    .ring_rst       (ring_rst_slice[7]),
     .quad_valid     (slice_quad_valid[7]),
     .quad_ready     (slice_quad_ready[7]),
     .quad_x         (slice_quad[7].x),

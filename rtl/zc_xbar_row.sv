@@ -4,9 +4,10 @@
 // A request slot passes every row on its way to the port and carries a grant. A slice
 // whose grant reaches its row puts its beat into the slot as it passes into this row's
 // stage, straight from the slice's edge register; the slice's ready is set a cycle
-// ahead from the grant of the slot about to arrive. A reserved slot belongs to a
-// writeback burst, which takes eight of them in a row. A response beat leaves its port's bus at its slice's row, where the
-// row holds the slice's fill credits and picks one port when both have a beat for it.
+// ahead, for one port, from the grant of the slot about to arrive. A reserved slot
+// belongs to a writeback burst, which takes eight of them in a row. A response beat
+// leaves its port's bus at its slice's row, where the row holds the slice's fill
+// credits and picks one port when both have a beat for it.
 module zc_xbar_row
   import zc_pkg::*;
 #(
@@ -28,13 +29,16 @@ module zc_xbar_row
   output logic [1:0][289:0]             slot,
   input  logic [1:0]                    request_hold_next,
 
-  // response buses: the beat upstream and whether it comes on at this edge, this row's
-  // own, and the port's freeze, made from every row's wait
+  // response buses: the beat upstream, whether it comes on at this edge and which slice
+  // of this row it is for; this row's own, with the same flags for the next row on;
+  // and the port's freeze, made from every row's wait
   input  logic [1:0]                    beat_up_moving,
   input  logic [1:0][260:0]             beat_up,
+  input  logic [1:0][1:0]               beat_up_for,
   output logic [1:0]                    beat_valid,
   output logic [1:0]                    beat_moving,
   output logic [1:0][260:0]             beat,
+  output logic [1:0][1:0]               beat_for,
   input  logic [1:0]                    response_freeze,
   output logic [1:0]                    response_wait,
 
@@ -51,22 +55,19 @@ module zc_xbar_row
   input  logic [1:0]                    rsp_credit,
   input  logic [1:0]                    slice_on,
   input  logic [1:0]                    slice_was_on,
-  input  logic [1:0]                    slice_in_reset,
-  input  logic [1:0]                    slice_in_reset_next,
 
   // reports to each port's slot generator: head waiting for the port, head is a write,
   // a plain grant passed, the burst's eighth beat went
   output logic [1:0][1:0][3:0]          report,
 
-  // status
+  // status; took is a transfer or a credit at the last edge
   output logic [1:0]                    pending,
-  output logic [1:0]                    take,
+  output logic [1:0]                    took,
   output logic [NUM_SLICES-1:0]         claims,
   output logic                          holding
 );
 
   localparam int PORTS = NUM_L2_PORTS;
-  localparam int CREDIT_W = $clog2(FILL_CREDITS + 1);
 
   typedef struct packed {
     logic       valid;
@@ -93,6 +94,23 @@ module zc_xbar_row
     return (port == 0) ? (ROW == NUM_SLICES / 2 - 1) : (ROW == 0);
   endfunction
 
+  // the row that a port's response beats reach after this one
+  function automatic int response_next_row(input int port);
+    return (port == 0) ? ROW + 1 : ROW - 1;
+  endfunction
+
+  // The slices' reset as seen in this row: a copy of the slice's retiming register and
+  // the cycle after it, so that the far reset wire ends at a flop here. The slices are
+  // in reset at the next edge while rst or the copy is high, and rst resets the
+  // registers that ask for that anyway.
+  logic reset_seen;
+  logic in_reset;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= rst;
+    in_reset <= rst || reset_seen;
+  end
+
   // slices of the row
   logic [1:0][2:0] slice_number;
   logic [1:0]      transfer;
@@ -102,7 +120,7 @@ module zc_xbar_row
   assign slice_number[1] = 3'(2 * ROW + 1);
 
   for (genvar x = 0; x < 2; x++) begin : g_link
-    assign transfer[x] = req_valid[x] && req_ready[x] && slice_on[x] && !slice_in_reset[x];
+    assign transfer[x] = req_valid[x] && req_ready[x] && slice_on[x] && !in_reset;
     assign head_port[x] = req_addr[x][0];
   end
 
@@ -120,12 +138,15 @@ module zc_xbar_row
     end
   end
 
+  // the port that each slice's ready was set for
+  logic [PORTS-1:0][1:0]    ready_port;
+
   grant_t [PORTS-1:0]       current;
   grant_t [PORTS-1:0]       upstream;
   logic [PORTS-1:0][1:0]    insert;
   logic [PORTS-1:0][1:0]    lock_open;
-  logic [PORTS-1:0][1:0]    lock_open_next;
-  logic [PORTS-1:0][1:0]    burst_going_on;
+  logic [PORTS-1:0][1:0]    lock_kept;
+  logic [PORTS-1:0][1:0]    burst_more;
   logic [PORTS-1:0][1:0]    burst_done;
   logic [PORTS-1:0][1:0]    plain_passed;
 
@@ -151,15 +172,17 @@ module zc_xbar_row
 
     assign grant_here[p] = current[p];
 
-    // A slice's beat goes into the slot only on the slot's own grant and the port that
-    // the ready was set for; the assertion below checks that no transfer is missed.
+    // A ready is set only for the slot that stands here at the next edge, on a bus that
+    // moves then, and for a head that fits it, so a transfer is the insert into the
+    // slot of the port that the ready was set for. The assertions check both.
     for (genvar x = 0; x < 2; x++) begin : g_insert
       logic mine;
+      logic link_open;
 
       assign mine = current[p].valid && (current[p].slice == slice_number[x])
                  && (current[p].reserved ? (current[p].first || lock_open[p][x]) : 1'b1);
-      assign insert[p][x] = shift && mine && transfer[x] && (head_port[x] == 1'(p))
-                         && (req_write[x] == current[p].reserved);
+      assign link_open = ready_port[p][x] && slice_on[x] && !in_reset;
+      assign insert[p][x] = req_valid[x] && link_open;
       assign plain_passed[p][x] = shift && current[p].valid && !current[p].reserved
                                && (current[p].slice == slice_number[x]);
 
@@ -169,6 +192,9 @@ module zc_xbar_row
         id:    {slice_number[x], req_id[x]},
         data:  req_data[x]
       };
+
+      assert property (@(posedge clk) disable iff (rst) insert[p][x] |->
+        (shift && mine && (head_port[x] == 1'(p)) && (req_write[x] == current[p].reserved)));
     end
 
     // burst state of each slice on this port
@@ -180,18 +206,19 @@ module zc_xbar_row
 
       assign opening = shift && current[p].valid && current[p].reserved && current[p].first
                     && (current[p].slice == slice_number[x]);
-      assign written = insert[p][x] && req_write[x];
+      assign written = insert[p][x] && current[p].reserved;
       assign closing = written && (beats == 3'd7);
       assign burst_done[p][x] = closing;
-      assign lock_open_next[p][x] = (lock_open[p][x] || opening) && !closing;
-      assign burst_going_on[p][x] = written && !closing;
+      assign lock_kept[p][x] = lock_open[p][x] || opening;
+      // a burst beat other than the eighth, were the slice to transfer now
+      assign burst_more[p][x] = ready_port[p][x] && current[p].reserved && (beats != 3'd7);
 
       always_ff @(posedge clk) begin
         if (rst) begin
           lock_open[p][x] <= 1'b0;
           beats <= '0;
         end else begin
-          lock_open[p][x] <= lock_open_next[p][x];
+          lock_open[p][x] <= lock_kept[p][x] && !closing;
           if (closing) begin
             beats <= '0;
           end else if (written) begin
@@ -242,12 +269,15 @@ module zc_xbar_row
     assert property (@(posedge clk) disable iff (rst) $onehot0(insert[p]));
   end
 
-  // Ready for the next cycle. The slot that will stand at the insertion point is the one
-  // there now if the bus holds, else the upstream one. A slice's head is known when no
-  // transfer happens now; after a burst beat other than the eighth, the next head is
-  // the burst's next beat or nothing.
+  // Ready for the next cycle, for one port. The slot that will stand at the insertion
+  // point is the one there now if the bus holds, else the upstream one. With no
+  // transfer now the slice's head stays, and after a burst beat other than the eighth
+  // the next head is the burst's next beat or nothing. The transfer, the slice's head
+  // and the port's hold come late, so they enter last. A burst that closes now leaves
+  // no reserved slot for the slice on the bus, so the lock held before the close
+  // serves.
   for (genvar x = 0; x < 2; x++) begin : g_ready
-    logic [PORTS-1:0] ready_for;
+    logic [PORTS-1:0] ready_next;
 
     for (genvar p = 0; p < PORTS; p++) begin : g_port
       grant_t coming;
@@ -256,21 +286,26 @@ module zc_xbar_row
 
       assign coming = request_hold[p] ? current[p] : upstream[p];
       assign mine = coming.valid && (coming.slice == slice_number[x])
-                 && (coming.reserved ? (coming.first || lock_open_next[p][x]) : 1'b1);
-      assign head_fits = transfer[x] ? (burst_going_on[p][x] && coming.reserved)
+                 && (coming.reserved ? (coming.first || lock_kept[p][x]) : 1'b1);
+      assign head_fits = transfer[x] ? (burst_more[p][x] && coming.reserved)
                                      : (req_valid[x] && (head_port[x] == 1'(p)) && (req_write[x] == coming.reserved));
-      assign ready_for[p] = mine && head_fits && !request_hold_next[p];
+      assign ready_next[p] = mine && head_fits && !request_hold_next[p];
     end
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst || reset_seen || !top_stays_on) begin
         req_ready[x] <= 1'b0;
+        ready_port[0][x] <= 1'b0;
+        ready_port[1][x] <= 1'b0;
       end else begin
-        req_ready[x] <= (ready_for != '0) && top_stays_on && !slice_in_reset_next[x];
+        req_ready[x] <= ready_next != '0;
+        ready_port[0][x] <= ready_next[0];
+        ready_port[1][x] <= ready_next[1];
       end
     end
 
     assert property (@(posedge clk) disable iff (rst) transfer[x] |-> ((insert[0][x] || insert[1][x])));
+    assert property (@(posedge clk) disable iff (rst) !(ready_port[0][x] && ready_port[1][x]));
   end
 
   // reports: a head that leaves at this edge is not reported as waiting
@@ -280,7 +315,7 @@ module zc_xbar_row
         if (rst) begin
           report[p][x] <= '0;
         end else begin
-          report[p][x] <= {req_valid[x] && !transfer[x] && !slice_in_reset[x] && (head_port[x] == 1'(p)),
+          report[p][x] <= {req_valid[x] && !transfer[x] && !in_reset && (head_port[x] == 1'(p)),
                            req_write[x], plain_passed[p][x], burst_done[p][x]};
         end
       end
@@ -289,12 +324,14 @@ module zc_xbar_row
 
   // ================================================================ responses
 
+  // Odd rows hold their response stages inverted. A stage loads from the stage of the
+  // next row upstream, and the kit's flops have only an inverting output, so an
+  // alternating polarity saves an inverter on every bit of both buses.
+  localparam bit FLIP = (ROW % 2) == 1;
+
   response_t [PORTS-1:0]      held;
   logic [PORTS-1:0][1:0]      deliver;
   logic [PORTS-1:0]           delivering;
-  logic [1:0][CREDIT_W-1:0]   credit;
-  logic [1:0][CREDIT_W-1:0]   credit_next;
-  logic [1:0]                 credit_return;
   logic [1:0]                 favour_south;
   logic [PORTS-1:0]           here_move;
   logic [PORTS-1:0]           here_stay;
@@ -303,14 +340,18 @@ module zc_xbar_row
   logic [PORTS-1:0][1:0]      deliver_next;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_response
-    logic      beat_clk;
-    logic      advance;
-    response_t stage;
+    logic       beat_clk;
+    logic       advance;
+    logic       load;
+    response_t  stage;
+    logic [1:0] here_for;
+    logic [1:0] next_for;
 
-    assign held[p] = stage;
-    assign beat[p] = stage;
+    assign held[p] = FLIP ? ~stage : stage;
+    assign beat[p] = held[p];
     assign delivering[p] = deliver[p] != '0;
     assign advance = !response_freeze[p];
+    assign load = advance && beat_up_moving[p];
 
     // A beat moves on when the bus advances, unless it leaves here now; a beat for
     // this row that cannot leave is the reason the bus holds.
@@ -326,89 +367,148 @@ module zc_xbar_row
 
     zc_clock_gate u_beat_gate (
       .clk         (clk),
-      .enable      (advance && beat_up_moving[p]),
+      .enable      (load),
       .test_enable (test_mode),
       .gated_clk   (beat_clk)
     );
 
+    // The slice that a beat is for is decoded as it comes in, for this row and for the
+    // next, so that a row's delivery decision starts from its own flops and those of
+    // the stage one row upstream.
+    logic [2:0] up_slice;
+
+    assign up_slice = beat_up[p][$bits(response_t)-1 -: 3];
+
     always_ff @(posedge beat_clk) begin
-      stage <= beat_up[p];
+      stage <= FLIP ? ~beat_up[p] : beat_up[p];
+      here_for <= beat_up_for[p];
+      for (int x = 0; x < 2; x++) begin
+        next_for[x] <= !response_end(p) && (int'(up_slice) == 2 * response_next_row(p) + x);
+      end
     end
+
+    assign beat_for[p] = next_for;
 
     assign beat_moving[p] = beat_valid[p] && !delivering[p];
 
     // The beat that stands here at the next edge, both if the bus moves and if it holds.
     // The freeze comes from every row, so it only picks between the two at the end.
-    logic [2:0] up_slice;
-
-    assign up_slice = beat_up[p][$bits(response_t)-1 -: 3];
-    assign here_move[p] = beat_up_moving[p] && ((int'(up_slice) / 2 == ROW) || response_end(p));
-    assign here_stay[p] = beat_valid[p] && !delivering[p] && ((int'(held[p].slice) / 2 == ROW) || response_end(p));
-
     for (genvar x = 0; x < 2; x++) begin : g_want
-      assign want_move[p][x] = here_move[p] && (up_slice[0] == 1'(x));
-      assign want_stay[p][x] = here_stay[p] && (held[p].slice[0] == 1'(x));
+      assign want_move[p][x] = beat_up_moving[p] && beat_up_for[p][x];
+      assign want_stay[p][x] = beat_valid[p] && !delivering[p] && here_for[x];
     end
 
-    assert property (@(posedge clk) disable iff (rst) (beat_valid[p] && response_end(p)) |-> (int'(held[p].slice) / 2 == ROW));
+    assign here_move[p] = want_move[p] != '0;
+    assign here_stay[p] = want_stay[p] != '0;
+
+    assert property (@(posedge clk) disable iff (rst) beat_valid[p] |->
+      (here_for == ((int'(held[p].slice) / 2 == ROW) ? 2'(1 << held[p].slice[0]) : 2'b00)));
+    assert property (@(posedge clk) disable iff (rst) (beat_valid[p] && response_end(p)) |-> (here_for != '0));
   end
 
-  // Credits and the choice between the ports, one cycle ahead, for each way the two
-  // buses may go. A beat leaves only when the top's clock runs at that edge, so that a
-  // beat the slice takes is gone here too.
-  logic [1:0] allowed;
+  // Fill credits, one cycle ahead for each way the two buses may go. The count is a
+  // thermometer (bit i: more than i credits held), which gives "one left" and "two or
+  // more" straight from flops. A credit pulse from the slice counts in the cycle it
+  // arrives, because the four credits just cover the four-cycle loop from a delivery
+  // to its credit; it only picks between two finished decisions, in the last gate
+  // before the flops beside the slice's pins. A beat leaves only when the top's clock
+  // runs at that edge, so that a beat the slice takes is gone here too.
+  logic [1:0]                   credit_return;
+  logic [1:0][FILL_CREDITS-1:0] credits;
+  logic [1:0]                   allowed_without;
 
   for (genvar x = 0; x < 2; x++) begin : g_credit
-    logic [CREDIT_W-1:0] used;
+    logic used;
 
-    assign credit_return[x] = rsp_credit[x] && slice_was_on[x] && !slice_in_reset[x];
-    assign used = CREDIT_W'(deliver[0][x] || deliver[1][x]);
-    assign credit_next[x] = credit[x] - used + CREDIT_W'(credit_return[x]);
-    assign allowed[x] = (credit_next[x] != '0) && top_stays_on && !slice_in_reset_next[x];
+    assign credit_return[x] = rsp_credit[x] && slice_was_on[x] && !in_reset;
+    assign used = deliver[0][x] || deliver[1][x];
+    assign allowed_without[x] = credits[x][1] || (credits[x][0] && !used);
 
-    assert property (@(posedge clk) disable iff (rst) credit[x] <= CREDIT_W'(FILL_CREDITS));
-    assert property (@(posedge clk) disable iff (rst) (deliver[0][x] || deliver[1][x]) |-> (credit[x] != '0));
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        credits[x] <= '1;
+      end else if (credit_return[x] && !used) begin
+        credits[x] <= {credits[x][FILL_CREDITS-2:0], 1'b1};
+      end else if (used && !credit_return[x]) begin
+        credits[x] <= {1'b0, credits[x][FILL_CREDITS-1:1]};
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (rst) !(credits[x][FILL_CREDITS-1] && credit_return[x] && !used));
+    assert property (@(posedge clk) disable iff (rst) used |-> credits[x][0]);
+    assert property (@(posedge clk) disable iff (rst) ((credits[x] + 1'b1) & credits[x]) == '0);
   end
 
-  logic [3:0][PORTS-1:0][1:0] deliver_case;
-  logic [3:0][PORTS-1:0]      wait_case;
-  logic [3:0][1:0]            flip_case;
+  // Each case c is a way the buses go (bit p: port p's bus holds), worked out once with
+  // a credit back for the slice and once without.
+  logic [3:0][PORTS-1:0][1:0] deliver_with;
+  logic [3:0][PORTS-1:0][1:0] deliver_without;
+  logic [3:0][PORTS-1:0]      here_case;
+  logic [3:0][1:0]            flip_with;
+  logic [3:0][1:0]            flip_without;
+  logic [3:0][3:0][PORTS-1:0] wait_case;
   logic [1:0]                 freeze_case;
+  logic [PORTS-1:0]           here_now;
   logic [1:0]                 flip;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      logic [PORTS-1:0]      here;
       logic [PORTS-1:0][1:0] wants;
       for (int p = 0; p < PORTS; p++) begin
-        here[p] = c[p] ? here_stay[p] : here_move[p];
+        here_case[c][p] = c[p] ? here_stay[p] : here_move[p];
         wants[p] = c[p] ? want_stay[p] : want_move[p];
       end
       for (int x = 0; x < 2; x++) begin
-        deliver_case[c][0][x] = allowed[x] && wants[0][x] && (!wants[1][x] || !favour_south[x]);
-        deliver_case[c][1][x] = allowed[x] && wants[1][x] && (!wants[0][x] || favour_south[x]);
-        flip_case[c][x] = allowed[x] && wants[0][x] && wants[1][x];
+        deliver_with[c][0][x] = wants[0][x] && (!wants[1][x] || !favour_south[x]);
+        deliver_with[c][1][x] = wants[1][x] && (!wants[0][x] || favour_south[x]);
+        flip_with[c][x] = wants[0][x] && wants[1][x];
+        deliver_without[c][0][x] = allowed_without[x] && deliver_with[c][0][x];
+        deliver_without[c][1][x] = allowed_without[x] && deliver_with[c][1][x];
+        flip_without[c][x] = allowed_without[x] && flip_with[c][x];
       end
-      for (int p = 0; p < PORTS; p++) begin
-        wait_case[c][p] = here[p] && (deliver_case[c][p] == '0);
+      // k: which slices have a credit back
+      for (int k = 0; k < 4; k++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          logic [1:0] leaves;
+          for (int x = 0; x < 2; x++) begin
+            leaves[x] = k[x] ? deliver_with[c][p][x] : deliver_without[c][p][x];
+          end
+          wait_case[c][k][p] = here_case[c][p] && (leaves == '0);
+        end
       end
     end
   end
 
   assign freeze_case = response_freeze;
-  assign deliver_next = deliver_case[freeze_case];
-  assign flip = flip_case[freeze_case];
+  assign here_now = here_case[freeze_case];
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        deliver_next[p][x] = credit_return[x] ? deliver_with[freeze_case][p][x] : deliver_without[freeze_case][p][x];
+      end
+      flip[x] = credit_return[x] ? flip_with[freeze_case][x] : flip_without[freeze_case][x];
+    end
+  end
+
+  // No beat is delivered toward slices in reset at the next edge, nor over an edge that
+  // the top's clock does not pass. Both come from far flops, so they end the decision,
+  // and a beat here then waits.
+  logic stopped;
+
+  assign stopped = reset_seen || !top_stays_on;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       deliver <= '0;
       response_wait <= '0;
-      credit <= {2{CREDIT_W'(FILL_CREDITS)}};
       favour_south <= '0;
+    end else if (stopped) begin
+      deliver <= '0;
+      response_wait <= here_now;
     end else begin
       deliver <= deliver_next;
-      response_wait <= wait_case[freeze_case];
-      credit <= credit_next;
+      response_wait <= wait_case[freeze_case][credit_return];
       favour_south <= favour_south ^ flip;
     end
   end
@@ -420,7 +520,7 @@ module zc_xbar_row
     assign rsp_data[x] = deliver[1][x] ? held[1].data : held[0].data;
 
     assert property (@(posedge clk) disable iff (rst) !(deliver[0][x] && deliver[1][x]));
-    assert property (@(posedge clk) disable iff (rst) rsp_valid[x] |-> (slice_on[x] && !slice_in_reset[x]));
+    assert property (@(posedge clk) disable iff (rst) rsp_valid[x] |-> (slice_on[x] && !in_reset));
     for (genvar p = 0; p < PORTS; p++) begin : g_check
       assert property (@(posedge clk) disable iff (rst)
         deliver[p][x] |-> (beat_valid[p] && (held[p].slice == slice_number[x])));
@@ -429,7 +529,8 @@ module zc_xbar_row
 
   // ================================================================ status
 
-  // slices with a grant or a response beat in this row
+  // slices with a grant or a response beat in this row; a transfer or a credit at
+  // this edge, registered beside the links for the slices' clock enables
   always_comb begin
     claims = '0;
     for (int p = 0; p < PORTS; p++) begin
@@ -442,13 +543,22 @@ module zc_xbar_row
     end
     for (int x = 0; x < 2; x++) begin
       pending[x] = req_ready[x] || lock_open[0][x] || lock_open[1][x] || rsp_valid[x]
-                || (credit[x] != CREDIT_W'(FILL_CREDITS));
-      take[x] = transfer[x] || rsp_valid[x] || credit_return[x];
+                || !credits[x][FILL_CREDITS-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      took <= '0;
+    end else begin
+      for (int x = 0; x < 2; x++) begin
+        took[x] <= transfer[x] || rsp_valid[x] || credit_return[x];
+      end
     end
   end
 
   assign holding = (slot_valid != '0) || (beat_valid != '0) || current[0].valid || current[1].valid
                 || (lock_open != '0) || (deliver != '0)
-                || (credit[0] != CREDIT_W'(FILL_CREDITS)) || (credit[1] != CREDIT_W'(FILL_CREDITS));
+                || !credits[0][FILL_CREDITS-1] || !credits[1][FILL_CREDITS-1];
 
 endmodule

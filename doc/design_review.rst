@@ -364,3 +364,88 @@ section L2 crossbar), came after it and have not been reviewed in turn.
      - The crossbar's assertions that every reserved slot of an open burst
        is filled and that the L2 sees eight beats of one address and id,
        in every run
+
+
+Changes from the top's placed timing
+------------------------------------
+
+The top's first placement of the row buses missed the clock by up to 263 ps
+(run record Top placement and global route), and several of the worst paths
+were set by the RTL. The changes below follow from those paths. They were not
+found by a reviewer, and they have not had a review of their own. Each row
+gives the path that failed, its slack at that placement, and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - ``quad_ready`` checked the beat arriving on the quad pins for two
+       quads of one slice in the same cycle: nine gates after 445 ps of input
+       delay, -263 ps.
+     - High
+     - Two beat slots loaded straight from the pins. ``quad_ready`` counts
+       a beat in at every edge at which it is high and stays high only while
+       at most one slot may be in use after the edge (interface
+       specification, section Quad input). No quad pin reaches any logic
+       but its register's enable. The balanced and uneven rates are
+       unchanged.
+     - ``test=balanced``: 8,000 quads per 1,000 clocks. ``test=uneven``:
+       2,668 and 1,000, as before. ``test=idle`` (a beat taken within six
+       cycles from idle). The distributor's assertion that a beat never
+       arrives at a full slot
+   * - P2
+     - ``l2_rsp_valid`` reached ``l2_rsp_ready`` through the response
+       register's count, -196 ps on a 355 ps budget.
+     - High
+     - ``l2_rsp_ready`` counts a response in whenever it is high, and the
+       pins load the register's two entries straight (interface
+       specification, section L2 ports).
+     - ``test=miss`` (response gaps, both ports on one slice),
+       ``test=peak``: 1.782 response beats per clock, as before
+   * - P3
+     - ``mem_rsp_credit`` went through the credit adder into the row's
+       delivery decision, -242 ps.
+     - High
+     - A thermometer credit count, and the credit pulse only picks between
+       two finished decisions in the last gate before the delivery
+       registers. A register on the pulse first would make the credit's
+       round trip five cycles, which four credits do not cover
+       (specification, section L2 crossbar), so it was not added.
+     - ``test=miss`` and ``test=peak``, with the row's assertions that no
+       beat leaves without a credit and that the count never passes four
+   * - P4
+     - The slices' reset window came from four row registers that also
+       drove the slices' ``rst`` ports, into link logic and clock enables
+       across the die: -207 ps to a slice's enable term, -173 ps on 529 bits
+       of the request stages.
+     - High
+     - One retiming register per slice drives its ``rst`` port alone. Each
+       unit keeps its own copy of the window, and the top's clock runs for
+       the cycle after ``rst`` falls so that the copies end with it.
+     - ``test=core_reset`` and ``test=ring_reset`` (resets in traffic and an
+       access in the first cycle after each)
+   * - P5
+     - Other far signals through several gates: the data choice of each
+       two-entry stage from its count (-179 ps at the result pins), the
+       ``quad_valid`` pins into the wake flop (-136 ps), the three cycles
+       after BIST into the slice enables (-126 ps), the transfers on each
+       link into the enables, and the slice's request head into the slot
+       stage's select.
+     - Medium
+     - The data choice reads the stage's own count register, and a push or
+       pop from a far row, a pin or a slice picks last. The result stages'
+       readies count a transfer in whenever they are high, so no valid from
+       across the die reaches them. The quad row registers keep the exact
+       count, because in a trial build with the counted ready there
+       ``test=peak`` fell from 7,100 to 6,966 quads per 1,000 clocks. One
+       wake flop per ``quad_valid`` pin, the BIST tail in one flop, each
+       link's transfers registered beside the link, and a ready register for
+       each port so that a transfer is the insert.
+     - All twelve runs with assertions on, including the row's check that
+       every transfer enters the slot of the port that its ready was set for

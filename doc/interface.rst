@@ -221,8 +221,24 @@ valid lane is not a transfer. Quads are ordered by beat, and within a beat
 lane 0 is the oldest. This input order is the "arrival order" used below.
 
 ``quad_ready`` is low while the core logic is in reset, while the global
-enable (root register ``GLOBAL_CTRL``) is off, while BIST runs, and while the
-quads of the beat that the block holds cannot all move on at the next edge.
+enable (root register ``GLOBAL_CTRL``) is off and while BIST runs. It comes
+from a register and never depends on the quad inputs of the same cycle. The
+block holds at most two beats: the head beat, whose quads move on at one per
+slice per clock, and one beat behind it. ``quad_ready`` is high in cycle
+t + 1 only if at most one beat remains held at the end of cycle t, where
+
+* the head beat remains unless all its quads move on at that edge,
+* a beat waiting behind the head remains, and
+* a cycle t with ``quad_ready`` high counts as one beat, whether or not a
+  ``quad_valid`` bit was set.
+
+A head beat with at most one quad for each slice, whose slices' queues have
+room, moves on at the edge after it is taken, so such beats can be taken in
+every cycle. After a beat that needs more than one cycle, the block takes at
+most one more beat and then holds ``quad_ready`` low until the head beat has
+moved on. A cycle with ``quad_ready`` high and no beat can therefore cost one
+cycle of ``quad_ready`` while the head beat is still moving.
+
 After an idle period the top's clock gate is closed and ``quad_ready`` is low.
 When nothing else holds it low, it rises no later than the fourth rising edge
 of ``clk`` after the first cycle in which a ``quad_valid`` bit is set.
@@ -281,12 +297,11 @@ Throughput
 Each slice takes at most one quad per clock. The block sustains eight quads
 per clock when every beat holds at most one quad for each slice, in any lane
 order, when every quad hits, and when ``result_ready`` is high. Beats that
-hold several quads for one slice lose rate, because the block holds one beat
-at a time and passes it on at one quad per slice per clock. A beat with k
-quads for one slice therefore takes k cycles. For example, beats that send
-three quads to one slice each give 8/3, about 2.7 quads per clock. The
-testbench measures the first case as the throughput figure and reports the
-second beside it.
+hold several quads for one slice lose rate, because the block passes on one
+beat at a time at one quad per slice per clock. A beat with k quads for one
+slice therefore takes k cycles. For example, beats that send three quads to
+one slice each give 8/3, about 2.7 quads per clock. The testbench measures
+the first case as the throughput figure and reports the second beside it.
 
 
 Depth test
@@ -412,6 +427,15 @@ The block keeps each slice's requests in order on a port and arbitrates
 between slices round-robin, so the order between slices is free. A response
 whose id matches no outstanding fill is dropped, and the slice sets its
 ``STATUS.response_dropped`` bit.
+
+Each port takes responses into a two-entry register. ``l2_rsp_ready`` comes
+from a register and never depends on ``l2_rsp_valid`` of the same cycle. It
+is high in cycle t + 1 only if at most one response remains in the register
+at the end of cycle t, counting a response as taken in every cycle t in
+which ``l2_rsp_ready`` was high. A port whose responses move on as they come
+is therefore ready in every cycle. While one response waits in the register
+for its slice, ``l2_rsp_ready`` is high at most every other cycle, and with
+two waiting it is low.
 
 
 Register ring

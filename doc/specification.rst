@@ -70,14 +70,14 @@ Top level
      - Function
    * - Quad distributor
      - ``zc_distributor``
-     - Port register for one beat, and for each slice a selector and a
-       two-entry queue at the north edge. Each clock every slice takes the
-       oldest quad of the beat that it owns. The port register takes the
-       next beat once every quad has moved. The slices of row 0 take their
-       quads from the queue head beside them, and every other slice from a
-       two-entry row register in its own row. A quad leaves for slice ``s``
-       only at an edge that the slice's clock gate passes and after the
-       slice's reset has ended.
+     - Two beat slots loaded straight from the quad pins, and for each slice
+       a selector and a two-entry queue at the north edge. Each clock every
+       slice takes the oldest quad that it owns in the head slot, and the
+       head passes to the other slot once its beat has moved. The slices of
+       row 0 take their quads from the queue head beside them, and every
+       other slice from a two-entry row register in its own row. A quad
+       leaves for slice ``s`` only at an edge that the slice's clock gate
+       passes and after the slice's reset has ended.
    * - L2 crossbar
      - ``zc_l2_xbar``, ``zc_xbar_row``, ``zc_xbar_slots``
      - For each L2 port, a request bus and a response bus along the spine
@@ -95,7 +95,9 @@ Top level
    * - Result path
      - ``zc_results``
      - For each lane, a two-entry stage in the slice's row and another at
-       the pins, both with registered readies.
+       the pins, both with registered readies that count a transfer in
+       whenever they are high, so that neither the slice's valid nor the
+       far stage's reaches them.
    * - Clock control
      - ``zc_clock_ctrl``
      - Nine root clock gates, one for the top's logic and one for each slice.
@@ -105,12 +107,25 @@ Top level
      - ``zc_reset_sync``
      - One per domain, bypassed by ``test_mode``.
 
-The distributor holds one beat and passes it on at one quad per slice per
+The distributor passes on one beat at a time, at one quad per slice per
 clock. With each beat holding at most one quad per slice, the beat moves in
 one cycle and the block takes eight quads per clock. A beat with k quads for
 one slice needs k cycles, so beats with three quads for one slice run at 8/3,
 about 2.7 quads per clock, and tile-ordered beats, whose eight quads all lie
 in one tile, at one quad per clock.
+
+``quad_ready`` is a register worked out from the slots alone, so no quad pin
+reaches it. In the first design it also checked the beat arriving from the
+pins for two quads of one slice, which at placement missed the clock by
+263 ps on the 445 ps input budget. Ready for the next cycle now counts the
+slots that may hold a beat after the edge, and takes a beat to arrive at
+every edge at which ``quad_ready`` is high: ready stays high while the head
+slot empties at that edge and the other slot is empty. The second slot holds
+the beat that such a ready lets in while the head beat still has quads to
+send. A balanced stream keeps one slot in use and ready high, and beats that
+need k cycles are taken one every k cycles, as before, with at most one more
+beat waiting in the second slot. The valid pins load a slot whole whenever
+``quad_ready`` is high, so a cycle without a beat leaves the slot empty.
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +149,8 @@ second kind of beat, but the top's first synthesis came to 63,000 cells
 against the limit of 30,000. The one-beat register with an 8-to-1 selector and
 a two-entry queue per slice brought it to about 29,600 in that synthesis. The
 rate loss falls only on traffic that the rasterizer's interleave avoids, and
-it is stated in the interface specification.
+it is stated in the interface specification. The second beat slot is not a
+window: the slices still take quads from the head slot alone.
 
 L2 crossbar
 ~~~~~~~~~~~
@@ -183,6 +199,40 @@ between the ports from one such clash to the next. A beat that cannot leave
 holds its port's whole response bus through a registered wait. The response
 register at the pins then fills and drops ``l2_rsp_ready``, the only
 backpressure toward the L2.
+
+The pins load the two entries of the response register straight, and the
+bus reads the older one. ``l2_rsp_ready`` counts a response in at every edge
+at which it is high, so it never depends on ``l2_rsp_valid`` of the same
+cycle: it stays high while at most one entry may be in use after the edge. A
+port whose beats move on as they arrive keeps one entry in use and takes a
+beat every cycle. While one response waits at the head, ``l2_rsp_ready`` is
+high every other cycle.
+
+A fill credit makes a round trip of four cycles at best. The row sets its
+delivery register at edge E, the slice takes the beat at E + 1, its fill
+buffer offers the beat at E + 2 and writes it during that cycle, and its
+``mem_rsp_credit`` register pulses from E + 3. Counted in the cycle it
+arrives, the credit lets another beat go at E + 4, so the four credits carry
+exactly one beat per clock to one slice. A register on the credit pulse in the
+row would make the trip five cycles, so four credits would carry only 0.8
+beats per clock. A trial build with that register, which was not kept, ran
+``test=peak`` at 6,355 quads per 1,000 clocks and 1.591 response beats per
+clock, against 7,100 and 1.782 without it, because a port whose beat waits
+for a credit holds its whole response bus.
+The pulse therefore enters the row's decision last: the row works out each
+delivery both with a credit back and without one, and the pulse picks
+between the two in the gate before the delivery registers. The count is a
+thermometer, one bit per credit, so "one left" and "two or more" come
+straight from flops.
+
+Each response stage also holds, from the moment a beat enters it, which slice
+of this row and which slice of the next row on the beat is for. A row's
+delivery decision thus starts from its own flops and from those of the stage
+one row upstream, and no slice number is compared across a row pitch. Odd
+rows hold their response stages inverted. Each stage loads from the stage
+one row upstream, and the kit's flops have only an inverting output, so
+alternating the polarity from row to row saves an inverter on every bit of
+both buses (2,086 inverters in the top's synthesis before the change).
 
 
 Slice
@@ -610,9 +660,20 @@ slice's gate is enabled by its reset, a quad for it in the distributor, its
 ``ring_wake``, BIST, and for three cycles after any transfer on its links,
 because its ``busy`` reaches the gate two cycles late (registered in the slice
 and again in its row). The top's gate is enabled by any slice's ``busy`` or
-synchronized ``ring_wake``, by anything held in the top, and by a wake flop
-that samples the OR of ``quad_valid`` and the ring root's synchronized wake (a
-flush or a BIST start). While the top's gate is closed, ``quad_ready`` is low.
+synchronized ``ring_wake``, by anything held in the top, by the ring root's
+synchronized wake (a flush or a BIST start), and by one wake flop for each
+``quad_valid`` pin, whose OR is taken after the flops. While the top's gate is
+closed, ``quad_ready`` is low.
+
+Every term of an enable starts at a flop with little logic after it. The
+units register the transfers on each slice's links beside the links, and the
+three cycles after them run from those flops. The three cycles after BIST
+ends are one flop. A slice's reset reaches the top's logic as a copy in each
+unit: the retiming register that drives the slice's ``rst`` port drives
+nothing else, and each unit keeps its own register of the same value and of
+the cycle after it, so that no far reset wire enters a link's logic. The
+top's gate therefore also runs in the cycle after ``rst`` falls, so that
+these copies end with the window they copy.
 
 Inside the slice, gates sit per unit and per register bank (group entries,
 tag entries, reorder buffer control, pipeline stages, miss buffers, ring

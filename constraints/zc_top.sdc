@@ -183,9 +183,9 @@ set_false_path -hold -from [get_clocks clk] -to $sdc_fail_view
 #
 # Sign-off holds scan_en and test_mode by case analysis in every mode. The
 # flow frees them only so that shift paths get hold repair, so they count from
-# the clock edge and bound no setup path.
+# the mean clock arrival, like every port, and bound no setup path.
 if {$sdc_test_ports_free} {
-  set_input_delay 0 -clock clk [get_ports {scan_en test_mode}]
+  set_input_delay 0 {*}$sdc_core_clock [get_ports {scan_en test_mode}]
   # Flow only: static test controls, whose trees are built for slew alone
   set_false_path -setup -from [get_ports {scan_en test_mode}]
   # Flow only: ring_clk is asynchronous to the clock that the controls count from

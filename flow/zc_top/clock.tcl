@@ -19,6 +19,48 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 set ::clock_tree_built 1
 top_read_constraints
 estimate_parasitics -placement
+
+# Slice branches
+#
+# Inside each slice its registers stand about slice_clock_latency behind its
+# clk pin, which the tree builder does not count, so the slices' pins come out
+# early against the top's own registers. Buffers go in front of each pin
+# until the pin arrives that long before the mean of the top's registers.
+proc mean_register_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -rise_clock clk] {
+    if {[get_property [get_property $pin instance] ref_name] eq "zc_slice"} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$total / $count}
+}
+
+set target [expr {[mean_register_arrival] - $slice_clock_latency}]
+set added 0
+foreach slice [get_cells u_slice_*] {
+  set name [get_full_name $slice]
+  set pin [get_pins $name/clk]
+  lassign [[[ord::get_db_block] findITerm $name/clk] getAvgXY] found x y
+  set x [flow_microns $x]
+  set y [flow_microns $y]
+  set before [get_property $pin arrival_max_rise]
+  set count 0
+  while {[get_property $pin arrival_max_rise] < $target - $slice_clock_step / 2 && $count < $slice_clock_buffers} {
+    insert_buffer -buffer_cell $slice_clock_buffer -load_pins [list $name/clk] -location [list $x $y] \
+      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+    estimate_parasitics -placement
+    incr count
+  }
+  incr added $count
+  puts [format "clock: %s clk from %.1f to %.1f ps with %d buffers, target %.1f ps" $name $before \
+    [get_property $pin arrival_max_rise] $count $target]
+}
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

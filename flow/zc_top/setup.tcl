@@ -155,5 +155,14 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_max_skew 25
 set cts_cluster_size 24
 set hold_margin 8
+
+# The slice's port registers stand 263 to 275 ps behind its clk pin at SS
+# (its own tree, as the skew check measured on the routed slice); the top's
+# tree puts each slice's pin this much ahead of the top's own registers,
+# with up to slice_clock_buffers delay buffers.
+set slice_clock_latency 270.0
+set slice_clock_buffer BUFx4_ASAP7_75t_L
+set slice_clock_step 20.0
+set slice_clock_buffers 30
 set route_iterations 64
 

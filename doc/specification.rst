@@ -791,9 +791,12 @@ data-flow order with ``clk`` in the middle.
    * - Total
      - 864
 
-At every second M4 track (96 nm), 864 pins need 83 um of the 133 um edge. With
-M6 as well (every second track, 128 nm) they would need 48 um, which is held in
-reserve.
+The pins stand 0.134 um apart on M4 tracks (two or three tracks apart), so
+that the north groups (quad, result and memory request, 468 pins) fill their
+half of the edge from ``clk`` upwards and the south groups theirs downwards.
+At every second track they would need only 83 um, but the top's registers
+beside them would then be a third denser, and the spine beside the north
+half is where the top is most crowded.
 
 Spine track budget
 ~~~~~~~~~~~~~~~~~~
@@ -812,18 +815,21 @@ in which its own routing stays on M4 and below, and the top routes on M5, M6
 and M7 there. A band gives 20.8 tracks per um on M5 and 15.6 on M7, 36.5 in
 all, on each side. At 75% use of every track, the spine gives 578 and the
 remaining 1,722 wires need 1,722 / (2 x 36.5 x 0.75) = 31.5 um of band a side.
-The 30 um band that the slice floorplan starts from is therefore about 5%
-short in that section at that use, and 35 um would leave 8% margin (2,493
-usable tracks). The width is set from the top's global route on the placed
-slice abstracts, which shows whether the spine's own tracks can be used above
-75%.
+
+The top's global route on the placed slice abstracts set the band at 50 um.
+At 30 um the busiest section, beside the second row, needed 2,695 of its
+2,790 free tracks (97%), and the spine itself was over (861 nets on 730
+tracks), because the spine also holds the row stages and their repeaters and
+their wires stay on its own tracks. At 50 um the same section has 4,166 free
+tracks, of which it used 68%. The slice still routes cleanly with the wider
+band (runs, Top placement and global route).
 
 This count takes one request bus (a 290-bit slot and its grant) and one
 response bus (261 bits) per port along the spine, registered in every row,
 which is how the crossbar is built (see L2 crossbar). Its first version ran
 every slice's request link to the queue of each port, and the top's global
 route of that version found 4,422 nets against 2,791 free tracks beside row
-1, 158% of what fits. The global route of the row buses has not run yet.
+1, 158% of what fits.
 
 Top size
 ~~~~~~~~
@@ -901,7 +907,13 @@ uses 40% of the 5.0 ns ring clock, 2.0 ns, and scan 40% of the shift clock.
 
 Every top-side register of a slice link stands in the slice's own row: the
 quad row register (the distributor's queue head for row 0), the result row
-stage and the crossbar's row stages. At about 40 um from the slice's pins the
+stage and the crossbar's row stages. The crossbar's request stages stand in
+the spine beside the slice pins that they serve. The quad and result row
+registers serve the pins at the north end of the edge, where the spine is
+most crowded, so they stand in the channel just north of their slice. The
+response stages are one gate from the slice pins too, but they are left to
+the placer: pinned beside the pins they doubled the registers there and the
+overflow of the top's global route with them. At about 40 um from the slice's pins the
 top's 355 ps covers a clock-to-output of about 45 ps, the wire and a buffer,
 and up to 100 ps of skew across the hierarchy (estimates). The long wires
 along the spine run from flop to flop: one row pitch a cycle on the crossbar's

@@ -380,6 +380,9 @@ dict for {index inst} $slices {
       continue
     }
     set name [string map {\\ ""} [$register getName]]
+    if {[regexp $free_stage_pattern $name]} {
+      continue
+    }
     set north_end 0
     foreach pattern $north_end_patterns {
       if {[regexp $pattern $name]} {

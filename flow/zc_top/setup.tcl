@@ -62,6 +62,11 @@ set macro_halo 1.0
 set row_stage_inset 1.5
 set row_stage_depth 2
 set row_stage_pitch 2.4
+
+# The response buses' stages, one gate from the slice pins, stay free: pinned
+# beside the pins they doubled the registers there (576 to 1,090 a row) and
+# the global route's overflow with them (218 k to 490 k tracks).
+set free_stage_pattern {\.g_response\[\d\]\.stage}
 set row_stage_margin 0.54
 if {[info exists ::env(TOP_ROW_STAGE_DEPTH)]} {
   set row_stage_depth $::env(TOP_ROW_STAGE_DEPTH)
@@ -164,5 +169,8 @@ set slice_clock_latency 270.0
 set slice_clock_buffer BUFx4_ASAP7_75t_L
 set slice_clock_step 20.0
 set slice_clock_buffers 30
-set route_iterations 64
+# The global route still overflows (runs, Top placement and global route), so
+# detailed routing stops after its first passes: further passes only moved
+# the shorts around the spine at ten minutes each.
+set route_iterations 4
 

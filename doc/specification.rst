@@ -913,8 +913,8 @@ registers serve the pins at the north end of the edge, where the spine is
 most crowded, so they stand in the channel just north of their slice. The
 response stages are one gate from the slice pins too, but they are left to
 the placer: pinned beside the pins they doubled the registers there and the
-overflow of the top's global route with them. At about 40 um from the slice's pins the
-top's 355 ps covers a clock-to-output of about 45 ps, the wire and a buffer,
+overflow of the top's global route with them. At about 40 um from the
+slice's pins the top's 355 ps covers a clock-to-output of about 45 ps, the wire and a buffer,
 and up to 100 ps of skew across the hierarchy (estimates). The long wires
 along the spine run from flop to flop: one row pitch a cycle on the crossbar's
 buses, and up to about 550 um from the north band to the quad row registers
@@ -934,3 +934,14 @@ the probe ahead (Tags, misses and fills), the owner masks (Ordering rules) and
 the bubble rule (Issue priority). One rule came from the models themselves:
 the late pick made a cycle ahead must see the issue of its own cycle (Issue
 priority).
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit b736479. The last changes before
+it came from the runs of the first full pass: the slice's unit and SRAM clock
+gates from the quarter-rate power measurement (commits 11a71bc to 55763af),
+and the top's registered port readies, registered far signals and the credit
+loop from the top's placed timing (commits 1ffe1f8 to b736479). A later
+change to ``rtl/`` needs a reason from a report, a review finding or a
+failing test, named in its commit.

@@ -20,3 +20,6 @@ band of M4-only routing along the spine-facing edge on the right.
    "zc_top_groute: row buses, RTL f59f0db, flow d75e09a", "global route", "-263 (placed)", "-79,659", "-9.1 (placed)", "1,238,058", "not run", "184,329 die"
    "zc_slice_signoff_2: second whole sign-off, flow a09e5ac", "GDS, sign-off FAIL (gatesim, mutants, record)", "+27.4", "0", "+9.2", "none reported", "0", "17,653 die"
    "zc_slice_signoff_3: baseline with --record, flow a09e5ac", "GDS, sign-off FAIL (stale gatesim pending row; mutants open)", "+27.4", "0", "+9.2", "none reported", "0", "17,653 die"
+   "zc_top_groute: 50 um band, wires priced on M5, RTL f59f0db, flow 5090c37 (trial)", "global route", "-132.6 (placed)", "-2,095", "-7.9 (placed)", "528,241", "not run", "184,329 die"
+   "zc_top_groute: spread pins, quad and result registers in channels, 40 um south band, flow 5090c37 (trial)", "global route", "-70.6 (placed)", "-333", "-9.2 (placed)", "218,501", "not run", "188,350 die"
+   "zc_top_groute: RTL b736479, response stages left to the placer, flow 6920040", "global route", "-131.3 (placed)", "-512", "-9.2 (placed)", "240,495", "not run", "190,207 die"

@@ -1,8 +1,8 @@
 Top placement and global route
 ==============================
 
-The top was placed and globally routed on the slice abstract twice, to prove
-the spine before the slice floorplan is fixed: once on the first crossbar
+The top was placed and globally routed on the slice abstract to prove the
+spine before the slice floorplan is fixed. The first two runs are once on the first crossbar
 (RTL at commit e8593db) and once on the crossbar with one bus per L2 port
 registered in every row (RTL at commit f59f0db, flow at d75e09a). Both ran
 ``make top-synth top-floorplan top-place top-groute`` on four threads, with
@@ -64,3 +64,60 @@ request stages no longer pinned beside their slices (885 endpoints, worst
 router's congestion over the row-bus run, both drawn by ``make top-groute``
 and reduced to 300 pixels wide. Over the slices the map reads full because
 their lower layers are closed to the top.
+
+Band, repeaters and the registers beside the pins
+-------------------------------------------------
+
+The row-bus run left the spine itself over its tracks beside every row. We
+took one cause at a time at global route, on the same synthesized netlist
+(RTL f59f0db) unless noted, with the slice abstract's band widened by hand
+for the trials before the slice was laid out again with it. Each run is
+``make top-groute`` (or the same three stages from a copy of the netlist) on
+four threads. Overflow is the router's total after its extra iterations and
+WNS the placed slack at SS with ideal clocks.
+
+==============================================================  ==========  ===========  ==========
+Change                                                          Overflow    Spine, row   Placed WNS
+==============================================================  ==========  ===========  ==========
+Row buses, 30 um band (the run above)                           1,238,058   118%         -263 ps
+50 um band                                                      809,950                  -261 ps
+44 um band                                                      914,367                  -163 ps
+50 um band, signal wires priced on M5                           528,241     120%         -133 ps
+60 um band, signal wires priced on M5                           472,733     123%         -107 ps
+50 um band, 10% held back on M4 to M7 and 40% on M2 and M3      285,096                  -133 ps
+Pins 0.134 um apart, quad and result registers in the channel,
+15% held back on M4 to M7                                       285,937     118%         -135 ps
+South band of 40 um, repeaters up to 200 um apart               218,501     115%         -71 ps
+Registers in the channel crossings, spine blocked (rejected)     2,606,350                -999 ps
+RTL b736479 (registered port readies), response stages pinned   490,385                  -213 ps
+RTL b736479, response stages left to the placer                 240,495                  -131 ps
+==============================================================  ==========  ===========  ==========
+
+The spine column gives the nets crossing the spine beside the busiest row
+against its 730 tracks. Pricing the top's wires on M5 rather than at the
+platform's average, which is close to M2 and M3, halved the repeaters
+(12,821 to 6,355 in repair_design) and took 130 ps off the placed WNS. The
+wider band helped the sections as a whole (the busiest fell from 97% to 68%
+of the free tracks of spine and bands), but not the spine itself: beside
+each row it holds the crossbar's stages, the quad and result registers and
+the repeaters of every bus, about 4,500 cells in 1,600 um2, and their wires
+stay on its own tracks. 498 of the 794 nets that crossed the spine beside
+row 1 on M3 to M7 were repeater segments, and 214 were shorter than 20 um.
+The global route's guides also showed that the memory request pins of the
+two slices of a row meet the same row mux, so the crossbar's stages spread
+10 to 40 um along the spine when the pins stood every second track.
+
+Moving every row register into the channel crossings and blocking the spine
+beside the rows spread each row's control over both channels and both sides
+(WNS -999 ps) and pushed repeaters up to 315 um away in legalization, so it
+was dropped. What stayed: pins 0.134 um apart, the quad and result
+registers (whose pins are at the north end of the edge) in the channel
+north of their slice, 15% held back on M4 to M7 (long straight runs without
+pins), a 40 um south band for L2 port 1 and repeaters up to 200 um apart.
+
+With the new RTL the floorplan pinned the inverted response stages beside
+the slice pins as well, 1,090 registers a row instead of 576, and the
+overflow doubled; left to the placer, it is back at 240,495. That is the
+state the top's clock tree and routing start from. The overflow is still
+mostly vertical in the spine beside the rows and horizontal on M6 in the
+bands beside them, where the spine's nets turn into the bands.

@@ -60,11 +60,6 @@ delivery decisions, the slice clock enables, ``l2_rsp_ready`` and the
 request stages no longer pinned beside their slices (885 endpoints, worst
 -173 ps).
 
-``zc_top_layout.png`` is the placed top and ``zc_top_congestion.png`` the
-router's congestion over the row-bus run, both drawn by ``make top-groute``
-and reduced to 300 pixels wide. Over the slices the map reads full because
-their lower layers are closed to the top.
-
 Band, repeaters and the registers beside the pins
 -------------------------------------------------
 
@@ -121,3 +116,10 @@ overflow doubled; left to the placer, it is back at 240,495. That is the
 state the top's clock tree and routing start from. The overflow is still
 mostly vertical in the spine beside the rows and horizontal on M6 in the
 bands beside them, where the spine's nets turn into the bands.
+
+``zc_top_layout.png`` is the placed top and ``zc_top_congestion.png`` the
+router's congestion of the last run in the table (RTL b736479, flow
+6920040), both drawn by ``make top-groute`` and reduced to 300 pixels wide
+with ImageMagick. The 50 um bands show as the green strips along the spine.
+Over the rest of each slice the map reads full because its lower layers are
+closed to the top.

@@ -63,7 +63,8 @@ $(TOP_BUILD)/5_1_groute.odb: $(TOP_BUILD)/5_1_groute.inputs
 	$(TOP_PIN) env $(TOP_ENV) $(PNR_CMD) flow/zc_top/groute.tcl > $(TOP_BUILD)/5_1_groute.log 2>&1
 	$(TOP_PIN) env $(TOP_ENV) $(TOP_VIEW) -exit flow/zc_top/images.tcl > $(TOP_BUILD)/images.log 2>&1
 
-# Clock trees, routing, the ECO round and the final database
+# Clock trees, routing, the ECO round and the final database, on the layout
+# tool's default thread count (tools/tools.mk), pinned to TOP_CPUS
 TOP_STAGE_SCRIPTS := $(TOP_LIB_SCRIPTS) flow/zc_top/setup.tcl $(TOP_SDC)
 TOP_SLICE_LIBS := $(wildcard build/zc_slice/zc_slice_SS.lib build/zc_slice/zc_slice_FF.lib)
 
@@ -80,8 +81,6 @@ $(eval $(call top_stage,4_cts,flow/zc_top/clock.tcl,3_place))
 $(eval $(call top_stage,5_route,flow/zc_top/route.tcl,4_cts))
 $(eval $(call top_stage,6_eco,flow/zc_top/eco.tcl,5_route))
 $(eval $(call top_stage,final,flow/zc_top/final.tcl,6_eco))
-
-$(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/final.odb: PNR_THREADS = $(TOP_THREADS)
 
 top-clock: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_route.odb

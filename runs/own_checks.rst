@@ -351,3 +351,34 @@ Not run
   netlist is a functional result.
 - One stuck bit was injected. Stuck bits in the other SRAMs, stuck-at-0 and
   address faults were not tried.
+
+The slice after the clock-gate changes
+--------------------------------------
+
+The slice was laid out again with the unit and SRAM clock gates (RTL
+55763af) and the 50 um band (flow b8f4df3), and we ran the slice's checks
+again on it from a clean checkout of commit 6920040. The top's halves of the
+clock-gating and SLVT checks could not run (no final top netlist yet), and
+the four-state run on the final slices stopped with them, since make stops a
+target at its first failure.
+
+===================  ===========================  =============================  ==========  ======
+Check                Netlist                      Figure                         Limit       Result
+===================  ===========================  =============================  ==========  ======
+Flops behind gates   ``zc_slice`` final           8,945 of 9,147 (97.8%)         92% least   pass
+SLVT cells           ``zc_slice`` final           906 of 36,488 (2.5%)           32% most    pass
+Four-state run       ``zc_top`` RTL, slices synth no unknown in 5,240 cycles                 pass
+Scan shift           ``zc_slice`` final           4 chains, 0 errors                         pass
+Idle power           ``zc_slice`` final           1.1% of full (9.509 mW)        15% most    pass
+Quarter-rate power   ``zc_slice`` final           40.5% of full (3.851 mW)       45% most    pass
+Clock skew           hierarchy, top clock tree    208.1 ps SS, 197.9 ps FF       100 ps      fail
+===================  ===========================  =============================  ==========  ======
+
+The quarter-rate figure fell from 54.8% because the part of the slice's
+clock tree above its gates now reaches 52 gates and 132 flops instead of 375
+gates, 219 flops and the 22 SRAM clock pins (runs, Slice power at a quarter
+of the quad rate). It rests on the typical-only SRAM views, so it is an
+estimate. The skew figure is the top's first clock tree (flow 6920040, RTL
+b736479) on placement parasitics: the slices' pins stand where they should
+against the mean of the top's registers, but the top's own tree spreads its
+registers from 630 to 818 ps at SS.

@@ -1,6 +1,9 @@
 include = "signoff/zc_top.limits.toml"
 design = "designs/zc_top.json"
 
+# The top is the largest design here; every tool gets three times its usual time.
+patience = 3
+
 [files]
 synth = "build/zc_top/synth.v"
 def = "build/zc_top/final.def"
@@ -111,3 +114,7 @@ reason = "sticky fail flags, which change only while BIST runs and are read by t
 
 [power]
 workload = "test=peak"
+# Bumps at 50 um for each rail on the M9 straps, as flow/zc_top/pdn.tcl
+# writes them to reports/power_sources.toml for the floorplan of flow 6920040
+sources.VDD = [["M9", 236.700, 25.000], ["M9", 236.700, 75.000], ["M9", 236.700, 125.000], ["M9", 236.700, 175.000], ["M9", 236.700, 225.000], ["M9", 236.700, 275.000], ["M9", 236.700, 325.000], ["M9", 236.700, 375.000], ["M9", 236.700, 425.000], ["M9", 236.700, 475.000], ["M9", 236.700, 525.000], ["M9", 236.700, 575.000], ["M9", 236.700, 625.000], ["M9", 236.700, 675.000], ["M9", 186.700, 25.000], ["M9", 186.700, 75.000], ["M9", 186.700, 125.000], ["M9", 186.700, 175.000], ["M9", 186.700, 225.000], ["M9", 186.700, 275.000], ["M9", 186.700, 325.000], ["M9", 186.700, 375.000], ["M9", 186.700, 425.000], ["M9", 186.700, 475.000], ["M9", 186.700, 525.000], ["M9", 186.700, 575.000], ["M9", 186.700, 625.000], ["M9", 186.700, 675.000], ["M9", 136.700, 25.000], ["M9", 136.700, 75.000], ["M9", 136.700, 125.000], ["M9", 136.700, 175.000], ["M9", 136.700, 225.000], ["M9", 136.700, 275.000], ["M9", 136.700, 325.000], ["M9", 136.700, 375.000], ["M9", 136.700, 425.000], ["M9", 136.700, 475.000], ["M9", 136.700, 525.000], ["M9", 136.700, 575.000], ["M9", 136.700, 625.000], ["M9", 136.700, 675.000], ["M9", 86.700, 25.000], ["M9", 86.700, 75.000], ["M9", 86.700, 125.000], ["M9", 86.700, 175.000], ["M9", 86.700, 225.000], ["M9", 86.700, 275.000], ["M9", 86.700, 325.000], ["M9", 86.700, 375.000], ["M9", 86.700, 425.000], ["M9", 86.700, 475.000], ["M9", 86.700, 525.000], ["M9", 86.700, 575.000], ["M9", 86.700, 625.000], ["M9", 86.700, 675.000], ["M9", 36.700, 25.000], ["M9", 36.700, 75.000], ["M9", 36.700, 125.000], ["M9", 36.700, 175.000], ["M9", 36.700, 225.000], ["M9", 36.700, 275.000], ["M9", 36.700, 325.000], ["M9", 36.700, 375.000], ["M9", 36.700, 425.000], ["M9", 36.700, 475.000], ["M9", 36.700, 525.000], ["M9", 36.700, 575.000], ["M9", 36.700, 625.000], ["M9", 36.700, 675.000]]
+sources.VSS = [["M9", 261.700, 50.000], ["M9", 261.700, 100.000], ["M9", 261.700, 150.000], ["M9", 261.700, 200.000], ["M9", 261.700, 250.000], ["M9", 261.700, 300.000], ["M9", 261.700, 350.000], ["M9", 261.700, 400.000], ["M9", 261.700, 450.000], ["M9", 261.700, 500.000], ["M9", 261.700, 550.000], ["M9", 261.700, 600.000], ["M9", 261.700, 650.000], ["M9", 211.700, 50.000], ["M9", 211.700, 100.000], ["M9", 211.700, 150.000], ["M9", 211.700, 200.000], ["M9", 211.700, 250.000], ["M9", 211.700, 300.000], ["M9", 211.700, 350.000], ["M9", 211.700, 400.000], ["M9", 211.700, 450.000], ["M9", 211.700, 500.000], ["M9", 211.700, 550.000], ["M9", 211.700, 600.000], ["M9", 211.700, 650.000], ["M9", 161.700, 50.000], ["M9", 161.700, 100.000], ["M9", 161.700, 150.000], ["M9", 161.700, 200.000], ["M9", 161.700, 250.000], ["M9", 161.700, 300.000], ["M9", 161.700, 350.000], ["M9", 161.700, 400.000], ["M9", 161.700, 450.000], ["M9", 161.700, 500.000], ["M9", 161.700, 550.000], ["M9", 161.700, 600.000], ["M9", 161.700, 650.000], ["M9", 111.700, 50.000], ["M9", 111.700, 100.000], ["M9", 111.700, 150.000], ["M9", 111.700, 200.000], ["M9", 111.700, 250.000], ["M9", 111.700, 300.000], ["M9", 111.700, 350.000], ["M9", 111.700, 400.000], ["M9", 111.700, 450.000], ["M9", 111.700, 500.000], ["M9", 111.700, 550.000], ["M9", 111.700, 600.000], ["M9", 111.700, 650.000], ["M9", 61.700, 50.000], ["M9", 61.700, 100.000], ["M9", 61.700, 150.000], ["M9", 61.700, 200.000], ["M9", 61.700, 250.000], ["M9", 61.700, 300.000], ["M9", 61.700, 350.000], ["M9", 61.700, 400.000], ["M9", 61.700, 450.000], ["M9", 61.700, 500.000], ["M9", 61.700, 550.000], ["M9", 61.700, 600.000], ["M9", 61.700, 650.000], ["M9", 11.700, 50.000], ["M9", 11.700, 100.000], ["M9", 11.700, 150.000], ["M9", 11.700, 200.000], ["M9", 11.700, 250.000], ["M9", 11.700, 300.000], ["M9", 11.700, 350.000], ["M9", 11.700, 400.000], ["M9", 11.700, 450.000], ["M9", 11.700, 500.000], ["M9", 11.700, 550.000], ["M9", 11.700, 600.000], ["M9", 11.700, 650.000]]

@@ -107,8 +107,8 @@ reason = "global enable, BIST request and the wake requests of the ring root and
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist.fail"]
-reason = "sticky fail flags, which change only while BIST runs and are read by the ring root only while the synchronized done is set"
+from = ["bist_fail_row"]
+reason = "the slices' sticky fail flags as the top registers them, clocked only in reset and while BIST runs, and read by the ring root only while the synchronized done is set"
 
 # Power and IR
 

@@ -24,6 +24,7 @@ module zc_l2_port
 
   typedef struct {
     longint unsigned due;
+    tile_addr_t addr;
     logic [L2_ID_W-1:0] id;
     tile_line_t line;
     bit spurious;
@@ -34,6 +35,9 @@ module zc_l2_port
   int unsigned jitter;
   int unsigned req_stall_pct;
   int unsigned rsp_gap_pct;
+
+  // while set, no response beat starts (one already shown stays until taken)
+  bit          hold_responses;
 
   fill_t           fills[$];
   longint unsigned last_due;
@@ -49,6 +53,8 @@ module zc_l2_port
 
   longint unsigned req_beats;
   longint unsigned rsp_beats;
+  longint unsigned fills_done;
+  longint unsigned last_fill_done;
   longint unsigned fills_dropped;
   longint unsigned bursts_dropped;
   int unsigned     max_owed;
@@ -62,6 +68,7 @@ module zc_l2_port
     jitter = 0;
     req_stall_pct = 0;
     rsp_gap_pct = 0;
+    hold_responses = 1'b0;
     last_due = 0;
     rsp_beat = 0;
     rsp_taken = 1'b0;
@@ -69,6 +76,8 @@ module zc_l2_port
     burst_beats = 0;
     req_beats = 0;
     rsp_beats = 0;
+    fills_done = 0;
+    last_fill_done = 0;
     fills_dropped = 0;
     bursts_dropped = 0;
     max_owed = 0;
@@ -82,6 +91,7 @@ module zc_l2_port
   function automatic void inject(logic [L2_ID_W-1:0] id);
     fill_t fill;
     fill.id = id;
+    fill.addr = '0;
     fill.spurious = 1'b1;
     fill.line = '0;
     fill.due = cycle;
@@ -90,6 +100,11 @@ module zc_l2_port
     end
     last_due = fill.due;
     fills.push_back(fill);
+  endfunction
+
+  // the next response to go out is the fill of this tile, and it is due
+  function automatic bit fill_ready(tile_addr_t addr);
+    return fills.size() > 0 && fills[0].addr == addr && !fills[0].spurious && fills[0].due <= cycle;
   endfunction
 
   // The L2 belongs to the core reset domain: a partial burst and every fill still owed are
@@ -123,12 +138,15 @@ module zc_l2_port
         rsp_beat = 0;
         if (!fills[0].spurious) begin
           sb.fill_delivered(fills[0].id);
+          fills_done++;
+          last_fill_done = cycle;
         end
         void'(fills.pop_front());
       end
     end
     // a beat once shown stays until it is taken
-    if (rst_n && fills.size() > 0 && fills[0].due <= cycle && (rsp_shown || $urandom_range(99) >= rsp_gap_pct)) begin
+    if (rst_n && fills.size() > 0 && fills[0].due <= cycle
+        && (rsp_shown || (!hold_responses && $urandom_range(99) >= rsp_gap_pct))) begin
       rsp_shown = 1'b1;
       rsp_valid <= 1'b1;
       rsp_id <= fills[0].id;
@@ -182,6 +200,7 @@ module zc_l2_port
         end
         sb.fill_request(PORT, req_addr, req_id);
         fill.id = req_id;
+        fill.addr = req_addr;
         fill.spurious = 1'b0;
         fill.line = sb.l2_read(req_addr);
         fill.due = cycle + 1 + latency + $urandom_range(jitter);

@@ -94,7 +94,7 @@ module zc_quad_driver
         beats_taken++;
         for (int lane = 0; lane < NUM_SLICES; lane++) begin
           if (current.valid[lane]) begin
-            sb.accept(current.quad[lane], cycle + 1, current.timed[lane]);
+            sb.accept(current.quad[lane], cycle + 1, current.timed[lane], current.by_rule[lane]);
             quads_taken++;
           end
         end

@@ -12,13 +12,15 @@ module zc_result_monitor
   input  logic [NUM_SLICES*COV_W-1:0] result_mask
 );
 
-  // percentage of cycles with ready low, set by the test
-  int unsigned stall_pct;
+  // percentage of cycles with ready low, and lanes held not ready, set by the test
+  int unsigned           stall_pct;
+  logic [NUM_SLICES-1:0] hold;
 
   longint unsigned transfers;
 
   initial begin
     stall_pct = 0;
+    hold = '0;
     transfers = 0;
     result_ready = '0;
   end
@@ -26,7 +28,7 @@ module zc_result_monitor
   always @(negedge clk) begin
     logic [NUM_SLICES-1:0] ready;
     for (int s = 0; s < NUM_SLICES; s++) begin
-      ready[s] = $urandom_range(99) >= stall_pct;
+      ready[s] = $urandom_range(99) >= stall_pct && !hold[s];
     end
     result_ready <= ready;
 

@@ -10,6 +10,7 @@ package zc_scoreboard;
     int unsigned     ordinal;
     longint unsigned accepted;
     bit              timed;
+    bit              by_rule;
     longint unsigned arrival;
     longint unsigned older[4];
     quad_t           quad;
@@ -38,6 +39,42 @@ package zc_scoreboard;
     int unsigned     latency_limit[NUM_SLICES];
     int unsigned     max_latency;
     longint unsigned latency_count;
+
+    // Quads marked by_rule are held to the bound when the results show that they were on
+    // time (see on_time_shown). The top adds top_stages cycles around each slice, and a
+    // bubble lets up to three cycles of queued quads pile up in the distributor.
+    int unsigned     top_stages[NUM_SLICES];
+    int unsigned     bubble_allowance;
+    longint unsigned rule_checked;
+    longint unsigned rule_beside_late;
+
+    // per tile: quads still owed in arrival order, recent completions, the first result
+    // since the tile's last fill request
+    typedef struct {
+      longint unsigned arrival;
+      longint unsigned returned;
+      bit              on_time;
+    } done_t;
+    longint unsigned tile_owed[tile_addr_t][$];
+    done_t           tile_done[tile_addr_t][$];
+    longint unsigned resident_since[tile_addr_t];
+    longint unsigned returned_at[longint unsigned];
+
+    // A clean tile is never written back. Writing quads are counted per tile when taken
+    // and when returned; a fill request that finds the two equal starts a clean copy.
+    longint unsigned writes_taken[tile_addr_t];
+    longint unsigned writes_returned[tile_addr_t];
+    longint unsigned clean_from[tile_addr_t];
+    bit              writes_quad[longint unsigned];
+
+    // optional log of results in return order
+    typedef struct {
+      tile_addr_t      addr;
+      longint unsigned accepted;
+      int unsigned     latency;
+    } logged_t;
+    bit              log_on;
+    logged_t         log[$];
 
     // after BIST or a flush every tile must be fetched before its first result
     bit first_fetch_on;
@@ -83,6 +120,10 @@ package zc_scoreboard;
       end
       max_latency = 0;
       latency_count = 0;
+      bubble_allowance = 3;
+      rule_checked = 0;
+      rule_beside_late = 0;
+      log_on = 1'b0;
       first_fetch_on = 1'b0;
       drop_fills();
     endfunction
@@ -101,11 +142,14 @@ package zc_scoreboard;
     endfunction
 
     // quad taken at the quad port, in beat and lane order
-    function void accept(quad_t quad, longint unsigned cycle, bit timed);
+    function void accept(quad_t quad, longint unsigned cycle, bit timed, bit by_rule = 1'b0);
       quad_outcome_t outcome;
       logic [127:0]  old_depth;
+      bit            writes;
       old_depth = model.quad_depths(quad);
+      writes = model.node[slice_of(quad.x, quad.y)].applied.write_enable;
       outcome = model.apply(quad);
+      writes = writes && outcome.mask != '0;
       if (owed[outcome.slice][quad.tag].owed) begin
         fail($sformatf("testbench sent tag %0d to slice %0d while it was outstanding", quad.tag, outcome.slice));
       end
@@ -115,6 +159,7 @@ package zc_scoreboard;
       owed[outcome.slice][quad.tag].ordinal = outcome.ordinal;
       owed[outcome.slice][quad.tag].accepted = cycle;
       owed[outcome.slice][quad.tag].timed = timed;
+      owed[outcome.slice][quad.tag].by_rule = by_rule;
       owed[outcome.slice][quad.tag].quad = quad;
       owed[outcome.slice][quad.tag].old_depth = old_depth;
       arrival++;
@@ -132,6 +177,11 @@ package zc_scoreboard;
       end
       in_flight[arrival] = 1'b1;
       in_flight_quad[arrival] = {outcome.slice, quad.tag};
+      tile_owed[outcome.addr].push_back(arrival);
+      if (writes) begin
+        writes_quad[arrival] = 1'b1;
+        writes_taken[outcome.addr] = writes_taken.exists(outcome.addr) ? writes_taken[outcome.addr] + 1 : 1;
+      end
       outstanding[outcome.slice]++;
       outstanding_total++;
       owner[outcome.addr] = outcome.slice;
@@ -165,6 +215,10 @@ package zc_scoreboard;
       in_flight.delete(owed[slice][tag].arrival);
       in_flight_quad.delete(owed[slice][tag].arrival);
       latency = int'(cycle - owed[slice][tag].accepted);
+      if (owed[slice][tag].by_rule) begin
+        check_by_rule(slice, tag, latency);
+      end
+      track_tile(slice, tag, cycle);
       if (latency_on && owed[slice][tag].timed) begin
         latency_count++;
         if (latency > max_latency) begin
@@ -189,8 +243,108 @@ package zc_scoreboard;
       completed_slice[slice]++;
     endfunction
 
+    // Rule of the specification's issue priority: a quad is on time when its tile is
+    // resident as it joins, and it is no hazard or its group has no late quad. The bench
+    // sees a quad's GROUP cycle no earlier than top_stages + 2 after acceptance, and an
+    // older quad that returned by then has passed WRITE before it.
+    function bit on_time_shown(int unsigned slice, logic [TAG_W-1:0] tag, output bit beside_late);
+      owed_result_t    entry;
+      longint unsigned seen_by;
+      bit              hazard;
+      done_t           done[$];
+      entry = owed[slice][tag];
+      seen_by = entry.accepted + top_stages[slice] + 2;
+      beside_late = 1'b0;
+      if (!resident_since.exists(entry.addr) || resident_since[entry.addr] > seen_by) begin
+        return 1'b0;
+      end
+      hazard = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        if (entry.quad.coverage[i] && entry.older[i] != 0
+            && (!returned_at.exists(entry.older[i]) || returned_at[entry.older[i]] > seen_by)) begin
+          hazard = 1'b1;
+        end
+      end
+      // an older quad of the tile still owed has issued after this one, so it was late
+      beside_late = tile_owed[entry.addr][0] < entry.arrival;
+      if (!hazard) begin
+        return 1'b1;
+      end
+      if (beside_late) begin
+        return 1'b0;
+      end
+      done = tile_done[entry.addr];
+      foreach (done[k]) begin
+        if (done[k].arrival < entry.arrival && done[k].returned > seen_by && !done[k].on_time) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    bit rule_result;
+
+    function void check_by_rule(int unsigned slice, logic [TAG_W-1:0] tag, int unsigned latency);
+      bit beside_late;
+      rule_result = on_time_shown(slice, tag, beside_late);
+      if (!rule_result) begin
+        return;
+      end
+      rule_checked++;
+      if (beside_late) begin
+        rule_beside_late++;
+      end
+      if (latency > latency_limit[slice] + bubble_allowance) begin
+        fail($sformatf("slice %0d tag %0d tile %07h: on-time quad took %0d cycles, limit %0d%s",
+                       slice, tag, owed[slice][tag].addr, latency, latency_limit[slice] + bubble_allowance,
+                       beside_late ? ", beside an older late quad of its tile" : ""));
+      end
+    endfunction
+
+    function void track_tile(int unsigned slice, logic [TAG_W-1:0] tag, longint unsigned cycle);
+      tile_addr_t      addr;
+      longint unsigned arrival;
+      int              where[$];
+      done_t           done;
+      addr = owed[slice][tag].addr;
+      arrival = owed[slice][tag].arrival;
+      where = tile_owed[addr].find_first_index(a) with (a == arrival);
+      if (where.size() > 0) begin
+        tile_owed[addr].delete(where[0]);
+      end
+      done.arrival = arrival;
+      done.returned = cycle;
+      done.on_time = owed[slice][tag].by_rule && rule_result;
+      tile_done[addr].push_back(done);
+      if (tile_done[addr].size() > 64) begin
+        void'(tile_done[addr].pop_front());
+      end
+      returned_at[arrival] = cycle;
+      if (!resident_since.exists(addr)) begin
+        resident_since[addr] = cycle;
+      end
+      if (writes_quad.exists(arrival)) begin
+        writes_quad.delete(arrival);
+        writes_returned[addr] = writes_returned.exists(addr) ? writes_returned[addr] + 1 : 1;
+      end
+      if (log_on) begin
+        logged_t entry;
+        entry.addr = addr;
+        entry.accepted = owed[slice][tag].accepted;
+        entry.latency = int'(cycle - owed[slice][tag].accepted);
+        log.push_back(entry);
+      end
+      rule_result = 1'b0;
+    endfunction
+
     // a core reset discards every quad in the block
     function void drop_owed();
+      tile_owed.delete();
+      writes_quad.delete();
+      writes_taken.delete();
+      writes_returned.delete();
+      clean_from.delete();
+      resident_since.delete();
       in_flight.delete();
       in_flight_quad.delete();
       for (int s = 0; s < NUM_SLICES; s++) begin
@@ -219,6 +373,11 @@ package zc_scoreboard;
       end
       fill_busy[id] = 1'b1;
       check_owner($sformatf("fill on port %0d", port), addr, id);
+      resident_since.delete(addr);
+      clean_from.delete(addr);
+      if (taken_writes(addr) == returned_writes(addr)) begin
+        clean_from[addr] = taken_writes(addr);
+      end
       if (first_fetch_on) begin
         fetched[addr] = 1'b1;
       end
@@ -234,8 +393,21 @@ package zc_scoreboard;
       end
     endfunction
 
+    function longint unsigned taken_writes(tile_addr_t addr);
+      return writes_taken.exists(addr) ? writes_taken[addr] : 0;
+    endfunction
+
+    function longint unsigned returned_writes(tile_addr_t addr);
+      return writes_returned.exists(addr) ? writes_returned[addr] : 0;
+    endfunction
+
     function int unsigned writeback_start(int unsigned port, tile_addr_t addr, logic [L2_ID_W-1:0] id);
       check_owner($sformatf("writeback on port %0d", port), addr, id);
+      if (clean_from.exists(addr) && taken_writes(addr) == clean_from[addr]) begin
+        fail($sformatf("writeback of tile %07h on port %0d (id %0d), which no quad has written since its fill",
+                       addr, port, id));
+      end
+      clean_from.delete(addr);
       return model.tile(addr).seen_ordinal;
     endfunction
 

@@ -3,10 +3,12 @@ package zc_stimulus;
   import zc_pkg::*;
   import zc_model::*;
 
-  // timed lanes carry hits without a hazard, held to the hit latency bound
+  // Timed lanes carry hits without a hazard, held to the hit latency bound. Lanes marked
+  // by_rule are held to it when the results show them on time.
   typedef struct packed {
     logic [NUM_SLICES-1:0]  valid;
     logic [NUM_SLICES-1:0]  timed;
+    logic [NUM_SLICES-1:0]  by_rule;
     quad_t [NUM_SLICES-1:0] quad;
   } beat_t;
 
@@ -172,6 +174,7 @@ package zc_stimulus;
       end
       beat.valid = '1;
       beat.timed = '0;
+      beat.by_rule = '0;
       for (int s = 0; s < NUM_SLICES; s++) begin
         beat.quad[lanes[s]] = sweep_next(s);
       end

@@ -562,9 +562,6 @@ module zc_tb;
 
   task automatic hit_latency_on();
     sb.latency_on = 1'b1;
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      sb.latency_limit[s] = SLICE_HIT_CYCLES + (s < 2 ? TOP_STAGES_ROW0 : TOP_STAGES);
-    end
   endtask
 
   // core reset alone, held across the given number of cycles
@@ -702,6 +699,29 @@ module zc_tb;
     // request that no node takes
     step("register map corners");
     set_depth_ctrl_all(FUNC_LESS, 1'b1);
+
+    // A write to one surface register changes that register alone. SURF_MODE 3 is the
+    // linear mode again, and its low bits are not DEPTH_CTRL's.
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      void'(master.post(4'(s), 1'b1, REG_SURF_MODE, 32'd3));
+      sb.model.node[s].ring.swizzle = 2'd3;
+    end
+    u_ring.drain();
+    finish_copies('1);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      u_ring.read(4'(s), REG_DEPTH_CTRL, value);
+      if (value !== depth_ctrl_value(sb.model.node[s].ring)) begin
+        sb.fail($sformatf("slice %0d DEPTH_CTRL reads %08h after a write to SURF_MODE alone", s, value));
+      end
+      u_ring.read(4'(s), REG_SURF_PITCH, value);
+      if (value !== 32'(sb.model.node[s].ring.pitch)) begin
+        sb.fail($sformatf("slice %0d SURF_PITCH reads %08h after a write to SURF_MODE alone", s, value));
+      end
+      u_ring.read(4'(s), REG_SURF_MODE, value);
+      if (value !== 32'd3) begin
+        sb.fail($sformatf("slice %0d SURF_MODE reads %08h, written 3", s, value));
+      end
+    end
     u_ring.read(4'd3, 8'h3c, value);
     if (value !== 32'd0) begin
       sb.fail($sformatf("slice 3 register 3c reads %08h", value));
@@ -719,6 +739,11 @@ module zc_tb;
 
     step("flush from idle");
     flush_all(1'b1);
+
+    step("cases from the protocol models");
+    run_case("tests/cases/model_probe_same_way.txt");
+    run_case("tests/cases/model_probe_replaced_way.txt");
+    run_case("tests/cases/model_late_pick.txt");
 
     step("wake from idle");
     source.sweep_over(0, 0, 8, 4);
@@ -813,6 +838,322 @@ module zc_tb;
       u_quads.push(source.beat_of(quads));
     end
     wait_drained(5000);
+  endtask
+
+  // a cold tile of the slice whose address uses the given L2 port
+  function automatic tile_xy_t cold_on_port(int unsigned slice, bit port);
+    tile_xy_t t;
+    for (int i = 0; i < 64; i++) begin
+      t = source.cold_tile(slice);
+      if (tile_address(sb.model.node[slice].applied, COORD_W'(4 * t.tx), COORD_W'(4 * t.ty))[0] == port) begin
+        return t;
+      end
+    end
+    sb.fail($sformatf("slice %0d has no cold tile on port %0d", slice, port));
+    return t;
+  endfunction
+
+  // one beat, each slice's quad at its own tile
+  function automatic beat_t beat_at(tile_xy_t tiles[NUM_SLICES], int unsigned qx, int unsigned qy, logic [3:0] coverage);
+    quad_t quads[$];
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      quads.push_back(source.quad_at(tiles[s].tx, tiles[s].ty, qx, qy, coverage));
+    end
+    return source.beat_of(quads);
+  endfunction
+
+  // held until the block has asked for `reads` fills and every fill owed on the given
+  // ports has arrived
+  task automatic wait_fills(logic [1:0] ports, longint unsigned reads, int unsigned limit);
+    longint unsigned start;
+    start = cycle;
+    while (sb.reads < reads || (ports[0] && u_l2_0.fills.size() != 0) || (ports[1] && u_l2_1.fills.size() != 0)) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        sb.fail($sformatf("fills still owed after %0d cycles", limit));
+        return;
+      end
+    end
+    clocks(40);
+  endtask
+
+  // Quads on one pixel pile up on late lists while a stream of hits keeps SELECT busy, so
+  // the lists drain only in forced bubbles. Each slice has `chains` cold tiles whose
+  // quads each cover one pixel of one position. A quad on a pixel must return after the
+  // older quad on it.
+  task automatic late_chains(int unsigned chains, int unsigned beats);
+    beat_t       beat;
+    tile_xy_t    t;
+    tile_xy_t    cold[NUM_SLICES][$];
+    int unsigned qx[NUM_SLICES];
+    int unsigned qy[NUM_SLICES];
+    int unsigned sent[NUM_SLICES];
+    int unsigned s;
+    int unsigned c;
+    for (s = 0; s < NUM_SLICES; s++) begin
+      qx[s] = $urandom_range(3);
+      qy[s] = $urandom_range(3);
+      sent[s] = 0;
+      for (c = 0; c < chains; c++) begin
+        cold[s].push_back(source.cold_tile(s));
+      end
+    end
+    for (int i = 0; i < beats; i++) begin
+      beat = source.balanced_beat();
+      c = i % 8;
+      if (i < 2 * chains || (c < chains && i < beats - 16)) begin
+        for (int lane = 0; lane < NUM_SLICES; lane++) begin
+          s = slice_of(beat.quad[lane].x, beat.quad[lane].y);
+          t = cold[s][i < 2 * chains ? i % chains : c];
+          beat.quad[lane] = source.quad_at(t.tx, t.ty, qx[s], qy[s], 4'b0001 << (sent[s] % 4));
+          sent[s]++;
+        end
+      end
+      u_quads.push(beat);
+    end
+    wait_drained(10000);
+  endtask
+
+  // A late list deep in the reorder buffer. `filler` quads to a tile on port 1, whose fill
+  // is held, take the low entries. Six quads on one pixel of a cold tile on port 0 follow,
+  // then with no gap a stream of hits that never uses that quad column, so the list
+  // drains only in forced bubbles once the tile's fill is released. When the first of the
+  // six has returned in some slice, more quads on the pixel join the stream while the
+  // other five still wait. Every one must return after the older ones on the pixel. The
+  // cold tiles lie in tag sets that the stream's tiles do not use, so none of those is
+  // evicted.
+  task automatic deep_chain(int unsigned filler);
+    tile_xy_t    tiles[NUM_SLICES];
+    beat_t       first;
+    bit          returned;
+    int unsigned added;
+    source.sweep_columns = 4'b0111;
+    u_l2_0.hold_responses = 1'b1;
+    u_l2_1.hold_responses = 1'b1;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      tiles[s] = cold_on_port(s, 1'b1);
+    end
+    for (int i = 0; i < filler; i++) begin
+      u_quads.push(beat_at(tiles, i % 3, (i / 3) % 4, 4'b1111));
+    end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      tiles[s] = cold_on_port(s, 1'b0);
+    end
+    first = beat_at(tiles, 3, 1, 4'b1000);
+    u_quads.push(first);
+    for (int i = 1; i < 6; i++) begin
+      u_quads.push(beat_at(tiles, 3, 1, 4'b1000));
+    end
+    push_balanced(48, 1'b0);
+    wait_taken_but(24, 2000);
+    u_l2_0.hold_responses = 1'b0;
+    returned = 1'b0;
+    added = 0;
+    for (int i = 0; i < 120; i++) begin
+      for (int lane = 0; lane < NUM_SLICES; lane++) begin
+        returned |= !sb.tag_busy(first.quad[lane]);
+      end
+      if (returned && added < 12 && i % 4 == 0) begin
+        u_quads.push(beat_at(tiles, 3, 1, 4'b1000));
+        added++;
+      end
+      else begin
+        u_quads.push(source.balanced_beat());
+      end
+      wait_taken_but(2, 2000);
+    end
+    if (added == 0) begin
+      sb.fail("the deep list's first quad never returned while the stream ran");
+    end
+    wait_taken(3000);
+    u_l2_1.hold_responses = 1'b0;
+    wait_drained(5000);
+    source.sweep_columns = 4'b1111;
+  endtask
+
+  // until the quad port has taken every queued beat but `left`
+  task automatic wait_taken_but(int unsigned left, int unsigned limit);
+    longint unsigned start;
+    start = cycle;
+    while (left == 0 ? !u_quads.idle() : u_quads.beats.size() > left) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        sb.fail($sformatf("%0d beats still queued after %0d cycles", u_quads.beats.size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_taken(int unsigned limit);
+    wait_taken_but(0, limit);
+  endtask
+
+  // Counts the results of each tile in the log, after the first `skip` of a slice, and
+  // fails when one tile gets two turns more than another that still waits.
+  task automatic check_turns(tile_addr_t tiles[NUM_SLICES][$], int unsigned depth[NUM_SLICES][$], int unsigned skip);
+    int unsigned served[$];
+    int unsigned owed_here[$];
+    int unsigned seen;
+    int          k;
+    bit          failed;
+    string       order;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      served.delete();
+      owed_here.delete();
+      foreach (tiles[s][i]) begin
+        served.push_back(0);
+        owed_here.push_back(depth[s][i]);
+      end
+      seen = 0;
+      failed = 1'b0;
+      order = "";
+      foreach (sb.log[e]) begin
+        k = -1;
+        foreach (tiles[s][i]) begin
+          if (sb.log[e].addr == tiles[s][i]) begin
+            k = i;
+          end
+        end
+        if (k < 0) begin
+          continue;
+        end
+        order = $sformatf("%s %0d", order, k);
+        if (failed) begin
+          continue;
+        end
+        owed_here[k]--;
+        seen++;
+        if (seen <= skip) begin
+          continue;
+        end
+        served[k]++;
+        foreach (tiles[s][i]) begin
+          if (i != k && owed_here[i] > 0 && served[k] > served[i] + 1 && !failed) begin
+            sb.fail($sformatf("slice %0d: tile %07h returned %0d late quads while tile %07h, still waiting, returned %0d",
+                              s, tiles[s][k], served[k], tiles[s][i], served[i]));
+            failed = 1'b1;
+          end
+        end
+      end
+      if (failed) begin
+        $display("  slice %0d results by tile, in order:%s", s, order);
+      end
+    end
+  endtask
+
+  // Twelve cold tiles per slice in a burst open all twelve groups, the last for a tile on
+  // port 1, whose fill is held. Once the other eleven have filled and closed, seven more
+  // quads join that last group, and four new tiles on port 0, in four tag sets, bring
+  // late lists of six. Their fills land with the results held, then the last group's,
+  // and the lists drain in turns with the last group among them.
+  task automatic late_turns_last_group();
+    tile_xy_t        tiles[NUM_SLICES];
+    tile_xy_t        last[NUM_SLICES];
+    tile_xy_t        fresh[4][NUM_SLICES];
+    tile_addr_t      addr[NUM_SLICES][$];
+    int unsigned     depth[NUM_SLICES][$];
+    longint unsigned done;
+    longint unsigned start;
+    longint unsigned reads;
+    source.cold_over(0, 32, 32, 8);
+    u_l2_1.hold_responses = 1'b1;
+    for (int i = 0; i < 11; i++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        tiles[s] = cold_on_port(s, 1'b0);
+      end
+      u_quads.push(beat_at(tiles, 0, 0, 4'b1111));
+    end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      last[s] = cold_on_port(s, 1'b1);
+      addr[s].push_back(tile_address(sb.model.node[s].applied, COORD_W'(4 * last[s].tx), COORD_W'(4 * last[s].ty)));
+      depth[s].push_back(8);
+    end
+    for (int i = 0; i < 8; i++) begin
+      u_quads.push(beat_at(last, 2, 1, 4'b0010));
+    end
+    done = sb.completed;
+    start = cycle;
+    while (sb.completed - done < 11 * NUM_SLICES || !u_quads.idle()) begin
+      @(negedge clk);
+      if (cycle - start > 3000) begin
+        sb.fail("the last group's quads were not taken");
+        break;
+      end
+    end
+
+    u_l2_0.hold_responses = 1'b1;
+    reads = sb.reads;
+    source.cold_over(16, 40, 16, 4);
+    for (int j = 0; j < 4; j++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        fresh[j][s] = cold_on_port(s, 1'b0);
+        addr[s].push_back(tile_address(sb.model.node[s].applied, COORD_W'(4 * fresh[j][s].tx), COORD_W'(4 * fresh[j][s].ty)));
+        depth[s].push_back(6);
+      end
+    end
+    for (int i = 0; i < 24; i++) begin
+      u_quads.push(beat_at(fresh[i % 4], 2, 1, 4'b0010));
+    end
+    wait_taken(3000);
+    clocks(10);
+    u_results.hold = '1;
+    u_l2_0.hold_responses = 1'b0;
+    clocks(20);
+    wait_fills(2'b01, reads + 4 * NUM_SLICES, 3000);
+    u_l2_1.hold_responses = 1'b0;
+    wait_fills(2'b10, 0, 3000);
+
+    sb.log.delete();
+    sb.log_on = 1'b1;
+    u_results.stall_pct = 40;
+    u_results.hold = '0;
+    wait_drained(5000);
+    sb.log_on = 1'b0;
+    u_results.stall_pct = 0;
+    check_turns(addr, depth, 16);
+    sb.log.delete();
+  endtask
+
+  // Seven cold tiles per slice, in seven tag sets, each with a late list of six quads on
+  // one pixel. The fills are held until every quad is in, the results until every fill is
+  // in, so that all seven lists wait at once. The lists then drain in turns: between two
+  // results of one tile, every other tile that still owes a result returns one. The first
+  // results of a slice issued before all seven fills were in, on its eight credits and
+  // into the top's result stages, and are not counted.
+  task automatic late_turns();
+    tile_xy_t        tiles[7][NUM_SLICES];
+    tile_addr_t      addr[NUM_SLICES][$];
+    int unsigned     depth[NUM_SLICES][$];
+    longint unsigned reads;
+    source.cold_over(0, 24, 16, 4);
+    for (int i = 0; i < 7; i++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        tiles[i][s] = source.cold_tile(s);
+        addr[s].push_back(tile_address(sb.model.node[s].applied, COORD_W'(4 * tiles[i][s].tx), COORD_W'(4 * tiles[i][s].ty)));
+        depth[s].push_back(6);
+      end
+    end
+    u_l2_0.hold_responses = 1'b1;
+    u_l2_1.hold_responses = 1'b1;
+    reads = sb.reads;
+    for (int i = 0; i < 7 * 6; i++) begin
+      u_quads.push(beat_at(tiles[i % 7], 1, 2, 4'b0100));
+    end
+    wait_taken(3000);
+    u_results.hold = '1;
+    u_l2_0.hold_responses = 1'b0;
+    u_l2_1.hold_responses = 1'b0;
+    wait_fills(2'b11, reads + 7 * NUM_SLICES, 4000);
+
+    sb.log.delete();
+    sb.log_on = 1'b1;
+    u_results.stall_pct = 40;
+    u_results.hold = '0;
+    wait_drained(5000);
+    sb.log_on = 1'b0;
+    u_results.stall_pct = 0;
+    check_turns(addr, depth, 16);
+    sb.log.delete();
   endtask
 
   // same pixel and same word, back to back and spaced, then every compare function
@@ -955,6 +1296,28 @@ module zc_tb;
     wait_drained(10000);
     source.pool_over(0, 0, 4, 2);
 
+    step("late chains on one pixel");
+    set_backpressure(0, 0, 0);
+    set_latency(30, 0);
+    source.sweep_over(0, 0, 8, 4);
+    warm_sweep();
+    source.cold_over(0, 16, 64, 8);
+    late_chains(3, 96);
+    warm_sweep();
+    source.cold_over(8, 48, 8, 8);
+    deep_chain(30);
+
+    step("late lists take turns");
+    late_turns();
+    late_turns_last_group();
+
+    step("stale bitmap");
+    calibrate_fill_lead();
+    stale_hazard_case(0, 0);
+    stale_hazard_case(50, -2);
+    configure(surface_of(SWIZZLE_LINEAR, 28'h060_0000, 10'd64));
+    source.pool_over(0, 0, 4, 2);
+
     // Every compare function, and writes off. Each phase first tests a tile of special
     // values (zeros of both signs, NaNs, infinities, denormals) against other specials.
     step("compare functions");
@@ -1033,6 +1396,54 @@ module zc_tb;
       wait_drained(10000);
     end
 
+    // Miss buffers 0 and 1 wait for held fills of two tiles in other sets when tile E of a
+    // full set evicts the dirty tile A, so the eviction takes buffer 2, and A, missed again
+    // two cycles later, takes buffer 3. Its fill must wait for buffer 2's writeback.
+    step("re-miss of a victim in the third miss buffer");
+    set_backpressure(0, 0, 0);
+    set_latency(30, 0);
+    wait_drained(10000);
+    flush_all(1'b1);
+    for (int i = 0; i < 4; i++) begin
+      quads.delete();
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        t = source.tile_in_block(s, 0, 40);
+        quads.push_back(source.quad_flat(t.tx + 32 * i, t.ty, i, 0, 4'b1111, 32'h3c00_0000 + 32'(i)));
+      end
+      u_quads.push(source.beat_of(quads));
+    end
+    wait_drained(5000);
+    u_l2_0.hold_responses = 1'b1;
+    u_l2_1.hold_responses = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      quads.delete();
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        t = source.tile_in_block(s, 0, 40);
+        quads.push_back(source.quad_at(t.tx + 8 + 32 * i, t.ty, 0, 0, 4'b1111));
+      end
+      u_quads.push(source.beat_of(quads));
+    end
+    push_empty(20);
+    for (int i = 0; i < 4; i++) begin
+      quads.delete();
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        t = source.tile_in_block(s, 0, 40);
+        if (i == 0) begin
+          quads.push_back(source.quad_flat(t.tx + 128, t.ty, 1, 1, 4'b1111, 32'h3c00_0010));
+        end
+        else if (i == 3) begin
+          quads.push_back(source.quad_flat(t.tx, t.ty, 2, 1, 4'b1111, 32'h3c00_0011));
+        end
+      end
+      u_quads.push(source.beat_of(quads));
+    end
+    clocks(80);
+    u_l2_0.hold_responses = 1'b0;
+    u_l2_1.hold_responses = 1'b0;
+    wait_drained(3000);
+    flush_all(1'b1);
+    check_l2();
+
     step("fills against one bank half");
     set_backpressure(0, 0, 0);
     set_latency(20, 0);
@@ -1100,6 +1511,10 @@ module zc_tb;
     if (both_ports_one_slice == 0) begin
       sb.fail("the two-port case never came up");
     end
+
+    step("cases from the protocol models");
+    run_case("tests/cases/model_remiss_clean_way.txt");
+    run_case("tests/cases/model_fill_beat_starved.txt");
     flush_and_check();
   endtask
 
@@ -1534,6 +1949,424 @@ module zc_tb;
     flush_and_check();
   endtask
 
+  // Directed cases from the protocol models
+  //
+  // A case file is a command sequence for slice 0 (Protocol models, section Directed
+  // cases). The block is flushed first, so that the case's tiles start uncached, and
+  // every quad of a case with a latency check is held to the bound when the results show
+  // it on time.
+
+  tile_xy_t        case_tiles[string];
+  bit              case_fill_set;
+  logic [31:0]     case_fill_depth;
+  bit              case_by_rule;
+  int unsigned     case_errors;
+  longint unsigned case_results;
+  longint unsigned case_checked;
+
+  // quads taken when the last case's flush finished, so the next case can skip its own
+  longint unsigned case_flushed_at;
+
+  // Filler quads for two tiles of slice 0 on port 1, sent before the case's first quad
+  // with their fills held until the case waits for idle, fill the low reorder buffer
+  // entries and the first two groups. The skew moves the quads after a fill wait by whole
+  // cycles.
+  int unsigned     case_filler;
+  int              case_skew;
+
+  // cycles from the release of a held fill to the acceptance of the first quad that finds
+  // its tile resident at SELECT, found by calibrate_fill_lead
+  int              fill_lead;
+
+  function automatic void split_words(string line, ref string words[$]);
+    string word;
+    byte   c;
+    words.delete();
+    word = "";
+    for (int i = 0; i < line.len(); i++) begin
+      c = line.getc(i);
+      if (c == "#") begin
+        break;
+      end
+      if (c == " " || c == "\t" || c == "\n" || c == "\r") begin
+        if (word.len() > 0) begin
+          words.push_back(word);
+        end
+        word = "";
+      end
+      else begin
+        word = $sformatf("%s%c", word, c);
+      end
+    end
+    if (word.len() > 0) begin
+      words.push_back(word);
+    end
+  endfunction
+
+  // decimal depth to IEEE single, for the plain values that the cases use
+  function automatic logic [31:0] single_of(string text);
+    real         value;
+    logic [63:0] bits;
+    void'($sscanf(text, "%f", value));
+    if (value == 0.0) begin
+      return 32'd0;
+    end
+    bits = $realtobits(value);
+    return {bits[63], 8'(int'(bits[62:52]) - 1023 + 127), bits[51:29]};
+  endfunction
+
+  function automatic int number_of(string text);
+    int value;
+    if ($sscanf(text, "%d", value) != 1) begin
+      sb.fail($sformatf("case: %s is not a number", text));
+    end
+    return value;
+  endfunction
+
+  function automatic logic [3:0] coverage_of(string text);
+    logic [3:0] coverage;
+    coverage = '0;
+    for (int i = 0; i < 4 && i < text.len(); i++) begin
+      coverage[i] = text.getc(i) == "1";
+    end
+    return coverage;
+  endfunction
+
+  function automatic logic [2:0] func_named(string name);
+    case (name)
+      "NEVER":    return FUNC_NEVER;
+      "LESS":     return FUNC_LESS;
+      "EQUAL":    return FUNC_EQUAL;
+      "LEQUAL":   return FUNC_LEQUAL;
+      "GREATER":  return FUNC_GREATER;
+      "NOTEQUAL": return FUNC_NOTEQUAL;
+      "GEQUAL":   return FUNC_GEQUAL;
+      "ALWAYS":   return FUNC_ALWAYS;
+      default: begin
+        sb.fail($sformatf("case: no compare function %s", name));
+        return FUNC_LESS;
+      end
+    endcase
+  endfunction
+
+  function automatic tile_addr_t case_address(tile_xy_t t);
+    logic [2:0] slice;
+    slice = slice_of_tile(t.tx, t.ty);
+    return tile_address(sb.model.node[slice].applied, COORD_W'(4 * t.tx), COORD_W'(4 * t.ty));
+  endfunction
+
+  function automatic tile_xy_t case_tile(string name);
+    if (!case_tiles.exists(name)) begin
+      sb.fail($sformatf("case: no tile named %s", name));
+      return '0;
+    end
+    return case_tiles[name];
+  endfunction
+
+  function automatic beat_t case_beat(tile_xy_t t, int unsigned qx, int unsigned qy, logic [3:0] coverage,
+                                      logic [31:0] depth);
+    quad_t quads[$];
+    beat_t beat;
+    quads.push_back(source.quad_flat(t.tx, t.ty, qx, qy, coverage, depth));
+    beat = source.beat_of(quads);
+    beat.by_rule[0] = case_by_rule;
+    return beat;
+  endfunction
+
+  // returns at the negedge after which a pushed beat is accepted in the given cycle
+  task automatic until_accepted_in(longint target);
+    while (longint'(cycle) + 2 < target) begin
+      @(negedge clk);
+    end
+    #0.1;
+  endtask
+
+  // holds the responses of the tile's port until its fill is due, then releases them
+  task automatic release_fill(tile_addr_t addr, output longint unsigned released);
+    longint unsigned start;
+    start = cycle;
+    if (addr[0]) begin
+      u_l2_1.hold_responses = 1'b1;
+    end
+    else begin
+      u_l2_0.hold_responses = 1'b1;
+    end
+    while (!(addr[0] ? u_l2_1.fill_ready(addr) : u_l2_0.fill_ready(addr))) begin
+      @(negedge clk);
+      if (cycle - start > 3000) begin
+        sb.fail($sformatf("no fill of tile %07h to hold", addr));
+        break;
+      end
+    end
+    @(negedge clk);
+    #0.1;
+    if (addr[0]) begin
+      u_l2_1.hold_responses = 1'b0;
+    end
+    else begin
+      u_l2_0.hold_responses = 1'b0;
+    end
+    released = cycle;
+  endtask
+
+  // two tiles of slice 0 on port 1, in tag sets 4 and 6, so the case's tiles take groups
+  // from 2 up
+  task automatic push_filler();
+    tile_xy_t t;
+    t.ty = 16'd2;
+    u_l2_1.hold_responses = 1'b1;
+    for (int i = 0; i < case_filler; i++) begin
+      t.tx = i % 2 == 0 ? 16'd1 : 16'd9;
+      u_quads.push(case_beat(t, (i / 2) % 4, (i / 8) % 4, 4'b1111, 32'h3f00_0000));
+    end
+    case_filler = 0;
+  endtask
+
+  task automatic wait_slice_idle(int unsigned slice);
+    logic [31:0] value;
+    int unsigned polls;
+    wait_drained(20000);
+    polls = 0;
+    do begin
+      read_status(slice, value);
+      polls++;
+    end while (value[STATUS_BUSY] !== 1'b0 && polls < 100);
+    if (value[STATUS_BUSY] !== 1'b0) begin
+      sb.fail($sformatf("slice %0d still busy (status %08h)", slice, value));
+    end
+  endtask
+
+  // The second review's stale-bitmap case, with a check that it came up: some quad was
+  // shown on time and returned while an older late quad of its tile still waited. The
+  // second run has 50 filler quads below the stream in the reorder buffer and in the
+  // first two groups, and its stream starts two cycles early, so that two of its quads
+  // are late too and their positions keep the group's late list busy for the whole stream.
+  task automatic stale_hazard_case(int unsigned filler, int skew);
+    longint unsigned beside;
+    beside = sb.rule_beside_late;
+    run_case("tests/cases/model_stale_hazard.txt", filler, skew);
+    $display("%0d quads shown on time returned beside an older late quad of their tile", sb.rule_beside_late - beside);
+    if (sb.rule_beside_late == beside) begin
+      sb.fail("the stale-bitmap case never came up: no on-time quad passed a late quad of its tile");
+    end
+  endtask
+
+  // A spare tile of slice 0 misses, its fill is held and released, and a quad at a new
+  // position follows in every cycle. The earliest of them that returns within the hit
+  // bound reached SELECT in the tile's first resident cycle.
+  task automatic calibrate_fill_lead();
+    tile_xy_t        t;
+    tile_addr_t      addr;
+    longint unsigned released;
+    longint unsigned first;
+    int unsigned     keep_limit;
+    t.tx = 16'd0;
+    t.ty = 16'd8;
+    addr = case_address(t);
+    u_quads.push(case_beat(t, 0, 0, 4'b1111, 32'h3f00_0000));
+    release_fill(addr, released);
+    sb.log.delete();
+    sb.log_on = 1'b1;
+    for (int i = 1; i < 32; i++) begin
+      u_quads.push(case_beat(t, i % 4, (i / 4) % 4, 4'b1111, 32'h3f00_0000));
+    end
+    wait_slice_idle(0);
+    sb.log_on = 1'b0;
+    first = 0;
+    foreach (sb.log[i]) begin
+      if (sb.log[i].addr == addr && sb.log[i].latency <= sb.latency_limit[0]
+          && (first == 0 || sb.log[i].accepted < first)) begin
+        first = sb.log[i].accepted;
+      end
+    end
+    if (first == 0) begin
+      sb.fail("fill calibration: no quad found its tile resident");
+      fill_lead = 0;
+    end
+    else begin
+      fill_lead = int'(first - released);
+    end
+    $display("a quad accepted %0d cycles after a held fill is released is the first to find its tile resident", fill_lead);
+    flush_all(1'b1);
+  endtask
+
+  task automatic case_command(ref string words[$]);
+    tile_xy_t        t;
+    tile_addr_t      addr;
+    slice_cfg_t      cfg;
+    tile_depth_t     depth;
+    logic [31:0]     value;
+    longint unsigned released;
+    string           key;
+    string           text;
+    int              equals;
+    int              count;
+    int unsigned     positions[$];
+    case (words[0])
+      "config": begin
+        cfg = CFG_RESET;
+        for (int i = 1; i < words.size(); i++) begin
+          equals = -1;
+          for (int k = 0; k < words[i].len(); k++) begin
+            if (words[i].getc(k) == "=") begin
+              equals = k;
+            end
+          end
+          key = words[i].substr(0, equals - 1);
+          text = words[i].substr(equals + 1, words[i].len() - 1);
+          case (key)
+            "func":    cfg.func = func_named(text);
+            "write":   cfg.write_enable = number_of(text) != 0;
+            "base":    cfg.base = tile_addr_t'(number_of(text));
+            "pitch":   cfg.pitch = 10'(number_of(text));
+            "swizzle": cfg.swizzle = text == "block" ? SWIZZLE_BLOCK4 : (text == "morton" ? SWIZZLE_MORTON : SWIZZLE_LINEAR);
+            default:   sb.fail($sformatf("case: unknown setting %s", words[i]));
+          endcase
+        end
+        if (cfg != surface || sb.model.node[0].differs()) begin
+          configure(cfg);
+        end
+      end
+      "l2": begin
+        case_fill_set = 1'b1;
+        case_fill_depth = single_of(words[2]);
+      end
+      "tile": begin
+        t.tx = 16'(number_of(words[2]));
+        t.ty = 16'(number_of(words[3]));
+        case_tiles[words[1]] = t;
+        if (case_fill_set) begin
+          addr = case_address(t);
+          depth = {64{case_fill_depth}};
+          sb.l2_store[addr] = zc_layout::to_line(depth);
+          sb.model.tile(addr).adopt(depth);
+        end
+      end
+      "quad": begin
+        if (case_filler != 0) begin
+          push_filler();
+        end
+        t = case_tile(words[1]);
+        u_quads.push(case_beat(t, number_of(words[2]), number_of(words[3]), coverage_of(words[4]), single_of(words[5])));
+      end
+      "stream": begin
+        t = case_tile(words[1]);
+        count = number_of(words[4]);
+        text = words[5].substr(10, words[5].len() - 1);
+        positions.delete();
+        key = "";
+        for (int k = 0; k <= text.len(); k++) begin
+          if (k == text.len() || text.getc(k) == "," || text.getc(k) == ":") begin
+            positions.push_back(number_of(key));
+            key = "";
+          end
+          else begin
+            key = $sformatf("%s%c", key, text.getc(k));
+          end
+        end
+        for (int i = 0; i < count; i++) begin
+          int unsigned p;
+          p = 2 * (i % (positions.size() / 2));
+          u_quads.push(case_beat(t, positions[p], positions[p + 1], coverage_of(words[2]), single_of(words[3])));
+        end
+      end
+      "gap": begin
+        push_empty(number_of(words[1]));
+      end
+      "wait": begin
+        if (words[1] == "idle") begin
+          u_l2_1.hold_responses = 1'b0;
+          wait_slice_idle(0);
+        end
+        else begin
+          // The offset counts from the write of the last fill beat, and a quad that enters
+          // the slice three cycles before it reaches SELECT in the first resident cycle.
+          addr = case_address(case_tile(words[2]));
+          release_fill(addr, released);
+          until_accepted_in(longint'(released) + longint'(fill_lead) + longint'(number_of(words[3])) + 3 + case_skew);
+        end
+      end
+      "flush": begin
+        wait_drained(20000);
+        flush_all(1'b1);
+        case_flushed_at = sb.accepted;
+      end
+      "check": begin
+        case (words[1])
+          "results": begin
+            $display("case: %0d results, %0d errors", sb.completed - case_results, sb.errors - case_errors);
+          end
+          "l2": begin
+            check_l2();
+          end
+          "latency": begin
+            $display("case: %0d quads shown on time held to the bound", sb.rule_checked - case_checked);
+            if (sb.rule_checked == case_checked) begin
+              sb.fail("case: no quad could be shown on time");
+            end
+          end
+          "result": begin
+            if (sb.completed - case_results != longint'(number_of(words[3]))) begin
+              sb.fail($sformatf("case: %0d results, expected %s", sb.completed - case_results, words[3]));
+            end
+          end
+          "assertion": begin
+            $display("case: the slice's assertions are on in this run");
+          end
+          default: sb.fail($sformatf("case: unknown check %s", words[1]));
+        endcase
+      end
+      default: sb.fail($sformatf("case: unknown command %s", words[0]));
+    endcase
+  endtask
+
+  task automatic run_case(string path, int unsigned filler = 0, int skew = 0);
+    int    file;
+    string line;
+    string lines[$];
+    string words[$];
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      sb.fail($sformatf("cannot read %s", path));
+      return;
+    end
+    while ($fgets(line, file) != 0) begin
+      lines.push_back(line);
+    end
+    $fclose(file);
+    step($sformatf("case %s", path));
+
+    case_by_rule = 1'b0;
+    foreach (lines[i]) begin
+      split_words(lines[i], words);
+      if (words.size() >= 2 && words[0] == "check" && words[1] == "latency") begin
+        case_by_rule = 1'b1;
+      end
+    end
+    case_tiles.delete();
+    case_fill_set = 1'b0;
+    case_filler = filler;
+    case_skew = skew;
+    set_backpressure(0, 0, 0);
+    set_latency(24, 0);
+    wait_drained(20000);
+    if (case_flushed_at != sb.accepted) begin
+      flush_all(1'b1);
+    end
+    case_errors = sb.errors;
+    case_results = sb.completed;
+    case_checked = sb.rule_checked;
+    foreach (lines[i]) begin
+      split_words(lines[i], words);
+      if (words.size() > 0) begin
+        case_command(words);
+      end
+    end
+    if (sb.errors != case_errors) begin
+      $display("case %s: %0d errors", path, sb.errors - case_errors);
+    end
+  endtask
+
   task automatic run_test();
     case (test)
       "balanced":   test_balanced();
@@ -1600,6 +2433,7 @@ module zc_tb;
   initial begin
     bist_running = 1'b0;
     tiles_valid = 1'b0;
+    case_flushed_at = '1;
     stray_sent = '0;
     if (!$value$plusargs("test=%s", test)) begin
       test = "balanced";
@@ -1611,6 +2445,10 @@ module zc_tb;
     end
     void'($urandom(seed));
     sb = new(CFG_RESET);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      sb.top_stages[s] = s < 2 ? TOP_STAGES_ROW0 : TOP_STAGES;
+      sb.latency_limit[s] = SLICE_HIT_CYCLES + sb.top_stages[s];
+    end
     master = new();
     source = new(sb.model);
     $display("test %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns", test, seed, period_ns, ring_period_ns);

@@ -49,8 +49,10 @@ come from a second review of the fixed plan.
        the miss buffers and holds its fill until that writeback burst has
        been released to the slice's request register. Register, crossbar
        and port keep order.
-     - ``test=miss`` (a dirty victim probed again in the next cycle), and
-       the miss protocol model, whose run without the compare fails
+     - ``test=miss`` (a dirty victim probed again in the next cycle, and a
+       victim missed again while its writeback waits in the third miss
+       buffer behind two held fills), and the miss protocol model, whose run
+       without the compare fails
    * - L3
      - A ring reset alone copied the default registers to the core. The
        default surface was refused while tiles were valid, the slice stalled
@@ -92,8 +94,9 @@ come from a second review of the fixed plan.
      - High
      - As L2.
      - ``test=miss`` (a clean victim, whose quads fail their test, probed
-       again in the next cycle), and the miss protocol model's case of a
-       re-miss into a clean way
+       again in the next cycle, and the miss protocol model's case of a
+       re-miss into a clean way). The testbench fails any writeback of a
+       tile that no quad has written since its fill
    * - O2
      - A fill beat for bank half {0, 1, 4, 5} waited four cycles and then
        wrote in the same cycle as the quad in WRITE on the same half, so one
@@ -102,9 +105,10 @@ come from a second review of the fixed plan.
      - A fill beat takes only a half that the quad in WRITE leaves free.
        Eviction beats take the halves that the quad in READ leaves free.
        Work that waits too long gets a one-cycle issue bubble.
-     - ``test=miss``: fills while every quad writes the fill's half, and a
-       fill under an unbroken stream of hits on its half, with the L2
-       checked after a flush
+     - ``test=miss``: fills while every quad writes the fill's half, a fill
+       under an unbroken stream of hits on its half, and the pipeline
+       model's case of fill beats behind a full-rate stream in their half,
+       with the L2 checked after a flush
    * - O3
      - Both ports answer one slice in one cycle, and a stall at the pin
        cannot hold the beats already in the spine registers.
@@ -125,7 +129,10 @@ come from a second review of the fixed plan.
        cycles after SELECT and the result port one cycle later), the
        testbench's latency check at the pins in ``balanced``, ``quarter``,
        ``full`` and ``hazard``, and ``test=miss`` (a fill under an unbroken
-       stream of hits)
+       stream of hits). ``test=hazard`` also keeps SELECT busy with hits
+       while late lists wait for forced bubbles, and checks that lists
+       waiting in seven groups, and in four groups and the twelfth, drain in
+       turns
    * - O5
      - Beats mapping to slices {0,0,0,1,2,3,4,5}, {6,6,6,1,2,3,4,5},
        {7,7,7,1,2,3,4,5} offer one quad per slice per clock but leave at 5.3
@@ -234,7 +241,7 @@ come from a second review of the fixed plan.
      - ``test=miss`` (victim and replacement probed back to back), the tag
        store's assertion that no probe hits a way being filled, and the
        slice pipeline model, whose runs without either half of the
-       comparison fail
+       comparison fail. Their two counterexamples run in ``test=idle``
    * - R5
      - The pending bitmap cleared only when a group emptied, so in a long
        stream to one tile every quad touching a pixel of a completed quad
@@ -243,7 +250,11 @@ come from a second review of the fixed plan.
      - Each reorder buffer entry keeps an owner mask. A completing quad clears
        only the pixels it still owns.
      - ``test=hazard`` (a stream over one tile with the latency check), and
-       the slice pipeline model, whose run with the plan's bitmap rule fails
+       the slice pipeline model, whose run with the plan's bitmap rule fails.
+       Its counterexample runs in ``test=hazard`` twice, as the model's case
+       and with the reorder buffer nearly full and the first two groups
+       taken. Each run must show a quad on time beside a late quad of its
+       tile, and every quad that the results show on time keeps the bound
 
 The budget review also worked through these cases and found that they close,
 on estimates: slice pins (864 at every second M4 track need 83 um of the
@@ -337,11 +348,12 @@ section L2 crossbar), came after it and have not been reviewed in turn.
        written, a completion in that cycle clears none of the pixels taken
        over, and a set wins over a clear in the bitmap.
      - ``test=hazard`` (one quad position back to back, within a beat and
-       at random), the assertion that a closing group's bitmap is empty, and
-       the slice pipeline model's owner-mask invariants. The model takes
-       over pixels in GROUP, a cycle earlier than the RTL, and no cover
-       point shows that the runs reach a completion on the edge of a
-       takeover
+       at random, and late lists on one pixel, one of them deep in the
+       reorder buffer), the assertion that a closing group's bitmap is
+       empty, and the slice pipeline model's owner-mask invariants. The
+       model takes over pixels in GROUP, a cycle earlier than the RTL, and
+       no cover point shows that the runs reach a completion on the edge of
+       a takeover
    * - A7
      - Hazards tested against the reorder buffer's entries instead of a
        bitmap. No failing case was found, but the requirements name a

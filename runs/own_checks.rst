@@ -382,3 +382,34 @@ estimate. The skew figure is the top's first clock tree (flow 6920040, RTL
 b736479) on placement parasitics: the slices' pins stand where they should
 against the mean of the top's registers, but the top's own tree spreads its
 registers from 630 to 818 ps at SS.
+
+On the routed top
+-----------------
+
+After the top's first routed pass (runs, Top, first routed pass) we ran the
+checks that need the top's final netlist, from a clean checkout of commit
+ee3d211, on the final netlists of both levels and their parasitics.
+
+===================  ===========================  ================================  ==========  ======
+Check                Netlist                      Figure                            Limit       Result
+===================  ===========================  ================================  ==========  ======
+Flops behind gates   ``zc_top`` final             15,596 of 15,697 (99.4%)          92% least   pass
+SLVT cells           ``zc_top`` final             4,454 of 106,788 (4.2%)           32% most    pass
+BIST                 both final netlists          clean run passes; stuck bit                   pass
+                                                  flags exactly slice 5, SRAM 9
+Flat timing, SS      both final, extracted        setup -205.1 ps, through a        0           fail
+                                                  slice's edge (BIST data to
+                                                  slice 6); -74.1 ns in all
+Flat timing, FF      both final, extracted        hold -10.8 ps inside the top;     0           fail
+                                                  through the edges +24.7 ps
+Clock skew           both final, extracted        193.1 ps SS, 122.7 ps FF          100 ps      fail
+===================  ===========================  ================================  ==========  ======
+
+The skew check counts each slice's ``ring_clk`` pin as a sink of ``clk``
+(509.6 ps at SS, 314.2 ps at FF), which makes both of its figures too large;
+that is a fault of the check, found while reading its output, and not yet
+mended. Without those pins, ``clk`` reaches its sinks across both levels
+within 105 ps at SS (598 to 703 ps) and 95 ps at FF (342 to 437 ps), with
+the top's own registers at both ends, and the slices' clock pins stand 334
+to 347 ps after the top's clock pin at SS. The top's port registers spread
+29.9 ps at SS, within the 44 ps that port budgets allow.

@@ -40,7 +40,9 @@ ir            VDD ``135.28 %`` (947 mV, more than the supply) at a hold buffer
               ``u_slice_2``
 ============  ==================================================================
 
-At landing the DRC deck had run on 118 of its 392 windows and the routing check was still running, so their lines are not in this record; the run was still going when the session ended.
+When this record was written the DRC deck had run on 118 of its 392 windows
+and the routing check was still running, so the run has no verdict here and
+their lines are not in this record.
 
 The mutant check failed only on its pending row: the draw passes now, so the
 row has gone from ``signoff/pending``. The figures that carry over to the

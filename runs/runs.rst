@@ -24,3 +24,4 @@ band of M4-only routing along the spine-facing edge on the right.
    "zc_top_groute: spread pins, quad and result registers in channels, 40 um south band, flow 5090c37 (trial)", "global route", "-70.6 (placed)", "-333", "-9.2 (placed)", "218,501", "not run", "188,350 die"
    "zc_top_groute: RTL b736479, response stages left to the placer, flow 6920040", "global route", "-131.3 (placed)", "-512", "-9.2 (placed)", "240,495", "not run", "190,207 die"
    "zc_top_route_1: clock trees, four routing passes, ECO, GDS; RTL b736479, flow 6920040", "GDS, dirty", "-208.1", "-58,004", "-0.8 (SS), +0.1 (FF)", "240,495 at global route", "208,750 router markers, 548 shorts", "190,207 die"
+   "zc_top_signoff_1: first whole run of the dirty layout, commit ee3d211", "GDS, sign-off stopped in DRC (no verdict)", "-242.9", "-47,740", "-0.9 (SS), -0.6 (FF)", "240,495 at global route", "16 opens, 548 shorts; DRC not finished", "190,207 die"

@@ -33,6 +33,9 @@ slack         setup ``-0.24289 ns`` at SS, from ``u_slice_7/quad_ready`` into a
               row FIFO's gate enable, 915 of 35,428 endpoints; hold -0.9 ps at
               SS and -0.6 ps at FF on one scan path each; ``removal/shift``
               -82 ps on the ring reset pin in shift mode
+routing       ``16 of 111684 signal nets open`` and spacing markers on every
+              layer (for example 1,775 corner-spacing markers on M6 and 1,366
+              cut shorts on V6), 41 of 44 items failing
 lvs           ``548 shorts`` and ``13 of 111686 nets open``
 ir            VDD ``135.28 %`` (947 mV, more than the supply) at a hold buffer
               on the die's north edge, which reads as a cell that the grid
@@ -40,9 +43,8 @@ ir            VDD ``135.28 %`` (947 mV, more than the supply) at a hold buffer
               ``u_slice_2``
 ============  ==================================================================
 
-When this record was written the DRC deck had run on 118 of its 392 windows
-and the routing check was still running, so the run has no verdict here and
-their lines are not in this record.
+The DRC deck had run on 284 of its 392 windows when the run was stopped to
+land the work, so the run has no verdict and no DRC figure.
 
 The mutant check failed only on its pending row: the draw passes now, so the
 row has gone from ``signoff/pending``. The figures that carry over to the

@@ -94,9 +94,9 @@ come from a second review of the fixed plan.
      - High
      - As L2.
      - ``test=miss`` (a clean victim, whose quads fail their test, probed
-       again in the next cycle, and the miss protocol model's case of a
-       re-miss into a clean way). The testbench fails any writeback of a
-       tile that no quad has written since its fill
+       again in the next cycle), and the miss protocol model's case of a
+       re-miss into a clean way, which runs in ``test=idle``. The testbench
+       fails any writeback of a tile that no quad has written since its fill
    * - O2
      - A fill beat for bank half {0, 1, 4, 5} waited four cycles and then
        wrote in the same cycle as the quad in WRITE on the same half, so one
@@ -105,10 +105,10 @@ come from a second review of the fixed plan.
      - A fill beat takes only a half that the quad in WRITE leaves free.
        Eviction beats take the halves that the quad in READ leaves free.
        Work that waits too long gets a one-cycle issue bubble.
-     - ``test=miss``: fills while every quad writes the fill's half, a fill
-       under an unbroken stream of hits on its half, and the pipeline
-       model's case of fill beats behind a full-rate stream in their half,
-       with the L2 checked after a flush
+     - ``test=miss``: fills while every quad writes the fill's half, and a
+       fill under an unbroken stream of hits on its half, with the L2
+       checked after a flush. The pipeline model's case of fill beats behind
+       a full-rate stream in their half runs in ``test=idle``
    * - O3
      - Both ports answer one slice in one cycle, and a stall at the pin
        cannot hold the beats already in the spine registers.
@@ -130,7 +130,7 @@ come from a second review of the fixed plan.
        testbench's latency check at the pins in ``balanced``, ``quarter``,
        ``full`` and ``hazard``, and ``test=miss`` (a fill under an unbroken
        stream of hits). ``test=hazard`` also keeps SELECT busy with hits
-       while late lists wait for forced bubbles, and checks that lists
+       while a late list waits for forced bubbles, and checks that lists
        waiting in seven groups, and in four groups and the twelfth, drain in
        turns
    * - O5
@@ -348,12 +348,11 @@ section L2 crossbar), came after it and have not been reviewed in turn.
        written, a completion in that cycle clears none of the pixels taken
        over, and a set wins over a clear in the bitmap.
      - ``test=hazard`` (one quad position back to back, within a beat and
-       at random, and late lists on one pixel, one of them deep in the
-       reorder buffer), the assertion that a closing group's bitmap is
-       empty, and the slice pipeline model's owner-mask invariants. The
-       model takes over pixels in GROUP, a cycle earlier than the RTL, and
-       no cover point shows that the runs reach a completion on the edge of
-       a takeover
+       at random, and a late list on one pixel deep in the reorder buffer),
+       the assertion that a closing group's bitmap is empty, and the slice
+       pipeline model's owner-mask invariants. The model takes over pixels
+       in GROUP, a cycle earlier than the RTL, and no cover point shows that
+       the runs reach a completion on the edge of a takeover
    * - A7
      - Hazards tested against the reorder buffer's entries instead of a
        bitmap. No failing case was found, but the requirements name a

@@ -41,8 +41,9 @@ package zc_scoreboard;
     longint unsigned latency_count;
 
     // Quads marked by_rule are held to the bound when the results show that they were on
-    // time (see on_time_shown). The top adds top_stages cycles around each slice, and a
-    // bubble lets up to three cycles of queued quads pile up in the distributor.
+    // time (see on_time_shown). The top adds top_stages cycles around each slice. A bubble
+    // can leave up to three quads of a row 0 slice waiting ahead of a quad in the top
+    // (its queue and the head beat), so such a quad may enter the slice four cycles late.
     int unsigned     top_stages[NUM_SLICES];
     int unsigned     bubble_allowance;
     longint unsigned rule_checked;
@@ -120,7 +121,7 @@ package zc_scoreboard;
       end
       max_latency = 0;
       latency_count = 0;
-      bubble_allowance = 3;
+      bubble_allowance = 4;
       rule_checked = 0;
       rule_beside_late = 0;
       log_on = 1'b0;

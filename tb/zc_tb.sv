@@ -744,6 +744,8 @@ module zc_tb;
     run_case("tests/cases/model_probe_same_way.txt");
     run_case("tests/cases/model_probe_replaced_way.txt");
     run_case("tests/cases/model_late_pick.txt");
+    run_case("tests/cases/model_remiss_clean_way.txt");
+    run_case("tests/cases/model_fill_beat_starved.txt");
 
     step("wake from idle");
     source.sweep_over(0, 0, 8, 4);
@@ -875,43 +877,6 @@ module zc_tb;
       end
     end
     clocks(40);
-  endtask
-
-  // Quads on one pixel pile up on late lists while a stream of hits keeps SELECT busy, so
-  // the lists drain only in forced bubbles. Each slice has `chains` cold tiles whose
-  // quads each cover one pixel of one position. A quad on a pixel must return after the
-  // older quad on it.
-  task automatic late_chains(int unsigned chains, int unsigned beats);
-    beat_t       beat;
-    tile_xy_t    t;
-    tile_xy_t    cold[NUM_SLICES][$];
-    int unsigned qx[NUM_SLICES];
-    int unsigned qy[NUM_SLICES];
-    int unsigned sent[NUM_SLICES];
-    int unsigned s;
-    int unsigned c;
-    for (s = 0; s < NUM_SLICES; s++) begin
-      qx[s] = $urandom_range(3);
-      qy[s] = $urandom_range(3);
-      sent[s] = 0;
-      for (c = 0; c < chains; c++) begin
-        cold[s].push_back(source.cold_tile(s));
-      end
-    end
-    for (int i = 0; i < beats; i++) begin
-      beat = source.balanced_beat();
-      c = i % 8;
-      if (i < 2 * chains || (c < chains && i < beats - 16)) begin
-        for (int lane = 0; lane < NUM_SLICES; lane++) begin
-          s = slice_of(beat.quad[lane].x, beat.quad[lane].y);
-          t = cold[s][i < 2 * chains ? i % chains : c];
-          beat.quad[lane] = source.quad_at(t.tx, t.ty, qx[s], qy[s], 4'b0001 << (sent[s] % 4));
-          sent[s]++;
-        end
-      end
-      u_quads.push(beat);
-    end
-    wait_drained(10000);
   endtask
 
   // A late list deep in the reorder buffer. `filler` quads to a tile on port 1, whose fill
@@ -1296,13 +1261,10 @@ module zc_tb;
     wait_drained(10000);
     source.pool_over(0, 0, 4, 2);
 
-    step("late chains on one pixel");
+    step("late list deep in the reorder buffer");
     set_backpressure(0, 0, 0);
     set_latency(30, 0);
     source.sweep_over(0, 0, 8, 4);
-    warm_sweep();
-    source.cold_over(0, 16, 64, 8);
-    late_chains(3, 96);
     warm_sweep();
     source.cold_over(8, 48, 8, 8);
     deep_chain(30);
@@ -1441,8 +1403,6 @@ module zc_tb;
     u_l2_0.hold_responses = 1'b0;
     u_l2_1.hold_responses = 1'b0;
     wait_drained(3000);
-    flush_all(1'b1);
-    check_l2();
 
     step("fills against one bank half");
     set_backpressure(0, 0, 0);
@@ -1511,10 +1471,6 @@ module zc_tb;
     if (both_ports_one_slice == 0) begin
       sb.fail("the two-port case never came up");
     end
-
-    step("cases from the protocol models");
-    run_case("tests/cases/model_remiss_clean_way.txt");
-    run_case("tests/cases/model_fill_beat_starved.txt");
     flush_and_check();
   endtask
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Static IR drop of each rail at both levels in the idle, quarter-rate and peak workloads, from the cell powers of
-the whole design's power check (an estimate: the SRAMs are counted at the specification's figures)"""
+the whole design's power check, with a drop map of each level at peak (an estimate: the SRAMs are counted at the
+specification's figures)"""
 
 import argparse
 import os
@@ -12,6 +13,7 @@ import time
 import tomllib
 
 sys.path.insert(0, __file__.rsplit('/', 1)[0])
+from drop_map import read_nodes, render  # noqa: E402
 from own_checks import CheckError, Verdict, file_summary, run_check  # noqa: E402
 
 # the specification's split of 2.4% at peak (Power grid and IR drop), in % of the supply
@@ -27,6 +29,10 @@ SRAM_FULL_W = {'fakeregfile_128x64': 2.5e-3, 'fakeregfile_64x64': 1.5e-3}
 SRAM_SCALE = {'peak': 1.0, 'full': 1.0, 'quarter': 0.25, 'idle': None}
 
 SLICES = 8
+
+# what the grey outlines on each level's drop map are
+OUTLINE_NOTES = {'zc_slice': 'grey outlines: the SRAMs, each one node at its centre',
+                 'zc_top': 'grey outlines: the slices, each one block with one node'}
 
 
 def read_instances(path, scale):
@@ -64,12 +70,22 @@ def write_sources(path, points, volts):
             stream.write(f'{x:.3f}, {y:.3f}, 2.0, {volts}\n')
 
 
-def session(args, level, workload, power_file, sources):
+def session(args, level, workload, power_file, sources, map_prefix=None):
     log = os.path.join(args.build, f'{level}_{workload}.log')
     env = dict(os.environ, IR_DB=args.slice_db if level == 'zc_slice' else args.top_db, IR_POWER=power_file,
                IR_VOLTAGE=str(SUPPLY_V))
+    env.pop('IR_MAP_PREFIX', None)
     for net, path in sources.items():
         env[f'IR_SOURCES_{net}'] = path
+
+    # Node files of an earlier run are removed first, so that a session that
+    # writes none is caught.
+    if map_prefix:
+        env['IR_MAP_PREFIX'] = map_prefix
+        for rail in ('VDD', 'VSS'):
+            if os.path.exists(f'{map_prefix}_{rail}.csv'):
+                os.remove(f'{map_prefix}_{rail}.csv')
+
     started = time.time()
     with open(log, 'w') as stream:
         try:
@@ -88,10 +104,18 @@ def session(args, level, workload, power_file, sources):
     drops = {}
     net = None
     applied = None
+    outline = {'die': None, 'macros': []}
     for line in lines:
         match = re.fullmatch(r'IR POWER (\d+) cells (\S+) W', line)
         if match:
             applied = float(match.group(2))
+        match = re.fullmatch(r'IR (DIE|MACRO \S+)((?: -?\d+\.\d+){4})', line)
+        if match:
+            box = tuple(float(value) for value in match.group(2).split())
+            if match.group(1) == 'DIE':
+                outline['die'] = box
+            else:
+                outline['macros'].append(box)
         match = re.fullmatch(r'IR (BEGIN|END) (\w+)', line)
         if match:
             net = match.group(2) if match.group(1) == 'BEGIN' else None
@@ -102,8 +126,28 @@ def session(args, level, workload, power_file, sources):
     for rail in ('VDD', 'VSS'):
         if rail not in drops:
             raise CheckError(f'the IR analysis of {level} in {workload} reported no worst drop on {rail} (log {log})')
+    if map_prefix and outline['die'] is None:
+        raise CheckError(f'the IR analysis of {level} in {workload} gave no die area for the drop map (log {log})')
     print(f'IR of {level} in {workload} in {time.time() - started:.0f} s, log {log}')
-    return applied, drops
+    return applied, drops, outline
+
+
+def drop_picture(args, level, workload, drops, outline, map_prefix):
+    """The drop map of one level, whose node files must agree with the reported worst drops"""
+    rails = {}
+    for rail in ('VDD', 'VSS'):
+        nodes = read_nodes(f'{map_prefix}_{rail}.csv', rail, SUPPLY_V)
+        worst = max(drop for _, _, drop in nodes)
+
+        # The report gives the worst drop to three digits, so a node may lie that much above it.
+        if worst > drops[rail] * 1.006 + 1e-6:
+            raise CheckError(f'{map_prefix}_{rail}.csv gives a worst drop of {worst * 1e3:.2f} mV, '
+                             f'above the {drops[rail] * 1e3:.2f} mV that its session reported')
+        rails[rail] = nodes
+    path = os.path.join(args.build, f'{level}_{workload}_drop.png')
+    render(path, f'{level} at {workload}: static IR drop (estimate)', outline['die'], outline['macros'],
+           OUTLINE_NOTES[level], rails, SUPPLY_V, LIMITS[level])
+    print(f'drop map of {level} in {workload}: {path} ({len(rails["VDD"])} VDD and {len(rails["VSS"])} VSS nodes)')
 
 
 def main():
@@ -176,9 +220,13 @@ def main():
             results[workload] = {
                 'busiest': busiest, 'slice_w': slice_power[busiest], 'top_cells_w': top_cells,
                 'total_w': top_cells + sum(slice_power.values()),
-                'zc_slice': session(args, 'zc_slice', workload, slice_file, {}),
-                'zc_top': session(args, 'zc_top', workload, top_file, sources),
             }
+            for level, power_file, level_sources in (('zc_slice', slice_file, {}), ('zc_top', top_file, sources)):
+                map_prefix = os.path.join(args.build, f'{level}_{workload}_nodes') if workload == JUDGED else None
+                applied, drops, outline = session(args, level, workload, power_file, level_sources, map_prefix)
+                if map_prefix:
+                    drop_picture(args, level, workload, drops, outline, map_prefix)
+                results[workload][level] = applied, drops
 
         print()
         print(f'{"workload":9s} {"level":9s} {"power":>10s} {"VDD drop":>17s} {"VSS drop":>17s}')

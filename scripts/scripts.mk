@@ -65,7 +65,8 @@ power-ratio-design:
 
 # Static IR drop of both levels in the idle, quarter-rate and peak workloads,
 # from the cell powers of power-ratio-design, in the layout tool on the final
-# databases (an estimate)
+# databases (an estimate), and a drop map of each level at peak
+# (build/checks/ir/LEVEL_peak_drop.png)
 IR_WORKLOADS ?= idle quarter peak
 IR_CMD = taskset -c $(IR_CPUS) env $(PNR_CMD)
 IR_CPUS ?= 12-14

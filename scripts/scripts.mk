@@ -84,6 +84,15 @@ ir-drop-selftest:
 	  --sources $(IR_SOURCES) --workloads peak --power-scale 20 --name selftest_scaled \
 	  --build $(OWN_BUILD)/ir_selftest,ir,FAIL ir/selftest_scaled/zc_slice/VDD:)
 
+# The top's wiring beside the spine at global route: nets that cross into the
+# slices' bands on M6 by their span, and the spine's vertical tracks in use by
+# kind of net (a report, not a check; runs, Top, eighth pass)
+CENSUS_STAGE ?= 5_1_groute
+
+spine-census:
+	@$(call own_run,$(OWN_PYTHON) scripts/spine_census.py --guide build/zc_top/$(CENSUS_STAGE).guide \
+	  --def build/zc_top/$(CENSUS_STAGE).def --slice-lef build/zc_slice/zc_slice.lef,spine_census)
+
 OWN_CHECKS := check-clock-gating check-vt-mix xcheck scan-shift-sim scan-shift-top power-ratio power-ratio-design ir-drop
 
 own-checks:
@@ -117,8 +126,10 @@ own-checks-selftest:
 	@$(call own_expect_fail,$(OWN_PYTHON) scripts/power_ratio.py --reports tests/cases/power_design_quarter_high \
 	  --design zc_top --workloads quarter full,power_design,FAIL power/zc_top/quarter:)
 	@$(call own_expect_fail,$(OWN_PYTHON) scripts/check_vt_mix.py --netlist $(OWN_BUILD)/no_such_netlist.v,missing,cannot run)
+	@$(call own_expect_fail,$(OWN_PYTHON) scripts/spine_census.py --guide tests/cases/spine_census_bad.guide \
+	  --def $(OWN_BUILD)/no_such.def --slice-lef $(OWN_BUILD)/no_such.lef,census,SPINE CENSUS FAIL: unparsed guide line)
 
-.PHONY: check-clock-gating check-vt-mix xcheck scan-shift-sim power-ratio power-ratio-design ir-drop ir-drop-selftest \
+.PHONY: check-clock-gating check-vt-mix xcheck scan-shift-sim power-ratio power-ratio-design ir-drop ir-drop-selftest spine-census \
 	own-checks own-checks-selftest
 
 # Checks across the hierarchy: BIST on the netlists, flat timing and clock skew

@@ -168,17 +168,19 @@ flat-timing:
 	  $(if $(filter 1,$(FLAT_FINAL)),--final) $(if $(filter 1,$(FLAT_TOP_TREE)),--top-tree) \
 	  --build $(HIER_BUILD)/flat,flat_timing)
 
-# The top half reads the top after clock tree synthesis as a placed DEF, or
-# as a netlist when SKEW_TOP_SPEF names its parasitics. SKEW_SLICE_ONLY=1
-# judges the slice's own spread alone.
+# The top half reads the routed top's netlist and parasitics once the flow
+# has written them, and before that the top after clock tree synthesis as a
+# placed DEF. The release run's own checks read the placed tree by the old
+# default, 253.0 ps at SS against 113.3 ps routed. SKEW_SLICE_ONLY=1 judges
+# the slice's own spread alone.
 SKEW_SLICE_NETLIST ?= $(OWN_SLICE_NETLIST)
 SKEW_SLICE_SPEF ?= $(OWN_SLICE_SPEF)
 SKEW_SLICE_LEF ?= build/zc_slice/zc_slice.lef
 SKEW_SLICE_LIB_SS ?= build/zc_slice/zc_slice_SS.lib
 SKEW_SLICE_LIB_FF ?= build/zc_slice/zc_slice_FF.lib
 SKEW_TOP_DEF ?= build/zc_top/4_cts.def
-SKEW_TOP_NETLIST ?= build/zc_top/4_cts.v
-SKEW_TOP_SPEF ?=
+SKEW_TOP_SPEF ?= $(wildcard build/zc_top/zc_top.spef)
+SKEW_TOP_NETLIST ?= $(if $(SKEW_TOP_SPEF),build/zc_top/final.v,build/zc_top/4_cts.v)
 SKEW_SLICE_ONLY ?= 0
 
 clock-skew:

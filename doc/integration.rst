@@ -10,12 +10,12 @@ been measured at its boundary. The ports, protocols and registers are
 specified in the interface specification, and the reasons for the sizes and
 budgets in the specification.
 
-The slice is signed off (runs, Slice sign-off, sixth whole run), and its
-seventh whole run, on the GDS that the flow now streams without date stamps,
-passed again, with every recorded figure within its tolerance. The top is not: its third whole sign-off run ended in ``SIGNOFF FAIL`` on a layout whose
-global route still overflows (runs, Top sign-off, third whole run), so its
-timing and routing figures below describe a dirty layout. Every figure names
-the run that made it. Power, IR drop and paths through the register files rest
+These notes describe release 1.0 (commit f307157, tag ``v1.0``). Its
+release run, ``make signoff`` from a clean checkout, signed off the slice
+(``SIGNOFF PASS``) and not the top, whose whole run ended in ``SIGNOFF
+OPEN`` on a layout whose route is unfinished (runs, Release 1.0 run). The
+top's timing and routing figures below therefore describe a dirty layout.
+Every figure names the run that made it. Power, IR drop and paths through the register files rest
 on the kit's typical-only register-file views and are estimates.
 
 
@@ -489,41 +489,67 @@ Static IR drop is limited to 3% at 1.25 times the ``peak`` workload, which is
    * - Figure
      - Value
      - Run
-   * - Power of one slice
+   * - Power of one slice, sign-off
      - 59.6 mW
-     - Slice sign-off, sixth whole run
-   * - Power of the top's own cells
-     - 60.1 mW
-     - Top sign-off, third whole run
-   * - Power of the whole block
-     - 527 mW (eight slices at 59.6 mW, top cells at 50.5 mW)
-     - Top sign-off, first whole run (in Top grid and IR drop)
+     - Release 1.0 run, slice
+   * - Power of the whole block, sign-off
+     - 533.8 mW (each slice at 59.6 mW)
+     - Release 1.0 run, top
+   * - Power of the whole block, our analysis
+     - 488.1 mW, of which the register files 311.9 mW
+     - Release 1.0 run, ``make power-ratio-design``
    * - Drop in the slice (limit 0.8%)
-     - 2.67 mV, 0.38%
-     - Slice sign-off, sixth whole run
+     - 2.67 mV (0.38%) by sign-off; 3.36 mV (0.48%) by our analysis of the
+       busiest slice
+     - Release 1.0 run
    * - Drop in the top (limit 1.6%), with the slices' current
-     - 8.54 mV (1.22%) on VDD, 5.54 mV (0.79%) on VSS
-     - Top grid and IR drop, our analysis of the placed top
-   * - Drop in the top, with each slice at 0 W
-     - 7.54 mV (1.08%) on VDD, 7.48 mV (1.07%) on VSS
-     - Top sign-off, third whole run
+     - sign-off 8.50 mV (1.21%) on VDD, 7.03 mV (1.00%) on VSS; our
+       analysis 10.70 mV (1.53%) on VDD, 11.90 mV (1.70%) on VSS
+     - Release 1.0 run
 
-Taken at the worse rail of each level, the two drops add up to 1.60% at
-``peak``, against the 2.4% that the two levels share. Sign-off has not yet judged the
-top's drop with the slices' current, so the top's figure with that current is
-our own analysis of the placed top, which agreed with sign-off to within
-2 mV on the first grid.
+Our analysis (``make ir-drop``) feeds the top at its bump pads with the
+cell powers of the testbench's ``peak`` run, and counts each slice as one
+block. It reads more than the sign-off command on the top's VSS, and the
+two have not been compared node for node. At the worse rail of each level
+the two drops add up to 1.59% by sign-off and 2.18% by our analysis at
+``peak``, against the 2.4% that the two levels share. The drop maps at peak are in runs (``zc_top_ir_peak.png``,
+``zc_slice_ir_peak.png``). The top's drop is highest at the north edge
+beside the spine.
 
-No run reports the current of each bump. By arithmetic from the first whole
-run's 527 mW at 0.7 V, the block draws about 753 mA at ``peak``, on average
-10.8 mA a VDD bump and 9.7 mA a VSS bump (13.4 and 12.1 mA at 1.25 times
-``peak``). The spread between bumps has not been extracted.
+.. list-table:: Power and drop by workload, our analysis (TT, estimates)
+   :header-rows: 1
+   :widths: 16 22 20 21 21
 
-The slice's standard cells draw 1.1% of their full-rate power when idle and
-40.5% at a quarter of the quad rate, against limits of 15% and 45% (``make
-power-ratio`` on the slice of flow b8f4df3, estimates). The idle and
-quarter-rate power of the whole block, and the IR drop of the ``idle`` and
-``quarter`` workloads, have not been measured yet.
+   * - Workload
+     - Whole block
+     - Standard cells, of full
+     - Top drop, VDD and VSS
+     - Slice drop, VDD and VSS
+   * - ``idle``
+     - 13.3 mW
+     - 1.5%
+     - 0.28%, 0.32%
+     - 0.04%, 0.04%
+   * - ``quarter``
+     - 177.0 mW
+     - 44.6%
+     - 0.68%, 0.72%
+     - 0.26%, 0.26%
+   * - ``peak``
+     - 488.1 mW
+     - 135.5%
+     - 1.53%, 1.70%
+     - 0.48%, 0.47%
+
+The idle and quarter-rate limits are 15% and 45% of the standard cells'
+full-rate power, with the ring clock running in idle. The whole block meets
+them at 1.5% and 44.6%, and a slice at 1.0% and 40.6%. ``peak`` offers both
+L2 ports a beat every cycle and so draws more than the full quad rate.
+
+No run reports the current of each bump. By arithmetic from the sign-off
+command's 533.8 mW at 0.7 V, the block draws about 763 mA at ``peak``, on
+average 10.9 mA a VDD bump and 9.8 mA a VSS bump (13.6 and 12.2 mA at 1.25
+times ``peak``). The spread between bumps has not been extracted.
 
 
 Scan
@@ -537,7 +563,7 @@ both clocks on one 10 ns test clock (100 MHz), with ``test_mode`` and
 ``scan_en`` high and both reset pins held high. A capture cycle has ``scan_en`` low with ``test_mode``
 still high.
 
-.. list-table:: Scan chains (own checks, second and third routed tops)
+.. list-table:: Scan chains (own checks of the release 1.0 run)
    :header-rows: 1
    :widths: 24 20 16 40
 
@@ -563,10 +589,10 @@ still high.
      - 120
 
 The project's scan shift simulation (``make scan-shift-top``) flushes a
-pattern through all 40 chains of the final netlists, captures once and
-shifts the captured state out, with no error on the second and third routed
-tops. In the third routed top the first chain of each slice (``4s``) and
-the top's chains 32 to 38 invert from input to output. The simulation runs
+pattern through all 40 chains of the final netlists, 88,941 flops, captures
+once and shifts the captured state out. It found no error in the release
+1.0 run. The first chain of each slice (``4s``) and the top's chains 32 to
+38 invert from input to output. The simulation runs
 without delays, so it shows the chains' function, not their timing. No ATPG
 patterns have been generated.
 
@@ -590,7 +616,7 @@ software flushes before it.
 
 ``BIST_STATUS.fail`` is the OR of the 88 fail flags, and flag ``11s + m``
 belongs to register file ``m`` of slice ``s`` (0 to 7 the depth banks, 8 to
-10 the reorder buffer payload). On the final netlists of the third routed top
+10 the reorder buffer payload). On the final netlists of the release 1.0 run
 (``make bist-sim``) a clean run ended with ``BIST_STATUS`` reading
 ``0x00000002`` (done) and no flag set, and a run with one stuck bit in the
 second reorder buffer register file of slice 5 read ``0x0000000a`` (done and
@@ -681,6 +707,7 @@ Open items
 ----------
 
 Each row stands in the block's list of open sign-off items with its figure.
+All come from the release 1.0 run unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -691,40 +718,46 @@ Each row stands in the block's list of open sign-off items with its figure.
      - Run
    * - Top global route
      - 17% of the die over what detailed routing can fill, 62,091 tracks
-       over 115%, most on M6 in the bands beside the spine
-     - Top, sixth and seventh passes
-   * - Top routing and LVS
-     - 48,195 router violations, 10 open nets; LVS not run on the sixth or
-       seventh pass (the fifth had 569 shorts and 162 opens)
-     - Top, sixth and seventh passes, and the partial sign-off run of the
-       seventh
+       over 115%; beside every row the spine's own logic asks for 812 to
+       843 vertical tracks against 730 free
+     - Top, sixth and seventh passes; Top, eighth pass (census)
+   * - Top routing
+     - 48,195 router violations, 10 open nets
+     - Release 1.0 run
+   * - Top LVS
+     - 536 shorts and 7 opens, traced from the GDS to the cells' pins
+     - Release 1.0 run
    * - Top DRC
-     - Not run since the third pass, which had 36,250 markers beyond a stock
-       block's on the 392 windows drawn, most in the spine beside row 0
-     - Top sign-off, third whole run
+     - 7,402 markers beyond a stock block's on the 392 windows drawn, in
+       10 spacing rules beside the spine
+     - Release 1.0 run
    * - Top timing
      - Setup -146.2 ps at SS (51 endpoints, most of them response bits into
        slices 2 and 3), hold -7.5 ps at FF (47 endpoints); no removal miss
-       in ``shift``, which now holds the resets by case analysis
-     - Partial sign-off run of the seventh pass
+       in ``shift``, which holds the resets by case analysis
+     - Release 1.0 run
    * - Flat timing across the hierarchy
      - Setup -174.1 ps at SS through a slice's edge (row 1's response stage
        into slice 2's fill register); hold -9.3 ps at FF
-     - ``make flat-timing``, seventh routed top
+     - Release 1.0 run, ``make flat-timing``
    * - Clock skew across the hierarchy
      - 113.3 ps at SS against 100 ps (82.6 ps at FF, within it)
-     - ``make clock-skew``, seventh routed top
+     - ``make clock-skew`` on the release build
    * - Top slew
      - 338 pins over 320 ps at SS; clock slew 120.9 ps at TT on 42 clock
-       pins against 60 ps
-     - Partial sign-off run of the seventh pass
+       pins against 60 ps; 1 pin over its capacitance limit
+     - Release 1.0 run
    * - Top parasitics
      - 10 nets open or partly routed
-     - Partial sign-off run of the seventh pass
+     - Release 1.0 run
+   * - Top IR drop, our analysis
+     - 11.90 mV (1.70%) on VSS at peak against 1.6% (10.70 mV, 1.53% on
+       VDD)
+     - Release 1.0 run, ``make ir-drop``
 
-The top's IR drop with the slices' current passes: 8.50 mV (1.21%) on VDD
-and 7.03 mV (1.00%) on VSS at peak, against 1.6% (partial sign-off run of
-the seventh pass, an estimate on the typical-only register-file views). The
-testbench's twelve runs now take 32.6 to 34.2 s against 40 s. The mutant
+The sign-off command's IR check of the top passes with the slices' current:
+8.50 mV (1.21%) on VDD and 7.03 mV (1.00%) on VSS at peak, against 1.6%
+(release 1.0 run, an estimate on the typical-only register-file views).
+The testbench's twelve runs take 32.6 to 34.2 s against 40 s. The mutant
 runs leave survivors at both levels, which stand as misses of the testbench
 with their reasons in the testbench notes.

@@ -41,3 +41,5 @@ band of M4-only routing along the spine-facing edge on the right.
    "zc_slice_signoff_8: whole run on the rebuilt slice with the current bench and --record, commit c53b5c6", "GDS, SIGNOFF PASS", "+56.4", "0", "+9.7", "none reported", "0", "17,616 die"
    "zc_top_route_5: seventh routed pass, request stages left to the placer, up to 24 router passes; flow 6778560", "GDS, dirty; sign-off timing stopped on its own SPEF", "-168.9 (flow)", "-1,823 (flow)", "-4.9 (FF, flow)", "62,091 tracks over 115% at global route", "57,742 router markers, 83 open nets", "190,207 die"
    "zc_top_route_5: seventh pass with two rounds of open nets routed again; flow 6913296; partial sign-off", "GDS, dirty; partial sign-off", "-171.6 (flow), -146.2 (sign-off)", "-1,901 (flow), -1,556 (sign-off)", "-4.9 (FF, flow), -7.5 (FF, sign-off)", "62,091 tracks over 115% at global route", "48,195 router markers, 10 open nets", "190,207 die"
+   "zc_release_1: release 1.0 run, make signoff from a clean clone of commit f307157 (v1.0), slice", "GDS, SIGNOFF PASS", "+56.4", "0", "+9.7", "none reported", "0", "17,616 die"
+   "zc_release_1: release 1.0 run, top (the seventh pass rebuilt byte for byte)", "GDS, SIGNOFF OPEN (not signed off): routing, drc, lvs, parasitics, slack, clocks, electrical", "-146.2", "-1,556", "-7.5 (FF)", "62,091 tracks over 115% at global route", "7,402 markers beyond a stock block's on 392 windows; 48,195 router violations, 10 open nets", "190,207 die"

@@ -41,15 +41,16 @@ zc_slice,synth_cells,25915
 zc_slice,timed_endpoints,40952
 zc_slice,wire_length_um,302515
 zc_top,bench_cycles,5193
-zc_top,bench_full_end_ns,2977
+zc_top,bench_full_end_ns,1912
 zc_top,bench_full_max_hit_latency_cycles,14
 zc_top,bench_full_quads_per_kclk,8000
 zc_top,bench_full_start_ns,846
 zc_top,bench_hazard_max_hit_latency_cycles,14
-zc_top,bench_hit_end_ns,2622
+zc_top,bench_hit_end_ns,1734
 zc_top,bench_hit_quads_per_kclk,8000
 zc_top,bench_hit_start_ns,846
 zc_top,bench_idle_end_ns,2286
+zc_top,bench_idle_sram_accesses,0
 zc_top,bench_idle_start_ns,486
 zc_top,bench_max_hit_latency_cycles,14
 zc_top,bench_peak_end_ns,3524
@@ -57,26 +58,26 @@ zc_top,bench_peak_quads_per_kclk,7100
 zc_top,bench_peak_req_beats_per_clk_x1000,1772
 zc_top,bench_peak_rsp_beats_per_clk_x1000,1782
 zc_top,bench_peak_start_ns,1748
-zc_top,bench_quarter_end_ns,2977
+zc_top,bench_quarter_end_ns,1912
 zc_top,bench_quarter_max_hit_latency_cycles,14
 zc_top,bench_quarter_quads_per_kclk,2000
 zc_top,bench_quarter_start_ns,846
-zc_top,bench_tile_ordered_end_ns,2901
+zc_top,bench_tile_ordered_end_ns,2102
 zc_top,bench_tile_ordered_quads_per_kclk,1000
-zc_top,bench_tile_ordered_start_ns,2368
+zc_top,bench_tile_ordered_start_ns,1569
 zc_top,bench_uneven_end_ns,1290
 zc_top,bench_uneven_quads_per_kclk,2668
 zc_top,bench_uneven_start_ns,757
-zc_top,cell_area_um2,13270.2
+zc_top,cell_area_um2,13284.9
 zc_top,core_area_um2,190058
 zc_top,die_area_um2,190207
 zc_top,excepted_endpoints,200
-zc_top,exceptions,14
-zc_top,hold_slack_ns,-0.092105
+zc_top,exceptions,16
+zc_top,hold_slack_ns,-0.007468
 zc_top,max_delays_ns,0.888
 zc_top,period_ns,0.888
-zc_top,power_mw,60.0711
-zc_top,setup_slack_ns,-0.435973
+zc_top,power_mw,533.834
+zc_top,setup_slack_ns,-0.14624
 zc_top,synth_cells,42049
-zc_top,timed_endpoints,72708
-zc_top,wire_length_um,2.85025e+06
+zc_top,timed_endpoints,72667
+zc_top,wire_length_um,2.87499e+06

@@ -9,7 +9,8 @@ All twelve runs of the top-level testbench (``balanced``, ``uneven``,
 ``idle``, ``quarter``, ``full``, ``peak``, ``hazard``, ``miss``,
 ``core_reset``, ``ring_reset``, ``config`` and ``bist``) pass on the RTL with
 its assertions on, including those named below, in the bench checks of the
-slice's sixth and the top's third whole sign-off runs, and on the synthesized
+slice's sixth and the top's third whole sign-off runs and of both levels'
+runs in the release 1.0 run, and on the synthesized
 and final netlists from four start states each. Where a mutant that
 survived those runs lies in the logic of a fix, the row names it, because the
 fix's test then does not see that part. Where coverage rests on an argument

@@ -323,9 +323,12 @@ Port budgets
 Budgets are external delays counted from the mean clock arrival at the port
 registers. Early delays are 0. Every input is driven by ``BUFx4_ASAP7_75t_L``,
 every output carries 3 fF, and no transition may exceed 320 ps. The slack
-columns are the worst endpoint of each interface in the third whole sign-off
-run of the top, read from its timing tables: setup at SS and hold at FF in
-``func``, with the dirty routing of that layout.
+columns are the worst path of each interface on the layout of release 1.0:
+setup at SS and hold at FF in ``func``, with the dirty routing of that
+layout. They were read in scratch timing sessions on the sign-off command's
+own constraints, database and parasitics of the release run, whose worst
+slacks overall equal the run's (-146.2 ps setup, -7.5 ps hold, both on
+internal paths).
 
 .. list-table::
    :header-rows: 1
@@ -339,47 +342,50 @@ run of the top, read from its timing tables: setup at SS and hold at FF in
    * - ``quad_*`` in, ``quad_ready``
      - 445 ps
      - 4.0 ns
-     - +26.0 ps in, +265.5 ps out
-     - +2.5 ps in, +49.7 ps out
+     - -5.9 ps in, +267.7 ps out
+     - +22.6 ps in, +54.4 ps out
    * - ``result_*``
      - 400 ps
      - 4.0 ns
-     - +82.7 ps in, +281.8 ps out
-     - +1.2 ps in, +34.9 ps out
+     - -56.8 ps in, +264.1 ps out
+     - +27.8 ps in, +46.7 ps out
    * - ``l2_*``, each port
      - 355 ps
      - 4.0 ns
-     - +17.0 ps in, +294.7 ps out
-     - +2.5 ps in, +34.4 ps out
+     - -23.2 ps in (port 1; +2.1 ps port 0), +217.5 ps out
+     - +16.6 ps in, +48.1 ps out
    * - ``ring_*`` (``ring_clk``)
      - 2.0 ns
      - 4.0 ns
-     - +2,699 ps in, +2,770 ps out
-     - +19.5 ps in, +51.7 ps out
+     - +2,669 ps in, +2,526 ps out
+     - +47.2 ps in, +102.6 ps out
    * - ``scan_in``, ``scan_out``
      - 355 ps (2.0 ns on ``ring_clk`` chains)
      - 4.0 ns
-     - -38.2 ps in, +30.8 ps out
-     - -26.2 ps in, +39.6 ps out
+     - +39.7 ps in, +70.7 ps out
+     - +26.3 ps in, +44.6 ps out
    * - ``rst_n``, ``ring_rst_n``
      - 888 ps to the synchronizer, no hold
      - held at 1
-     - +875.6 ps recovery
-     - no removal check in ``shift``, where both are held high (the third
-       run, before that, read -29.8 ps and -92.1 ps)
+     - +865.6 ps (``rst_n``) and +875.9 ps (``ring_rst_n``) recovery
+     - no removal check: none in ``func``, and in ``shift`` both are held
+       high
    * - ``test_mode``, ``scan_en``
      - held at 0
      - held at 1
      - 
      - 
 
-In ``shift`` every functional port has more than 5.4 ns of setup slack at SS,
-and hold is as in ``func``. The scan inputs miss hold in both modes (-2.5 ps
-at SS and -26.2 ps at FF in ``shift``), which is open (see Open items). The
-shift mode's constraints hold ``rst_n`` and ``ring_rst_n`` high, as the scan
-protocol does for the whole of a shift, so the tester must keep both resets
-inactive while ``scan_en`` is high. The split of each cycle between the top and the slices
-is derived in the specification, section Port budgets.
+Three input interfaces miss setup at SS in ``func``: ``result_ready`` into
+the pin stage's head by 56.8 ps, ``l2_req_ready`` of port 1 into its
+queue's clock gate by 23.2 ps and a quad depth bit into the head slot by
+5.9 ps. They are among the endpoints that the routed top misses (see Open
+items). In ``shift`` every port has more than 5.39 ns of setup slack at SS,
+and hold is as in ``func``. The shift mode's constraints hold ``rst_n`` and
+``ring_rst_n`` high, as the scan protocol does for the whole of a shift, so
+the tester must keep both resets inactive while ``scan_en`` is high. The
+split of each cycle between the top and the slices is derived in the
+specification, section Port budgets.
 
 
 L2 ports
@@ -396,7 +402,7 @@ response waits for its slice to have room.
 The peak workload offers one request beat and one response beat per port per
 clock. In the testbench's ``peak`` run the block moved 1.772 request and
 1.782 response beats per clock over both ports, about 0.89 per port each way
-(bench check of Top sign-off, third whole run), so the L2 should plan for
+(bench check of the release 1.0 run, top), so the L2 should plan for
 close to the full rate on both ports at once.
 
 
@@ -410,7 +416,7 @@ tiles (32 x 16 pixels) belong to eight different slices. A rasterizer that
 fills each beat with quads from the eight tiles of such a block, in any lane
 order, keeps every slice busy.
 
-.. list-table:: Testbench rates (bench check of Top sign-off, third whole run)
+.. list-table:: Testbench rates (bench check of the release 1.0 run, top)
    :header-rows: 1
    :widths: 50 25 25
 

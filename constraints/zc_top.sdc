@@ -115,7 +115,7 @@ if {$sdc_mode eq "shift"} {
   sdc_port_budget $sdc_core_clock 4000 [concat $sdc_quad_in $sdc_result_in $sdc_l2_in $sdc_core_scan_in] \
     [concat quad_ready $sdc_result_out $sdc_l2_out $sdc_core_scan_out]
   sdc_port_budget $sdc_ring_clock 4000 [concat $sdc_ring_in $sdc_ring_scan_in] [concat $sdc_ring_out $sdc_ring_scan_out]
-  # Shift: test mode takes the reset pins straight to the resets
+  # Shift: reset pins, held high by the shift constraints' case analysis
   sdc_port_budget $sdc_core_clock 4000 rst_n {}
   sdc_port_budget $sdc_ring_clock 4000 ring_rst_n {}
 } else {
@@ -137,8 +137,9 @@ if {$sdc_mode eq "shift"} {
 # rst_n and ring_rst_n are asynchronous and each is synchronized once. Their
 # paths into the synchronizers are bounded to one core cycle, and there is no
 # hold check, since the synchronizer takes care of the release. In shift,
-# test_mode takes the pins straight to the resets instead, and they have port
-# budgets like any other input.
+# test_mode takes the pins straight to the resets, and the shift constraints
+# hold both pins high by case analysis, so their port budgets there time
+# nothing.
 
 if {$sdc_mode ne "shift"} {
   set sdc_rst_sync [get_cells {u_rst_sync.stage*}]

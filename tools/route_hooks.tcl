@@ -16,3 +16,19 @@ proc flow_open_nets {} {
   }
   return [lsort -unique $names]
 }
+
+# flow_trial_begin and flow_trial_end: a step that the route stage may take
+# back, wiring and all, through laypnr's begin_trial and end_trial. keep is 1
+# to keep what was done since the trial began, 0 to undo it.
+
+proc flow_trial_begin {} {
+  begin_trial
+}
+
+proc flow_trial_end {keep} {
+  if {$keep} {
+    end_trial -keep
+  } else {
+    end_trial -undo
+  }
+}

@@ -940,6 +940,18 @@ means fewer bus bits per row section (a narrower request or response bus,
 or a register rank that is shared by both ports), or a horizontal layer
 over the band, which the slice's frozen band does not give.
 
+A census of the seventh pass's global route by kind of net (runs, Top,
+eighth pass) corrects the first of these. Beside every row the spine's
+logic asks for 812 to 843 vertical tracks against the 730 that the spine
+has free, and nets that only pass through take 0 to 3 of them, so the long
+buses already run over the bands. Two thirds of the demand comes from nets
+whose cells all lie beside the row, 3,300 to 4,300 cells in the 12 um
+strip, and the crossbar's row logic is 300 to 495 tracks of it. What does
+not fit leaves the spine on M6 and comes back, mostly on nets shorter than
+80 um. The route closes only with less row logic in the strip: a crossbar
+whose row stages are smaller or stand elsewhere, or slices with pins on a
+second edge, so that the row logic gets a second strip.
+
 Top size
 ~~~~~~~~
 

@@ -37,13 +37,16 @@ detailed_route -output_drc [flow_report_file 5_route.drc.rpt] -droute_end_iter $
 # rounds took the open nets from 83 to 10 and the router's violations from
 # 57,742 to 48,195; two of the 83 reached none of their pins, and the
 # sign-off extraction then wrote a parasitics file that its timing could not
-# read (runs, Top, sixth and seventh passes).
-# flow_open_nets comes from the route hooks in tools/, since it uses the
-# layout tool's own wiring check.
+# read (runs, Top, sixth and seventh passes). A round that leaves more open
+# nets than it found is taken back: on the eighth pass the second round took
+# them from 11 to 184.
+# flow_open_nets and the trial procs come from the route hooks in tools/,
+# since they use the layout tool's own commands.
 source tools/route_hooks.tcl
 set block [ord::get_db_block]
 set open [flow_open_nets]
 for {set round 1} {$round <= $route_repairs && [llength $open] > 0} {incr round} {
+  flow_trial_begin
   set destroyed 0
   foreach name $open {
     set net [$block findNet $name]
@@ -52,13 +55,15 @@ for {set round 1} {$round <= $route_repairs && [llength $open] > 0} {incr round}
       incr destroyed
     }
   }
-  detailed_route -output_drc [flow_report_file 5_route.drc.rpt] -droute_end_iter $route_iterations
+  detailed_route -output_drc [flow_report_file 5_route.round$round.drc.rpt] -droute_end_iter $route_iterations
   set left [flow_open_nets]
-  puts "route: repair round $round: [llength $open] open nets, $destroyed routed again, [llength $left] open after"
   if {[llength $left] >= [llength $open]} {
-    set open $left
+    flow_trial_end 0
+    puts "route: repair round $round: [llength $open] open nets, $destroyed routed again, [llength $left] open after, undone"
     break
   }
+  flow_trial_end 1
+  puts "route: repair round $round: [llength $open] open nets, $destroyed routed again, [llength $left] open after"
   set open $left
 }
 puts "route: [llength $open] open nets left"

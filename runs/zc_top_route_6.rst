@@ -6,8 +6,9 @@ and 48,195 router violations, most of them on M6 in the first 15 um of the
 bands beside the spine. Its records named the remedy as fewer bus wires
 leaving the spine per row. This pass measured where the spine's wires come
 from before changing anything, and found that it is not the buses. It also
-bounded the clock tree's leaf clusters, which the sign-off clocks check had
-failed on.
+tried bounding the clock tree's leaf clusters, on which the sign-off clocks
+check had failed, and made the route stage take back a bad round of
+open-net routing.
 
 Every figure on the seventh pass comes from its stage files as the flow of
 commit f307157 rebuilds them on this machine (the same final DEF and GDS as
@@ -328,9 +329,10 @@ slew would keep the bound and give result lane 4's bank a tree of its own
 size, but it waits for a route that closes, since the outlier came from a
 detour.
 
-The take-back of a bad round of open-net routing is kept. The flow with it
-(commits 09cda1c and the next) rebuilt the seventh pass from its tree stage
-with the same final DEF (``8e69b3b3...``) and GDS (``a5a76c2e...``), since
+The take-back of a bad round of open-net routing is kept. The flow of
+commit 2540de3 with this route stage (commits 09cda1c and 22db783) rebuilt
+the seventh pass from its tree stage with the same final DEF
+(``8e69b3b3...``) and GDS (``a5a76c2e...``), since
 the seventh pass's second round took the open nets from 11 to 10 and was
 kept.
 

@@ -43,3 +43,5 @@ band of M4-only routing along the spine-facing edge on the right.
    "zc_top_route_5: seventh pass with two rounds of open nets routed again; flow 6913296; partial sign-off", "GDS, dirty; partial sign-off", "-171.6 (flow), -146.2 (sign-off)", "-1,901 (flow), -1,556 (sign-off)", "-4.9 (FF, flow), -7.5 (FF, sign-off)", "62,091 tracks over 115% at global route", "48,195 router markers, 10 open nets", "190,207 die"
    "zc_release_1: release 1.0 run, make signoff from a clean clone of commit f307157 (v1.0), slice", "GDS, SIGNOFF PASS", "+56.4", "0", "+9.7", "none reported", "0", "17,616 die"
    "zc_release_1: release 1.0 run, top (the seventh pass rebuilt byte for byte)", "GDS, SIGNOFF OPEN (not signed off): routing, drc, lvs, parasitics, slack, clocks, electrical", "-146.2", "-1,556", "-7.5 (FF)", "62,091 tracks over 115% at global route", "7,402 markers beyond a stock block's on 392 windows; 48,195 router violations, 10 open nets", "190,207 die"
+   "zc_top_route_6: spine census of the seventh pass's global route (make spine-census); clock-tree trials from its placement", "global route (census and trials)", "+0.2 to +0.3 after the trees (trials)", "-61,769 to -85,686 at global route (trials)", "-9.8 to +6.8 after the trees (trials)", "60,144 to 73,880 tracks over 115% (trials)", "not run", "190,207 die"
+   "zc_top_route_6: eighth routed pass t16, leaf clusters bounded at 50 um and repeaters to far clock gates; partial sign-off (not taken)", "GDS, dirty; partial sign-off", "-139.2 (flow), -125.0 (sign-off)", "-1,045 (flow), -868 (sign-off)", "-28.1 (FF, flow), -30.3 (FF, sign-off)", "68,255 tracks over 115% at global route", "53,114 router markers, 9 open nets", "190,207 die"

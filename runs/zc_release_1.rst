@@ -94,8 +94,9 @@ Clock gating           slice 97.8%, top 99.4%, whole design      pass
                        99.3% of flops behind a gate (92% least)
 SLVT share             slice 2.5%, top 13.1% (32% most)          pass
 Four-state run         no unknown, RTL and synthesized slices    pass
-Scan shift, slice      4 chains (2,995, 2,996, 2,996 on ``clk``,  pass
-                       160 on ``ring_clk``), no error
+Scan shift, slice      4 chains (2,995, 2,996 and 2,996 flops    pass
+                       on ``clk``, 160 on ``ring_clk``), no
+                       error
 Scan shift, top        40 chains through the final netlists:     pass
                        the slices' 32, and the top's 7 of 2,235
                        flops on ``clk`` and 1 of 120 on

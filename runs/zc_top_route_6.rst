@@ -338,3 +338,23 @@ kept.
 
 Not run on the eighth passes: DRC, LVS and flat timing, and the partial
 sign-off run on t15e.
+
+Rebuild on a new machine, and the census by unit
+------------------------------------------------
+
+The machine was replaced before the next session. ``make slice-gds
+slice-views top-gds top-groute`` on commit 7cc77c6 rebuilt both levels from
+the committed files with the release 1.0 run's hashes: the slice's GDS
+``bca31fed…``, the top's final DEF ``8e69b3b3…`` and GDS ``a5a76c2e…``.
+``make spine-census CENSUS_STAGE=5_1_groute`` on the rebuilt global route
+gave the same tracks beside each row, 843, 816, 812 and 842.
+
+Its split by unit sizes the re-plan. Beside row 0, 300 of the 843 tracks
+belong to the crossbar and 421 to logic that no unit of the census claims
+(repair buffers, reset and enable copies, clock-gate fan-out). Without any
+of the crossbar's nets the rows would still ask for 543, 406, 413 and 347
+tracks, and the global router offers less than the 730 free tracks, since
+it holds back half of M3 and 15% of M5 and M7. A smaller crossbar row
+closes rows 1 to 3 only with the rest of their logic as it is, and row 0,
+below the north band, also needs its other logic out of the strip. No
+re-planned crossbar was reviewed or built in this session.

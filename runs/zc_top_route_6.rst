@@ -350,8 +350,10 @@ the committed files with the release 1.0 run's hashes: the slice's GDS
 gave the same tracks beside each row, 843, 816, 812 and 842.
 
 Its split by unit sizes the re-plan. Beside row 0, 300 of the 843 tracks
-belong to the crossbar and 421 to logic that no unit of the census claims
-(repair buffers, reset and enable copies, clock-gate fan-out). Without any
+belong to the crossbar and 421 to nets none of whose cells carries the
+name of a unit that the census knows (crossbar, distributor, results, ring,
+BIST, channel repeaters), such as nets between the flow's own buffers. What
+those 421 are was not broken down further. Without any
 of the crossbar's nets the rows would still ask for 543, 406, 413 and 347
 tracks, and the global router offers less than the 730 free tracks, since
 it holds back half of M3 and 15% of M5 and M7. A smaller crossbar row

@@ -39,6 +39,7 @@ def read_slice_size(lef, macro):
 def read_def(path, macro):
     units = None
     places = {}
+    masters = {}
     slices = {}
     nets = {}
     section = None
@@ -67,6 +68,7 @@ def read_def(path, macro):
                         slices[name] = xy
                     else:
                         places[name] = xy
+                        masters[name] = master
             elif section == "nets":
                 m = re.match(r"\s*- (\S+)", line)
                 if m:
@@ -78,7 +80,7 @@ def read_def(path, macro):
         fail(f"no UNITS in {path}")
     if not slices:
         fail(f"no {macro} instance in {path}")
-    return units, places, slices, nets
+    return units, places, masters, slices, nets
 
 
 def read_guides(path):
@@ -115,6 +117,21 @@ def unit_of(insts):
     return "other"
 
 
+# Cells added by the layout steps carry the step's name, not a unit's.
+ADDED = [("hold buffer", r"^hold"), ("setup repeater", r"^(rebuffer|split)"),
+         ("slew or length repeater", r"^(load_slew|max_length|wire)"), ("clock buffer", r"^clk"),
+         ("channel repeater", r"^chrep"), ("port buffer", r"^(input|output)\d"), ("tap", r"TAP")]
+
+
+def kind_of(name, master):
+    for kind, pattern in ADDED:
+        if re.search(pattern, name):
+            return kind
+    if re.match(r"(SDF|DFF|ICG|DLL)", master):
+        return "register or clock gate"
+    return "logic"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--guide", required=True)
@@ -127,7 +144,7 @@ def main():
 
     guides = read_guides(args.guide)
     width, height = read_slice_size(args.slice_lef, args.macro)
-    units, places, slices, nets = read_def(args.def_file, args.macro)
+    units, places, masters, slices, nets = read_def(args.def_file, args.macro)
     w = round(width * units)
     h = round(height * units)
     xs = sorted({x for x, _ in slices.values()})
@@ -201,6 +218,14 @@ def main():
         for kind in sorted(demand, key=lambda k: -demand[k]):
             print(f"  {kind:28} {count[kind]:6} nets {demand[kind] / row_height:6.0f} tracks")
         print("  by unit: " + ", ".join(f"{u} {v / row_height:.0f}" for u, v in by_unit.most_common()))
+    print()
+    print("Cells in the spine beside each row, by kind")
+    for r, (low, high) in enumerate(rows):
+        kinds = collections.Counter(kind_of(name, masters[name]) for name, (x, y) in places.items()
+                                    if low <= y < high and spine[0] <= x < spine[1])
+        if not kinds:
+            fail(f"no cell in the spine beside row {r}")
+        print(f"row {r}: {sum(kinds.values())} cells, " + ", ".join(f"{k} {v}" for k, v in kinds.most_common()))
     return 0
 
 

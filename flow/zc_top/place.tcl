@@ -33,7 +33,12 @@ foreach inst [$block getInsts] {
   lset spine 3 [expr {max([lindex $spine 3], [$box yMax])}]
 }
 set spine_blockage [create_blockage -region [lmap value $spine { flow_microns $value }] -max_density $spine_density]
-global_placement -timing_driven -routability_driven -density $place_density
+
+# Timing weights the nets, but the placer keeps none of the buffers that it
+# tries on the way. Those it kept (21,266 under ideal clocks) were a third of
+# the spine's cells beside each row and were placed before the row logic had
+# settled; repair after placement buffers the same paths with fewer cells.
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 odb::dbBlockage_destroy $spine_blockage
 
 # Chain order

@@ -1,5 +1,4 @@
-# Top ECO round on the routed database: hold repair on extracted wires, then
-# incremental routing of what moved
+# Top ECO round on the routed database
 
 source flow/zc_top/setup.tcl
 
@@ -9,65 +8,68 @@ set ::clock_tree_built 1
 top_read_constraints
 top_routing_layers
 set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
-extract_parasitics -for_timing
 
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
 
-# Repair
-remove_fillers
-set cells_before [llength [$block getInsts]]
-global_route -start_incremental -allow_congestion
-
-# Hold only. Setup repair here touched thousands of cells in the overflowing
-# spine and doubled the router's violations on the third pass (226,511 to
-# 464,466); the few hold ends that the global route's estimate missed need a
-# handful of buffers.
-repair_timing -hold -hold_margin $hold_margin
-
-# Only new and resized cells move: the rest is locked around the legalizer
-set unchanged {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
-  }
-}
-detailed_placement
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-
-# Nets whose pins changed or moved lose their wires and are routed again
-set touched 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach pin [$net getITerms] {
-    set inst [$pin getInst]
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+# Detoured nets
+#
+# To clear its last markers the detailed router sends a few dozen nets round
+# the crowded places, 250 to 330 um longer than their pins' box (a response
+# stage's output reached 81.5 fF and missed setup by 448.8 ps). Their wires
+# are taken off and the nets routed again, now that the crowd has cleared.
+proc eco_detoured_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] ne "SIGNAL" || $wire eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+      lassign [$pin getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
       }
-      incr touched
-      break
+    }
+    foreach pin [$net getBTerms] {
+      set box [$pin getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set box_length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[$wire getLength] > 2 * $box_length + [flow_dbu 60]} {
+      lappend nets $net
     }
   }
+  return $nets
 }
-# The spine still overflows (signoff/pending, top_route): the incremental
-# route must leave that to the detailed router, not stop the round.
-global_route -end_incremental -allow_congestion
-puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $touched nets routed again"
 
-detailed_route -output_drc [flow_report_file 6_eco.drc.rpt] -droute_end_iter $route_iterations
+remove_fillers
+global_route -start_incremental -allow_congestion
+set detoured [eco_detoured_nets $block]
+foreach net $detoured {
+  odb::dbWire_destroy [$net getWire]
+}
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc [flow_report_file 6_eco.reroute.drc.rpt] -droute_end_iter $route_iterations
+puts "eco: [llength $detoured] detoured nets routed again, [llength [eco_detoured_nets $block]] detoured after"
+
+# Setup, hold, slew and load on the extracted wires. Each round is routed and
+# extracted again, and a round that loses is taken back. The hooks in tools/
+# hold the layout tool's own commands.
+source tools/eco_hooks.tcl
+set cells_before [llength [$block getInsts]]
+flow_repair_routed [file join $platform_dir rcx_patterns.rules] $hold_margin $route_iterations
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+
+# Markers left by the router
+puts "eco: [flow_finish_route] router markers left"
 filler_placement $platform_fill_cells
 global_connect
 check_placement

@@ -80,7 +80,7 @@ TOP_SLICE_LIBS := $(wildcard build/zc_slice/zc_slice_SS.lib build/zc_slice/zc_sl
 
 define top_stage
 $(TOP_BUILD)/$(1).inputs: $(TOP_BUILD)/$(3).odb FORCE
-	tclsh flow/lib/inputs.tcl $$@ $(TOP_BUILD)/$(3).odb $(2) $(TOP_STAGE_SCRIPTS) $(TOP_SLICE_LIBS)
+	tclsh flow/lib/inputs.tcl $$@ $(TOP_BUILD)/$(3).odb $(2) $(4) $(TOP_STAGE_SCRIPTS) $(TOP_SLICE_LIBS)
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).inputs
 	rm -f $$@
@@ -89,12 +89,12 @@ endef
 
 $(eval $(call top_stage,4_cts,flow/zc_top/clock.tcl,3_4_repair))
 $(eval $(call top_stage,5_route,flow/zc_top/route.tcl,4_cts))
-$(eval $(call top_stage,6_eco,flow/zc_top/eco.tcl,5_route))
-# The ECO round is left out unless TOP_ECO=1, and the final database is then
-# the routed one. On the fifth pass the round mended hold (-24.8 to +8.1 ps at
-# FF) but raised the router's violations from 206,308 to 233,811, since the
-# spine still overflows.
-TOP_ECO ?= 0
+$(eval $(call top_stage,6_eco,flow/zc_top/eco.tcl,5_route,tools/eco_hooks.tcl))
+# The ECO round routes the router's detoured nets again and repairs on the
+# extracted wires. TOP_ECO=0 leaves it out, and the final database is then the
+# routed one. It was left out while the spine overflowed, since it then raised
+# the router's violations (206,308 to 233,811 on the fifth pass).
+TOP_ECO ?= 1
 TOP_FINAL_FROM := $(if $(filter 0,$(TOP_ECO)),5_route,6_eco)
 TOP_ENV += FLOW_FINAL_FROM=$(TOP_FINAL_FROM)
 $(eval $(call top_stage,final,flow/zc_top/final.tcl,$(TOP_FINAL_FROM)))

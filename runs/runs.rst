@@ -46,3 +46,4 @@ band of M4-only routing along the spine-facing edge on the right.
    "zc_top_route_6: spine census of the seventh pass's global route (make spine-census); clock-tree trials from its placement", "global route (census and trials)", "+0.2 to +0.3 after the trees (trials)", "-61,769 to -85,686 at global route (trials)", "-9.8 to +6.8 after the trees (trials)", "60,144 to 73,880 tracks over 115% (trials)", "not run", "190,207 die"
    "zc_top_route_6: eighth routed pass t16, leaf clusters bounded at 50 um and repeaters to far clock gates; partial sign-off (not taken)", "GDS, dirty; partial sign-off", "-139.2 (flow), -125.0 (sign-off)", "-1,045 (flow), -868 (sign-off)", "-28.1 (FF, flow), -30.3 (FF, sign-off)", "68,255 tracks over 115% at global route", "53,114 router markers, 9 open nets", "190,207 die"
    "zc_top_route_6: both levels rebuilt on a new machine from commit 7cc77c6 (make slice-gds slice-views top-gds top-groute, then make spine-census)", "GDS of both levels, and the top's global route", "as the release 1.0 run", "as the release 1.0 run", "as the release 1.0 run", "62,091 tracks over 115% at global route; census 843, 816, 812 and 842 tracks beside rows 0 to 3", "not run (layouts identical to the release 1.0 run's)", "190,207 die"
+   "zc_top_route_7: spine cells counted by kind; timing-driven placement keeps none of its buffers; ninth routed pass, flow af21753", "routed, before the ECO round (flow's report)", "-448.8 (flow)", "-11,606 (flow)", "+8.8 (FF, flow)", "13,876 tracks over 115% at global route; census 871, 772, 678 and 810 tracks beside rows 0 to 3", "47 router markers, 0 open nets", "190,207 die"

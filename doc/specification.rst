@@ -952,6 +952,15 @@ not fit leaves the spine on M6 and comes back, mostly on nets shorter than
 whose row stages are smaller or stand elsewhere, or slices with pins on a
 second edge, so that the row logic gets a second strip.
 
+Counting the spine's cells by kind (runs, Top, ninth pass) showed that a
+third of them were not row logic but buffers that timing-driven global
+placement had inserted and kept, under ideal clocks and before the row
+logic had settled. The flow now keeps none of them, and the repairs after
+placement buffer the same paths with fewer cells. The spine then holds
+3,500 to 4,900 cells beside a row, and the detailed route ends at 47
+violations with no open net, so the crossbar's rows fit the strip as they
+are.
+
 Top size
 ~~~~~~~~
 

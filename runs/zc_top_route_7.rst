@@ -176,3 +176,50 @@ repeater of its link to row 1 at the west end of channel 0/1 (x = 46 um),
 so that its output net carries 153.6 fF over 700 um of wire. The placement
 of row 0's response stages and of the channel repeaters on that bus is the
 next fix.
+
+The channel repeaters' long segments
+------------------------------------
+
+Most of the slew misses sit on the channel repeaters' chains: the
+flow places one repeater in each channel that a long link crosses, at the
+distance from the spine of the link's row end, and keeps the chain's nets
+from further buffering. Where the driver stands far across the die from
+that column, the first segment has no repeater of its own. On the final
+layout 325 of the 4,292 chain nets span more than 200 um (the flow's
+longest unbuffered wire) and 40 more than 300 um.
+
+Two trials from the ninth pass's floorplan, judged at global route:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Ninth pass
+     - e3: no chain net kept from buffering
+     - e4: chain nets over 200 um left to repair (324)
+   * - Setup and hold after the trees
+     - -67.7 / +8.0 ps
+     - -3.8 / +8.1 ps
+     - -74.1 / +2.1 ps
+   * - Setup at global route, SS (estimated wires)
+     - -346.5 ps, -72.2 ns
+     - -283.4 ps, -34.0 ns
+     - -230.1 ps, -51.6 ns
+   * - Tracks over 115%, gcell edges short of tracks
+     - 13,876, 11
+     - 44,349, 12,665
+     - 14,302, 18
+   * - Census, tracks beside rows 0 to 3
+     - 871, 772, 678, 810
+     - 888, 876, 812, 787
+     - 883, 786, 685, 808
+   * - Spine cells beside rows 0 to 3
+     - 4,508, 3,913, 3,545, 4,939
+     - 5,406, 5,039, 4,299, 5,368
+     - 4,695, 4,101, 3,587, 5,109
+
+Freeing every chain (e3) lets repair put its buffers back into the spine,
+which is why the chains were kept in the first place. Freeing only the
+long segments (e4) keeps the global route as it was and gains 116 ps at
+the worst end.

@@ -13,11 +13,11 @@ The slice's run ended in ``SIGNOFF PASS zc_slice: 29 passed`` after 58
 minutes.
 
 The top's run had not reached a verdict when this record was written. Its
-DRC check had drawn 392 windows and checked 140 of them after 68 minutes,
-on one deck process, so it would need about three hours more. The clocks,
-exceptions, constraints, levels and mutants checks come after it and were
-started in a run of their own (``--only``, its own output folder); their
-results are added below when they are known.
+DRC check had drawn 392 windows and checked 249 of them after 106 minutes,
+on one deck process. The clocks, exceptions, constraints and SDC checks ran
+beside it in the same run. The mutants check, which the whole run had not
+reached, ran in a run of its own (``--only``, with its own output folder)
+and passed (2 of 2 items).
 
 ============  ================================================================
 Check         Result on the ninth routed top
@@ -46,7 +46,15 @@ slack         open: setup -315.3 ps at SS (30 endpoints, -2.093 ns), -223.7
               -0.44 ps at TT on one input-port path
 electrical    open: 542 slew pins at SS (322 TT, 246 FF), worst at channel
               repeater inputs (chrep_20/A 2.206 ns); 3 capacitance pins
-drc           not finished (140 of 392 windows)
+clocks        open: clock slew passes (120.9 ps at TT on 42 pins on the
+              seventh pass); 8 of 4,429 port registers up to 63.3 ps from
+              their mean at SS, 50.2 ps at TT, against 44.4 ps (quad_seen,
+              the wake flops on the ungated clock)
+constrained,  pass
+exceptions,
+sdc,
+mutants
+drc           not finished (249 of 392 windows)
 ============  ================================================================
 
 The setup misses lie on port 0's response bus between rows 0 and 1:

@@ -50,4 +50,4 @@ band of M4-only routing along the spine-facing edge on the right.
    "zc_top_route_7: ECO round routing the detoured nets again and repairing on extracted wires; flow cb1bbe7", "GDS, dirty (flow's report)", "-259.2 (flow)", "-2,143 (flow)", "-1.5 (FF, flow)", "as the ninth pass", "89 router markers, 0 open nets", "190,207 die"
    "zc_top_route_7: trials e3 (no repeater chain kept from buffering) and e4 (chain nets over 200 um left to repair), judged at global route; e4 routed", "global route (e3); routed before the ECO round (e4)", "-283.4 (e3, global route); -77.6 (e4, routed)", "-33,976 (e3); -859 (e4, routed)", "-11.8 (e3, global route); -2.5 (e4, routed)", "44,349 (e3) and 14,302 (e4) tracks over 115%", "1,667 router violations (e4)", "190,207 die"
    "zc_slice_signoff_9: whole run on the slice of release 1.0, rebuilt on a new machine", "GDS, SIGNOFF PASS", "+56.4", "0", "+9.7", "none reported", "0", "17,616 die"
-   "zc_top_signoff_4: fourth whole run, the ninth routed pass (flow cb1bbe7); DRC not finished when recorded", "GDS, no verdict yet: lvs, routing, slack, electrical, clocks open", "-315.3 (sign-off)", "-2,093 (sign-off)", "-0.47 (FF, sign-off)", "as the ninth pass", "102 routing markers, 0 open nets; LVS 77 shorts; DRC not finished", "190,207 die"
+   "zc_top_signoff_4: fourth whole run, the ninth routed pass (flow cb1bbe7)", "GDS, SIGNOFF FAIL (parasitics row stale, record not renewed); open: routing, drc, lvs, slack, clocks, electrical", "-315.3 (sign-off)", "-2,093 (sign-off)", "-0.47 (FF, sign-off)", "as the ninth pass", "102 routing markers, 0 open nets; LVS 77 shorts; DRC 10 markers beyond a stock block's", "190,207 die"

@@ -12,12 +12,14 @@ ninth pass): RTL 53cc798, flow cb1bbe7 with the ECO round, final DEF
 The slice's run ended in ``SIGNOFF PASS zc_slice: 29 passed`` after 58
 minutes.
 
-The top's run had not reached a verdict when this record was written. Its
-DRC check had drawn 392 windows and checked 249 of them after 106 minutes,
-on one deck process. The clocks, exceptions, constraints and SDC checks ran
-beside it in the same run. The mutants check, which the whole run had not
-reached, ran in a run of its own (``--only``, with its own output folder)
-and passed (2 of 2 items).
+The top's run took 3 hours 22 minutes, most of it in DRC on one deck
+process, and ended in ``SIGNOFF FAIL zc_top (not signed off): 22 passed;
+failed: parasitics, record; open: routing, drc, lvs, slack, clocks,
+electrical``. Parasitics failed only on its stale pending row, which is now
+removed. The record check failed because this run was not made with
+``--record``: cell area, setup slack and wire length differ from the
+seventh pass's figures in runs/signoff.csv, which this run did not renew. The mutants check passed in the whole run and, started
+earlier, in a run of its own (``--only``, with its own output folder).
 
 ============  ================================================================
 Check         Result on the ninth routed top
@@ -54,7 +56,12 @@ constrained,  pass
 exceptions,
 sdc,
 mutants
-drc           not finished (249 of 392 windows)
+drc           open: 10 markers beyond a stock block's, all M4.S.2, at
+              (194.78, 472.77), (81.39, 470.61) and the same two spots
+              (seventh pass: 7,402 in 10 rules)
+levels,       pass
+goals
+record        fails: figures differ from runs/signoff.csv (no --record)
 ============  ================================================================
 
 The setup misses lie on port 0's response bus between rows 0 and 1:

@@ -299,9 +299,9 @@ chip this means:
   link with it (see below). Software that needs the data flushes first.
 - A ring reset alone leaves the depth traffic running on the applied
   configuration, while the ring registers read their defaults. Software
-  writes the configuration again. Packets in the ring during the reset, and
-  for a few ring cycles after it, may be lost, so the ring master times out
-  and retries.
+  writes the configuration again. Packets in the ring when the reset
+  begins, and packets entering before the eighth ring cycle after it ends,
+  are lost or handled as usual, so the ring master times out and retries.
 
 At power-on the testbench lowers both resets before the first clock edge,
 raises ``ring_rst_n`` first and ``rst_n`` three ``clk`` cycles later. We
@@ -312,9 +312,9 @@ The L2 link belongs to the core reset domain. While ``rst_n`` is low the L2
 side must ignore ``l2_req_valid``, keep ``l2_rsp_valid`` low, abandon a
 partial writeback burst from this block and drop every response it still owes
 to it. A response that reaches the block after its reset and matches no
-outstanding fill is dropped and sets ``STATUS.response_dropped`` in its
-slice, but its id may already belong to a new fill, so the L2 must not rely
-on that.
+outstanding fill waits until the block is next busy, and is then dropped and
+sets ``STATUS.response_dropped`` in its slice, but its id may by then belong
+to a new fill, so the L2 must not rely on that.
 
 
 Port budgets
@@ -396,8 +396,10 @@ the eight beats of each read in order, with reads answered in the order they
 were taken. The block relies on this for correctness: a tile always uses the
 port given by its tile address bit 0, and a read after a writeback of the same
 tile must return the written data. The L2 may hold ``l2_req_ready`` low for as
-long as it likes, and the block may hold ``l2_rsp_ready`` low while a
-response waits for its slice to have room.
+long as it likes. The block may hold ``l2_rsp_ready`` low while a response
+waits for its slice to have room, and holds it low while the block is not
+busy. A response that keeps these rules always finds the block busy, because
+its fill keeps its slice busy.
 
 The peak workload offers one request beat and one response beat per port per
 clock. In the testbench's ``peak`` run the block moved 1.772 request and
@@ -432,17 +434,22 @@ order, keeps every slice busy.
    * - Tile-ordered, every quad of a beat in one tile
      - 1,000
      - ``uneven``
-   * - Peak workload with misses
+   * - Peak workload: one quad in 32 of each slice to a tile that is not
+       present, seven in eight of those written, the L2 answering a read
+       after 40 cycles (specification, section Clocking and power)
      - 7,100
      - ``peak``
 
 Results come back on the lane of the slice that tested the quad, not on the
-lane the quad arrived on. In a balanced stream a hit without a hazard left
-the result pins at most 14 cycles after its beat was taken in every run.
-Results of quads that share no pixel may come back in any order, so the tag
-must identify the quad. Holding ``result_ready`` low on one lane soon stops
-the whole input, because the next beat with a quad for that slice cannot
-move on.
+lane the quad arrived on. A hit without a hazard leaves the result pins at
+most 14 cycles after its beat is taken while the top's clock runs and no
+slice holds its ``quad_ready`` low. A beat taken in the cycle in which the
+top's clock gate closes waits one cycle more, and quads wait in the top for
+every cycle in which a slice holds its ``quad_ready`` low (specification,
+section Hit pipeline). Results of quads that share no pixel may come back in
+any order, so the tag must identify the quad. Holding ``result_ready`` low on
+one lane soon stops the whole input, because the next beat with a quad for
+that slice cannot move on.
 
 
 Register ring
@@ -615,7 +622,8 @@ software flushes before it.
    reads 0.
 2. Flush every slice and wait for ``STATUS.flush_done`` in each.
 3. Write 1 to ``BIST_CTRL.start``. If ``BIST_STATUS.refused`` reads 1, the
-   block was busy, and software repeats from step 1.
+   block was busy or a run was in progress, and software repeats from
+   step 1.
 4. Poll ``BIST_STATUS`` until ``done`` reads 1, then read ``BIST_FAIL0`` to
    ``BIST_FAIL2``.
 5. Write 1 to ``GLOBAL_CTRL.enable``. The first quads miss and refill.

@@ -21,7 +21,8 @@ Clocks and conventions
 ``clk`` is the core clock (0.888 ns) and ``ring_clk`` the ring clock (5.0 ns),
 asynchronous to each other. Every top-level port is registered next to its
 pin. A valid/ready link transfers in each cycle where both signals are high at
-the rising edge. Multi-lane buses are packed with lane ``l`` at bits
+the rising edge. Every output link keeps an offered beat unchanged until it is
+taken. Multi-lane buses are packed with lane ``l`` at bits
 ``[l*W +: W]`` for a field of width ``W``. Pixel ``i`` of a quad is at bits
 ``[32*i +: 32]`` of its depth and bit ``i`` of its coverage and pass mask, with
 the pixels in the order (0,0), (1,0), (0,1), (1,1) as (x, y) offsets within
@@ -240,8 +241,8 @@ moved on. A cycle with ``quad_ready`` high and no beat can therefore cost one
 cycle of ``quad_ready`` while the head beat is still moving.
 
 After an idle period the top's clock gate is closed and ``quad_ready`` is low.
-When nothing else holds it low, it rises no later than the fourth rising edge
-of ``clk`` after the first cycle in which a ``quad_valid`` bit is set.
+When nothing else holds it low, ``quad_ready`` is high no later than cycle
+c + 4, where c is the first cycle in which a ``quad_valid`` bit is set.
 
 Tiles and slices
 ~~~~~~~~~~~~~~~~
@@ -349,9 +350,10 @@ compare by value, and infinities compare as usual.
 The pass mask is the coverage AND the compare result, pixel by pixel, and is
 returned whether or not writes are enabled. When ``DEPTH_CTRL.write_enable``
 is set, each passing pixel's new depth is stored bit for bit (a minus zero or
-a NaN payload is kept), and no other pixel of the tile changes. Every quad the
-block takes gives exactly one result, including a quad with no covered pixel,
-whose mask is 0.
+a NaN payload is kept), and no other pixel of the tile changes. A tile is dirty
+once a passing depth has been stored in it, and only dirty tiles are written
+back. Every quad the block takes gives exactly one result, including a quad
+with no covered pixel, whose mask is 0.
 
 
 Results
@@ -433,9 +435,12 @@ from a register and never depends on ``l2_rsp_valid`` of the same cycle. It
 is high in cycle t + 1 only if at most one response remains in the register
 at the end of cycle t, counting a response as taken in every cycle t in
 which ``l2_rsp_ready`` was high. A port whose responses move on as they come
-is therefore ready in every cycle. While one response waits in the register
-for its slice, ``l2_rsp_ready`` is high at most every other cycle, and with
-two waiting it is low.
+is therefore ready in every cycle while the block is busy. While one response
+waits in the register for its slice, ``l2_rsp_ready`` is high at most every
+other cycle, and with two waiting it is low. ``l2_rsp_ready`` is low while the
+block is not busy (as ``GLOBAL_CTRL.busy``), so a response that matches no
+outstanding fill is taken, dropped and flagged only once the block is next
+busy.
 
 
 Register ring
@@ -606,8 +611,9 @@ and ``done`` and ``refused`` read 0 while a start is on its way to the core.
      - ``enable``
      - RW
      - 1
-     - The block takes quads. While 0, ``quad_ready`` is low and the slices
-       finish what they hold.
+     - The block takes quads. While 0, the slices finish what they hold.
+       After a write of 0, ``quad_ready`` is low from the eighth ``clk``
+       cycle after the write's response appears at ``ring_out``.
    * - 
      - 
      - 4
@@ -692,8 +698,9 @@ one configuration. A write to any of them starts a copy. From the moment the
 copy reaches the core domain, the slice takes no quads. Once the quads it
 holds have finished, it applies the copy, or refuses it if the base, pitch or
 swizzle changes while any tile is valid in the slice. A refused copy is
-refused whole, sets ``STATUS.copy_refused`` and leaves the slice running with
-its old configuration. Either way the slice then takes quads again. Every quad
+refused whole and sets ``STATUS.copy_refused``. It leaves the slice running
+with its old configuration until the next write to registers 0x00 to 0x03 or
+the next core reset. Either way the slice then takes quads again. Every quad
 is tested entirely under one configuration, the one applied when its slice
 took it. Because the ring is asynchronous to the quads, which quads come
 before a copy is free. Software that needs a known boundary clears
@@ -712,14 +719,15 @@ writebacks reach the L2 behind any earlier requests of the slice on the same
 port. Quads taken after the flush find no tile present. Software flushes
 before a surface change and before BIST.
 
-A BIST start is accepted only while ``GLOBAL_CTRL.enable`` is 0 and the block
-is not busy (as ``GLOBAL_CTRL.busy``). Otherwise it is refused and
-``BIST_STATUS.refused`` is set. An accepted start clears the fail flags,
-``done`` and ``refused``, and sets ``running``. The run tests every SRAM of
-every slice with March C- and finishes within 4,096 ``clk`` cycles. While it
-runs, ``quad_ready`` and ``l2_req_valid`` are low. At the end ``running``
-falls, ``done`` is set, and every tile is invalidated without a writeback, so
-dirty data not flushed before BIST is lost.
+A BIST start is accepted only while ``GLOBAL_CTRL.enable`` is 0, the block is
+not busy (as ``GLOBAL_CTRL.busy``) and no run is in progress. Otherwise it is
+refused, ``BIST_STATUS.refused`` is set and a run in progress goes on. An
+accepted start clears the fail flags, ``done`` and ``refused``, and sets
+``running``. The run tests every SRAM of every slice with March C- and
+finishes within 4,096 ``clk`` cycles. While it runs, ``quad_ready`` and
+``l2_req_valid`` are low. At the end ``running`` falls, ``done`` is set, and
+every tile is invalidated without a writeback, so dirty data not flushed
+before BIST is lost.
 
 
 Where requests meet
@@ -798,15 +806,19 @@ alone at any time.
        reset. The L2 link is abandoned by the L2 side as stated under L2
        ports. A BIST run stops and the BIST status and fail flags clear. A
        flush that was running ends with ``STATUS.flush_done`` set, and its
-       remaining writebacks are lost. The ring registers keep their values,
-       and each slice applies a fresh copy of them before it takes a quad.
+       remaining writebacks are lost. A flush command or BIST start written
+       during the reset is carried out after it. The ring registers keep
+       their values, and each slice applies a fresh copy of them before it
+       takes a quad.
    * - ``ring_rst_n`` alone
-     - Ring registers return to their reset values, and packets in the ring
-       are lost. No copy is made. The core keeps its applied configuration
-       and keeps running, and ``STATUS.differs`` reads 1 until a copy is
-       applied. A copy under way is either applied as written or not applied,
-       and the slice resumes taking quads either way. Within 6 ``ring_clk``
-       cycles of ``ring_rst_n`` falling, ``ring_out_valid`` is low.
+     - Ring registers return to their reset values. No copy is made. The
+       core keeps its applied configuration and keeps running, and
+       ``STATUS.differs`` reads 1 until a copy is applied. A copy under way
+       is either applied as written or not applied, and the slice resumes
+       taking quads either way. A flush command under way is carried out or
+       dropped, and ``STATUS.flush_done`` reads 0 until a flush written after
+       the reset has finished. Within 6 ``ring_clk`` cycles of
+       ``ring_rst_n`` falling, ``ring_out_valid`` is low.
    * - Both
      - As both rows. After both end, each slice applies the ring registers'
        reset values (linear surface at tile address 0, pitch 0, ``LESS``,
@@ -815,8 +827,9 @@ alone at any time.
 The first transfer after a core reset is a beat presented in the first cycle
 in which ``quad_ready`` is high, or a response in the first cycle in which
 ``l2_rsp_ready`` is high. After a ring reset, a packet entering in the eighth
-``ring_clk`` cycle after ``ring_rst_n`` rises, or later, is handled. Earlier
-packets may be lost.
+``ring_clk`` cycle after ``ring_rst_n`` rises, or later, is handled. Packets in
+the ring when ``ring_rst_n`` falls, and packets entering before the eighth
+``ring_clk`` cycle after it rises, are lost or handled as usual.
 
 
 Test ports
@@ -1046,8 +1059,8 @@ and from then on keeps ``mem_req_valid`` high with the next beat in the cycle
 after each transfer, so a burst takes eight consecutive cycles when
 ``mem_req_ready`` stays high. The crossbar relies on both: it reserves exactly
 eight consecutive slots for a burst. It also sets ``mem_req_ready`` a cycle
-ahead for the beat that it sees, so a slice keeps an offered beat unchanged
-until it is taken.
+ahead for the beat that it sees, which works because an offered beat stays
+unchanged until it is taken.
 
 The response link has no ready and runs on credits. After a core reset the
 crossbar holds four credits for each slice (``FILL_CREDITS``), sends a beat

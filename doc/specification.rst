@@ -124,9 +124,10 @@ slots that may hold a beat after the edge, and takes a beat to arrive at
 every edge at which ``quad_ready`` is high: ready stays high while the head
 slot empties at that edge and the other slot is empty. The second slot holds
 the beat that such a ready lets in while the head beat still has quads to
-send. A balanced stream keeps one slot in use and ready high, and beats that
-need k cycles are taken one every k cycles, as before, with at most one more
-beat waiting in the second slot. The valid pins load a slot whole whenever
+send. A stream with at most one quad per slice in each beat keeps one slot in
+use and ready high while every slice's queue has room, and beats that need k
+cycles are taken one every k cycles, as before, with at most one more beat
+waiting in the second slot. The valid pins load a slot whole whenever
 ``quad_ready`` is high, so a cycle without a beat leaves the slot empty.
 
 .. list-table::
@@ -205,10 +206,10 @@ backpressure toward the L2.
 The pins load the two entries of the response register straight, and the
 bus reads the older one. ``l2_rsp_ready`` counts a response in at every edge
 at which it is high, so it never depends on ``l2_rsp_valid`` of the same
-cycle: it stays high while at most one entry may be in use after the edge. A
-port whose beats move on as they arrive keeps one entry in use and takes a
-beat every cycle. While one response waits at the head, ``l2_rsp_ready`` is
-high every other cycle.
+cycle: it stays high while the block is busy and at most one entry may be in
+use after the edge. A port whose beats move on as they arrive keeps one entry
+in use and takes a beat every cycle. While one response waits at the head,
+``l2_rsp_ready`` is high every other cycle.
 
 A fill credit makes a round trip of four cycles at best. The row sets its
 delivery register at edge E, the slice takes the beat at E + 1, its fill
@@ -412,10 +413,13 @@ nine cycles after the cycle in which the slice took the quad, which meets the
 requirement of nine. One quad enters and one issues per clock. At the top, the
 quad port register, the distributor's queue and the row register before the
 slice and the result row and pin stages after it add up to five cycles (four
-for row 0, whose queue head is its row register), so in a balanced stream a
-hit leaves the result pins at most 14 cycles after its beat is taken (14
-measured, commit 79ae2f0). The address stage alone met 740 ps in a trial
-synthesis of the unit, about 150 ps of margin (estimate).
+for row 0, whose queue head is its row register), so a hit leaves the result
+pins at most 14 cycles after its beat is taken while the top's clock runs and
+no slice holds its ``quad_ready`` low (14 measured, commit 79ae2f0). A beat
+taken in the cycle in which the top's clock gate closes waits one cycle more,
+and quads wait in the top for every cycle in which a slice holds its
+``quad_ready`` low. The address stage alone met 740 ps in a trial synthesis of
+the unit, about 150 ps of margin (estimate).
 
 Nothing after the slice edge stalls. The slice raises ``quad_ready`` only
 when a group and a reorder buffer entry are sure to be free, and the result
@@ -636,9 +640,9 @@ below 64. The slices share one ``bist_data`` bit for the write data and the
 expected value, so a read-and-write element spends two cycles on each
 address, the read and then the write. A run is 10 x 128 = 1,280 cycles of
 accesses plus an eight-cycle drain. Each slice compares its own read data and
-keeps a sticky fail flag per SRAM. A start is
-accepted only while the global enable is off and the block is not busy. During
-BIST ``quad_ready`` and ``l2_req_valid`` stay low, and at its end every tag is
+keeps a sticky fail flag per SRAM. A start is accepted only while the global
+enable is off, the block is not busy and no run is in progress. During BIST
+``quad_ready`` and ``l2_req_valid`` stay low, and at its end every tag is
 invalidated without a writeback.
 
 
@@ -741,8 +745,10 @@ runs in the idle workload.
      - The same stream at one quad per slice per clock
      - 
    * - ``peak``
-     - All slices at full rate, one miss per 32 quads per slice, seven in
-       eight victims dirty
+     - All slices at full rate. One quad in 32 of each slice goes to a tile
+       that is not present, with full coverage, and seven in eight of those
+       pass and write. The other quads hit present tiles. The L2 answers a
+       read after 40 cycles.
      - Power and IR of record
 
 The quarter limit bounds the part of full-load power that does not scale with

@@ -287,28 +287,51 @@ module zs_ring_node
   logic request;
   logic surface_change;
   logic refuse;
+  logic apply;
 
   assign request = req_sync && !ack;
   assign surface_change = (hold_cfg.base != cfg.base) || (hold_cfg.pitch != cfg.pitch)
                        || (hold_cfg.swizzle != cfg.swizzle);
   assign refuse = surface_change && core_tiles_valid;
+  assign apply = request && !hold_flush && !refuse && core_idle;
 
-  assign cfg_hold = want || (request && !hold_flush);
+  // After a core reset the slice takes no quad until it has applied a copy that the ring
+  // side started after the reset ended, since an earlier copy can miss writes made during
+  // the reset. want rises once the reset is over. From the second cycle after the reset
+  // (want_late) the synchronized request shows samples taken after it, so once the request
+  // is seen low there, the next one is fresh.
+  logic stale;
+  logic want_late;
+  logic fresh;
+
+  assign cfg_hold = stale || (request && !hold_flush);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ack <= 1'b0;
-      want <= 1'b1;
       refused <= 1'b0;
+      stale <= 1'b1;
+      want <= 1'b0;
+      want_late <= 1'b0;
+      fresh <= 1'b0;
     end else begin
+      want <= stale;
+      want_late <= want;
+      if (want_late && !req_sync) begin
+        fresh <= 1'b1;
+      end
+
       if (!req_sync) begin
         ack <= 1'b0;
       end else if (request && hold_flush) begin
         ack <= 1'b1;
       end else if (request && (refuse || core_idle)) begin
         ack <= 1'b1;
-        want <= 1'b0;
         refused <= refuse;
+        if (apply && fresh) begin
+          stale <= 1'b0;
+          want <= 1'b0;
+        end
       end
     end
   end
@@ -326,7 +349,7 @@ module zs_ring_node
   always_ff @(posedge cfg_clk) begin
     if (rst) begin
       cfg <= CFG_DEFAULT;
-    end else if (request && !hold_flush && !refuse && core_idle) begin
+    end else if (apply) begin
       cfg <= hold_cfg;
     end
   end

@@ -771,6 +771,9 @@ Where requests meet
      - Applied or refused, which one is free. ``STATUS.copy_refused`` tells.
    * - A BIST start while quads, fills or writebacks are in the block
      - Refused, ``BIST_STATUS.refused`` set.
+   * - A flush command while BIST runs
+     - The flush finishes after the run with nothing to write back, since the
+       run leaves every tile invalid, and ``STATUS.flush_done`` is set.
    * - A memory response that matches no outstanding fill
      - Dropped, ``STATUS.response_dropped`` set.
 

@@ -6,13 +6,16 @@
 // is in the slice; only then does it enter the request register, so the eight
 // beats leave on consecutive cycles. A fill request waits for its own
 // writeback and for any buffer whose victim is the tile being filled, and each
-// fill beat written or dropped returns one credit.
+// fill beat written or dropped returns one credit. A BIST run overwrites the
+// banks, so every writeback that is not yet read whole is dropped as the run
+// starts, and none starts while it runs.
 module zs_miss
   import zc_pkg::*;
 (
   input  logic                     clk,
   input  logic                     rst,
   input  logic                     scan_en,
+  input  logic                     bist_active,
 
   // allocation from the tag store
   input  logic                     alloc_valid,
@@ -86,6 +89,7 @@ module zs_miss
   logic [MISS_BUFFERS-1:0]      evict_first;
   logic                         evict_start;
   logic                         release_burst;
+  logic                         abandon;
   logic [MISS_BUFFERS-1:0]      writeback_queued;
 
   // writeback staging: entry k holds beat k, and beat 0 waits in the request register
@@ -146,7 +150,7 @@ module zs_miss
     .first  (evict_first)
   );
 
-  assign evict_start = !evict_active && (|evict_candidates);
+  assign evict_start = !evict_active && (|evict_candidates) && !bist_active;
   assign evict_slot = slot[evict_buffer];
 
   // The lowest unread beat of each half whose place is free. Beat 0 goes
@@ -178,7 +182,7 @@ module zs_miss
       arriving <= evict_grant;
       if (evict_start) begin
         evict_active <= 1'b1;
-      end else if (release_burst) begin
+      end else if (release_burst || bist_active) begin
         evict_active <= 1'b0;
       end
     end
@@ -250,21 +254,28 @@ module zs_miss
   assign advance = sending && request_valid && request_ready && send_beat != 3'd7;
   assign release_burst = evict_active && first_held && (&held);
 
+  // An eviction that a run catches part read is abandoned with the beats that
+  // it holds. The entries above the beat on the link still belong to a burst
+  // that was released before the run, which goes out whole.
+  assign abandon = evict_active && bist_active && !release_burst;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       held <= '0;
       first_held <= 1'b0;
     end else begin
       for (int k = 1; k < 8; k++) begin
-        if (arriving[k % 2] && arriving_beat[k % 2] == 3'(k)) begin
+        if (arriving[k % 2] && arriving_beat[k % 2] == 3'(k) && !bist_active) begin
           held[k] <= 1'b1;
         end else if (advance && send_beat == 3'(k - 1)) begin
           held[k] <= 1'b0;
+        end else if (abandon && !(sending && send_beat < 3'(k))) begin
+          held[k] <= 1'b0;
         end
       end
-      if (first_arriving) begin
+      if (first_arriving && !bist_active) begin
         first_held <= 1'b1;
-      end else if (release_burst) begin
+      end else if (release_burst || bist_active) begin
         first_held <= 1'b0;
       end
     end
@@ -399,7 +410,8 @@ module zs_miss
     assign push_here = fill_push && fill_first[i];
     assign write_here = written && write_id == MISS_ID_W'(i);
     assign finish_here = fill_finish && fill_finish_onehot[i];
-    assign enable = rst || allocate || accept_here || push_here || write_here || (|writeback_queued) || (busy[i] && !writeback[i] && !fill[i] && !receiving[i]);
+    assign enable = rst || allocate || accept_here || push_here || write_here || (|writeback_queued)
+                    || (bist_active && (|writeback)) || (busy[i] && !writeback[i] && !fill[i] && !receiving[i]);
 
     zc_clock_gate u_gate (
       .clk         (unit_clk),
@@ -429,15 +441,15 @@ module zs_miss
         wait_for_q <= '0;
       end else if (allocate) begin
         busy_q <= 1'b1;
-        writeback_q <= alloc_writeback;
+        writeback_q <= alloc_writeback && !bist_active;
         fill_q <= alloc_fill;
         receiving_q <= 1'b0;
-        wait_for_q <= alloc_fill ? wait_match : '0;
+        wait_for_q <= (alloc_fill && !bist_active) ? wait_match : '0;
       end else begin
-        if (writeback_queued[i]) begin
+        if (writeback_queued[i] || bist_active) begin
           writeback_q <= 1'b0;
         end
-        wait_for_q <= wait_for_q & ~writeback_queued;
+        wait_for_q <= bist_active ? '0 : (wait_for_q & ~writeback_queued);
         if (push_here) begin
           fill_q <= 1'b0;
           receiving_q <= 1'b1;
@@ -749,6 +761,9 @@ module zs_miss
   end
 
   assign memory_idle = !(|busy) && (full == '0) && (credits_owed == '0) && !request_valid && !evict_active && !first_held && (held == '0);
+
+  // no writeback survives the start of a run
+  assert property (@(posedge clk) disable iff (rst) bist_active |=> (!evict_active && !first_held && (writeback == '0)));
 
   // a released burst holds the link until its eighth beat is taken, with the next beat in place each cycle
   assert property (@(posedge clk) disable iff (rst)

@@ -5,6 +5,9 @@
 // order over unlocked ways) and a free miss buffer. The result is written back
 // a cycle later, so a probe treats the way that the previous probe took in the
 // same set as locked, and as a miss if the previous probe replaced it.
+// A flush walks the ways only while BIST is off. A run that starts during the
+// walk sends it back to wait, and after the run every way is invalid, so the
+// walk then finds nothing to write back.
 module zs_tags
   import zc_pkg::*;
 (
@@ -53,6 +56,7 @@ module zs_tags
   input  logic                     fill_done,
   input  logic [4:0]               fill_done_slot,
   input  logic                     invalidate_all,
+  input  logic                     bist_active,
 
   // flush
   input  logic                     flush_start,
@@ -80,6 +84,7 @@ module zs_tags
 
   flush_state_t           flush_state;
   logic [4:0]             walk_slot;
+  logic                   walk_run;
   logic                   walk_dirty;
   logic                   walk_step;
   logic                   walk_alloc;
@@ -211,9 +216,10 @@ module zs_tags
 
   assign miss_alloc = probe_valid && !hit && victim_any && (|buffer_open);
 
+  assign walk_run = (flush_state == FLUSH_WALK) && !bist_active;
   assign walk_dirty = way_valid[walk_slot[1:0]] && way_dirty[walk_slot[1:0]];
-  assign walk_alloc = (flush_state == FLUSH_WALK) && walk_dirty && (|buffer_open);
-  assign walk_step = (flush_state == FLUSH_WALK) && (!walk_dirty || (|buffer_open));
+  assign walk_alloc = walk_run && walk_dirty && (|buffer_open);
+  assign walk_step = walk_run && (!walk_dirty || (|buffer_open));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -227,13 +233,15 @@ module zs_tags
           end
         end
         FLUSH_DRAIN: begin
-          if (quads_drained && memory_idle) begin
+          if (quads_drained && memory_idle && !bist_active) begin
             flush_state <= FLUSH_WALK;
             walk_slot <= '0;
           end
         end
         FLUSH_WALK: begin
-          if (walk_step) begin
+          if (bist_active) begin
+            flush_state <= FLUSH_DRAIN;
+          end else if (walk_step) begin
             walk_slot <= walk_slot + 5'd1;
             if (walk_slot == 5'(TILE_SLOTS - 1)) begin
               flush_state <= FLUSH_FINISH;
@@ -241,7 +249,9 @@ module zs_tags
           end
         end
         default: begin
-          if (memory_idle && !alloc_valid) begin
+          if (bist_active) begin
+            flush_state <= FLUSH_DRAIN;
+          end else if (memory_idle && !alloc_valid) begin
             flush_state <= FLUSH_IDLE;
           end
         end

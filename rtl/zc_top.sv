@@ -275,11 +275,14 @@ module zc_top
 
   // Busy: anything in a slice or held by the top. It also keeps the top's clock running
   // for a cycle, so the links toward the slices use it to know that the next edge comes.
+  // A slice's busy reaches busy_row two cycles after it takes a quad, while the quad has
+  // left the distributor after one, so the hand-off itself counts to close that gap.
   always_ff @(posedge top_clk) begin
     if (rst) begin
       top_busy <= 1'b0;
     end else begin
-      top_busy <= (busy_row != '0) || distributor_holding || results_holding || xbar_holding;
+      top_busy <= (busy_row != '0) || distributor_holding || (distributor_took != '0) || results_holding
+                  || xbar_holding;
     end
   end
 

@@ -165,7 +165,7 @@ set sdc_into_core [get_cells {u_ring_root.u_enable_sync.stage[0]* u_ring_root.u_
   u_ring_root.u_wake_sync.stage[0]* g_wake_sync*.u_sync.stage[0]*}]
 set sdc_into_ring [get_cells {u_ring_root.u_ack_sync.stage[0]* u_ring_root.u_busy_sync.stage[0]*
   u_ring_root.u_running_sync.stage[0]* u_ring_root.u_done_sync.stage[0]* u_ring_root.u_refused_sync.stage[0]*}]
-set sdc_fail_view [get_cells {u_ring_root.ring_out_data*}]
+set sdc_fail_copy [get_cells {u_ring_root.fail_copy*}]
 
 # global enable, BIST request, the root's and the slices' wake requests into their synchronizers on clk
 set_max_delay 888 -ignore_clock_latency -from [get_clocks ring_clk] -to $sdc_into_core
@@ -175,10 +175,13 @@ set_false_path -hold -from [get_clocks ring_clk] -to $sdc_into_core
 set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to $sdc_into_ring
 # synchronizers on ring_clk: no hold check across the asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to $sdc_into_ring
-# BIST fail flags, read by the ring only while the synchronized done is set
-set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to $sdc_fail_view
+# BIST fail flags into the ring root's copy, which is shown only when done, sampled one
+# ring cycle after the copy, was still set. The flags change no earlier than a core
+# cycle before done falls, so with this bound on them and on done no change reaches
+# a copy that is shown.
+set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to $sdc_fail_copy
 # BIST fail flags: no hold check across the asynchronous clocks
-set_false_path -hold -from [get_clocks clk] -to $sdc_fail_view
+set_false_path -hold -from [get_clocks clk] -to $sdc_fail_copy
 
 # Test controls left free in the flow
 #

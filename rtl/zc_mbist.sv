@@ -169,7 +169,7 @@ module zc_mbist
   end
 
   // The slices keep their sticky fail flags from the clear at the start until the next
-  // start or core reset, so the flags are read there and not copied.
+  // start or core reset, so the sequencer passes them on without a copy of its own.
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;

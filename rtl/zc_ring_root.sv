@@ -1,7 +1,8 @@
 // Ring root: the ring's entry and exit registers and node 8 with the top's registers.
 // Requests for node 0 here act, everything else passes unchanged. A BIST start crosses
-// to the core clock as a four-phase request, and the BIST results come back through
-// synchronizers, with the fail flags read only while the synchronized done is set.
+// to the core clock as a four-phase request, and the BIST status comes back through
+// synchronizers. The fail flags are copied into the ring domain when the synchronized
+// done rises, and reads show done and the copy together once the copy is known good.
 module zc_ring_root
   import zc_pkg::*;
 (
@@ -129,13 +130,48 @@ module zc_ring_root
   zc_sync u_done_sync (.clk(ring_clk), .d(bist_done), .q(done_sync));
   zc_sync u_refused_sync (.clk(ring_clk), .d(bist_refused), .q(refused_sync));
 
-  // The fail flags change only while done is low, so they are read as data qualified
-  // by the synchronized done, like the slices' holding registers.
+  // BIST result copy
+  //
+  // The flags are final before done rises, but a core reset clears them as much as a
+  // cycle before done falls, and done_sync lags done by two or three edges. So the
+  // flags are copied at the first edge that sees done_sync, and shown only from two
+  // edges later, when done_sync carries a sample of done taken after the copy. A copy
+  // that a core reset disturbed is therefore never shown. A ring reset alone empties
+  // the copy, which is taken again from the flags that the core still holds.
+  logic [1:0]                            copy_age;
+  logic                                  copy_take;
+  logic                                  copy_good;
+  logic [NUM_SLICES*SRAMS_PER_SLICE-1:0] fail_copy;
+
+  assign copy_take = done_sync && (copy_age == 2'd0) && !ring_rst;
+  assign copy_good = done_sync && (copy_age == 2'd3);
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst || !done_sync) begin
+      copy_age <= 2'd0;
+    end else if (copy_age != 2'd3) begin
+      copy_age <= copy_age + 2'd1;
+    end
+  end
+
+  logic copy_clk;
+
+  zc_clock_gate u_copy_gate (
+    .clk         (ring_clk),
+    .enable      (copy_take),
+    .test_enable (test_mode),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    fail_copy <= bist_fail;
+  end
+
   logic                                  done_view;
   logic [NUM_SLICES*SRAMS_PER_SLICE-1:0] fail_view;
 
-  assign done_view = done_sync && !handshake_busy;
-  assign fail_view = done_view ? bist_fail : '0;
+  assign done_view = copy_good && !handshake_busy;
+  assign fail_view = done_view ? fail_copy : '0;
 
   logic [31:0] read_value;
 

@@ -6,6 +6,12 @@ package fakeregfile_64x64_accesses;
   longint unsigned count = 0;
 endpackage
 
+// Read data bits held at 0 in every instance, for the testbench's BIST run with a
+// faulty SRAM. The bench keeps the mask at 0 outside that run.
+package fakeregfile_64x64_faults;
+  logic [63:0] stuck_at_0 = '0;
+endpackage
+
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        ren_in,
@@ -23,7 +29,7 @@ module fakeregfile_64x64 (
   // a read in the cycle of a write to the same word returns the old word
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      rdata_out <= mem[raddr_in] & ~fakeregfile_64x64_faults::stuck_at_0;
     end
   end
 

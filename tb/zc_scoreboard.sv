@@ -85,6 +85,10 @@ package zc_scoreboard;
     // an id is reused for a fill only after the eight beats of its last fill
     bit fill_busy[1 << L2_ID_W];
 
+    // optional log of fill read addresses in request order
+    bit         fill_log_on;
+    tile_addr_t fill_log[$];
+
     // L2 contents written by complete bursts; a tile lives on port addr[0]
     tile_line_t l2_store[tile_addr_t];
 
@@ -126,6 +130,7 @@ package zc_scoreboard;
       rule_beside_late = 0;
       log_on = 1'b0;
       first_fetch_on = 1'b0;
+      fill_log_on = 1'b0;
       drop_fills();
     endfunction
 
@@ -133,7 +138,7 @@ package zc_scoreboard;
       errors++;
       $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
       if (errors >= error_limit) begin
-        $display("BENCH FAIL: %0d errors, stopping", errors);
+        $error("BENCH FAIL: %0d errors, stopping", errors);
         $finish;
       end
     endfunction
@@ -373,6 +378,9 @@ package zc_scoreboard;
         fail($sformatf("fill of tile %07h on port %0d reuses id %0d before its last fill has arrived", addr, port, id));
       end
       fill_busy[id] = 1'b1;
+      if (fill_log_on) begin
+        fill_log.push_back(addr);
+      end
       check_owner($sformatf("fill on port %0d", port), addr, id);
       resident_since.delete(addr);
       clean_from.delete(addr);

@@ -636,6 +636,133 @@ module zc_tb;
     end
   endtask
 
+  // until every queued ring request has been sent
+  task automatic ring_sent();
+    while (master.to_send.size() != 0) begin
+      @(negedge ring_clk);
+    end
+  endtask
+
+  // keeps rst_n low until the given number of cycles since it fell
+  task automatic hold_core_reset(longint unsigned fell, int unsigned length);
+    while (cycle - fell < length) begin
+      @(negedge clk);
+    end
+    if (rst_n !== 1'b0) begin
+      sb.fail("rst_n rose before the configuration writes of the reset were answered");
+    end
+  endtask
+
+  // one beat with a quad for each slice in its first tile of the 8x8-tile block at the origin
+  function automatic beat_t first_tiles_beat(int unsigned qx, int unsigned qy);
+    tile_xy_t tiles[NUM_SLICES];
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      tiles[s] = source.tile_in_block(s, 0, 0);
+    end
+    return beat_at(tiles, qx, qy, 4'b1111);
+  endfunction
+
+  // DEPTH_CTRL set to LEQUAL in every slice around a core reset: the writes to slices 4
+  // to 7 are sent just before rst_n falls and are still on the ring, those to slices 0 to
+  // 3 go 30 cycles into the reset. Every echo is back before rst_n rises. The first beat
+  // after the reset, presented while quad_ready is still low, has depths equal to the
+  // stored ones, so LESS and LEQUAL give opposite masks.
+  task automatic depth_ctrl_around_core_reset();
+    longint unsigned fell;
+    int unsigned     keep;
+    for (int s = 4; s < NUM_SLICES; s++) begin
+      sb.model.node[s].ring.func = FUNC_LEQUAL;
+      void'(master.post(4'(s), 1'b1, REG_DEPTH_CTRL, depth_ctrl_value(sb.model.node[s].ring)));
+    end
+    ring_sent();
+    core_reset_begin();
+    fell = cycle;
+    clocks(30);
+    for (int s = 0; s < 4; s++) begin
+      sb.model.node[s].ring.func = FUNC_LEQUAL;
+      void'(master.post(4'(s), 1'b1, REG_DEPTH_CTRL, depth_ctrl_value(sb.model.node[s].ring)));
+    end
+    u_ring.drain();
+    hold_core_reset(fell, 60);
+    core_reset_end();
+    keep = source.equal_pct;
+    source.equal_pct = 100;
+    u_quads.push(first_tiles_beat(1, 2));
+    source.equal_pct = keep;
+    wait_drained(5000);
+    tiles_valid = 1'b1;
+    finish_copies('1);
+  endtask
+
+  // A new surface written in every slice 10 cycles into a core reset, every echo back
+  // before rst_n rises. The first beat after the reset must be tested under the new
+  // surface and fill from its addresses, and the copy must not be refused afterwards.
+  task automatic surface_during_core_reset();
+    slice_cfg_t      moved;
+    beat_t           beat;
+    tile_addr_t      expected[$];
+    tile_addr_t      unexpected[$];
+    int              found[$];
+    longint unsigned fell;
+    string           text;
+    moved = surface;
+    moved.base = surface.base + 28'h1_0000;
+    moved.func = FUNC_LESS;
+    moved.write_enable = 1'b1;
+    core_reset_begin();
+    fell = cycle;
+    clocks(10);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      void'(master.post(4'(s), 1'b1, REG_SURF_BASE, 32'(moved.base)));
+      void'(master.post(4'(s), 1'b1, REG_SURF_PITCH, 32'(moved.pitch)));
+      void'(master.post(4'(s), 1'b1, REG_SURF_MODE, 32'(moved.swizzle)));
+      void'(master.post(4'(s), 1'b1, REG_DEPTH_CTRL, depth_ctrl_value(moved)));
+      sb.model.node[s].ring = moved;
+    end
+    u_ring.drain();
+    hold_core_reset(fell, 60);
+    core_reset_end();
+    surface = moved;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (sb.model.node[s].applied != moved) begin
+        sb.fail($sformatf("model: slice %0d does not apply the surface written during the core reset", s));
+      end
+    end
+
+    sb.fill_log.delete();
+    sb.fill_log_on = 1'b1;
+    beat = first_tiles_beat(2, 1);
+    for (int lane = 0; lane < NUM_SLICES; lane++) begin
+      expected.push_back(tile_address(moved, beat.quad[lane].x, beat.quad[lane].y));
+    end
+    u_quads.push(beat);
+    wait_drained(5000);
+    sb.fill_log_on = 1'b0;
+    foreach (sb.fill_log[i]) begin
+      found = expected.find_first_index(a) with (a == sb.fill_log[i]);
+      if (found.size() > 0) begin
+        expected.delete(found[0]);
+      end
+      else begin
+        unexpected.push_back(sb.fill_log[i]);
+      end
+    end
+    if (expected.size() != 0 || unexpected.size() != 0) begin
+      text = "";
+      foreach (unexpected[i]) begin
+        text = $sformatf("%s %07h", text, unexpected[i]);
+      end
+      text = $sformatf("%s; not read:", text);
+      foreach (expected[i]) begin
+        text = $sformatf("%s %07h", text, expected[i]);
+      end
+      sb.fail($sformatf("first fills after a surface change written during a core reset (base %07h) read:%s",
+                        moved.base, text));
+    end
+    tiles_valid = 1'b1;
+    finish_copies('1);
+  endtask
+
   // tests
 
   // all-hit stream at eight quads per clock: the throughput figure
@@ -1575,7 +1702,8 @@ module zc_tb;
     end
   endtask
 
-  // rst_n alone in mid-traffic, then a beat presented in the first cycle after it ends
+  // rst_n alone in mid-traffic, then a beat presented in the first cycle after it ends,
+  // and configuration written around it
   task automatic test_core_reset();
     logic [31:0]           value;
     logic [31:0]           status[NUM_SLICES];
@@ -1675,6 +1803,12 @@ module zc_tb;
     stray_sent[3] = 1'b1;
     read_status_of('1, status);
     read_status(3, value);
+
+    step("compare function written around a core reset");
+    depth_ctrl_around_core_reset();
+
+    step("surface change written during a core reset");
+    surface_during_core_reset();
     for (int i = 0; i < 150; i++) begin
       u_quads.push(source.pool_beat(60));
     end
@@ -1915,11 +2049,267 @@ module zc_tb;
     end
   endtask
 
-  // BIST refused while busy, BIST after a flush, then traffic whose first accesses miss
+  // While set, every run that start_bist starts has read bit 5 of each reorder buffer
+  // SRAM stuck at 0, and end_bist checks its status and flags.
+  bit              bist_stuck;
+  longint unsigned bist_echo;
+
+  // expected flags of such a run: SRAMs 8 to 10 of every slice
+  function automatic logic [95:0] stuck_payload_flags();
+    logic [95:0] flags;
+    flags = '0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int m = 8; m < 11; m++) begin
+        flags[11 * s + m] = 1'b1;
+      end
+    end
+    return flags;
+  endfunction
+
+  function automatic void stuck_bit(bit on);
+    fakeregfile_64x64_faults::stuck_at_0 = on ? 64'h20 : 64'h0;
+  endfunction
+
+  // BIST started with the block idle: the status must show it running
+  task automatic start_bist();
+    logic [31:0] status;
+    bist_started = 1'b1;
+    stuck_bit(bist_stuck);
+    u_ring.write(RING_NODE_ROOT, REG_BIST_CTRL, 32'h1);
+    bist_echo = cycle;
+    read_root(REG_BIST_STATUS, status);
+    bist_running = status[BIST_RUNNING] === 1'b1;
+    if (!bist_running) begin
+      sb.fail($sformatf("BIST status %08h after a start with the block idle, expected running", status));
+    end
+  endtask
+
+  // The port checks of a run end 1,200 cycles after the start's echo, where the run's
+  // 1,288 cycles are still going on, so that requests right after the run are judged by
+  // their data and not taken for requests during it.
+  task automatic end_bist(output logic [31:0] status);
+    logic [31:0] flags[3];
+    logic [95:0] expected;
+    int unsigned tickets[3];
+    while (cycle - bist_echo < 1200) begin
+      @(negedge clk);
+    end
+    bist_running = 1'b0;
+    wait_bist(status);
+    bist_started = 1'b0;
+    stuck_bit(1'b0);
+    if (bist_stuck) begin
+      expected = stuck_payload_flags();
+      for (int r = 0; r < 3; r++) begin
+        tickets[r] = master.post(RING_NODE_ROOT, 1'b0, 8'(REG_BIST_FAIL0 + r), '0);
+      end
+      for (int r = 0; r < 3; r++) begin
+        u_ring.wait_answer(tickets[r], flags[r]);
+      end
+      if (status !== 32'h0000_000a || {flags[2], flags[1], flags[0]} !== expected) begin
+        sb.fail($sformatf("BIST with a stuck bit in every reorder buffer SRAM: status %08h flags %06h_%08h_%08h, expected 0000000a %06h_%08h_%08h",
+                          status, flags[2][23:0], flags[1], flags[0], expected[87:64], expected[63:32], expected[31:0]));
+      end
+    end
+  endtask
+
+  // a new pixel of each slice's first tile at -inf, which passes LESS against any stored
+  // depth but -inf and NaN, so every slice holds a dirty tile
+  int unsigned dirty_position;
+
+  task automatic dirty_tile_in_every_slice();
+    quad_t    quads[$];
+    tile_xy_t t;
+    global_enable(1'b1);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      t = source.tile_in_block(s, 0, 0);
+      quads.push_back(source.quad_flat(t.tx, t.ty, dirty_position % 4, (dirty_position / 4) % 4, 4'b1111, 32'hff80_0000));
+    end
+    dirty_position++;
+    u_quads.push(source.beat_of(quads));
+    wait_drained(5000);
+    global_enable(1'b0);
+    wait_not_busy(100);
+  endtask
+
+  // until STATUS.flush_done is set in every flushing slice
+  task automatic wait_flush_done(string when);
+    logic [31:0] status[NUM_SLICES];
+    for (int polls = 0; flushing != '0; polls++) begin
+      if (polls > 100) begin
+        sb.fail($sformatf("flush %s not done in slices %b", when, flushing));
+        return;
+      end
+      read_status_of(flushing, status);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        if (flushing[s] && status[s][STATUS_FLUSH_DONE] === 1'b1) begin
+          flushing[s] = 1'b0;
+        end
+      end
+    end
+  endtask
+
+  // A flush written to every slice while BIST runs, with a dirty tile in each: the flush
+  // ends after the run with nothing to write back, and the L2 keeps what it held.
+  task automatic flush_during_bist();
+    logic [31:0]     status[NUM_SLICES];
+    logic [31:0]     value;
+    tile_line_t      kept[tile_addr_t];
+    tile_addr_t      addr;
+    tile_addr_t      first;
+    int unsigned     changed;
+    longint unsigned requests;
+    dirty_tile_in_every_slice();
+    kept = sb.l2_store;
+    requests = u_l2_0.req_beats + u_l2_1.req_beats;
+    start_bist();
+    flushing = '1;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      void'(master.post(4'(s), 1'b1, REG_COMMAND, 32'h1));
+    end
+    u_ring.drain();
+    read_status_of('1, status);
+    read_root(REG_BIST_STATUS, value);
+    if (value[BIST_RUNNING] === 1'b1) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        if (status[s][STATUS_FLUSH_DONE] !== 1'b0) begin
+          sb.fail($sformatf("slice %0d status %08h while BIST runs: its flush is done before the run has ended", s, status[s]));
+        end
+      end
+    end
+    else begin
+      $display("BIST ended before the slices' status was read");
+    end
+    end_bist(value);
+    wait_flush_done("written during BIST");
+    wait_not_busy(100);
+
+    changed = 0;
+    if (sb.l2_store.first(addr)) begin
+      do begin
+        if (!kept.exists(addr) || kept[addr] !== sb.l2_store[addr]) begin
+          if (changed == 0) begin
+            first = addr;
+          end
+          changed++;
+        end
+      end while (sb.l2_store.next(addr));
+    end
+    if (u_l2_0.req_beats + u_l2_1.req_beats != requests || changed != 0) begin
+      sb.fail($sformatf("%0d L2 request beats from a flush written during BIST, %0d tiles of the L2 changed%s",
+                        u_l2_0.req_beats + u_l2_1.req_beats - requests, changed,
+                        changed == 0 ? "" : $sformatf(", the first %07h", first)));
+    end
+    sb.adopt_l2();
+    tiles_valid = 1'b0;
+  endtask
+
+  // A start, and right behind it a flush command for slice 7 - lead, which holds a dirty
+  // tile. Requests leave one per ring cycle and the root is eight nodes past slice 0, so
+  // at a ring cycle per node the flush reaches its slice lead ring cycles before the
+  // start reaches the root. An accepted start may come before or after the flush's
+  // writeback, but no writeback may carry the run's data, and the flush must end.
+  task automatic start_beside_flush(int unsigned lead, output bit accepted);
+    logic [31:0] value;
+    int unsigned slice;
+    dirty_tile_in_every_slice();
+    slice = 7 - lead;
+    flushing[slice] = 1'b1;
+    bist_started = 1'b1;
+    stuck_bit(bist_stuck);
+    void'(master.post(RING_NODE_ROOT, 1'b1, REG_BIST_CTRL, 32'h1));
+    void'(master.post(4'(slice), 1'b1, REG_COMMAND, 32'h1));
+    u_ring.drain();
+    bist_echo = cycle;
+    read_root(REG_BIST_STATUS, value);
+    accepted = value[BIST_REFUSED] !== 1'b1;
+    $display("BIST start with a flush of slice %0d %0d ring cycles ahead: status %08h", slice, lead, value);
+    if (accepted) begin
+      bist_running = value[BIST_RUNNING] === 1'b1;
+      end_bist(value);
+    end
+    else begin
+      bist_started = 1'b0;
+      stuck_bit(1'b0);
+    end
+    wait_flush_done("beside a BIST start");
+    wait_not_busy(100);
+    if (accepted) begin
+      sb.adopt_l2();
+      tiles_valid = 1'b0;
+    end
+  endtask
+
+  // After a run with the stuck bit, rst_n falls alone while a stream of reads of
+  // BIST_STATUS and the fail registers passes the root. Each read shows the run's status
+  // or flags, or 0, never done without the flags, and nothing set after a read of 0.
+  task automatic bist_status_across_core_reset(real phase_ns);
+    logic [RING_ADDR_W-1:0] addr[16];
+    int unsigned            tickets[16];
+    logic [31:0]            value[16];
+    logic [31:0]            run[6];
+    logic [95:0]            flags;
+    int unsigned            set_reads;
+    int unsigned            cleared_reads;
+    bit                     wrong;
+    string                  text;
+    string                  where;
+    step($sformatf("core reset %0.2f ns into a ring cycle after a failing BIST run", phase_ns));
+    flags = stuck_payload_flags();
+    run[REG_BIST_STATUS] = 32'h0000_000a;
+    run[REG_BIST_FAIL0] = flags[31:0];
+    run[REG_BIST_FAIL1] = flags[63:32];
+    run[REG_BIST_FAIL2] = flags[95:64];
+
+    // The first read enters the ring at the next ring edge and reaches the root about
+    // nine cycles later, so the reset falls as the sixth or seventh read reaches it.
+    for (int i = 0; i < 16; i++) begin
+      addr[i] = i % 2 == 0 ? REG_BIST_STATUS : 8'(REG_BIST_FAIL0 + (i / 2) % 3);
+      tickets[i] = master.post(RING_NODE_ROOT, 1'b0, addr[i], '0);
+    end
+    ring_clocks(14);
+    #(phase_ns);
+    core_reset_begin();
+    clocks(CORE_RESET_CYCLES);
+    core_reset_end();
+
+    text = "";
+    for (int i = 0; i < 16; i++) begin
+      u_ring.wait_answer(tickets[i], value[i]);
+      text = $sformatf("%s %08h", text, value[i]);
+    end
+    set_reads = 0;
+    cleared_reads = 0;
+    wrong = 1'b0;
+    for (int i = 0; i < 16 && !wrong; i++) begin
+      if (value[i] === 32'd0) begin
+        cleared_reads++;
+      end
+      else if (value[i] === run[addr[i]] && cleared_reads == 0) begin
+        set_reads++;
+      end
+      else begin
+        where = "";
+        if (cleared_reads != 0) begin
+          where = " after a read of 0";
+        end
+        sb.fail($sformatf("core reset %0.2f ns into a ring cycle after a failing BIST run: read %0d, of root register %0d, gives %08h%s (reads:%s)",
+                          phase_ns, i, addr[i], value[i], where, text));
+        wrong = 1'b1;
+      end
+    end
+    if (!wrong && (set_reads == 0 || cleared_reads == 0)) begin
+      sb.fail($sformatf("the reads do not straddle a core reset %0.2f ns into a ring cycle:%s", phase_ns, text));
+    end
+  endtask
+
+  // BIST refused while busy, BIST after a flush, then traffic whose first accesses miss,
+  // a flush during BIST, starts beside a flush and core resets after failing runs
   task automatic test_bist();
     longint unsigned taken;
     logic [31:0] status;
     logic [31:0] flags;
+    bit          accepted;
     bring_up(surface_of(SWIZZLE_LINEAR, 28'h0e0_0000, 10'd64));
     source.sweep_over(0, 0, 8, 4);
     warm_sweep();
@@ -1993,6 +2383,34 @@ module zc_tb;
     if (status !== 32'd0) begin
       sb.fail($sformatf("BIST status %08h after a core reset", status));
     end
+
+    // From here on every run fails the reorder buffer SRAMs, and a core reset follows it
+    // while reads of the status pass the root, at four phases of the ring clock.
+    bist_stuck = 1'b1;
+    step("flush written during BIST");
+    flush_during_bist();
+    bist_status_across_core_reset(0.0);
+
+    step("BIST start beside a flush");
+    for (int lead = 0; lead < 3; lead++) begin
+      start_beside_flush(lead, accepted);
+      if (!accepted) begin
+        start_bist();
+        end_bist(status);
+      end
+      bist_status_across_core_reset(1.25 * (lead + 1));
+    end
+    bist_stuck = 1'b0;
+    clocks(20);
+    read_root(REG_BIST_STATUS, status);
+    for (int r = 0; r < 3; r++) begin
+      read_root(8'(REG_BIST_FAIL0 + r), flags);
+      status |= flags;
+    end
+    if (status !== 32'd0) begin
+      sb.fail($sformatf("BIST status or fail flags read %08h after a core reset", status));
+    end
+    global_enable(1'b1);
     push_balanced(100, 1'b0);
     flush_and_check();
   endtask
@@ -2460,13 +2878,13 @@ module zc_tb;
     end
   endfunction
 
-  // watchdog: the longest run (hazard) takes about 11.5 us
+  // watchdog: the longest run (bist) takes about 13 us
   initial begin
     longint unsigned limit_ns;
     limit_ns = 16000;
     void'($value$plusargs("watchdog_ns=%d", limit_ns));
     #(limit_ns * 1.0);
-    $display("BENCH FAIL: watchdog at %0d ns in test %s", limit_ns, test);
+    $error("BENCH FAIL: watchdog at %0d ns in test %s", limit_ns, test);
     $finish;
   end
 
@@ -2489,6 +2907,9 @@ module zc_tb;
     tiles_valid = 1'b0;
     case_flushed_at = '1;
     stray_sent = '0;
+    dirty_position = 0;
+    bist_stuck = 1'b0;
+    stuck_bit(1'b0);
     if (!$value$plusargs("test=%s", test)) begin
       test = "balanced";
     end
@@ -2521,7 +2942,7 @@ module zc_tb;
       sb.fail("the design's assertions were never switched on: no reset of both domains was seen");
     end
     if (sb.errors != 0) begin
-      $display("BENCH FAIL: %0d errors in test %s", sb.errors, test);
+      $error("BENCH FAIL: %0d errors in test %s", sb.errors, test);
     end
     else begin
       $display("BENCH PASS");

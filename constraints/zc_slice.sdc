@@ -47,8 +47,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */
 # Scan enable
 
 if {$sdc_mode eq "shift"} {
-  # Shift: the scan enable selects the scan inputs of every flop and opens every clock gate.
-  set_case_analysis 1 [get_ports scan_en]
+  # Shift: every scan flop loads its scan input. The case stands on the
+  # flops' SE pins and not on the port, because the clock gates share the net
+  # as their test enable, and a gate whose test enable is held at 1 passes no
+  # clock edge in the timer, which would leave every flop behind it untimed.
+  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 } elseif {!$sdc_test_ports_free} {
   # Functional: the scan enable is held off, so the clock gates follow their enables.
   set_case_analysis 0 [get_ports scan_en]
@@ -110,6 +113,11 @@ lappend sdc_outputs {*}[get_ports {bist_fail* busy}]
 # test mode (the slice does not use it) and the scan chains on clk
 lappend sdc_inputs {*}[get_ports {test_mode scan_in[0] scan_in[1] scan_in[2]}]
 lappend sdc_outputs {*}[get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+
+# scan enable, left free at the clock gates in shift
+if {$sdc_mode eq "shift"} {
+  lappend sdc_inputs {*}[get_ports scan_en]
+}
 
 set_input_delay {*}$sdc_core_clock -max $sdc_core_budget $sdc_inputs
 set_input_delay {*}$sdc_core_clock -min 0 $sdc_inputs

@@ -1,4 +1,4 @@
-# Ossipee-ZC slice, scan shift mode: both clocks at 100 MHz, scan enable and test mode held on
+# Ossipee-ZC slice, scan shift mode: both clocks at 100 MHz, every scan flop loading its scan input
 
 set sdc_mode shift
 source [file join [file dirname [info script]] zc_slice.sdc]

@@ -46,10 +46,16 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */
 # Test controls
 
 if {$sdc_mode eq "shift"} {
-  # Shift: the scan enable selects the scan inputs of every flop and opens every clock gate.
-  set_case_analysis 1 [get_ports scan_en]
-  # Shift: test mode is held as in every test, so the reset synchronizers are bypassed.
-  set_case_analysis 1 [get_ports test_mode]
+  # Shift: every scan flop loads its scan input. The case stands on the
+  # flops' SE pins and not on scan_en, as in the slice, because scan_en is
+  # also the test enable of the slices' clock gates and of any that synthesis
+  # adds here, and a gate whose test enable is held at 1 passes no clock edge
+  # in the timer, which would leave every flop behind it untimed.
+  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+  # test_mode stays free in shift for the same reason, since it is the test
+  # enable of the RTL's clock gates here. The reset synchronizers' bypass,
+  # which it also selects, is then timed both ways, with both reset pins held
+  # inactive by the shift constraints.
 } elseif {!$sdc_test_ports_free} {
   # Functional: the scan enable is held off.
   set_case_analysis 0 [get_ports scan_en]
@@ -111,8 +117,8 @@ set sdc_ring_in {ring_in_valid ring_in_data*}
 set sdc_ring_out {ring_out_valid ring_out_data*}
 
 if {$sdc_mode eq "shift"} {
-  # Shift: 40% of the 10 ns shift clock on every port
-  sdc_port_budget $sdc_core_clock 4000 [concat $sdc_quad_in $sdc_result_in $sdc_l2_in $sdc_core_scan_in] \
+  # Shift: 40% of the 10 ns shift clock on every port, the free test controls included
+  sdc_port_budget $sdc_core_clock 4000 [concat $sdc_quad_in $sdc_result_in $sdc_l2_in $sdc_core_scan_in scan_en test_mode] \
     [concat quad_ready $sdc_result_out $sdc_l2_out $sdc_core_scan_out]
   sdc_port_budget $sdc_ring_clock 4000 [concat $sdc_ring_in $sdc_ring_scan_in] [concat $sdc_ring_out $sdc_ring_scan_out]
   # Shift: reset pins, held high by the shift constraints' case analysis
@@ -182,9 +188,10 @@ set_false_path -hold -from [get_clocks clk] -to $sdc_fail_view
 
 # Test controls left free in the flow
 #
-# Sign-off holds scan_en and test_mode by case analysis in every mode. The
-# flow frees them only so that shift paths get hold repair, so they count from
-# the mean clock arrival, like every port, and bound no setup path.
+# Sign-off holds scan_en and test_mode by case analysis in the functional
+# mode and gives them a port budget in shift. The flow frees them only so
+# that shift paths get hold repair, so they count from the mean clock
+# arrival, like every port, and bound no setup path.
 if {$sdc_test_ports_free} {
   set_input_delay 0 {*}$sdc_core_clock [get_ports {scan_en test_mode}]
   # Flow only: static test controls, whose trees are built for slew alone

@@ -282,13 +282,7 @@ def main():
                 found = judged_messages(level, section, messages[section])
                 verdict.item(f'{key}/{section}', not found,
                              'no warning' if not found else f'{len(found)} messages, first: {found[0]}')
-            if level == 'zc_top' and sdc.endswith('_shift.sdc'):
-                # The top's root gates take test_mode on their test enable, and
-                # the timer passes no edge through a gate whose enable is held
-                # at 1, so every slice pin stands untimed in this session.
-                print(f'note {key}: the worst path into {figures.get("slice_pin", "the probe pin")} has '
-                      f'{figures.get("slice_pin_setup_slack_ps", "none")} ps of setup slack (not judged in shift)')
-            elif level == 'zc_top':
+            if level == 'zc_top':
                 bound = int(figures.get('slices_timed_by_liberty', '0'))
                 slack = figures.get('slice_pin_setup_slack_ps', 'none')
                 verdict.item(f'{key}/slice_views', bound == SLICES and slack != 'none',

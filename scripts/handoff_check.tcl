@@ -115,15 +115,8 @@ set ::clock_tree_built 1
 section sdc {
   read_sdc $sdc
 }
-# In shift, scan_en at 1 leaves the functional data pins of every scan flop
-# and the SRAM inputs without a timed path, so unconstrained endpoints are
-# not asked there.
 section setup {
-  if {[string match *_shift.sdc $sdc]} {
-    check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks
-  } else {
-    check_setup -verbose
-  }
+  check_setup -verbose
 }
 
 puts "HANDOFF FIGURE clocks [llength [all_clocks]]"

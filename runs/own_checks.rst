@@ -362,17 +362,17 @@ clock-gating and SLVT checks could not run (no final top netlist yet), and
 the four-state run on the final slices stopped with them, since make stops a
 target at its first failure.
 
-===================  ===========================  =============================  ==========  ======
-Check                Netlist                      Figure                         Limit       Result
-===================  ===========================  =============================  ==========  ======
-Flops behind gates   ``zc_slice`` final           8,945 of 9,147 (97.8%)         92% least   pass
-SLVT cells           ``zc_slice`` final           906 of 36,488 (2.5%)           32% most    pass
-Four-state run       ``zc_top`` RTL, slices synth no unknown in 5,240 cycles                 pass
-Scan shift           ``zc_slice`` final           4 chains, 0 errors                         pass
-Idle power           ``zc_slice`` final           1.1% of full (9.509 mW)        15% most    pass
-Quarter-rate power   ``zc_slice`` final           40.5% of full (3.851 mW)       45% most    pass
-Clock skew           hierarchy, top clock tree    208.1 ps SS, 197.9 ps FF       100 ps      fail
-===================  ===========================  =============================  ==========  ======
+===================  ============================  =============================  ==========  ======
+Check                Netlist                       Figure                         Limit       Result
+===================  ============================  =============================  ==========  ======
+Flops behind gates   ``zc_slice`` final            8,945 of 9,147 (97.8%)         92% least   pass
+SLVT cells           ``zc_slice`` final            906 of 36,488 (2.5%)           32% most    pass
+Four-state run       ``zc_top`` RTL, slices synth  no unknown in 5,240 cycles                 pass
+Scan shift           ``zc_slice`` final            4 chains, 0 errors                         pass
+Idle power           ``zc_slice`` final            1.1% of full (9.509 mW)        15% most    pass
+Quarter-rate power   ``zc_slice`` final            40.5% of full (3.851 mW)       45% most    pass
+Clock skew           hierarchy, top clock tree     208.1 ps SS, 197.9 ps FF       100 ps      fail
+===================  ============================  =============================  ==========  ======
 
 The quarter-rate figure fell from 54.8% because the part of the slice's
 clock tree above its gates now reaches 52 gates and 132 flops instead of 375
@@ -544,3 +544,54 @@ worst flat paths, setup and hold alike, run from slice 4's miss request
 registers into row 2's request stages, as sign-off's own slack report says.
 The SLVT share tripled against the second pass because the repair at
 global route swapped 6,940 cells' thresholds on those paths.
+
+Shift timing
+------------
+
+``make shift-timing`` reads each level's final netlist with its shift
+constraints in OpenSTA at SS, TT and FF, the slice with its parasitics and
+the top with the slice's Liberty views. It fails when a scan flop's scan
+input has no timed path for setup or for hold, when ``check_setup`` finds
+an unconstrained endpoint or a register that no clock reaches, or when
+shift slack is negative. The sign-off command times through a clock gate
+whose test enable is held at 1 and OpenSTA does not, so this check shows
+what the shift constraints time in a stock timer, as chip integration reads
+them. ``own-checks-selftest`` runs it on ``tests/cases/shift_gated_chain.v``
+(one clock gate in front of two of five scan flops, 10 ns clock, scan enable
+held at 1 at its port), where it fails because the scan inputs of both
+gated flops and of the free flop behind them have no timed path, and on a
+missing constraints file, where it cannot run and fails.
+
+We ran it on the routed slice of the sixth and seventh sign-off runs (MD5 of
+``final.v`` d93e106c, ``zc_slice.spef`` 4f29f487) with the shift
+constraints before and after commit a84acca, and at SS on the top's clock
+tree stage of flow commit a6a4621 (``4_cts.v`` 3742e9ab), which has no
+parasitics and no routing yet. The top's final layout was not measured.
+
+==========  ===========  ======  ==================  ==============  =========  ========  ======
+Level       Constraints  Corner  Scan inputs         Unconstrained   Setup WNS  Hold WNS  Result
+                                 without a path      endpoints
+==========  ===========  ======  ==================  ==============  =========  ========  ======
+slice       before       SS      9,027 of 9,147      14,790          +255.5 ps  +32.1 ps  fail
+slice       before       TT      9,027 of 9,147      14,790          +467.9 ps  +17.7 ps  fail
+slice       before       FF      9,027 of 9,147      14,790          +586.5 ps  +10.5 ps  fail
+slice       after        SS      0 of 9,147          0               +210.8 ps  +25.3 ps  pass
+slice       after        TT      0 of 9,147          0               +433.6 ps  +15.9 ps  pass
+slice       after        FF      0 of 9,147          0               +556.2 ps  +9.7 ps   pass
+top, tree   before       SS      15,670 of 15,765    29,140          +636.0 ps  +9.9 ps   fail
+top, tree   after        SS      0 of 15,765         0               +558.7 ps  -98.4 ps  fail
+==========  ===========  ======  ==================  ==============  =========  ========  ======
+
+The slack that the old constraints report is that of the few paths they
+time. With the new ones the slice's worst shift paths are functional data
+paths, which the scan flops time beside their scan inputs: setup in the
+ring node's crossing into ``cfg``, hold at FF from ``ring_in_data[21]``. The
+worst scan hop has +5,758 ps of setup at SS and +10.0 ps of hold at FF. On
+the sign-off command's own parasitics of the slice the check reads exactly
+that command's shift slack (setup +218.9, +438.9 and +559.6 ps, hold +25.1,
++15.1 and +9.7 ps at SS, TT and FF), so the difference above is the
+extraction. The top's hold miss after its clock tree reads the same in
+``func`` on that netlist (1,025 endpoints, 790 of them slice pins, worst
+``scan_in[14]`` into ``u_slice_3/scan_in[2]``), so it is no miss of the
+shift mode alone. Its wires count as no delay there, and the route stage
+and the ECO round repair hold again.

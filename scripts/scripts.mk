@@ -93,7 +93,23 @@ spine-census:
 	@$(call own_run,$(OWN_PYTHON) scripts/spine_census.py --guide build/zc_top/$(CENSUS_STAGE).guide \
 	  --def build/zc_top/$(CENSUS_STAGE).def --slice-lef build/zc_slice/zc_slice.lef,spine_census)
 
-OWN_CHECKS := check-clock-gating check-vt-mix xcheck scan-shift-sim scan-shift-top power-ratio power-ratio-design ir-drop
+# Shift timing of each level in the timer as it stands, from the level's
+# shift constraints: every scan flop's scan input timed for setup and hold,
+# no endpoint unconstrained, and the worst slack at each corner. The top is
+# timed with the slice's Liberty views, as sign-off and integration time it.
+SHIFT_CORNERS ?= SS TT FF
+SHIFT_PARALLEL ?= 2
+SHIFT_SLICE_LIBS = $(foreach corner,$(SHIFT_CORNERS),$(corner)=build/zc_slice/zc_slice_$(corner).lib)
+
+shift-timing:
+	@$(call own_run,$(OWN_PYTHON) scripts/shift_timing.py --name zc_slice --netlist $(OWN_SLICE_NETLIST) --top zc_slice \
+	  --spef $(OWN_SLICE_SPEF) --sdc constraints/zc_slice_shift.sdc --corners $(SHIFT_CORNERS) --parallel $(SHIFT_PARALLEL),shift_slice)
+	@$(call own_run,$(OWN_PYTHON) scripts/shift_timing.py --name zc_top --netlist $(OWN_TOP_NETLIST) --top zc_top \
+	  --spef $(OWN_TOP_SPEF) --sdc constraints/zc_top_shift.sdc --block-lib $(SHIFT_SLICE_LIBS) \
+	  --corners $(SHIFT_CORNERS) --parallel $(SHIFT_PARALLEL),shift_top)
+
+OWN_CHECKS := check-clock-gating check-vt-mix xcheck scan-shift-sim scan-shift-top power-ratio power-ratio-design ir-drop \
+	shift-timing
 
 own-checks:
 	@failed=0; \
@@ -128,9 +144,13 @@ own-checks-selftest:
 	@$(call own_expect_fail,$(OWN_PYTHON) scripts/check_vt_mix.py --netlist $(OWN_BUILD)/no_such_netlist.v,missing,cannot run)
 	@$(call own_expect_fail,$(OWN_PYTHON) scripts/spine_census.py --guide tests/cases/spine_census_bad.guide \
 	  --def $(OWN_BUILD)/no_such.def --slice-lef $(OWN_BUILD)/no_such.lef,census,SPINE CENSUS FAIL: unparsed guide line)
+	@$(call own_expect_fail,$(OWN_PYTHON) scripts/shift_timing.py --name selftest_gated_chain --netlist tests/cases/shift_gated_chain.v \
+	  --top shift_gated_chain --sdc tests/cases/shift_gated_chain.sdc --corners SS,shift,FAIL shift/selftest_gated_chain/SS/scan_hops/setup:)
+	@$(call own_expect_fail,$(OWN_PYTHON) scripts/shift_timing.py --name selftest_missing --netlist tests/cases/shift_gated_chain.v \
+	  --top shift_gated_chain --sdc $(OWN_BUILD)/no_such_shift.sdc --corners SS,shift_missing,cannot run: no file)
 
 .PHONY: check-clock-gating check-vt-mix xcheck scan-shift-sim power-ratio power-ratio-design ir-drop ir-drop-selftest spine-census \
-	own-checks own-checks-selftest
+	shift-timing own-checks own-checks-selftest
 
 # Checks across the hierarchy: BIST on the netlists, flat timing and clock skew
 #

@@ -97,6 +97,33 @@ foreach slice $slices {
   puts [format "clock: %s clk from %.1f to %.1f ps with %d buffers, target %.1f ps" $name $before \
     [get_property $pin arrival_max_rise] $count $target]
 }
+
+# Wake flops
+#
+# The quad_seen flops sample the quad_valid pins on the ungated clock, ahead
+# of the root gates, so the tree clocks them about 60 ps before the gated
+# port registers. Each of their clock pins gets delay buffers until it
+# arrives with the mean of the top's registers.
+set target [mean_register_arrival]
+foreach inst [$block getInsts] {
+  if {![string match {quad_seen\\\[*} [$inst getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  set pin [get_pins $name/CLK]
+  lassign [[$inst findITerm CLK] getAvgXY] found x y
+  set before [get_property $pin arrival_max_rise]
+  set count 0
+  while {[get_property $pin arrival_max_rise] < $target - $slice_clock_step / 2 && $count < $slice_clock_buffers} {
+    insert_buffer -buffer_cell $slice_clock_buffer -load_pins [list $name/CLK] \
+      -location [list [flow_microns $x] [flow_microns $y]] -buffer_name wake_clock_delay -net_name wake_clock_delay
+    estimate_parasitics -placement
+    incr count
+  }
+  puts [format "clock: %s from %.1f to %.1f ps with %d buffers, target %.1f ps" $name $before \
+    [get_property $pin arrival_max_rise] $count $target]
+}
+
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

@@ -589,10 +589,13 @@ Each slice node has these registers in the ring domain.
 Root registers
 ~~~~~~~~~~~~~~
 
-The root is node 8. The BIST status and fail flags live in the core domain and
-are read through synchronizers, so ``rst_n`` clears them and a ring reset
-alone does not. The fail registers read 0 until ``BIST_STATUS.done`` is set,
-and ``done`` and ``refused`` read 0 while a start is on its way to the core.
+The root is node 8. The BIST status and fail flags live in the core domain,
+so ``rst_n`` clears them and a ring reset alone does not. The root copies the
+fail flags once it sees ``done`` and shows ``done`` only together with that
+copy, so a read in the few ``ring_clk`` cycles in which a core reset is still
+crossing shows the finished run's whole status, and later reads show 0. The
+fail registers read 0 until ``BIST_STATUS.done`` is set, and ``done`` and
+``refused`` read 0 while a start is on its way to the core.
 
 .. list-table::
    :header-rows: 1

@@ -603,7 +603,10 @@ Each domain can be reset alone.
        the L2 side abandons a partial writeback burst and all responses owed
        to the block. ``l2_req_valid`` stays low until the synchronized reset
        ends. Each slice then takes a fresh copy of its ring registers before
-       its first quad.
+       its first quad. The core side asks for it only once its reset has
+       ended, and takes no quad until it has applied a copy that the ring
+       side started after seeing that request, so every write made during
+       the reset is in it.
    * - Ring alone
      - The ring registers return to their defaults and no copy is made. The
        core keeps its applied configuration and keeps running, and the
@@ -643,7 +646,9 @@ accesses plus an eight-cycle drain. Each slice compares its own read data and
 keeps a sticky fail flag per SRAM. A start is accepted only while the global
 enable is off, the block is not busy and no run is in progress. During BIST
 ``quad_ready`` and ``l2_req_valid`` stay low, and at its end every tag is
-invalidated without a writeback.
+invalidated without a writeback. A writeback that has not been read out of
+the banks when a run begins is dropped, and a flush that meets a run waits
+for it and then finds nothing to write back.
 
 
 Clocking and power

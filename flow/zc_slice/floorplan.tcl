@@ -51,7 +51,8 @@ if {[dict size $srams] != [llength $placed_roles]} {
   error "floorplan: [dict size $srams] SRAMs in the netlist, [llength $placed_roles] in the columns"
 }
 
-# Height: the tallest column and a row to spare; width: the area
+# Height: the tallest column and a row to spare; width: fixed, and at least
+# what the area needs
 set site_master [flow_site $platform_site]
 set row [flow_microns [$site_master getHeight]]
 set site [flow_microns [$site_master getWidth]]
@@ -65,6 +66,10 @@ foreach column $sram_columns {
 }
 set core_height [expr {ceil(($column_height + $row) / (2 * $row)) * 2 * $row}]
 set core_width [expr {ceil($core_area / $core_height / $site) * $site}]
+if {$core_width > $core_width_fixed + $site / 2} {
+  error [format "floorplan: the cells need a core %.3f um wide, over the fixed %.3f um" $core_width $core_width_fixed]
+}
+set core_width $core_width_fixed
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

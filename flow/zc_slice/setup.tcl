@@ -20,6 +20,11 @@ set growth 0.12
 set hold_buffers 5500
 set hold_buffer_cell BUFx2_ASAP7_75t_L
 
+# The core width stays at that of the signed-off slice, because the top's
+# spine, channels and tracks are placed from the slice's outline. A netlist
+# whose area needs a wider core stops the floorplan instead.
+set core_width_fixed 130.464
+
 # Band along the spine-facing (east) edge in which the slice routes on M4 and
 # below only, so that the top can route M5 to M7 over it. The top's global
 # route set it at 50 um: at 30 um the busiest section beside the second row

@@ -22,7 +22,7 @@ set hold_buffer_cell BUFx2_ASAP7_75t_L
 
 # The core width stays at that of the signed-off slice, because the top's
 # spine, channels and tracks are placed from the slice's outline. A netlist
-# whose area needs a wider core stops the floorplan instead.
+# whose area needs a core over 1% wider stops the floorplan instead.
 set core_width_fixed 130.464
 
 # Band along the spine-facing (east) edge in which the slice routes on M4 and

@@ -796,6 +796,14 @@ against about 40 ps clock-to-output), about 1,600 cells that the first
 synthesis does not count. All these figures are estimates until the routed
 slice is measured.
 
+The routed slice fixed the outline at 131.544 x 133.920 um (core 130.464 um
+wide), and the top's spine, channels and tracks are placed from it. The
+floorplan therefore keeps that width and only checks it against the area
+estimate, which may exceed it by 1%. A netlist that needs more stops the
+floorplan. A slice one site wider moves the top's east column and spine by
+0.27 um, and on the repaired RTL that doubled the tracks over 115% in the
+top's global route (runs, Top, tenth pass).
+
 One column of eleven macros would be 353 um long and force a slice of about
 35 x 353 um. Instead the SRAMs stand in three columns along the west edge,
 opposite the spine, mirrored so that their pins face the spine, with a 4 um

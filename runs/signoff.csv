@@ -27,19 +27,19 @@ zc_slice,bench_tile_ordered_start_ns,1569
 zc_slice,bench_uneven_end_ns,1290
 zc_slice,bench_uneven_quads_per_kclk,2668
 zc_slice,bench_uneven_start_ns,757
-zc_slice,cell_area_um2,6170.3
+zc_slice,cell_area_um2,6205.66
 zc_slice,core_area_um2,14038.3
 zc_slice,die_area_um2,17616.4
-zc_slice,excepted_endpoints,240
+zc_slice,excepted_endpoints,244
 zc_slice,exceptions,8
-zc_slice,hold_slack_ns,0.009672
+zc_slice,hold_slack_ns,0.0076
 zc_slice,max_delays_ns,0.888
 zc_slice,period_ns,0.888
-zc_slice,power_mw,59.5735
-zc_slice,setup_slack_ns,0.056368
-zc_slice,synth_cells,25915
-zc_slice,timed_endpoints,40952
-zc_slice,wire_length_um,302515
+zc_slice,power_mw,59.2567
+zc_slice,setup_slack_ns,0.047744
+zc_slice,synth_cells,26051
+zc_slice,timed_endpoints,41339
+zc_slice,wire_length_um,303774
 zc_top,bench_cycles,5193
 zc_top,bench_full_end_ns,1912
 zc_top,bench_full_max_hit_latency_cycles,14
@@ -68,16 +68,16 @@ zc_top,bench_tile_ordered_start_ns,1569
 zc_top,bench_uneven_end_ns,1290
 zc_top,bench_uneven_quads_per_kclk,2668
 zc_top,bench_uneven_start_ns,757
-zc_top,cell_area_um2,13284.9
-zc_top,core_area_um2,190058
-zc_top,die_area_um2,190207
-zc_top,excepted_endpoints,200
-zc_top,exceptions,16
-zc_top,hold_slack_ns,-0.007468
+zc_top,cell_area_um2,12706.5
+zc_top,core_area_um2,190133
+zc_top,die_area_um2,190281
+zc_top,excepted_endpoints,424
+zc_top,exceptions,15
+zc_top,hold_slack_ns,-0.00136
 zc_top,max_delays_ns,0.888
 zc_top,period_ns,0.888
-zc_top,power_mw,533.834
-zc_top,setup_slack_ns,-0.14624
-zc_top,synth_cells,42049
-zc_top,timed_endpoints,72667
-zc_top,wire_length_um,2.87499e+06
+zc_top,power_mw,527.03
+zc_top,setup_slack_ns,-0.079304
+zc_top,synth_cells,42506
+zc_top,timed_endpoints,73181
+zc_top,wire_length_um,2.48307e+06

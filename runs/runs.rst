@@ -51,3 +51,8 @@ band of M4-only routing along the spine-facing edge on the right.
    "zc_top_route_7: trials e3 (no repeater chain kept from buffering) and e4 (chain nets over 200 um left to repair), judged at global route; e4 routed", "global route (e3); routed before the ECO round (e4)", "-283.4 (e3, global route); -77.6 (e4, routed)", "-33,976 (e3); -859 (e4, routed)", "-11.8 (e3, global route); -2.5 (e4, routed)", "44,349 (e3) and 14,302 (e4) tracks over 115%", "1,667 router violations (e4)", "190,207 die"
    "zc_slice_signoff_9: whole run on the slice of release 1.0, rebuilt on a new machine", "GDS, SIGNOFF PASS", "+56.4", "0", "+9.7", "none reported", "0", "17,616 die"
    "zc_top_signoff_4: fourth whole run, the ninth routed pass (flow cb1bbe7)", "GDS, SIGNOFF FAIL (parasitics row stale, record not renewed); open: routing, drc, lvs, slack, clocks, electrical", "-315.3 (sign-off)", "-2,093 (sign-off)", "-0.47 (FF, sign-off)", "as the ninth pass", "102 routing markers, 0 open nets; LVS 77 shorts; DRC 10 markers beyond a stock block's", "190,207 die"
+   "zc_top_route_8: both levels rebuilt from a6a4621 on a new machine; channel repeaters on the driver-to-far-end line (old RTL, trial)", "routed, stopped (trial)", "-252.5 (global route, trial); -346.5 (rebuilt)", "-69,753 (trial); -72,156 (rebuilt)", "-6.6 (trial, global route)", "16,673 (trial) and 13,876 (rebuilt) tracks over 115%", "785 router violations at iteration 10, stopped (trial); 47 (rebuilt)", "190,207 die"
+   "zc_top_route_8: repaired RTL with the slice one site wider (131.814 um)", "routed, stopped at iteration 9", "not measured", "not measured", "not measured", "27,429 tracks over 115% in the router's global route", "16,908 router violations at iteration 9", "190,281 die"
+   "zc_slice_signoff_10: repaired RTL, core width fixed at 130.464 um, flow 1c893ab", "GDS, SIGNOFF PASS", "+47.7", "0", "+7.6", "none reported", "0", "17,616 die"
+   "zc_top_route_8: tenth routed pass, repaired RTL, slice width fixed, wake flops' clock delayed; flow 1c893ab", "GDS, clean route (flow's report)", "-37.4 (flow)", "-94.5 (flow)", "+0.4 (FF, flow)", "12,385 tracks over 115% at global route, 0 edges short", "0 router markers, 0 open nets", "190,281 die"
+   "zc_top_signoff_5: fifth whole run, the tenth routed pass", "GDS, SIGNOFF FAIL (drc, lvs); open: slack, electrical", "-79.3 (sign-off)", "-270 (sign-off)", "-1.36 (FF, sign-off)", "as the tenth pass", "DRC 8 markers beyond a stock block's (M4.S.2); LVS 10 shorts; routing clean", "190,281 die"

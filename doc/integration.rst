@@ -10,13 +10,16 @@ been measured at its boundary. The ports, protocols and registers are
 specified in the interface specification, and the reasons for the sizes and
 budgets in the specification.
 
-These notes describe release 1.0 (commit f307157, tag ``v1.0``). Its
-release run, ``make signoff`` from a clean checkout, signed off the slice
-(``SIGNOFF PASS``) and not the top, whose whole run ended in ``SIGNOFF
-OPEN`` on a layout whose route is unfinished (runs, Release 1.0 run). The
-top's timing and routing figures below therefore describe a dirty layout.
-Every figure names the run that made it. Power, IR drop and paths through the register files rest
-on the kit's typical-only register-file views and are estimates.
+These notes describe the current layouts of both levels, built by the flow
+of commit 1c893ab: the slice at its fixed core width and the tenth routed
+top. The slice is signed off (``SIGNOFF PASS``, 28 checks, runs, Slice
+sign-off, tenth whole run). The top is still not signed off. Its whole run
+ended in ``SIGNOFF FAIL`` with DRC and LVS failing and setup, hold and the
+electrical limits open, although its route now closes (runs, Top sign-off,
+fifth whole run). Release 1.0 (commit f307157, tag ``v1.0``) is an older
+layout of both levels, whose top was not signed off either. Every figure
+names the run that made it. Power, IR drop and paths through the register
+files rest on the kit's typical-only register-file views and are estimates.
 
 
 Outline and placement
@@ -39,9 +42,9 @@ pins on the edge that faces the spine.
      - 275.076 x 691.470 um (190,207 um2)
      - Routed top, third pass
    * - Slice die
-     - 131.544 x 133.920 um (17,616 um2), within the outline goal of 17,050
-       to 18,150 um2
-     - The slice's abstract, Slice sign-off, seventh whole run
+     - 131.544 x 133.920 um (17,616.4 um2), within the outline goal of
+       17,050 to 18,150 um2, 53.1% utilization
+     - The slice's abstract, Slice sign-off, tenth whole run
    * - Spine
      - 11.988 um (x = 131.544 to 143.532 um)
      - Top floorplan
@@ -270,14 +273,17 @@ so a timer that reads them sees the slices' sinks.
      - 337.9 to 382.8 ps
      - ``make clock-skew``
 
-The slice's own port registers lie within 10.3 ps of their mean at SS (runs,
-Slice sign-off, seventh whole run). The two levels are balanced: the top's
+The slice's own port registers lie within 13.5 ps of their mean at FF (runs,
+Slice sign-off, tenth whole run). The two levels are balanced: the top's
 tree is delayed below its root gate and each slice's pin padded so that the
 slices' registers arrive with the top's (the specification's clocking
-section). What is left over 100 ps at SS is the spread of the top's own
-trees, from the ring's fail flags at 544.8 ps to row 3's request stages at
-658.1 ps (runs, Top, sixth and seventh passes). The fifth routed pass read
-118.0 ps at SS and 98.8 ps at FF, the third 200.0 ps and 174.9 ps.
+section). On the tenth routed top the spread over every sink of both levels
+is 87.9 ps at SS and 77.5 ps at FF, within the 100 ps (``make clock-skew``
+on the tenth pass), and the sign-off command's clock check passes (runs,
+Top sign-off, fifth whole run). The ``quad_seen`` wake flops there have
+delay buffers on their clock pins, which bring them to the mean of the
+top's port registers. The arrivals of each group of sinks in the table
+were not listed again for the tenth pass.
 
 
 Resets
@@ -323,12 +329,15 @@ Port budgets
 Budgets are external delays counted from the mean clock arrival at the port
 registers. Early delays are 0. Every input is driven by ``BUFx4_ASAP7_75t_L``,
 every output carries 3 fF, and no transition may exceed 320 ps. The slack
-columns are the worst path of each interface on the layout of release 1.0:
-setup at SS and hold at FF in ``func``, with the dirty routing of that
-layout. They were read in scratch timing sessions on the sign-off command's
-own constraints, database and parasitics of the release run, whose worst
-slacks overall equal the run's (-146.2 ps setup, -7.5 ps hold, both on
-internal paths).
+columns give the worst path of each interface on the tenth routed top, setup
+at SS and hold at FF in ``func`` (``shift`` where the row says so). They were
+read in scratch timing sessions, one corner each, on the constraints,
+Liberty views and extracted parasitics of the partial sign-off run of that
+layout (runs, Top, tenth pass). The sessions' worst slacks overall equal
+the sign-off figures, -79.3 ps of setup at SS on 36 of 35,753 endpoints and
+-1.36 ps of hold at FF on one scan hop, both on internal paths (runs, Top
+sign-off, fifth whole run). The slice meets setup by +47.7 ps at SS and
+hold by +7.6 ps at FF (runs, Slice sign-off, tenth whole run).
 
 .. list-table::
    :header-rows: 1
@@ -342,46 +351,72 @@ internal paths).
    * - ``quad_*`` in, ``quad_ready``
      - 445 ps
      - 4.0 ns
-     - -5.9 ps in, +267.7 ps out
-     - +22.6 ps in, +54.4 ps out
+     - -3.3 ps in, +260.0 ps out
+     - +13.7 ps in, +59.2 ps out
    * - ``result_*``
      - 400 ps
      - 4.0 ns
-     - -56.8 ps in, +264.1 ps out
-     - +27.8 ps in, +46.7 ps out
+     - +1.4 ps in, +267.2 ps out
+     - +20.5 ps in, +46.8 ps out
    * - ``l2_*``, each port
      - 355 ps
      - 4.0 ns
-     - -23.2 ps in (port 1; +2.1 ps port 0), +217.5 ps out
-     - +16.6 ps in, +48.1 ps out
+     - -12.9 ps in (port 1; +21.8 ps port 0), +226.2 ps out
+     - +11.3 ps in, +52.1 ps out
    * - ``ring_*`` (``ring_clk``)
      - 2.0 ns
      - 4.0 ns
-     - +2,669 ps in, +2,526 ps out
-     - +47.2 ps in, +102.6 ps out
+     - +2,635 ps in, +2,568 ps out
+     - +24.6 ps in, +90.8 ps out
    * - ``scan_in``, ``scan_out``
      - 355 ps (2.0 ns on ``ring_clk`` chains)
      - 4.0 ns
-     - +39.7 ps in, +70.7 ps out
-     - +26.3 ps in, +44.6 ps out
+     - +15.7 ps in, +88.1 ps out
+     - +25.2 ps in, +46.1 ps out
    * - ``rst_n``, ``ring_rst_n``
      - 888 ps to the synchronizer, no hold
      - held at 1
-     - +865.6 ps (``rst_n``) and +875.9 ps (``ring_rst_n``) recovery
+     - +864.9 ps (``rst_n``) and +880.0 ps (``ring_rst_n``) recovery
      - no removal check: none in ``func``, and in ``shift`` both are held
        high
    * - ``test_mode``, ``scan_en``
      - held at 0
-     - held at 1
-     - 
-     - 
+     - 4.0 ns; ``scan_en`` held at 1 on the scan flops' SE pins
+     - none in ``func``, +4,407 ps in ``shift`` (``test_mode``), where
+       ``scan_en`` times no path
+     - none in ``func``, +32.2 ps in ``shift`` (``test_mode``)
 
-Three input interfaces miss setup at SS in ``func``: ``result_ready`` into
-the pin stage's head by 56.8 ps, ``l2_req_ready`` of port 1 into its
-queue's clock gate by 23.2 ps and a quad depth bit into the head slot by
-5.9 ps. They are among the endpoints that the routed top misses (see Open
-items). In ``shift`` every port has more than 5.39 ns of setup slack at SS,
-and hold is as in ``func``. The shift mode's constraints hold ``rst_n`` and
+Two input interfaces miss setup at SS in ``func``. On L2 port 1,
+``l2_req_ready`` misses by 12.9 ps into the clock gates of its request
+queue's head, and ``l2_rsp_valid`` by 0.2 ps into its response queue's
+count. On the quad input, 20 depth bits and one tag bit miss by up to
+3.3 ps into 23 flops of the port register's beat slots, most of them on
+lane 4. These 27 endpoints are among the 36 that the top misses at SS (see
+Open items). ``result_ready`` meets by 1.4 ps, and no port misses hold at
+FF.
+
+In ``shift`` every scan hop of both levels is timed, the paths into and out
+of the slices included: 9,150 of 9,150 scan inputs in the slice and 15,855
+of 15,855 at the top, with no unconstrained endpoint (``make
+shift-timing`` in ``make own-checks`` on the tenth pass). The slice's worst
+shift slack is +180.6 ps of setup at SS and +8.3 ps of hold at FF, +10.0 ps
+at a scan input. The top's is +420.4 ps of setup at SS and +0.4 ps of hold
+at FF (``u_slice_7/result_tag[2]`` into the result FIFO), +2.8 ps at a scan
+input. The sign-off command reads one hold miss of -1.36 ps at FF on a scan
+hop of the top, the same in ``shift`` as in ``func`` (runs, Top sign-off,
+fifth whole run), and the two timers have not been compared path for path.
+
+The shift constraints hold ``scan_en`` at 1 on the scan flops' SE pins,
+not at the port, because OpenSTA passes no clock edge through a clock gate
+whose test enable is held at 1, and constant test ports would leave every
+flop behind the gates untimed. For the same
+reason ``test_mode``, the test enable of the top's clock gates, is left
+free at the top with the 4.0 ns budget, and ``scan_en`` with it. At the
+top ``scan_en`` then times no path, because it reaches only the scan flops'
+SE pins, which are held, and the slices' ``scan_en`` pins, which have no
+timing check in the slice's Liberty views. The tester
+still holds ``scan_en`` and ``test_mode`` high for the whole of a shift.
+The shift mode's constraints hold ``rst_n`` and
 ``ring_rst_n`` high, as the scan protocol does for the whole of a shift, so
 the tester must keep both resets inactive while ``scan_en`` is high. The
 split of each cycle between the top and the slices is derived in the
@@ -404,7 +439,8 @@ its fill keeps its slice busy.
 The peak workload offers one request beat and one response beat per port per
 clock. In the testbench's ``peak`` run the block moved 1.772 request and
 1.782 response beats per clock over both ports, about 0.89 per port each way
-(bench check of the release 1.0 run, top), so the L2 should plan for
+(bench check, runs, Top sign-off, fifth whole run, the same as on release
+1.0), so the L2 should plan for
 close to the full rate on both ports at once.
 
 
@@ -439,6 +475,9 @@ order, keeps every slice busy.
        after 40 cycles (specification, section Clocking and power)
      - 7,100
      - ``peak``
+
+The bench check of the fifth whole top run reads the same 8,000 and 7,100
+quads per 1,000 clocks and the same longest hit latency of 14 cycles.
 
 Results come back on the lane of the slice that tested the quad, not on the
 lane the quad arrived on. A hit without a hazard leaves the result pins at
@@ -503,33 +542,32 @@ Static IR drop is limited to 3% at 1.25 times the ``peak`` workload, which is
      - Value
      - Run
    * - Power of one slice, sign-off
-     - 59.6 mW
-     - Release 1.0 run, slice
+     - 59.26 mW
+     - Slice sign-off, tenth whole run
    * - Power of the whole block, sign-off
-     - 533.8 mW (each slice at 59.6 mW)
-     - Release 1.0 run, top
+     - passes; the figure is not copied here
+     - Top sign-off, fifth whole run
    * - Power of the whole block, our analysis
-     - 488.1 mW, of which the register files 311.9 mW
-     - Release 1.0 run, ``make power-ratio-design``
+     - 478.2 mW, of which the register files 311.9 mW
+     - ``make power-ratio-design`` in ``make own-checks`` on the tenth pass
    * - Drop in the slice (limit 0.8%)
-     - 2.67 mV (0.38%) by sign-off; 3.36 mV (0.48%) by our analysis of the
-       busiest slice
-     - Release 1.0 run
+     - 2.67 mV (0.38%) by sign-off; by our analysis of the busiest slice
+       (``u_slice_0``) 2.77 mV (0.40%) on VDD, 2.49 mV (0.36%) on VSS
+     - Slice sign-off, tenth whole run; ``make ir-drop`` on the tenth pass
    * - Drop in the top (limit 1.6%), with the slices' current
-     - sign-off 8.50 mV (1.21%) on VDD, 7.03 mV (1.00%) on VSS; our
-       analysis 10.70 mV (1.53%) on VDD, 11.90 mV (1.70%) on VSS
-     - Release 1.0 run
+     - sign-off passes; our analysis 8.71 mV (1.24%) on VDD, 9.92 mV
+       (1.42%) on VSS
+     - Top sign-off, fifth whole run; ``make ir-drop`` on the tenth pass
 
 Our analysis (``make ir-drop``) feeds the top at its bump pads with the
 cell powers of the testbench's ``peak`` run, and counts each slice as one
-block. It reads more than the sign-off command on the top's VSS, and the
-two have not been compared node for node. At the worse rail of each level
-the two drops add up to 1.59% by sign-off and 2.18% by our analysis at
-``peak``, against the 2.4% that the two levels share. The drop maps at peak are in runs (``zc_top_ir_peak.png``,
-``zc_slice_ir_peak.png``). The top's drop is highest at the north edge
-beside the spine.
+block. The top's VSS, which missed its 1.6% on release 1.0 at 1.70%, now
+passes at 1.42%. The two analyses have not been compared node for node. At
+the worse rail of each level our two drops add up to 1.82% at ``peak``,
+against the 2.4% that the two levels share. The drop maps at peak of the
+tenth pass are in runs (``zc_top_ir_peak.png``, ``zc_slice_ir_peak.png``).
 
-.. list-table:: Power and drop by workload, our analysis (TT, estimates)
+.. list-table:: Power and drop by workload, our analysis on the tenth pass (TT, estimates)
    :header-rows: 1
    :widths: 16 22 20 21 21
 
@@ -539,30 +577,31 @@ beside the spine.
      - Top drop, VDD and VSS
      - Slice drop, VDD and VSS
    * - ``idle``
-     - 13.3 mW
+     - 13.19 mW
      - 1.5%
-     - 0.28%, 0.32%
-     - 0.04%, 0.04%
+     - 0.50%, 0.42%
+     - 0.05%, 0.05%
    * - ``quarter``
-     - 177.0 mW
-     - 44.6%
-     - 0.68%, 0.72%
-     - 0.26%, 0.26%
+     - 172.7 mW
+     - 42.7%
+     - 0.62%, 0.62%
+     - 0.31%, 0.31%
    * - ``peak``
-     - 488.1 mW
-     - 135.5%
-     - 1.53%, 1.70%
-     - 0.48%, 0.47%
+     - 478.2 mW
+     - 132.5%
+     - 1.24%, 1.42%
+     - 0.40%, 0.36%
 
 The idle and quarter-rate limits are 15% and 45% of the standard cells'
 full-rate power, with the ring clock running in idle. The whole block meets
-them at 1.5% and 44.6%, and a slice at 1.0% and 40.6%. ``peak`` offers both
-L2 ports a beat every cycle and so draws more than the full quad rate.
+them at 1.5% (1.843 of 125.533 mW of standard cells) and 42.7%, and a
+slice at 1.0% and 38.7% (9.301 mW at ``quarter``). ``peak`` offers both L2 ports a beat
+every cycle and so draws more than the full quad rate.
 
-No run reports the current of each bump. By arithmetic from the sign-off
-command's 533.8 mW at 0.7 V, the block draws about 763 mA at ``peak``, on
-average 10.9 mA a VDD bump and 9.8 mA a VSS bump (13.6 and 12.2 mA at 1.25
-times ``peak``). The spread between bumps has not been extracted.
+No run reports the current of each bump. By arithmetic from our analysis's
+478.2 mW at 0.7 V, the block draws about 683 mA at ``peak``, on average
+9.8 mA a VDD bump and 8.8 mA a VSS bump (12.2 and 10.9 mA at 1.25 times
+``peak``). The spread between bumps has not been extracted.
 
 
 Scan
@@ -576,7 +615,7 @@ both clocks on one 10 ns test clock (100 MHz), with ``test_mode`` and
 ``scan_en`` high and both reset pins held high. A capture cycle has ``scan_en`` low with ``test_mode``
 still high.
 
-.. list-table:: Scan chains (own checks of the release 1.0 run)
+.. list-table:: Scan chains (``make own-checks`` on the tenth pass)
    :header-rows: 1
    :widths: 24 20 16 40
 
@@ -587,27 +626,26 @@ still high.
    * - ``4s``, ``4s + 1``, ``4s + 2``
      - slice ``s``
      - ``clk``
-     - 2,995 or 2,996
+     - 2,996, 2,997 and 2,997
    * - ``4s + 3``
      - slice ``s``
      - ``ring_clk``
      - 160
-   * - 32 to 38
+   * - 32 to 39
      - top
-     - ``clk``
-     - 2,235
-   * - 39
-     - top
-     - ``ring_clk``
-     - 120
+     - ``clk``, ``ring_clk`` for 39
+     - 15,855 over the eight chains
 
 The project's scan shift simulation (``make scan-shift-top``) flushes a
-pattern through all 40 chains of the final netlists, 88,941 flops, captures
-once and shifts the captured state out. It found no error in the release
-1.0 run. The first chain of each slice (``4s``) and the top's chains 32 to
-38 invert from input to output. The simulation runs
-without delays, so it shows the chains' function, not their timing. No ATPG
-patterns have been generated.
+pattern through all 40 chains of the final netlists, 89,055 flops, captures
+once and shifts the captured state out. It found no error on any chain
+(``make own-checks`` on the tenth pass). Four flops of the design are not
+on a chain. On the release 1.0 netlists the first chain of each slice
+(``4s``) and the top's chains 32 to 38 inverted from input to output, and
+the tenth pass's chains have not been listed that way. The simulation runs
+without delays, so it shows the chains' function, not their timing, which
+``make shift-timing`` checks (see Port budgets). No ATPG patterns have been
+generated.
 
 
 BIST
@@ -630,13 +668,12 @@ software flushes before it.
 
 ``BIST_STATUS.fail`` is the OR of the 88 fail flags, and flag ``11s + m``
 belongs to register file ``m`` of slice ``s`` (0 to 7 the depth banks, 8 to
-10 the reorder buffer payload). On the final netlists of the release 1.0 run
-(``make bist-sim``) a clean run ended with ``BIST_STATUS`` reading
-``0x00000002`` (done) and no flag set, and a run with one stuck bit in the
-second reorder buffer register file of slice 5 read ``0x0000000a`` (done and
-fail) with flag 64 alone. Each run took 1,265 ns of simulated time. These
-runs have no delays, one stuck bit was the only fault tried, and the models
-of the register files have no faults of their own.
+10 the reorder buffer payload). On the final netlists of the tenth pass
+(``make bist-sim`` in ``make own-checks``) a clean run passed, and a run
+with one stuck bit in the second reorder buffer register file of slice 5
+(register file 9) read ``0x0000000a`` (done and fail) with flag 64 alone.
+These runs have no delays, one stuck bit was the only fault tried, and the
+models of the register files have no faults of their own.
 
 
 Hand-off files
@@ -693,10 +730,10 @@ netlist:
 - The port budgets count from the mean clock arrival at the port registers.
   The constraints take that arrival from the sign-off command's SDC procedures
   (``/opt/signoff/sdc.tcl``), which must be installed where they are read.
-- The slice's Liberty views are written in the functional mode. In the top's
-  ``shift`` mode, ``test_mode`` holds the test enable of the root clock gates
-  at 1, and OpenSTA passes no clock edge through such a gate, so the paths
-  into and out of the slices are not timed there.
+- The slice's Liberty views are written in the functional mode and serve
+  both modes. In ``shift`` every scan hop of both levels is timed, the
+  paths into and out of the slices included, as ``make shift-timing``
+  checks (see Port budgets).
 
 ``make handoff-check`` reads the folder back as an integrator would. It
 checks every file against its checksum, compares each abstract's pins and
@@ -708,9 +745,12 @@ parasitics, on a finding of ``check_setup``, and, at the top, unless all
 eight slices link to the slice's Liberty view and a path into a slice's
 input is timed. The fill and tap cells, which have no timing views, and the
 two asynchronous reset inputs, which have no input delay by design, are the
-only exceptions. ``make handoff-check-selftest`` runs the check on a
-manifest with one checksum changed and on an SDC that names a missing port,
-and both must fail (runs, Hand-off views).
+only exceptions. The ``shift`` sessions run ``check_setup`` in full and
+time the slices' scan inputs. ``make handoff-check-selftest`` runs the check
+on a manifest with one checksum changed and on an SDC that names a missing
+port, and both must fail (runs, Hand-off views). On the tenth pass ``make
+handoff`` collected 25 files with their manifest, and ``make
+handoff-check`` ended in ``HANDOFF CHECK PASS`` with 65 of 65 items.
 
 The power and IR reports of the ``idle``, ``quarter`` and ``peak`` workloads
 come from ``make power-ratio-design`` and ``make ir-drop`` (see Power) and
@@ -721,7 +761,7 @@ Open items
 ----------
 
 Each row stands in the block's list of open sign-off items with its figure.
-All come from the release 1.0 run unless the row says otherwise.
+All come from the tenth routed top.
 
 .. list-table::
    :header-rows: 1
@@ -730,48 +770,48 @@ All come from the release 1.0 run unless the row says otherwise.
    * - Item
      - Figure
      - Run
-   * - Top global route
-     - 17% of the die over what detailed routing can fill, 62,091 tracks
-       over 115%; beside every row the spine's own logic asks for 812 to
-       843 vertical tracks against 730 free
-     - Top, sixth and seventh passes; Top, eighth pass (census)
-   * - Top routing
-     - 48,195 router violations, 10 open nets
-     - Release 1.0 run
-   * - Top LVS
-     - 536 shorts and 7 opens, traced from the GDS to the cells' pins
-     - Release 1.0 run
    * - Top DRC
-     - 7,402 markers beyond a stock block's on the 392 windows drawn, in
-       10 spacing rules beside the spine
-     - Release 1.0 run
+     - 8 markers beyond a stock block's on the 392 windows drawn, all
+       M4.S.2 (M4 spacing, 40 nm), at the spine's edges beside the slices'
+       pins, for example at (131.28, 66.44) and (143.75, 408.54) um
+     - Top sign-off, fifth whole run
+   * - Top LVS
+     - 10 shorts and no open, traced from the GDS to the cells' pins
+       without a deck. Every short named is on a top net in the spine beside
+       the slices' pin edges (x = 131 to 144 um), some of them to a net
+       inside a slice. They were not traced further.
+     - Top sign-off, fifth whole run
    * - Top timing
-     - Setup -146.2 ps at SS (51 endpoints, most of them response bits into
-       slices 2 and 3), hold -7.5 ps at FF (47 endpoints); no removal miss
-       in ``shift``, which holds the resets by case analysis
-     - Release 1.0 run
+     - Setup -79.3 ps at SS on 36 of 35,753 endpoints (-0.27 ns in all),
+       worst from row 2's response delivery register
+       ``u_l2_xbar.g_row[2].u_row.deliver[3]`` into slice 5's
+       ``mem_rsp_valid``. Hold -1.36 ps at FF on one scan hop, from row 1's
+       response stage into the SI pin of a request queue entry of port 1,
+       the same in ``shift``
+     - Top sign-off, fifth whole run
+   * - Top slew and capacitance
+     - 581 pins over 320 ps at SS (374 at TT, 343 at FF), the worst a scan
+       input of row 0's port 1 response stage (0.976 ns) and channel
+       repeater inputs (``chrep_4/A``, 0.881 ns). One pin over its
+       capacitance limit (30.79 fF against 23.04 fF) in port 6's far quad
+       queue
+     - Top sign-off, fifth whole run
    * - Flat timing across the hierarchy
-     - Setup -174.1 ps at SS through a slice's edge (row 1's response stage
-       into slice 2's fill register); hold -9.3 ps at FF
-     - Release 1.0 run, ``make flat-timing``
-   * - Clock skew across the hierarchy
-     - 113.3 ps at SS against 100 ps (82.6 ps at FF, within it)
-     - ``make clock-skew`` on the release build
-   * - Top slew
-     - 338 pins over 320 ps at SS; clock slew 120.9 ps at TT on 42 clock
-       pins against 60 ps; 1 pin over its capacitance limit
-     - Release 1.0 run
-   * - Top parasitics
-     - 10 nets open or partly routed
-     - Release 1.0 run
-   * - Top IR drop, our analysis
-     - 11.90 mV (1.70%) on VSS at peak against 1.6% (10.70 mV, 1.53% on
-       VDD)
-     - Release 1.0 run, ``make ir-drop``
+     - Setup -39.6 ps at SS (-131.6 ps in all) through a slice's edge, from
+       row 2's ``deliver[3]`` into the enable of slice 5's fill-buffer clock
+       gate. Hold -18.1 ps at FF (-19.4 ns in all) on input paths from the
+       quad pins into the distributor's slots, and +0.3 ps through a
+       slice's edge
+     - ``make flat-timing`` on the tenth pass
 
-The sign-off command's IR check of the top passes with the slices' current:
-8.50 mV (1.21%) on VDD and 7.03 mV (1.00%) on VSS at peak, against 1.6%
-(release 1.0 run, an estimate on the typical-only register-file views).
-The testbench's twelve runs take 32.6 to 34.2 s against 40 s. The mutant
-runs leave survivors at both levels, which stand as misses of the testbench
-with their reasons in the testbench notes.
+Routing, the clocks, IR drop and power pass in the top's fifth whole run.
+Its route ends with no router marker and no open net, where release 1.0
+had 48,195 violations and 10 open nets. The clock skew across the hierarchy
+is 87.9 ps at SS and 77.5 ps at FF, within 100 ps (``make clock-skew`` on
+the tenth pass), and our IR analysis of the top passes too (see Power).
+``make own-checks`` ran its 12 checks on the tenth pass in 58 minutes with
+none failed, the flat timing above standing open. The
+testbench's twelve runs pass at both levels, and the top's mutant check
+passes with 28 of 30 and 18 of 20 (runs, Top sign-off, fifth whole run).
+The mutant runs leave survivors at both levels, which stand as misses of
+the testbench with their reasons in the testbench notes.

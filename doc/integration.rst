@@ -545,7 +545,7 @@ Static IR drop is limited to 3% at 1.25 times the ``peak`` workload, which is
      - 59.26 mW
      - Slice sign-off, tenth whole run
    * - Power of the whole block, sign-off
-     - passes; the figure is not copied here
+     - 527.0 mW (each slice at 59.26 mW)
      - Top sign-off, fifth whole run
    * - Power of the whole block, our analysis
      - 478.2 mW, of which the register files 311.9 mW
@@ -555,8 +555,8 @@ Static IR drop is limited to 3% at 1.25 times the ``peak`` workload, which is
        (``u_slice_0``) 2.77 mV (0.40%) on VDD, 2.49 mV (0.36%) on VSS
      - Slice sign-off, tenth whole run; ``make ir-drop`` on the tenth pass
    * - Drop in the top (limit 1.6%), with the slices' current
-     - sign-off passes; our analysis 8.71 mV (1.24%) on VDD, 9.92 mV
-       (1.42%) on VSS
+     - sign-off 8.44 mV (1.21%) on VDD, 5.82 mV (0.83%) on VSS; our
+       analysis 8.71 mV (1.24%) on VDD, 9.92 mV (1.42%) on VSS
      - Top sign-off, fifth whole run; ``make ir-drop`` on the tenth pass
 
 Our analysis (``make ir-drop``) feeds the top at its bump pads with the

@@ -3,6 +3,7 @@
 // to the core clock as a four-phase request, and the BIST status comes back through
 // synchronizers. The fail flags are copied into the ring domain when the synchronized
 // done rises, and reads show done and the copy together once the copy is known good.
+// running is shown until done is, so a read never shows a finished run as neither.
 module zc_ring_root
   import zc_pkg::*;
 (
@@ -173,12 +174,41 @@ module zc_ring_root
   assign done_view = copy_good && !handshake_busy;
   assign fail_view = done_view ? fail_copy : '0;
 
+  // running as read
+  //
+  // running falls at the clk edge at which done rises, but done is shown only
+  // with its copy, some ring_clk edges after done_sync rises, and not while a
+  // start is on its way to the core. So running stays shown from its first
+  // sample until done is shown. It falls without done only when two samples in
+  // a row have seen neither running nor done, as after a core reset during a
+  // run; a single such sample can come from the two synchronizers resolving
+  // the same clk edge one ring_clk edge apart.
+  logic running_held;
+  logic status_quiet;
+  logic running_view;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      running_held <= 1'b0;
+      status_quiet <= 1'b0;
+    end else begin
+      status_quiet <= !running_sync && !done_sync;
+      if (running_sync) begin
+        running_held <= 1'b1;
+      end else if (done_view || (status_quiet && !done_sync)) begin
+        running_held <= 1'b0;
+      end
+    end
+  end
+
+  assign running_view = running_sync || (running_held && !done_view);
+
   logic [31:0] read_value;
 
   always_comb begin
     case (packet.addr)
       REG_GLOBAL_CTRL: read_value = {27'd0, busy_sync, 3'd0, enable};
-      REG_BIST_STATUS: read_value = {28'd0, fail_view != '0, refused_sync && !handshake_busy, done_view, running_sync};
+      REG_BIST_STATUS: read_value = {28'd0, fail_view != '0, refused_sync && !handshake_busy, done_view, running_view};
       REG_BIST_FAIL0:  read_value = fail_view[31:0];
       REG_BIST_FAIL1:  read_value = fail_view[63:32];
       REG_BIST_FAIL2:  read_value = 32'(fail_view[87:64]);

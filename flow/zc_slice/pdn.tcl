@@ -48,27 +48,38 @@ foreach layer $band_layers {
 }
 
 # The pins' strip on M4 holds the pins alone, since the abstract leaves it
-# open for the top to reach them. A block wider than a wire keeps the wide
-# spacing from the pins.
+# open for the top to reach them. Every track between the pins is blocked by
+# a wire-wide obstruction, which keeps the plain spacing from the pins. One
+# block over the whole gap needed the wide spacing and left the tracks next
+# to the pins free, and the router then ran slice wires there.
 set m4 [$tech findLayer $pin_layer]
+set m4_width [$m4 getWidth]
+set m4_spacing [$m4 getSpacing]
 set strip_left [expr {[$die xMax] - [flow_dbu $pin_length]}]
-set edges [list [$die yMin]]
-foreach box [lsort -integer -index 0 [lmap bterm [$block getBTerms] {
+set pin_boxes [lmap bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL"} continue
   set pin [[lindex [$bterm getBPins] 0] getBBox]
   list [$pin yMin] [$pin yMax]
-}]] {
-  lappend edges [lindex $box 0] [lindex $box 1]
-}
-lappend edges [$die yMax]
-foreach {low high} $edges {
-  set spacing [$m4 getSpacing [expr {$high - $low - 2 * [$m4 getSpacing]}] 0]
-  set bottom [expr {$low == [$die yMin] ? $low : $low + $spacing}]
-  set top [expr {$high == [$die yMax] ? $high : $high - $spacing}]
-  if {$top - $bottom >= [$m4 getWidth]} {
+}]
+lassign [[$block findTrackGrid $m4] getGridPatternY 0] track_origin track_count track_step
+set strip_blocks 0
+for {set track 0} {$track < $track_count} {incr track} {
+  set bottom [expr {$track_origin + $track * $track_step - $m4_width / 2}]
+  set top [expr {$bottom + $m4_width}]
+  if {$bottom < [$die yMin] || $top > [$die yMax]} continue
+  set clear 1
+  foreach box $pin_boxes {
+    if {$bottom < [lindex $box 1] + $m4_spacing && $top > [lindex $box 0] - $m4_spacing} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
     odb::dbObstruction_create $block $m4 $strip_left $bottom [$die xMax] $top
+    incr strip_blocks
   }
 }
+puts "pin strip: $strip_blocks $pin_layer tracks blocked beside [llength $pin_boxes] pins"
 
 report_floorplan [flow_report_file 2_2_pdn.txt]
 flow_save_stage 2_2_pdn

@@ -470,9 +470,10 @@ order, keeps every slice busy.
    * - Tile-ordered, every quad of a beat in one tile
      - 1,000
      - ``uneven``
-   * - Peak workload: one quad in 32 of each slice to a tile that is not
-       present, seven in eight of those written, the L2 answering a read
-       after 40 cycles (specification, section Clocking and power)
+   * - Peak workload: each slice sweeps four present tiles and sends one
+       quad in 32 to a missing tile, four beats after the next higher
+       slice, and the rate is taken over the 2,000 clocks after the first
+       1,200 (specification, section Clocking and power)
      - 7,100
      - ``peak``
 

@@ -750,10 +750,15 @@ runs in the idle workload.
      - The same stream at one quad per slice per clock
      - 
    * - ``peak``
-     - All slices at full rate. One quad in 32 of each slice goes to a tile
-       that is not present, with full coverage, and seven in eight of those
-       pass and write. The other quads hit present tiles. The L2 answers a
-       read after 40 cycles.
+     - All slices at full rate, one quad for every slice in each beat. Each
+       slice sweeps its four tiles among the 8 x 4 tiles at the screen's
+       origin, taking the sixteen positions of one tile after another with
+       full coverage. One sweep of them, drained before the stream starts,
+       has made them present. In place of every 32nd quad of the sweep, the
+       slice sends a quad with full coverage to a random position of a tile
+       that is not present, and seven in eight of those pass and write. The
+       slices take these turns four beats apart, from slice 7 down to slice
+       0. The L2 answers a read after 40 cycles.
      - Power and IR of record
 
 The quarter limit bounds the part of full-load power that does not scale with
@@ -766,9 +771,10 @@ and the limit rests on the gates inside the slice.
 In ``peak``, each miss costs one read beat and, seven times in eight, an
 eight-beat writeback, so the request rate is 8 x (1 + 7) / 32 = 2.0 beats per
 clock and the response rate 8 x 8 / 32 = 2.0, which fills both ports in both
-directions. The testbench reports the quad rate and port occupancy it
-reached: 7,100 quads per 1,000 clocks, with 1.772 request and 1.782 response
-beats per clock (commit 79ae2f0).
+directions. The testbench measures the quad rate and port occupancy over the
+2,000 clocks that follow the first 1,200 of the stream: 7,100 quads per 1,000
+clocks, with 1.772 request and 1.782 response beats per clock (commit
+79ae2f0).
 
 
 Floorplan

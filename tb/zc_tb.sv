@@ -2022,17 +2022,76 @@ module zc_tb;
     flush_and_check();
   endtask
 
+  // BIST_STATUS read in every ring cycle until a read shows done. Once a read has shown
+  // running, every later read must show running or done, and once a read has shown done,
+  // every later read must show done. The reads must see the run both running and done.
   task automatic wait_bist(output logic [31:0] status);
-    int unsigned polls;
-    polls = 0;
-    do begin
-      read_root(REG_BIST_STATUS, status);
-      polls++;
-      if (polls > 100) begin
-        sb.fail($sformatf("BIST not done (status %08h)", status));
-        return;
+    int unsigned tickets[$];
+    logic [31:0] value;
+    int unsigned reads;
+    bit          running_seen;
+    bit          done_seen;
+    bit          wrong;
+    logic [31:0] shown;
+    int unsigned repeats;
+    string       text;
+    string       seen;
+    for (int i = 0; i < 2; i++) begin
+      tickets.push_back(master.post(RING_NODE_ROOT, 1'b0, REG_BIST_STATUS, '0));
+    end
+    reads = 2;
+    running_seen = 1'b0;
+    done_seen = 1'b0;
+    wrong = 1'b0;
+    text = "";
+    repeats = 0;
+    status = 'x;
+    while (tickets.size() > 0) begin
+      @(negedge ring_clk);
+
+      // A read is posted whenever fewer than two wait, so the driver has one to send at
+      // this edge whichever of the two processes runs first.
+      if (!done_seen && reads < 400 && master.to_send.size() < 2) begin
+        tickets.push_back(master.post(RING_NODE_ROOT, 1'b0, REG_BIST_STATUS, '0));
+        reads++;
       end
-    end while (status[BIST_DONE] !== 1'b1);
+
+      while (tickets.size() > 0 && master.answered(tickets[0])) begin
+        value = master.take(tickets.pop_front());
+
+        // reads so far, as value x count
+        if (repeats > 0 && value === shown) begin
+          repeats++;
+        end
+        else begin
+          if (repeats > 0) begin
+            text = $sformatf("%s %0h x%0d", text, shown, repeats);
+          end
+          shown = value;
+          repeats = 1;
+        end
+        seen = $sformatf("%s %0h x%0d", text, shown, repeats);
+
+        if (!wrong && done_seen && value[BIST_DONE] !== 1'b1) begin
+          sb.fail($sformatf("BIST_STATUS reads %08h after a read of done (reads:%s)", value, seen));
+          wrong = 1'b1;
+        end
+        else if (!wrong && running_seen && value[BIST_RUNNING] !== 1'b1 && value[BIST_DONE] !== 1'b1) begin
+          sb.fail($sformatf("BIST_STATUS reads %08h, neither running nor done, after a read of running (reads:%s)", value, seen));
+          wrong = 1'b1;
+        end
+        running_seen |= value[BIST_RUNNING] === 1'b1 && !done_seen;
+        done_seen |= value[BIST_DONE] === 1'b1;
+        status = value;
+      end
+    end
+    $display("BIST_STATUS in every ring cycle to the end of the run:%s", seen);
+    if (!done_seen) begin
+      sb.fail($sformatf("BIST not done after %0d reads (status %08h)", reads, status));
+    end
+    else if (!running_seen) begin
+      sb.fail($sformatf("the reads of BIST_STATUS do not show the run running before done:%s", seen));
+    end
   endtask
 
   task automatic expect_bist_refused(string when);
@@ -2053,6 +2112,39 @@ module zc_tb;
   // SRAM stuck at 0, and end_bist checks its status and flags.
   bit              bist_stuck;
   longint unsigned bist_echo;
+
+  // While set, end_bist writes a second start 300 cycles into the run, which must be
+  // refused while the run goes on.
+  bit              bist_restart;
+
+  // A run lasts a fixed number of clk cycles from the clk edge that takes its start, so
+  // the clk phase of the ring edge at which the start is posted sets where the run's end
+  // falls against ring_clk. A start is posted at a ring edge in fifth bist_phase of a
+  // clk cycle, counted from the rising clk edge.
+  int unsigned     bist_phase;
+  real             clk_rise_ns;
+
+  always @(posedge clk) begin
+    clk_rise_ns = $realtime;
+  end
+
+  task automatic ring_edge_at_bist_phase();
+    real part;
+    do begin
+      @(posedge ring_clk);
+      part = ($realtime - clk_rise_ns) * 5.0 / period_ns;
+    end while (part < bist_phase || part >= bist_phase + 1);
+  endtask
+
+  // status at the end of a run with the stuck bit
+  function automatic logic [31:0] stuck_run_status();
+    logic [31:0] status;
+    status = '0;
+    status[BIST_DONE] = 1'b1;
+    status[BIST_REFUSED] = bist_restart;
+    status[BIST_FAIL] = 1'b1;
+    return status;
+  endfunction
 
   // expected flags of such a run: SRAMs 8 to 10 of every slice
   function automatic logic [95:0] stuck_payload_flags();
@@ -2075,6 +2167,7 @@ module zc_tb;
     logic [31:0] status;
     bist_started = 1'b1;
     stuck_bit(bist_stuck);
+    ring_edge_at_bist_phase();
     u_ring.write(RING_NODE_ROOT, REG_BIST_CTRL, 32'h1);
     bist_echo = cycle;
     read_root(REG_BIST_STATUS, status);
@@ -2091,6 +2184,13 @@ module zc_tb;
     logic [31:0] flags[3];
     logic [95:0] expected;
     int unsigned tickets[3];
+    if (bist_restart) begin
+      while (cycle - bist_echo < 300) begin
+        @(negedge clk);
+      end
+      step("second BIST start during the run");
+      u_ring.write(RING_NODE_ROOT, REG_BIST_CTRL, 32'h1);
+    end
     while (cycle - bist_echo < 1200) begin
       @(negedge clk);
     end
@@ -2098,6 +2198,10 @@ module zc_tb;
     wait_bist(status);
     bist_started = 1'b0;
     stuck_bit(1'b0);
+    if (status[BIST_REFUSED] !== bist_restart) begin
+      sb.fail($sformatf("BIST status %08h at the end of a run %s a second start, refused should read %b",
+                        status, bist_restart ? "with" : "without", bist_restart));
+    end
     if (bist_stuck) begin
       expected = stuck_payload_flags();
       for (int r = 0; r < 3; r++) begin
@@ -2106,9 +2210,9 @@ module zc_tb;
       for (int r = 0; r < 3; r++) begin
         u_ring.wait_answer(tickets[r], flags[r]);
       end
-      if (status !== 32'h0000_000a || {flags[2], flags[1], flags[0]} !== expected) begin
-        sb.fail($sformatf("BIST with a stuck bit in every reorder buffer SRAM: status %08h flags %06h_%08h_%08h, expected 0000000a %06h_%08h_%08h",
-                          status, flags[2][23:0], flags[1], flags[0], expected[87:64], expected[63:32], expected[31:0]));
+      if (status !== stuck_run_status() || {flags[2], flags[1], flags[0]} !== expected) begin
+        sb.fail($sformatf("BIST with a stuck bit in every reorder buffer SRAM: status %08h flags %06h_%08h_%08h, expected %08h %06h_%08h_%08h",
+                          status, flags[2][23:0], flags[1], flags[0], stuck_run_status(), expected[87:64], expected[63:32], expected[31:0]));
       end
     end
   endtask
@@ -2217,6 +2321,7 @@ module zc_tb;
     flushing[slice] = 1'b1;
     bist_started = 1'b1;
     stuck_bit(bist_stuck);
+    ring_edge_at_bist_phase();
     void'(master.post(RING_NODE_ROOT, 1'b1, REG_BIST_CTRL, 32'h1));
     void'(master.post(4'(slice), 1'b1, REG_COMMAND, 32'h1));
     u_ring.drain();
@@ -2256,7 +2361,7 @@ module zc_tb;
     string                  where;
     step($sformatf("core reset %0.2f ns into a ring cycle after a failing BIST run", phase_ns));
     flags = stuck_payload_flags();
-    run[REG_BIST_STATUS] = 32'h0000_000a;
+    run[REG_BIST_STATUS] = stuck_run_status();
     run[REG_BIST_FAIL0] = flags[31:0];
     run[REG_BIST_FAIL1] = flags[63:32];
     run[REG_BIST_FAIL2] = flags[95:64];
@@ -2344,6 +2449,8 @@ module zc_tb;
     push_balanced(4, 1'b0);
     taken = sb.accepted;
     bist_started = 1'b1;
+    bist_phase = 0;
+    ring_edge_at_bist_phase();
     u_ring.write(RING_NODE_ROOT, REG_BIST_CTRL, 32'h1);
     read_root(REG_BIST_STATUS, status);
     bist_running = status[BIST_RUNNING] === 1'b1;
@@ -2385,14 +2492,19 @@ module zc_tb;
     end
 
     // From here on every run fails the reorder buffer SRAMs, and a core reset follows it
-    // while reads of the status pass the root, at four phases of the ring clock.
+    // while reads of the status pass the root, at four phases of the ring clock. Their
+    // starts take fifths 1 to 4 of a clk cycle, and every second run gets a refused start.
     bist_stuck = 1'b1;
     step("flush written during BIST");
+    bist_phase = 1;
+    bist_restart = 1'b1;
     flush_during_bist();
     bist_status_across_core_reset(0.0);
 
     step("BIST start beside a flush");
     for (int lead = 0; lead < 3; lead++) begin
+      bist_phase = lead + 2;
+      bist_restart = lead == 1;
       start_beside_flush(lead, accepted);
       if (!accepted) begin
         start_bist();
@@ -2401,6 +2513,7 @@ module zc_tb;
       bist_status_across_core_reset(1.25 * (lead + 1));
     end
     bist_stuck = 1'b0;
+    bist_restart = 1'b0;
     clocks(20);
     read_root(REG_BIST_STATUS, status);
     for (int r = 0; r < 3; r++) begin

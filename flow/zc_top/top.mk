@@ -8,7 +8,10 @@ TOP_THREADS ?= 4
 TOP_CPUS ?= 8-11
 TOP_PIN = taskset -c $(TOP_CPUS)
 TOP_SLICE_LEF ?= build/zc_slice/zc_slice.lef
+# The slice's abstract and views are prerequisites of the stages that read
+# them, so a changed slice is rebuilt before the top's inputs are compared.
 TOP_SLICE_LIB := $(wildcard build/zc_slice/zc_slice_SS.lib)
+TOP_SLICE_LIBS := $(wildcard build/zc_slice/zc_slice_SS.lib build/zc_slice/zc_slice_FF.lib)
 TOP_ENV = FLOW_BLOCK=zc_top FLOW_BUILD=$(TOP_BUILD) TOP_SLICE_LEF=$(TOP_SLICE_LEF)
 TOP_VIEW = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(TOP_THREADS)
 
@@ -35,7 +38,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
 # Floorplan, pins, power grid and the registers placed by their pins
 top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
 
-$(TOP_BUILD)/2_1_floorplan.inputs: $(TOP_BUILD)/synth.v FORCE
+$(TOP_BUILD)/2_1_floorplan.inputs: $(TOP_BUILD)/synth.v $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) FORCE
 	tclsh flow/lib/inputs.tcl $@ $< $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SDC) $(TOP_LIB_SCRIPTS) \
 	  flow/zc_top/setup.tcl flow/zc_top/floorplan.tcl flow/zc_top/pdn.tcl
 
@@ -45,7 +48,7 @@ $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/2_1_floorplan.inputs
 # Placement and placed timing
 top-place: $(TOP_BUILD)/3_4_repair.odb
 
-$(TOP_BUILD)/3_place.inputs: $(TOP_BUILD)/2_1_floorplan.odb FORCE
+$(TOP_BUILD)/3_place.inputs: $(TOP_BUILD)/2_1_floorplan.odb $(TOP_SLICE_LIB) FORCE
 	tclsh flow/lib/inputs.tcl $@ $< $(TOP_SLICE_LIB) $(TOP_SDC) $(TOP_LIB_SCRIPTS) \
 	  flow/zc_top/setup.tcl flow/zc_top/place.tcl flow/zc_top/repeaters.tcl
 
@@ -53,7 +56,7 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.inputs
 	$(TOP_PIN) env $(TOP_ENV) $(PNR_CMD) flow/zc_top/place.tcl > $(TOP_BUILD)/3_place.log 2>&1
 
 # Second setup round on the placement, in a session of its own
-$(TOP_BUILD)/3_4_repair.inputs: $(TOP_BUILD)/3_place.odb FORCE
+$(TOP_BUILD)/3_4_repair.inputs: $(TOP_BUILD)/3_place.odb $(TOP_SLICE_LIB) FORCE
 	tclsh flow/lib/inputs.tcl $@ $< $(TOP_SLICE_LIB) $(TOP_SDC) $(TOP_LIB_SCRIPTS) \
 	  flow/zc_top/setup.tcl flow/zc_top/place_repair.tcl
 
@@ -64,7 +67,7 @@ $(TOP_BUILD)/3_4_repair.odb: $(TOP_BUILD)/3_4_repair.inputs
 # timing and clock arrivals, and pictures
 top-groute: $(TOP_BUILD)/5_1_groute.odb
 
-$(TOP_BUILD)/5_1_groute.inputs: $(TOP_BUILD)/4_cts.odb FORCE
+$(TOP_BUILD)/5_1_groute.inputs: $(TOP_BUILD)/4_cts.odb $(TOP_SLICE_LIBS) FORCE
 	tclsh flow/lib/inputs.tcl $@ $< $(TOP_SLICE_LIBS) $(TOP_SDC) $(TOP_LIB_SCRIPTS) \
 	  flow/zc_top/setup.tcl flow/zc_top/groute.tcl flow/zc_top/clock_report.tcl flow/zc_top/spine.tcl \
 	  flow/zc_top/images.tcl
@@ -76,10 +79,9 @@ $(TOP_BUILD)/5_1_groute.odb: $(TOP_BUILD)/5_1_groute.inputs
 # Clock trees, routing, the ECO round and the final database, on the layout
 # tool's default thread count (tools/tools.mk), pinned to TOP_CPUS
 TOP_STAGE_SCRIPTS := $(TOP_LIB_SCRIPTS) flow/zc_top/setup.tcl $(TOP_SDC) tools/route_hooks.tcl
-TOP_SLICE_LIBS := $(wildcard build/zc_slice/zc_slice_SS.lib build/zc_slice/zc_slice_FF.lib)
 
 define top_stage
-$(TOP_BUILD)/$(1).inputs: $(TOP_BUILD)/$(3).odb FORCE
+$(TOP_BUILD)/$(1).inputs: $(TOP_BUILD)/$(3).odb $(TOP_SLICE_LIBS) FORCE
 	tclsh flow/lib/inputs.tcl $$@ $(TOP_BUILD)/$(3).odb $(2) $(4) $(TOP_STAGE_SCRIPTS) $(TOP_SLICE_LIBS)
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).inputs

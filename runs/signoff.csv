@@ -27,19 +27,19 @@ zc_slice,bench_tile_ordered_start_ns,1569
 zc_slice,bench_uneven_end_ns,1290
 zc_slice,bench_uneven_quads_per_kclk,2668
 zc_slice,bench_uneven_start_ns,757
-zc_slice,cell_area_um2,6205.66
+zc_slice,cell_area_um2,6212.84
 zc_slice,core_area_um2,14038.3
 zc_slice,die_area_um2,17616.4
 zc_slice,excepted_endpoints,244
 zc_slice,exceptions,8
-zc_slice,hold_slack_ns,0.0076
+zc_slice,hold_slack_ns,0.008826
 zc_slice,max_delays_ns,0.888
 zc_slice,period_ns,0.888
-zc_slice,power_mw,59.2567
-zc_slice,setup_slack_ns,0.047744
+zc_slice,power_mw,59.4709
+zc_slice,setup_slack_ns,0.026132
 zc_slice,synth_cells,26051
 zc_slice,timed_endpoints,41339
-zc_slice,wire_length_um,303774
+zc_slice,wire_length_um,304102
 zc_top,bench_cycles,5193
 zc_top,bench_full_end_ns,1912
 zc_top,bench_full_max_hit_latency_cycles,14

@@ -86,8 +86,15 @@ proc abstract_write {file supply_layer top_layer open_box open_layers pin_depth}
         }
       }
     } elseif {[dict exists $pin_layers $layer_name]} {
-      # leave the pins' strip free, so the level above can reach them on their own layer
+      # leave the pins' strip free, so the level above can reach them on their
+      # own layer, but for the block's own obstructions in it
       append lef [format "      RECT 0 0 %.4f %.4f ;\n" [expr {$width - $pin_depth}] $height]
+      foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq $layer_name && [flow_microns [$box xMax]] > $width - $pin_depth} {
+          append lef "      RECT [abstract_box $box] ;\n"
+        }
+      }
     } else {
       append lef [format "      RECT 0 0 %.4f %.4f ;\n" $width $height]
     }

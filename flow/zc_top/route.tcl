@@ -21,6 +21,41 @@ set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
 # carry long straight runs without pins, which detailed routing packs closely.
 set_global_routing_layer_adjustment M2-M3 0.5
 set_global_routing_layer_adjustment M4-M7 0.15
+
+# The spine's north mouth takes every bus between the north band and the rows,
+# beside the top row's link registers. Its global route looked as full as the
+# rest of the spine, but the detailed router left its last markers there
+# (runs, Top, eleventh pass), so the global route gets less of it and sends
+# what it can over the slices' bands. The region reaches mouth_depth um down
+# beside the top row and mouth_reach um into the band.
+set mouth_depth 30.0
+set mouth_reach 8.0
+set mouth_pin_adjustment 0.6
+set mouth_adjustment 0.4
+set spine_west 0
+set spine_east ""
+set rows_top 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "zc_slice"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] == 0} {
+    set spine_west [expr {max($spine_west, [flow_microns [$box xMax]])}]
+  } else {
+    set x [flow_microns [$box xMin]]
+    set spine_east [expr {$spine_east eq "" ? $x : min($spine_east, $x)}]
+  }
+  set rows_top [expr {max($rows_top, [flow_microns [$box yMax]])}]
+}
+set mouth [list [expr {$spine_west - 2.0}] [expr {$rows_top - $mouth_depth}] \
+  [expr {$spine_east + 2.0}] [expr {$rows_top + $mouth_reach}]]
+foreach layer {M2 M3} {
+  set_global_routing_region_adjustment $mouth -layer $layer -adjustment $mouth_pin_adjustment
+}
+foreach layer {M4 M5 M6 M7} {
+  set_global_routing_region_adjustment $mouth -layer $layer -adjustment $mouth_adjustment
+}
 global_route -congestion_report_file [flow_report_file 5_route.congestion.rpt] -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup

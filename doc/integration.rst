@@ -10,13 +10,14 @@ been measured at its boundary. The ports, protocols and registers are
 specified in the interface specification, and the reasons for the sizes and
 budgets in the specification.
 
-These notes describe the current layouts of both levels, built by the flow
-of commit 1c893ab: the slice at its fixed core width and the tenth routed
-top. The slice is signed off (``SIGNOFF PASS``, 28 checks, runs, Slice
-sign-off, tenth whole run). The top is still not signed off. Its whole run
-ended in ``SIGNOFF FAIL`` with DRC and LVS failing and setup, hold and the
-electrical limits open, although its route now closes (runs, Top sign-off,
-fifth whole run). Release 1.0 (commit f307157, tag ``v1.0``) is an older
+These notes describe the current layouts of both levels: the slice whose M4
+pin strip holds only its pins, and the eleventh routed top, built by the
+flow of commit ea7edc1 (runs, Top, eleventh pass). The slice is signed off
+(``SIGNOFF PASS``, 28 checks, runs, Slice sign-off, eleventh whole run).
+The top is still not signed off. Its whole run leaves setup, hold and the
+electrical limits open, while its route, LVS, IR drop and power pass (runs,
+Top sign-off, sixth whole run). That run's DRC, clock and mutant checks are
+not recorded here. Release 1.0 (commit f307157, tag ``v1.0``) is an older
 layout of both levels, whose top was not signed off either. Every figure
 names the run that made it. Power, IR drop and paths through the register
 files rest on the kit's typical-only register-file views and are estimates.
@@ -39,12 +40,13 @@ pins on the edge that faces the spine.
      - Value
      - Source
    * - Top die
-     - 275.076 x 691.470 um (190,207 um2)
-     - Routed top, third pass
+     - 275.076 x 691.740 um (190,281 um2)
+     - Top floorplan, routed top of the eleventh pass
    * - Slice die
      - 131.544 x 133.920 um (17,616.4 um2), within the outline goal of
        17,050 to 18,150 um2, 53.1% utilization
-     - The slice's abstract, Slice sign-off, tenth whole run
+     - The slice's abstract and route log, Slice sign-off, eleventh whole
+       run
    * - Spine
      - 11.988 um (x = 131.544 to 143.532 um)
      - Top floorplan
@@ -52,7 +54,7 @@ pins on the edge that faces the spine.
      - 12.0 um
      - Top floorplan
    * - Bands outside the rows
-     - 79.758 um north, 40.032 um south
+     - 80.028 um north, 40.032 um south
      - Top floorplan
    * - Signal layers
      - Slice M1 to M6, top up to M7
@@ -240,7 +242,7 @@ retiming register of their own (``rst_slice[s]``, ``ring_rst_slice[s]``). The
 slice's Liberty views carry its own insertion delay as clock tree path arcs,
 so a timer that reads them sees the slices' sinks.
 
-.. list-table:: Clock arrival from the top's ``clk`` pin, routed top of the seventh pass
+.. list-table:: Clock arrival from the top's ``clk`` pin, routed top of the eleventh pass
    :header-rows: 1
    :widths: 40 18 18 24
 
@@ -249,41 +251,38 @@ so a timer that reads them sees the slices' sinks.
      - FF
      - Run
    * - At the slices' ``clk`` pins
-     - 316.4 to 327.2 ps
-     - 176.9 to 197.9 ps
+     - 366.2 to 380.4 ps
+     - 204.8 to 229.0 ps
      - ``make clock-skew``
    * - Inside a slice, from its ``clk`` pin to its sinks
-     - 257.1 to 280.2 ps
-     - 148.4 to 166.3 ps
+     - 247.6 to 276.2 ps
+     - 144.2 to 172.0 ps
      - ``make clock-skew``
    * - At the slices' sinks
-     - 573.5 to 607.4 ps
-     - 325.3 to 364.2 ps
+     - 613.8 to 656.6 ps
+     - 349.0 to 401.0 ps
      - ``make clock-skew``
    * - At the top's own sinks
-     - 544.8 to 658.1 ps
-     - 326.4 to 407.9 ps
+     - 576.5 to 661.6 ps
+     - 333.6 to 403.6 ps
      - ``make clock-skew``
    * - Spread over every sink of both levels (limit 100 ps)
-     - 113.3 ps
-     - 82.6 ps
+     - 85.1 ps
+     - 70.1 ps
      - ``make clock-skew``
    * - The top's 4,333 port registers
-     - 559.9 to 622.7 ps
-     - 337.9 to 382.8 ps
+     - 625.5 to 655.7 ps
+     - 363.5 to 395.8 ps
      - ``make clock-skew``
 
-The slice's own port registers lie within 13.5 ps of their mean at FF (runs,
-Slice sign-off, tenth whole run). The two levels are balanced: the top's
+The slice's own port registers lie within 16.1 ps of their mean at SS (runs,
+Slice sign-off, eleventh whole run). The two levels are balanced: the top's
 tree is delayed below its root gate and each slice's pin padded so that the
 slices' registers arrive with the top's (the specification's clocking
-section). On the tenth routed top the spread over every sink of both levels
-is 87.9 ps at SS and 77.5 ps at FF, within the 100 ps (``make clock-skew``
-on the tenth pass), and the sign-off command's clock check passes (runs,
-Top sign-off, fifth whole run). The ``quad_seen`` wake flops there have
-delay buffers on their clock pins, which bring them to the mean of the
-top's port registers. The arrivals of each group of sinks in the table
-were not listed again for the tenth pass.
+section). The table's figures come from ``make clock-skew`` in ``make
+own-checks`` on the eleventh pass, and the spread over every sink of both
+levels is within the 100 ps at both corners. The ``quad_seen`` wake flops have delay buffers on their clock pins, which
+bring them to the mean of the top's port registers.
 
 
 Resets
@@ -329,15 +328,15 @@ Port budgets
 Budgets are external delays counted from the mean clock arrival at the port
 registers. Early delays are 0. Every input is driven by ``BUFx4_ASAP7_75t_L``,
 every output carries 3 fF, and no transition may exceed 320 ps. The slack
-columns give the worst path of each interface on the tenth routed top, setup
-at SS and hold at FF in ``func`` (``shift`` where the row says so). They were
-read in scratch timing sessions, one corner each, on the constraints,
-Liberty views and extracted parasitics of the partial sign-off run of that
-layout (runs, Top, tenth pass). The sessions' worst slacks overall equal
-the sign-off figures, -79.3 ps of setup at SS on 36 of 35,753 endpoints and
--1.36 ps of hold at FF on one scan hop, both on internal paths (runs, Top
-sign-off, fifth whole run). The slice meets setup by +47.7 ps at SS and
-hold by +7.6 ps at FF (runs, Slice sign-off, tenth whole run).
+columns give the worst path of each interface on the eleventh routed top,
+setup at SS and hold at FF in ``func`` (``shift`` where the row says so).
+They were read in scratch timing sessions, one corner each, on the
+constraints, Liberty views and extracted parasitics that the sign-off
+command prepared for that layout. The sessions' worst slacks overall equal
+the sign-off figures, -429.8 ps of setup at SS on 82 of 35,757 endpoints and
+-5.5 ps of hold at FF on one scan hop, both on internal paths (runs, Top
+sign-off, sixth whole run). The slice meets setup by +26.1 ps at SS and
+hold by +8.8 ps at FF (runs, Slice sign-off, eleventh whole run).
 
 .. list-table::
    :header-rows: 1
@@ -351,60 +350,57 @@ hold by +7.6 ps at FF (runs, Slice sign-off, tenth whole run).
    * - ``quad_*`` in, ``quad_ready``
      - 445 ps
      - 4.0 ns
-     - -3.3 ps in, +260.0 ps out
-     - +13.7 ps in, +59.2 ps out
+     - +24.9 ps in, +274.7 ps out
+     - +15.8 ps in, +51.1 ps out
    * - ``result_*``
      - 400 ps
      - 4.0 ns
-     - +1.4 ps in, +267.2 ps out
-     - +20.5 ps in, +46.8 ps out
+     - +44.8 ps in, +289.8 ps out
+     - +16.5 ps in, +41.2 ps out
    * - ``l2_*``, each port
      - 355 ps
      - 4.0 ns
-     - -12.9 ps in (port 1; +21.8 ps port 0), +226.2 ps out
-     - +11.3 ps in, +52.1 ps out
+     - -4.3 ps in (port 1; +55.9 ps port 0), +256.4 ps out
+     - +8.7 ps in, +44.1 ps out
    * - ``ring_*`` (``ring_clk``)
      - 2.0 ns
      - 4.0 ns
-     - +2,635 ps in, +2,568 ps out
-     - +24.6 ps in, +90.8 ps out
+     - +2,667 ps in, +2,601 ps out
+     - +21.4 ps in, +95.4 ps out
    * - ``scan_in``, ``scan_out``
      - 355 ps (2.0 ns on ``ring_clk`` chains)
      - 4.0 ns
-     - +15.7 ps in, +88.1 ps out
-     - +25.2 ps in, +46.1 ps out
+     - +8.9 ps in, +55.6 ps out
+     - +18.4 ps in, +45.3 ps out
    * - ``rst_n``, ``ring_rst_n``
      - 888 ps to the synchronizer, no hold
      - held at 1
-     - +864.9 ps (``rst_n``) and +880.0 ps (``ring_rst_n``) recovery
+     - +869.9 ps (``rst_n``) and +875.8 ps (``ring_rst_n``) recovery
      - no removal check: none in ``func``, and in ``shift`` both are held
        high
    * - ``test_mode``, ``scan_en``
      - held at 0
      - 4.0 ns; ``scan_en`` held at 1 on the scan flops' SE pins
-     - none in ``func``, +4,407 ps in ``shift`` (``test_mode``), where
+     - none in ``func``, +4,346 ps in ``shift`` (``test_mode``), where
        ``scan_en`` times no path
-     - none in ``func``, +32.2 ps in ``shift`` (``test_mode``)
+     - none in ``func``, +30.6 ps in ``shift`` (``test_mode``)
 
-Two input interfaces miss setup at SS in ``func``. On L2 port 1,
-``l2_req_ready`` misses by 12.9 ps into the clock gates of its request
-queue's head, and ``l2_rsp_valid`` by 0.2 ps into its response queue's
-count. On the quad input, 20 depth bits and one tag bit miss by up to
-3.3 ps into 23 flops of the port register's beat slots, most of them on
-lane 4. These 27 endpoints are among the 36 that the top misses at SS (see
-Open items). ``result_ready`` meets by 1.4 ps, and no port misses hold at
-FF.
+One input misses setup at SS in ``func``: ``l2_req_ready`` of L2 port 1,
+by 4.3 ps into the clock gate of its request queue's head. This endpoint is
+among the 82 that the top misses at SS (see Open items). The closest of the
+other ports is a scan input at +8.9 ps, and no port misses hold at FF.
 
 In ``shift`` every scan hop of both levels is timed, the paths into and out
-of the slices included: 9,150 of 9,150 scan inputs in the slice and 15,855
-of 15,855 at the top, with no unconstrained endpoint (``make
-shift-timing`` in ``make own-checks`` on the tenth pass). The slice's worst
-shift slack is +180.6 ps of setup at SS and +8.3 ps of hold at FF, +10.0 ps
-at a scan input. The top's is +420.4 ps of setup at SS and +0.4 ps of hold
-at FF (``u_slice_7/result_tag[2]`` into the result FIFO), +2.8 ps at a scan
-input. The sign-off command reads one hold miss of -1.36 ps at FF on a scan
-hop of the top, the same in ``shift`` as in ``func`` (runs, Top sign-off,
-fifth whole run), and the two timers have not been compared path for path.
+of the slices included: 9,150 of 9,150 scan inputs in the slice and 15,857
+of 15,857 at the top, with no unconstrained endpoint (``make
+shift-timing`` in ``make own-checks`` on the eleventh pass). The slice's
+worst shift slack is +214.1 ps of setup at SS and +9.0 ps of hold at FF,
++9.8 ps at a scan input. The top's is +458.2 ps of setup at SS, but at FF
+one scan hop misses hold by 3.6 ps, from row 2's port 1 response stage into
+the SI pin of row 3's, so the check fails. The sign-off command reads the
+same hop at -5.5 ps at FF, the same in ``shift`` as in ``func`` (runs, Top
+sign-off, sixth whole run), and the two timers have not been compared path
+for path.
 
 The shift constraints hold ``scan_en`` at 1 on the scan flops' SE pins,
 not at the port, because OpenSTA passes no clock edge through a clock gate
@@ -439,7 +435,7 @@ its fill keeps its slice busy.
 The peak workload offers one request beat and one response beat per port per
 clock. In the testbench's ``peak`` run the block moved 1.772 request and
 1.782 response beats per clock over both ports, about 0.89 per port each way
-(bench check, runs, Top sign-off, fifth whole run, the same as on release
+(bench check, runs, Top sign-off, sixth whole run, the same as on release
 1.0), so the L2 should plan for
 close to the full rate on both ports at once.
 
@@ -477,7 +473,7 @@ order, keeps every slice busy.
      - 7,100
      - ``peak``
 
-The bench check of the fifth whole top run reads the same 8,000 and 7,100
+The bench check of the sixth whole top run reads the same 8,000 and 7,100
 quads per 1,000 clocks and the same longest hit latency of 14 cycles.
 
 Results come back on the lane of the slice that tested the quad, not on the
@@ -543,32 +539,35 @@ Static IR drop is limited to 3% at 1.25 times the ``peak`` workload, which is
      - Value
      - Run
    * - Power of one slice, sign-off
-     - 59.26 mW
-     - Slice sign-off, tenth whole run
+     - 59.47 mW
+     - Slice sign-off, eleventh whole run
    * - Power of the whole block, sign-off
-     - 527.0 mW (each slice at 59.26 mW)
-     - Top sign-off, fifth whole run
+     - 528 mW
+     - Top sign-off, sixth whole run
    * - Power of the whole block, our analysis
-     - 478.2 mW, of which the register files 311.9 mW
-     - ``make power-ratio-design`` in ``make own-checks`` on the tenth pass
+     - 479.4 mW, of which the register files 311.9 mW
+     - ``make power-ratio-design`` in ``make own-checks`` on the eleventh
+       pass
    * - Drop in the slice (limit 0.8%)
-     - 2.67 mV (0.38%) by sign-off; by our analysis of the busiest slice
-       (``u_slice_0``) 2.77 mV (0.40%) on VDD, 2.49 mV (0.36%) on VSS
-     - Slice sign-off, tenth whole run; ``make ir-drop`` on the tenth pass
+     - 2.68 mV (0.38%) by sign-off; by our analysis of the busiest slice
+       (``u_slice_0``) 2.76 mV (0.39%) on VDD, 3.11 mV (0.44%) on VSS
+     - Slice sign-off, eleventh whole run; ``make ir-drop`` on the
+       eleventh pass
    * - Drop in the top (limit 1.6%), with the slices' current
-     - sign-off 8.44 mV (1.21%) on VDD, 5.82 mV (0.83%) on VSS; our
-       analysis 8.71 mV (1.24%) on VDD, 9.92 mV (1.42%) on VSS
-     - Top sign-off, fifth whole run; ``make ir-drop`` on the tenth pass
+     - sign-off 8.47 mV (1.21%) on VDD, 6.30 mV (0.90%) on VSS; our
+       analysis 8.25 mV (1.18%) on VDD, 9.54 mV (1.36%) on VSS
+     - Top sign-off, sixth whole run; ``make ir-drop`` on the eleventh
+       pass
 
 Our analysis (``make ir-drop``) feeds the top at its bump pads with the
 cell powers of the testbench's ``peak`` run, and counts each slice as one
 block. The top's VSS, which missed its 1.6% on release 1.0 at 1.70%, now
-passes at 1.42%. The two analyses have not been compared node for node. At
-the worse rail of each level our two drops add up to 1.82% at ``peak``,
+passes at 1.36%. The two analyses have not been compared node for node. At
+the worse rail of each level our two drops add up to 1.80% at ``peak``,
 against the 2.4% that the two levels share. The drop maps at peak of the
 tenth pass are in runs (``zc_top_ir_peak.png``, ``zc_slice_ir_peak.png``).
 
-.. list-table:: Power and drop by workload, our analysis on the tenth pass (TT, estimates)
+.. list-table:: Power and drop by workload, our analysis (TT, estimates)
    :header-rows: 1
    :widths: 16 22 20 21 21
 
@@ -578,30 +577,32 @@ tenth pass are in runs (``zc_top_ir_peak.png``, ``zc_slice_ir_peak.png``).
      - Top drop, VDD and VSS
      - Slice drop, VDD and VSS
    * - ``idle``
-     - 13.19 mW
+     - 13.21 mW
      - 1.5%
-     - 0.50%, 0.42%
-     - 0.05%, 0.05%
+     - 0.40%, 0.40%
+     - 0.04%, 0.04%
    * - ``quarter``
-     - 172.7 mW
-     - 42.7%
-     - 0.62%, 0.62%
-     - 0.31%, 0.31%
+     - 174.2 mW
+     - 43.4%
+     - 0.78%, 0.88%
+     - 0.34%, 0.34%
    * - ``peak``
-     - 478.2 mW
-     - 132.5%
-     - 1.24%, 1.42%
-     - 0.40%, 0.36%
+     - 479.4 mW
+     - 131.7%
+     - 1.18%, 1.36%
+     - 0.39%, 0.44%
 
-The idle and quarter-rate limits are 15% and 45% of the standard cells'
-full-rate power, with the ring clock running in idle. The whole block meets
-them at 1.5% (1.843 of 125.533 mW of standard cells) and 42.7%, and a
-slice at 1.0% and 38.7% (9.301 mW at ``quarter``). ``peak`` offers both L2 ports a beat
+The figures come from ``make power-ratio-design`` and ``make ir-drop`` in
+``make own-checks`` on the eleventh pass. The idle and quarter-rate limits
+are 15% and 45% of the standard cells' full-rate power, with the ring clock
+running in idle. The whole block meets them at 1.5% (1.866 of 127.134 mW of
+standard cells) and 43.4%, and a slice at 1.0% and 39.8% of its 9.567 mW
+(``make power-ratio`` in the same run). ``peak`` offers both L2 ports a beat
 every cycle and so draws more than the full quad rate.
 
 No run reports the current of each bump. By arithmetic from our analysis's
-478.2 mW at 0.7 V, the block draws about 683 mA at ``peak``, on average
-9.8 mA a VDD bump and 8.8 mA a VSS bump (12.2 and 10.9 mA at 1.25 times
+479.4 mW at 0.7 V, the block draws about 685 mA at ``peak``, on average
+9.8 mA a VDD bump and 8.8 mA a VSS bump (12.2 and 11.0 mA at 1.25 times
 ``peak``). The spread between bumps has not been extracted.
 
 
@@ -616,7 +617,7 @@ both clocks on one 10 ns test clock (100 MHz), with ``test_mode`` and
 ``scan_en`` high and both reset pins held high. A capture cycle has ``scan_en`` low with ``test_mode``
 still high.
 
-.. list-table:: Scan chains (``make own-checks`` on the tenth pass)
+.. list-table:: Scan chains (``make own-checks`` on the eleventh pass)
    :header-rows: 1
    :widths: 24 20 16 40
 
@@ -635,18 +636,17 @@ still high.
    * - 32 to 39
      - top
      - ``clk``, ``ring_clk`` for 39
-     - 15,855 over the eight chains
+     - 2,235 each on 32 to 38, 212 on 39
 
 The project's scan shift simulation (``make scan-shift-top``) flushes a
-pattern through all 40 chains of the final netlists, 89,055 flops, captures
+pattern through all 40 chains of the final netlists, 89,057 flops, captures
 once and shifts the captured state out. It found no error on any chain
-(``make own-checks`` on the tenth pass). Four flops of the design are not
-on a chain. On the release 1.0 netlists the first chain of each slice
-(``4s``) and the top's chains 32 to 38 inverted from input to output, and
-the tenth pass's chains have not been listed that way. The simulation runs
-without delays, so it shows the chains' function, not their timing, which
-``make shift-timing`` checks (see Port budgets). No ATPG patterns have been
-generated.
+(``make own-checks`` on the eleventh pass). Four flops of the design are not
+on a chain. Chains ``4s + 1`` and ``4s + 2`` of each slice and the top's
+chains 32 to 38 invert from input to output, and the others do not. The
+simulation runs without delays, so it shows the chains' function, not their
+timing, which ``make shift-timing`` checks (see Port budgets). No ATPG
+patterns have been generated.
 
 
 BIST
@@ -669,12 +669,12 @@ software flushes before it.
 
 ``BIST_STATUS.fail`` is the OR of the 88 fail flags, and flag ``11s + m``
 belongs to register file ``m`` of slice ``s`` (0 to 7 the depth banks, 8 to
-10 the reorder buffer payload). On the final netlists of the tenth pass
-(``make bist-sim`` in ``make own-checks``) a clean run passed, and a run
-with one stuck bit in the second reorder buffer register file of slice 5
-(register file 9) read ``0x0000000a`` (done and fail) with flag 64 alone.
-These runs have no delays, one stuck bit was the only fault tried, and the
-models of the register files have no faults of their own.
+10 the reorder buffer payload). On the final netlists of the eleventh pass
+(``make bist-sim`` in ``make own-checks``) a clean run read ``0x00000002``
+(done), and a run with one stuck bit in the second reorder buffer register
+file of slice 5 (register file 9) read ``0x0000000a`` (done and fail) with
+flag 64 alone. These runs have no delays, one stuck bit was the only fault
+tried, and the models of the register files have no faults of their own.
 
 
 Hand-off files
@@ -749,8 +749,8 @@ two asynchronous reset inputs, which have no input delay by design, are the
 only exceptions. The ``shift`` sessions run ``check_setup`` in full and
 time the slices' scan inputs. ``make handoff-check-selftest`` runs the check
 on a manifest with one checksum changed and on an SDC that names a missing
-port, and both must fail (runs, Hand-off views). On the tenth pass ``make
-handoff`` collected 25 files with their manifest, and ``make
+port, and both must fail (runs, Hand-off views). On the eleventh pass
+``make handoff`` collected 25 files with their manifest, and ``make
 handoff-check`` ended in ``HANDOFF CHECK PASS`` with 65 of 65 items.
 
 The power and IR reports of the ``idle``, ``quarter`` and ``peak`` workloads
@@ -762,7 +762,7 @@ Open items
 ----------
 
 Each row stands in the block's list of open sign-off items with its figure.
-All come from the tenth routed top.
+All come from the eleventh routed top.
 
 .. list-table::
    :header-rows: 1
@@ -771,48 +771,37 @@ All come from the tenth routed top.
    * - Item
      - Figure
      - Run
-   * - Top DRC
-     - 8 markers beyond a stock block's on the 392 windows drawn, all
-       M4.S.2 (M4 spacing, 40 nm), at the spine's edges beside the slices'
-       pins, for example at (131.28, 66.44) and (143.75, 408.54) um
-     - Top sign-off, fifth whole run
-   * - Top LVS
-     - 10 shorts and no open, traced from the GDS to the cells' pins
-       without a deck. Every short named is on a top net in the spine beside
-       the slices' pin edges (x = 131 to 144 um), some of them to a net
-       inside a slice. They were not traced further.
-     - Top sign-off, fifth whole run
    * - Top timing
-     - Setup -79.3 ps at SS on 36 of 35,753 endpoints (-0.27 ns in all),
-       worst from row 2's response delivery register
-       ``u_l2_xbar.g_row[2].u_row.deliver[3]`` into slice 5's
-       ``mem_rsp_valid``. Hold -1.36 ps at FF on one scan hop, from row 1's
-       response stage into the SI pin of a request queue entry of port 1,
-       the same in ``shift``
-     - Top sign-off, fifth whole run
+     - Setup -429.8 ps at SS on 82 of 35,757 endpoints (-4.14 ns in all),
+       worst from row 0's port 0 response stage
+       ``u_l2_xbar.g_row[0].u_row.g_response[0].stage[221]`` into slice 1's
+       ``mem_rsp_data[221]``, and -237.5 ps at TT and -123.1 ps at FF on
+       the same path. Hold -5.5 ps at FF on one scan hop, from row 2's port
+       1 response stage into the SI pin of row 3's, the same in ``shift``
+     - Top sign-off, sixth whole run
    * - Top slew and capacitance
-     - 581 pins over 320 ps at SS (374 at TT, 343 at FF), the worst a scan
-       input of row 0's port 1 response stage (0.976 ns) and channel
-       repeater inputs (``chrep_4/A``, 0.881 ns). One pin over its
-       capacitance limit (30.79 fF against 23.04 fF) in port 6's far quad
-       queue
-     - Top sign-off, fifth whole run
+     - 747 pins over 320 ps at SS (502 at TT, 434 at FF), the worst channel
+       repeater inputs (``chrep_81/A``, 1.836 ns) and the crossbar's row
+       logic on the long first segments of the repeater chains from the
+       north band's response stages. One pin over its capacitance limit,
+       the output of ``ring_rst_slice[0]`` (47.33 fF against 46.08 fF)
+     - Top sign-off, sixth whole run
    * - Flat timing across the hierarchy
-     - Setup -39.6 ps at SS (-131.6 ps in all) through a slice's edge, from
-       row 2's ``deliver[3]`` into the enable of slice 5's fill-buffer clock
-       gate. Hold -18.1 ps at FF (-19.4 ns in all) on input paths from the
-       quad pins into the distributor's slots, and +0.3 ps through a
-       slice's edge
-     - ``make flat-timing`` on the tenth pass
+     - Setup -410.3 ps at SS (-10.79 ns in all) through a slice's edge,
+       from row 0's port 0 response stage ``stage[221]`` into a fill
+       buffer of slice 1 (``u_miss.g_fill[3].data_q[221]``). Hold -7.9 ps
+       at FF (-68.9 ps in all), none of it through a slice's edge, where
+       the worst is +15.0 ps
+     - ``make flat-timing`` in ``make own-checks`` on the eleventh pass
 
-Routing, the clocks, IR drop and power pass in the top's fifth whole run.
-Its route ends with no router marker and no open net, where release 1.0
-had 48,195 violations and 10 open nets. The clock skew across the hierarchy
-is 87.9 ps at SS and 77.5 ps at FF, within 100 ps (``make clock-skew`` on
-the tenth pass), and our IR analysis of the top passes too (see Power).
-``make own-checks`` ran its 12 checks on the tenth pass in 58 minutes with
-none failed, the flat timing above standing open. The
-testbench's twelve runs pass at both levels, and the top's mutant check
-passes with 28 of 30 and 18 of 20 (runs, Top sign-off, fifth whole run).
-The mutant runs leave survivors at both levels, which stand as misses of
-the testbench with their reasons in the testbench notes.
+Routing, LVS, IR drop and power pass in the top's sixth whole run. Its
+route ends with no router marker and no open net, where release 1.0 had
+48,195 violations and 10 open nets, and LVS traces its GDS to the cells'
+pins without a short or an open net. Our IR analysis of the top passes too
+(see Power). ``make own-checks`` ran its 12 checks on the eleventh pass with
+one failed, the shift timing's hold miss of 3.6 ps at FF (see Port
+budgets), and the flat timing above standing open. The testbench's twelve
+runs pass at both levels (runs, Top sign-off, sixth whole run). The slice's
+mutant check passes with 28 of 30 and 18 of 20 (runs, Slice sign-off,
+eleventh whole run), and its survivors stand as misses of the testbench
+with their reasons in the testbench notes.

@@ -57,3 +57,5 @@ band of M4-only routing along the spine-facing edge on the right.
    "zc_top_route_8: tenth routed pass, repaired RTL, slice width fixed, wake flops' clock delayed; flow 1c893ab", "GDS, clean route (flow's report)", "-37.4 (flow)", "-94.5 (flow)", "+0.4 (FF, flow)", "12,385 tracks over 115% at global route, 0 edges short", "0 router markers, 0 open nets", "190,281 die"
    "zc_top_signoff_5: fifth whole run, the tenth routed pass", "GDS, SIGNOFF FAIL (drc, lvs); open: slack, electrical", "-79.3 (sign-off)", "-270 (sign-off)", "-1.36 (FF, sign-off)", "as the tenth pass", "DRC 8 markers beyond a stock block's (M4.S.2); LVS 10 shorts; routing clean", "190,281 die"
    "zc_slice_signoff_11: the slice's M4 pin strip blocked on every track between the pins; commit 2a2a264", "GDS, SIGNOFF PASS", "+26.1", "0", "+8.8", "none reported", "0", "17,616 die"
+   "zc_top_route_9: eleventh routed pass, BIST status repair, slice pin strip holding only its pins, the spine's north mouth kept back from the global route; flow ea7edc1", "GDS, clean route (flow's report)", "-407.3 (flow)", "-4,659 (flow)", "-3.7 (FF, flow)", "12,744 tracks over 115% at global route, 3 edges short", "0 router markers, 0 open nets", "190,281 die"
+   "zc_top_signoff_6: sixth whole run, the eleventh routed pass", "GDS, SIGNOFF OPEN (slack, electrical); 27 passed", "-429.8 (sign-off)", "-4,135 (sign-off)", "-5.5 (FF, sign-off)", "as the eleventh pass", "DRC, LVS and routing clean", "190,281 die"

@@ -466,10 +466,11 @@ order, keeps every slice busy.
      - 1,000
      - ``uneven``
    * - Peak workload: each slice sweeps four present tiles and sends one
-       quad in 32 to a missing tile, four beats after the next higher
-       slice, and the rate is taken over the 2,000 clocks after the first
-       1,200 (specification, section Clocking and power)
-     - 7,100
+       quad in 32 to a random position of its next unused tile in row order
+       from tile row 8, four beats after the next higher slice, and the rate
+       is taken over the 2,000 clocks after the first 1,200 (specification,
+       section Clocking and power)
+     - 7,100 at the default seed, 6,863 to 7,121 over eight seeds
      - ``peak``
 
 The bench check of the sixth whole top run reads the same 8,000 and 7,100

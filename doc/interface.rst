@@ -597,8 +597,8 @@ crossing shows the finished run's whole status, and later reads show 0. The
 fail registers read 0 until ``BIST_STATUS.done`` is set, and ``done`` and
 ``refused`` read 0 while a start is on its way to the core. ``running`` stays
 set from the start of a run until ``done`` is shown, so once a run has been
-read as running every later read shows one of the two bits, unless a core
-reset ends the run.
+read as running every later read until the next start shows one of the two
+bits, unless a core reset ends the run.
 
 .. list-table::
    :header-rows: 1

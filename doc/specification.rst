@@ -755,10 +755,12 @@ runs in the idle workload.
        origin, taking the sixteen positions of one tile after another with
        full coverage. One sweep of them, drained before the stream starts,
        has made them present. In place of every 32nd quad of the sweep, the
-       slice sends a quad with full coverage to a random position of a tile
-       that is not present, and seven in eight of those pass and write. The
-       slices take these turns four beats apart, from slice 7 down to slice
-       0. The L2 answers a read after 40 cycles.
+       slice sends a quad with full coverage to a random one of the sixteen
+       positions of its next unused tile, taken in row order from its tiles
+       among the 64 x 64 that start at tile row 8. Seven in eight of those
+       pass and write, and every eighth fails. The slices take these turns
+       four beats apart, from slice 7 down to slice 0. The L2 answers a read
+       after 40 cycles.
      - Power and IR of record
 
 The quarter limit bounds the part of full-load power that does not scale with
@@ -773,8 +775,10 @@ eight-beat writeback, so the request rate is 8 x (1 + 7) / 32 = 2.0 beats per
 clock and the response rate 8 x 8 / 32 = 2.0, which fills both ports in both
 directions. The testbench measures the quad rate and port occupancy over the
 2,000 clocks that follow the first 1,200 of the stream: 7,100 quads per 1,000
-clocks, with 1.772 request and 1.782 response beats per clock (commit
-79ae2f0).
+clocks, with 1.772 request and 1.782 response beats per clock, at its default
+seed (commit 79ae2f0). The random positions move the rate. Over the seeds 1
+to 8 in both simulators it ranged from 6,863 to 7,121 quads per 1,000 clocks,
+with 1.721 to 1.776 request beats per clock (runs, Peak rate over seeds).
 
 
 Floorplan

@@ -12,9 +12,10 @@
 # repeater in every channel between rows that it crosses, at least 20 um from
 # either end, in the channel on the side and at the distance from the spine
 # of the link's row end, or in a column beside the spine, so that the wires
-# between them run over the slice's band on M5 and M7. The nets of these
-# chains are then kept from further buffering, so that the later repairs only
-# size the repeaters.
+# between them run over the slice's band on M5 and M7. Where a link turns in
+# a band or channel far from its column, a repeater stands at the turn too.
+# The nets between the repeaters are then kept from further buffering, so
+# that the later repairs only size the repeaters.
 #
 # channel_repeaters BLOCK MASTER SHORT LONG_SPAN MIN_SPAN MAX_SINKS
 #   MASTER     the repeater cell of a link longer than LONG_SPAN (um)
@@ -52,7 +53,26 @@ proc repeater_geometry {block} {
   for {set i 0} {$i < [llength $rows] - 1} {incr i} {
     lappend channels [list [lindex $rows $i 1] [lindex $rows [expr {$i + 1}] 0]]
   }
-  return [list $west_x $east_x $channels]
+  return [list $west_x $east_x $channels [lindex $rows 0 0] [lindex $rows end 1]]
+}
+
+# Height at which a wire can run across the die next to a point: in the
+# north or south band at band_inset um from the rows, in a channel at its
+# middle, or none beside a row
+proc repeater_crossing_y {y channels rows_bottom rows_top band_inset} {
+  if {$y > $rows_top} {
+    return [expr {$rows_top + $band_inset}]
+  }
+  if {$y < $rows_bottom} {
+    return [expr {$rows_bottom - $band_inset}]
+  }
+  foreach channel $channels {
+    lassign $channel low high
+    if {$y >= $low && $y <= $high} {
+      return [expr {($low + $high) / 2}]
+    }
+  }
+  return ""
 }
 
 proc repeater_xy {iterm} {
@@ -68,7 +88,7 @@ proc repeater_xy {iterm} {
 proc channel_repeaters {block master_name short_name long_span min_span max_sinks} {
   # a channel next to either end needs no repeater
   set channel_clearance 20.0
-  lassign [repeater_geometry $block] west_x east_x channels
+  lassign [repeater_geometry $block] west_x east_x channels rows_bottom rows_top
   set center [expr {($west_x + $east_x) / 2}]
   foreach name [list $master_name $short_name] {
     set master [[ord::get_db] findMaster $name]
@@ -132,6 +152,10 @@ proc channel_repeaters {block master_name short_name long_span min_span max_sink
   set count 0
   set nets 0
   set kept {}
+  set freed [dict create]
+  set turns 0
+  set turn_inset 10.0
+  set turn_span 150.0
   set slots [dict create]
   foreach item $work {
     lassign $item net driver sinks
@@ -206,18 +230,85 @@ proc channel_repeaters {block master_name short_name long_span min_span max_sink
         }
         $buffer setLocation [flow_dbu [expr {$x - [flow_microns [$master getWidth]] / 2}]] [flow_dbu $y]
         $buffer setPlacementStatus PLACED
+        if {$step == 1} {
+          set first [list $buffer $x $y]
+        }
         lappend kept $current
         set current $next
+        set last [list $buffer $x $y]
         incr count
       }
       lappend kept $current
+      dict set freed $net 1
       incr nets
+
+      # Turns
+      #
+      # A link from a band or a channel to a repeater column far across the
+      # die would run its first segment along the band and then down over the
+      # slices, and one to a register far along a band would run its last
+      # segment the same way. Both were over 300 um of unbuffered wire that
+      # broke the slew limit. A repeater at the turn, in the band or channel,
+      # keeps the chain's part over the slices to one row pitch, and the part
+      # along the band or channel is left to the repair steps. So is every
+      # driver's own net, which also carries the row's local loads.
+      lassign $first first_buffer first_x first_y
+      set turn_y [repeater_crossing_y $yd $channels $rows_bottom $rows_top $turn_inset]
+      if {$turn_y ne "" && abs($xd - $first_x) + abs($yd - $first_y) > $turn_span} {
+        set name "chturn_$turns"
+        set turn [odb::dbInst_create $block $master $name]
+        set turn_net [odb::dbNet_create $block "${name}_net"]
+        [$turn findITerm $in_pin] connect $net
+        [$turn findITerm $out_pin] connect $turn_net
+        set first_in [$first_buffer findITerm $in_pin]
+        $first_in disconnect
+        $first_in connect $turn_net
+        $turn setLocation [flow_dbu [expr {$first_x - [flow_microns [$master getWidth]] / 2}]] \
+          [flow_dbu [expr {$turn_y + (($turns % 11) - 5) * 0.27}]]
+        $turn setPlacementStatus PLACED
+        lappend kept $turn_net
+        incr turns
+      }
+
+      lassign $last last_buffer last_x last_y
+      set ends {}
+      set end_ys {}
+      set end_distance 0.0
+      foreach member $members {
+        if {[lindex $member 1] == [llength $crossed]} {
+          lassign $member iterm between xs ys
+          lappend ends $iterm
+          lappend end_ys [repeater_crossing_y $ys $channels $rows_bottom $rows_top $turn_inset]
+          set end_distance [expr {max($end_distance, abs($xs - $last_x) + abs($ys - $last_y))}]
+        }
+      }
+      set end_ys [lsort -unique $end_ys]
+      set end_y [lindex $end_ys 0]
+      if {[llength $end_ys] == 1 && $end_y ne "" && $end_distance > $turn_span} {
+        set name "chturn_$turns"
+        set turn [odb::dbInst_create $block $master $name]
+        set turn_net [odb::dbNet_create $block "${name}_net"]
+        [$turn findITerm $in_pin] connect $current
+        [$turn findITerm $out_pin] connect $turn_net
+        foreach iterm $ends {
+          $iterm disconnect
+          $iterm connect $turn_net
+        }
+        $turn setLocation [flow_dbu [expr {$last_x - [flow_microns [$master getWidth]] / 2}]] \
+          [flow_dbu [expr {$end_y + (($turns % 11) - 5) * 0.27}]]
+        $turn setPlacementStatus PLACED
+        incr turns
+      }
     }
   }
   # the nets of the chains are kept from further buffering once all are built
   foreach net [lsort -unique $kept] {
-    $net setDoNotTouch 1
+    if {![dict exists $freed $net]} {
+      $net setDoNotTouch 1
+    }
   }
+  puts [format "repeaters: %d repeaters at turns in the bands and channels, %d driver nets left to repair" \
+    $turns [dict size $freed]]
   puts [format "repeaters: %d repeaters on %d links longer than %.0f um, at %d channel crossings: %s" \
     $count $nets $min_span [llength $channels] $kinds]
   dict for {key slot} $slots {

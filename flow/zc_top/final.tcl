@@ -3,12 +3,12 @@
 source flow/zc_top/setup.tcl
 
 top_read_corners
-# From the ECO round, or from the routed database where make's TOP_ECO=0
-# leaves the round out
+# From the fix stage after the ECO round, or from the routed database where
+# make's TOP_ECO=0 leaves both out
 if {[info exists ::env(FLOW_FINAL_FROM)]} {
   flow_load_stage $::env(FLOW_FINAL_FROM)
 } else {
-  flow_load_stage 6_eco
+  flow_load_stage 6_fix
 }
 set ::clock_tree_built 1
 top_read_constraints

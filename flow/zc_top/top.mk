@@ -92,18 +92,21 @@ endef
 $(eval $(call top_stage,4_cts,flow/zc_top/clock.tcl,3_4_repair))
 $(eval $(call top_stage,5_route,flow/zc_top/route.tcl,4_cts))
 $(eval $(call top_stage,6_eco,flow/zc_top/eco.tcl,5_route,tools/eco_hooks.tcl))
+$(eval $(call top_stage,6_fix,flow/zc_top/fix.tcl,6_eco,tools/eco_hooks.tcl tools/fix_hooks.tcl))
 # The ECO round routes the router's detoured nets again and repairs on the
-# extracted wires. TOP_ECO=0 leaves it out, and the final database is then the
+# extracted wires, and the fix stage routes the nets of its last markers
+# again. TOP_ECO=0 leaves both out, and the final database is then the
 # routed one. It was left out while the spine overflowed, since it then raised
 # the router's violations (206,308 to 233,811 on the fifth pass).
 TOP_ECO ?= 1
-TOP_FINAL_FROM := $(if $(filter 0,$(TOP_ECO)),5_route,6_eco)
+TOP_FINAL_FROM := $(if $(filter 0,$(TOP_ECO)),5_route,6_fix)
 TOP_ENV += FLOW_FINAL_FROM=$(TOP_FINAL_FROM)
 $(eval $(call top_stage,final,flow/zc_top/final.tcl,$(TOP_FINAL_FROM)))
 
 top-clock: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_route.odb
 top-eco: $(TOP_BUILD)/6_eco.odb
+top-fix: $(TOP_BUILD)/6_fix.odb
 top-final: $(TOP_BUILD)/final.odb
 
 # The empty recipe makes make look at these files' dates again once the
@@ -136,4 +139,4 @@ runs/zc_top_routed.png: $(TOP_BUILD)/final.def $(TOP_SLICE_LEF) flow/lib/picture
 
 FORCE:
 
-.PHONY: top-picture top-synth top-floorplan top-place top-groute top-clock top-route top-eco top-final top-gds FORCE
+.PHONY: top-picture top-synth top-floorplan top-place top-groute top-clock top-route top-eco top-fix top-final top-gds FORCE

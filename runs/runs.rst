@@ -59,3 +59,9 @@ band of M4-only routing along the spine-facing edge on the right.
    "zc_slice_signoff_11: the slice's M4 pin strip blocked on every track between the pins; commit 2a2a264", "GDS, SIGNOFF PASS", "+26.1", "0", "+8.8", "none reported", "0", "17,616 die"
    "zc_top_route_9: eleventh routed pass, BIST status repair, slice pin strip holding only its pins, the spine's north mouth kept back from the global route; flow ea7edc1", "GDS, clean route (flow's report)", "-407.3 (flow)", "-4,659 (flow)", "-3.7 (FF, flow)", "12,744 tracks over 115% at global route, 3 edges short", "0 router markers, 0 open nets", "190,281 die"
    "zc_top_signoff_6: sixth whole run, the eleventh routed pass", "GDS, SIGNOFF OPEN (slack, electrical); 27 passed", "-429.8 (sign-off)", "-4,135 (sign-off)", "-5.5 (FF, sign-off)", "as the eleventh pass", "DRC, LVS and routing clean", "190,281 die"
+   "zc_top_route_10: trial t1, repeaters at the chains' turns, drivers' nets kept from buffering where no turn stands", "routed, stopped", "-76.9 (after the trees)", "-399 (after the trees)", "+6.4 (FF, after the trees)", "16,418 tracks over 115% at global route", "10,395 router violations", "190,281 die"
+   "zc_top_route_10: trial t4, turns 30 um into the bands", "GDS, dirty", "-51.9 (flow, ECO round)", "-312 (flow)", "+8.4 (FF, flow)", "15,626 tracks over 115% at global route", "832 router markers after the ECO round", "190,281 die"
+   "zc_top_route_10: trial t2, the eleventh pass's routed database through the new ECO round", "GDS, clean route (flow's report)", "-237.6 (flow)", "-2,928 (flow)", "+0.3 (FF, flow)", "as the eleventh pass", "0 router markers", "190,281 die"
+   "zc_top_route_10: twelfth routed pass, repeaters at the chains' turns, drivers' nets left to repair, ECO trial steps, fix stage; flow 6881a65", "GDS, clean route (flow's report)", "-35.9 (flow)", "-140 (flow)", "+8.3 (FF, flow)", "17,523 tracks over 115% at global route, 1 edge short", "0 router markers, 0 open nets", "190,281 die"
+   "zc_top_signoff_7: seventh whole run, the twelfth routed pass", "GDS, SIGNOFF FAIL (clocks); open: slack, electrical; 26 passed", "-49.8 (sign-off)", "-148 (sign-off)", "+0.8 (FF, sign-off)", "as the twelfth pass", "DRC, LVS and routing clean", "190,281 die"
+   "zc_top_peak_seeds: the peak run at seeds 1 to 8 in both simulators, RTL f1bce06", "testbench", "not a layout run", "", "", "", "", ""

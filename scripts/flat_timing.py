@@ -64,7 +64,7 @@ def run_corner(args, corner, check, slice_spef, top_spef, log):
         raise CheckError(f'timing at {corner} ended without its reports (exit {result.returncode}, log {log})')
     print(f'timed at {corner} in {time.time() - started:.0f} s, log {log}')
 
-    found = {'copies': [], 'edge': []}
+    found = {'copies': [], 'edge': [], 'references': []}
     for line in lines:
         if not line.startswith('FLAT '):
             continue
@@ -80,12 +80,17 @@ def run_corner(args, corner, check, slice_spef, top_spef, log):
                 found[fields[1]] = float(fields[3])
             elif fields[1] == 'edge' and len(fields) == 6 and fields[2] == check:
                 found['edge'].append((float(fields[3]), fields[4], fields[5]))
+            elif fields[1] == 'port_calls' and len(fields) == 3:
+                found['port_calls'] = int(fields[2])
+            elif fields[1] == 'port_reference' and len(fields) == 8:
+                found['references'].append((fields[2], fields[3], float(fields[4]), float(fields[5]),
+                                            int(fields[6]), int(fields[7])))
             elif fields[1] != 'DONE':
                 raise ValueError
         except ValueError:
             raise CheckError(f'unparsed line "{line}" (log {log})')
     for key in ('slices', 'drivers_in_slice', 'annotated_by_slices', 'unannotated', 'top_parasitics', 'top_clock',
-                'worst', 'total_negative'):
+                'worst', 'total_negative', 'port_calls'):
         if key not in found:
             raise CheckError(f'the timing at {corner} gave no {key} (log {log})')
     found['edge'].sort()
@@ -155,6 +160,12 @@ def main():
             if found['top_clock'] == 'ideal':
                 print('  The top has no clock tree, so its clock is ideal while each slice\'s tree counts from its '
                       'clk pin; paths through a slice\'s edge carry the whole slice latency.')
+            if found['top_clock'] == 'propagated' and found['port_calls'] and not found['references']:
+                raise CheckError(f'the top\'s port budgets at {corner} took no reference register (log {log})')
+            for clock, pin, mean, all_mean, top_count, all_count in found['references']:
+                print(f'  port budgets of {clock} count from {pin}, nearest the mean arrival {mean:.1f} ps of the '
+                      f'top\'s {top_count} registers; the mean of all {all_count} registers, slices\' included, '
+                      f'is {all_mean:.1f} ps')
             expected = found['slices'] * found['drivers_in_slice']
             verdict.item(f'{key}/parasitics', expected > 0 and found['annotated_by_slices'] >= ANNOTATED_SHARE_MIN * expected,
                          f'the slices\' parasitics annotated {found["annotated_by_slices"]} drivers, against {expected} '

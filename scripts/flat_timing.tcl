@@ -79,8 +79,76 @@ report_parasitic_annotation
 # The top's SDC sets the clocks, ports and the top's own crossings. The
 # slice's crossings are in the slice's SDC, after its port budgets, so that
 # part of it is read again inside every copy.
+#
+# The top's port delays count from the register nearest the mean clock
+# arrival of the layout's registers (at_mean_arrival). At the top, where each
+# slice is a block, those are the top's own registers, and so they are for the
+# sign-off command and for the integrator who reads the top's timing view.
+# Here the slices' registers are in the netlist too, and with them the mean
+# would move onto the slices' registers: the ports would be timed against
+# another reference than the top's. So the top's SDC is read with
+# at_mean_arrival measured over the top's own rising-edge registers, midway
+# between early and late arrival, and both means are printed.
+proc flat_at_top_mean_arrival {clock} {
+  global slices
+  if {!$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  foreach other [all_clocks] {
+    if {![$other is_virtual]} {
+      set_propagated_clock $other
+    }
+  }
+  set prefixes [lmap slice $slices {string cat [get_full_name $slice] /}]
+  set top {}
+  set all {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} {
+      continue
+    }
+    set time [expr {($early + $late) / 2.0}]
+    lappend all $time
+    set name [get_full_name $pin]
+    set inside 0
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend top [list $time $name $pin]
+    }
+  }
+  if {![llength $top]} {
+    flat_error "no register of the top's own is clocked by $clock, so its port budgets have no reference"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $top {lindex $entry 0}]] / [llength $top]}]
+  set all_mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set best [lindex $top 0]
+  foreach entry $top {
+    if {abs([lindex $entry 0] - $mean) < abs([lindex $best 0] - $mean)} {
+      set best $entry
+    }
+  }
+  puts [format "FLAT port_reference %s %s %.1f %.1f %d %d" $clock [lindex $best 1] $mean $all_mean \
+    [llength $top] [llength $all]]
+  return [list -clock $clock -reference_pin [lindex $best 2]]
+}
+
 set ::clock_tree_built $::env(FLAT_TOP_TREE)
-read_sdc $::env(FLAT_TOP_SDC)
+set stream [open $::env(FLAT_TOP_SDC)]
+set text [read $stream]
+close $stream
+set count [regsub -all {\mat_mean_arrival\M} $text flat_at_top_mean_arrival text]
+set top_sdc [file tempfile top_sdc_path flat_top.sdc]
+puts $top_sdc $text
+close $top_sdc
+puts "FLAT port_calls $count"
+read_sdc $top_sdc_path
+file delete $top_sdc_path
 
 set stream [open $::env(FLAT_SLICE_SDC)]
 set text [read $stream]

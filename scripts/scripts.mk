@@ -246,6 +246,9 @@ hierarchy-checks-selftest:
 	  --sram-models sim/fakeregfile_128x64.sv tests/cases/bist_sram_stuck_64x64.sv,bist,FAIL bist/selftest_stuck_model/clean:)
 	@$(call hier_expect_fail,$(OWN_PYTHON) scripts/flat_timing.py --name selftest_slow_edge --build $(HIER_BUILD)/flat \
 	  $(HIER_FLAT_CASE),flat_timing,FAIL flat/selftest_slow_edge/SS/setup/edge:)
+	@$(call hier_expect_fail,$(OWN_PYTHON) scripts/flat_timing.py --name selftest_port_reference --build $(HIER_BUILD)/flat \
+	  $(filter-out --top-sdc tests/cases/flat_slow_edge_top.sdc,$(HIER_FLAT_CASE)) --top-sdc tests/cases/flat_port_no_register_top.sdc \
+	  --top-tree,flat_port_reference,cannot run: no register of the top)
 	@$(call hier_expect_fail,$(OWN_PYTHON) scripts/clock_skew.py --name selftest_late_branch --build $(HIER_BUILD)/skew \
 	  $(HIER_SKEW_CASE),clock_skew,FAIL skew/selftest_late_branch/SS/slice:)
 	@$(call hier_expect_pass,$(OWN_PYTHON) scripts/clock_skew.py --name selftest_ring_early --build $(HIER_BUILD)/skew \

@@ -3,12 +3,12 @@
 source flow/zc_top/setup.tcl
 
 top_read_corners
-# From the fix stage after the ECO round, or from the routed database where
-# make's TOP_ECO=0 leaves both out
+# From the mend stage after the ECO round and the fix stage, or from the
+# routed database where make's TOP_ECO=0 leaves them out
 if {[info exists ::env(FLOW_FINAL_FROM)]} {
   flow_load_stage $::env(FLOW_FINAL_FROM)
 } else {
-  flow_load_stage 6_fix
+  flow_load_stage 6_mend
 }
 set ::clock_tree_built 1
 top_read_constraints

@@ -93,13 +93,16 @@ $(eval $(call top_stage,4_cts,flow/zc_top/clock.tcl,3_4_repair))
 $(eval $(call top_stage,5_route,flow/zc_top/route.tcl,4_cts))
 $(eval $(call top_stage,6_eco,flow/zc_top/eco.tcl,5_route,tools/eco_hooks.tcl))
 $(eval $(call top_stage,6_fix,flow/zc_top/fix.tcl,6_eco,tools/eco_hooks.tcl tools/fix_hooks.tcl))
+$(eval $(call top_stage,6_mend,flow/zc_top/mend.tcl,6_fix,tools/eco_hooks.tcl tools/fix_hooks.tcl))
 # The ECO round routes the router's detoured nets again and repairs on the
-# extracted wires, and the fix stage routes the nets of its last markers
-# again. TOP_ECO=0 leaves both out, and the final database is then the
-# routed one. It was left out while the spine overflowed, since it then raised
-# the router's violations (206,308 to 233,811 on the fifth pass).
+# extracted wires, the fix stage routes the nets of its last markers again,
+# and the mend stage moves sinks of long or slow clock leaves to nearer
+# leaves of the same tree. TOP_ECO=0 leaves all three out, and the final
+# database is then the routed one. The ECO round was left out while the spine
+# overflowed, since it then raised the router's violations (206,308 to 233,811
+# on the fifth pass).
 TOP_ECO ?= 1
-TOP_FINAL_FROM := $(if $(filter 0,$(TOP_ECO)),5_route,6_fix)
+TOP_FINAL_FROM := $(if $(filter 0,$(TOP_ECO)),5_route,6_mend)
 TOP_ENV += FLOW_FINAL_FROM=$(TOP_FINAL_FROM)
 $(eval $(call top_stage,final,flow/zc_top/final.tcl,$(TOP_FINAL_FROM)))
 
@@ -107,6 +110,7 @@ top-clock: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_route.odb
 top-eco: $(TOP_BUILD)/6_eco.odb
 top-fix: $(TOP_BUILD)/6_fix.odb
+top-mend: $(TOP_BUILD)/6_mend.odb
 top-final: $(TOP_BUILD)/final.odb
 
 # The empty recipe makes make look at these files' dates again once the

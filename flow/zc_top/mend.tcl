@@ -139,7 +139,7 @@ proc mend_keep {step result setup hold {must_gain 0}} {
                   && $new_hold >= min($hold, $hold_margin) - $mend_slack_loss
                   && (!$must_gain || $new_setup > $setup)}]
   puts [format "mend: %s: %d markers, %d open nets, setup %.1f to %.1f ps, hold %.1f to %.1f ps, %s" \
-    $step $markers $open $setup $new_setup $hold $new_hold [expr {$keep ? "kept" : "undone"}]]
+    $step $markers $open $setup $new_setup $hold $new_hold [expr {$keep ? "within the bars" : "off the bars"}]]
   return $keep
 }
 
@@ -243,6 +243,7 @@ if {[llength $moves]} {
   }
   set result [mend_route leaves $nets]
   set keep [mend_keep leaves $result $setup $hold]
+  puts "mend: leaves: [expr {$keep ? {kept} : {undone}}]"
   flow_trial_end $keep
   if {$keep} {
     lassign $result - - setup hold
@@ -266,12 +267,18 @@ if {[llength $moves]} {
 # slices' sinks lie inside the top's own span (make clock-skew). Ports and
 # blocks are not moved. The leaf that a register leaves is routed again; the
 # net above keeps its wire and the router adds the new branch. Taking that
-# net's wire off as well left 11 clock buffer pins open in a trial.
+# net's wire off as well left 11 clock buffer pins open in a trial. The
+# register must stand within late_reach um of a pin of the net above: a
+# branch of 100 um to a deliver register of row 3 made the other leaves of
+# that net 9 ps later, and the skew across the hierarchy 100.0 ps at SS. The
+# step is also taken back if the top's registers then spread over the
+# skew limit less the margin at SS or FF.
 set late_target 15.0
 set late_levels 2
 set late_skew_limit 100.0
 set late_skew_margin 5.0
 set late_reserve 20.0
+set late_reach 40.0
 set late_paths 200
 
 # The early and late arrival of a clock's rising edge at a pin at one corner
@@ -283,9 +290,11 @@ proc mend_arrival {pin clock corner} {
   return [list $early $late]
 }
 
-# The latest late arrival at SS and at FF of the top's own registers of a clock
-proc mend_latest_arrivals {clock} {
+# The latest late arrival at SS and at FF of the top's own registers of a
+# clock, or with span 1 the spread from the earliest to the latest
+proc mend_latest_arrivals {clock {span 0}} {
   set latest {SS -1e9 FF -1e9}
+  set earliest {SS 1e9 FF 1e9}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set inst [mend_inst_of $pin]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
@@ -294,7 +303,11 @@ proc mend_latest_arrivals {clock} {
     foreach corner {SS FF} {
       set late [lindex [mend_arrival $pin $clock $corner] 1]
       dict set latest $corner [expr {max([dict get $latest $corner], $late)}]
+      dict set earliest $corner [expr {min([dict get $earliest $corner], $late)}]
     }
+  }
+  if {$span} {
+    return [dict map {corner time} $latest {expr {$time - [dict get $earliest $corner]}}]
   }
   return $latest
 }
@@ -356,8 +369,12 @@ dict for {name slack} $late_starts {
     if {$above eq ""} {
       break
     }
-    set fits [expr {$input_slack >= $late_reserve}]
-    set text ""
+    set reach 1e12
+    foreach iterm [$net getITerms] {
+      set reach [expr {min($reach, [mend_distance [mend_xy $iterm] [mend_xy $clock_iterm]])}]
+    }
+    set fits [expr {$input_slack >= $late_reserve && $reach <= [flow_dbu $late_reach]}]
+    set text [format ", %.1f um from it" [mend_um $reach]]
     foreach corner {SS FF} {
       set arrive($corner) [lindex [mend_arrival [mend_pin $above] $clock $corner] 1]
       set low [expr {[dict get $latest $clock $corner] - $late_skew_limit + $late_skew_margin}]
@@ -446,9 +463,76 @@ if {[llength $late_moves]} {
     set result [mend_route late_hold$round $touched]
   }
   set keep [mend_keep late $result $setup $hold 1]
+  dict for {clock -} $latest {
+    dict for {corner spread} [mend_latest_arrivals $clock 1] {
+      puts [format "mend: late: the top's registers of %s within %.1f ps at %s" $clock $spread $corner]
+      set keep [expr {$keep && $spread <= $late_skew_limit - $late_skew_margin}]
+    }
+  }
+  puts "mend: late: [expr {$keep ? {kept} : {undone}}]"
   flow_trial_end $keep
+  if {$keep} {
+    lassign $result - - setup hold
+  }
 } else {
   puts "mend: late: no register to move"
+}
+
+# Load limits
+#
+# A driver over its capacitance limit on the extracted wires gets a buffer
+# beside it, which then drives the net's wire: on the twelfth pass the AOI21
+# that drives the enable of row 0's port-1 request slot gate carried 27.7 fF
+# of wire (its limit is 23.04 fF) from the north band to the gate in the
+# spine's mouth. The net keeps its wire and only the new short net is routed.
+set load_buffer BUFx4f_ASAP7_75t_L
+
+proc mend_load_drivers {} {
+  sta::with_output_to_variable text {report_check_types -max_capacitance -violators -digits 3}
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set drivers [mend_load_drivers]
+if {[llength $drivers]} {
+  flow_trial_begin
+  set fixed_cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend fixed_cells $inst
+    }
+  }
+  global_route -start_incremental -allow_congestion
+  set nets {}
+  foreach name $drivers {
+    set iterm [$block findITerm $name]
+    set net [$iterm getNet]
+    lassign [mend_xy $iterm] x y
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell $load_buffer -net [get_nets [$net getName]] \
+      -location [list [mend_um $x] [mend_um $y]] -buffer_name load_end -net_name load_end
+    $net setDoNotTouch $kept
+    lappend nets [$iterm getNet]
+    puts "mend: loads: buffer after $name"
+  }
+  detailed_placement
+  foreach inst $fixed_cells {
+    $inst setPlacementStatus PLACED
+  }
+  set result [mend_route loads $nets]
+  set left [mend_load_drivers]
+  set keep [expr {[mend_keep loads $result $setup $hold] && ![llength $left]}]
+  puts "mend: loads: [llength $left] drivers over their limit after, [expr {$keep ? {kept} : {undone}}]"
+  flow_trial_end $keep
+} else {
+  puts "mend: loads: no driver over its capacitance limit"
 }
 
 filler_placement $platform_fill_cells

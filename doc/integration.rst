@@ -11,18 +11,17 @@ specified in the interface specification, and the reasons for the sizes and
 budgets in the specification.
 
 These notes describe the current layouts of both levels: the slice whose M4
-pin strip holds only its pins, and the twelfth routed top, built by the
-flow of commit 6881a65 (runs, Top, twelfth pass). The slice is signed off
+pin strip holds only its pins, and the thirteenth routed top, built by the
+flow of commit 075ebd2 (runs, Top, thirteenth pass). The slice is signed off
 (``SIGNOFF PASS``, 28 checks, runs, Slice sign-off, eleventh whole run).
-The top is still not signed off. Its whole run ends in ``SIGNOFF FAIL``
-with 26 checks passed. The clock check fails on the slew of three clock
-pins at TT, and setup and the electrical limits stay open, while hold, the
-route, DRC, LVS, IR drop, power and the mutant check pass (runs, Top
-sign-off, seventh whole run). Release 1.0 (commit f307157, tag ``v1.0``) is
-an older layout of both levels, whose top was not signed off either. Every
-figure names the run that made it. Power, IR drop and paths through the
-register files rest on the kit's typical-only register-file views and are
-estimates.
+The top is still not signed off. Its whole run ends in ``SIGNOFF OPEN``
+with 27 checks passed and none failed. Setup and the electrical limits
+(slew) stay open, while the clocks, hold, the route, DRC, LVS, IR drop,
+power and the mutant check pass (runs, Top sign-off, eighth whole run).
+Release 1.0 (commit f307157, tag ``v1.0``) is an older layout of both
+levels, whose top was not signed off either. Every figure names the run
+that made it. Power, IR drop and paths through the register files rest on
+the kit's typical-only register-file views and are estimates.
 
 
 Outline and placement
@@ -43,7 +42,7 @@ pins on the edge that faces the spine.
      - Source
    * - Top die
      - 275.076 x 691.740 um (190,281 um2)
-     - Top floorplan, the flow's final report of the twelfth pass
+     - Top floorplan, the flow's final report of the thirteenth pass
    * - Slice die
      - 131.544 x 133.920 um (17,616.4 um2), within the outline goal of
        17,050 to 18,150 um2, 53.1% utilization
@@ -106,7 +105,7 @@ Pins
 ----
 
 Every top port is registered next to its pin. The table gives the pins of
-the twelfth routed top as its final DEF places them. The floorplan script
+the thirteenth routed top as its final DEF places them. The floorplan script
 places them, and the scan stitching moves only the top's own chains.
 
 .. list-table:: Top pins (2,711 signal pins)
@@ -244,7 +243,7 @@ retiming register of their own (``rst_slice[s]``, ``ring_rst_slice[s]``). The
 slice's Liberty views carry its own insertion delay as clock tree path arcs,
 so a timer that reads them sees the slices' sinks.
 
-.. list-table:: Clock arrival from the top's ``clk`` pin, routed top of the twelfth pass
+.. list-table:: Clock arrival from the top's ``clk`` pin, routed top of the thirteenth pass
    :header-rows: 1
    :widths: 40 18 18 24
 
@@ -265,33 +264,64 @@ so a timer that reads them sees the slices' sinks.
      - 336.3 to 388.9 ps
      - ``make clock-skew``
    * - At the top's own sinks
-     - 560.1 to 660.7 ps
-     - 319.1 to 405.4 ps
+     - 560.2 to 651.5 ps
+     - 319.2 to 405.4 ps
      - ``make clock-skew``
    * - Spread over every sink of both levels (limit 100 ps)
-     - 100.5 ps
+     - 91.3 ps
      - 86.3 ps
      - ``make clock-skew``
    * - The top's 4,333 port registers
-     - 623.8 to 651.1 ps
-     - 374.2 to 396.9 ps
+     - 624.5 to 651.3 ps
+     - 374.1 to 396.9 ps
      - ``make clock-skew``
 
 The slice's own port registers lie within 16.1 ps of their mean at SS (runs,
 Slice sign-off, eleventh whole run). The two levels are balanced: the top's
 tree is delayed below its root gate and each slice's pin padded so that the
 slices' registers arrive with the top's (the specification's clocking
-section). The table's figures come from ``make clock-skew`` in ``make
-own-checks`` on the twelfth pass. At FF the spread over every sink of both
-levels is within the 100 ps, but at SS it is 100.5 ps, so the check fails
-(see Open items). The earliest sink at SS is a register of the top's BIST
-status (``bist_fail_row[11]``, 560.1 ps) and the latest a request stage of
-row 0's crossbar (660.7 ps), whose clock pin is also the worst of three
-over the sign-off's clock slew limit at TT. The slices' pins arrive 21 to
-37 ps earlier than on the eleventh pass, and the top's earliest sink
-16.4 ps earlier. Why the trees of this pass came out so was not traced. The
-``quad_seen`` wake flops have delay buffers on their clock pins, which bring
-them to the mean of the top's port registers.
+section). The ``quad_seen`` wake flops have delay buffers on their clock
+pins, which bring them to the mean of the top's port registers.
+
+The thirteenth pass keeps the clock tree of the twelfth and changes it only
+in its mend stage, at the leaves of the top's own gate. Six sinks of three
+leaves that were detoured or slow (over 55 ps of clock slew at SS) were
+moved to nearer leaves of the same clock gate, four of them request stages
+of row 0's port 1 slot. Six registers that start setup paths short of time
+(worst paths of -35.8 to +13.3 ps at SS) now take their clock from the net
+one level up their tree instead of from their own leaf, which gives those
+paths more time. An integrator reading clock arrivals will therefore find
+them earlier than the registers round them:
+
+- ``u_mbist.bist_clear`` and ``u_mbist.bist_active``, 55.6 and 54.7 ps
+  earlier
+- ``u_distributor.head`` and the read pointer of queue 3's far row
+  (``u_distributor.g_queue[3].g_far.u_row.u_fifo.g_direct.read_ptr``), 48.0
+  and 48.2 ps earlier
+- the ``deliver[2]`` registers of rows 0 and 3 of the crossbar
+  (``u_l2_xbar.g_row[r].u_row``), 38.9 and 41.8 ps earlier
+
+Each of them keeps at least 73 ps of setup slack on its own inputs, and the
+stage moves a register only while the top's registers stay within 95 ps of
+each other at SS and FF. Two scan inputs that were then short of hold at FF
+got two delay buffers each (``u_l2_xbar.g_row[3].u_row.beat_valid[1]`` and
+the read pointer of result lane 1's row FIFO). Row 3's ``deliver[3]`` was
+left on its leaf, because the net above stands 72.7 um away, and so was the
+second stage of the core reset synchronizer, which would have come out
+earlier than the skew bound allows. These figures are from the mend stage's
+log in the flow of the thirteenth pass.
+
+The table's figures come from ``make clock-skew`` in ``make own-checks``
+on the thirteenth pass, and the check passes at both corners. The sign-off
+run's clock check passes too, with at most 45.4 ps of clock slew at TT
+against its 60 ps and the port registers within 21.2 ps of their mean at SS
+(runs, Top sign-off, eighth whole run). The earliest sink at SS is a register
+of the top's BIST status (``bist_fail_row[11]``, 560.2 ps) and the latest a
+register of distributor queue 4's far row (651.5 ps). At FF the latest is a
+response stage of row 3's crossbar (405.4 ps). On the twelfth pass the
+spread at SS was 100.5 ps, and its latest sinks (660.7 ps) were two of the
+row 0 request stages that now hang on nearer leaves. The tree above the
+slices' ``clk`` pins is unchanged, and so are the slices' figures.
 
 
 Resets
@@ -342,19 +372,21 @@ setup at SS and hold at FF in ``func`` (``shift`` where the row says so).
 They were read in scratch timing sessions, one corner each, on the
 constraints, Liberty views and extracted parasitics that the sign-off
 command prepared for that layout (runs, Top sign-off, sixth whole run).
-These sessions have not been repeated on the twelfth pass, so the columns
-are not yet figures of the current top.
+These sessions have not been repeated on the twelfth or the thirteenth
+pass, so the columns are not figures of the current top.
 
-On the twelfth pass the sign-off run misses setup at SS by 49.8 ps on 9 of
-35,757 endpoints and meets hold at every corner in both modes, by +0.8 ps
-at FF from row 2's port 0 response stage into row 3's (runs, Top sign-off,
-seventh whole run). Its report shows the worst five of the nine
-endpoints, and all are internal paths (see Open items). The flow's final
-report of the twelfth pass has seven setup misses at SS. One is an input
-path, from ``result_ready[3]`` into the head of lane 3's result queue at
--14.4 ps, and the head of lane 1's queue misses by 8.0 ps on a path whose
-start that report does not show. Whether these are among the other four of
-the sign-off's nine was not traced. The same report gives recovery slacks
+On the thirteenth pass the sign-off run misses setup at SS by 9.9 ps on 5
+of 35,757 endpoints (-36.1 ps in all) and meets hold at every corner in both
+modes, by +0.8 ps at FF from row 2's port 0 response stage into row 3's
+(runs, Top sign-off, eighth whole run). One of the five misses is an input
+path, from ``result_ready[3]`` into the head of lane 3's result queue, at
+-5.9 ps, and the other four are internal (see Open items). The flow's final
+report of the thirteenth pass has two setup misses at SS, both on input
+paths: ``result_ready[3]`` into the same register at -14.4 ps and
+``result_ready[1]`` into the head of lane 1's queue at -8.0 ps (-22.3 ps in
+all). The sign-off run meets the lane 1 path, and flat timing reads -11.1
+and -4.7 ps on the two (see Open items). Why the three timings of these
+paths differ was not traced. The flow's report gives recovery slacks
 of +869.9 ps (``rst_n``) and +875.9 ps (``ring_rst_n``). The slice meets
 setup by +26.1 ps at SS and hold by +8.8 ps at FF (runs, Slice sign-off,
 eleventh whole run).
@@ -409,21 +441,21 @@ eleventh whole run).
 On the eleventh pass one input missed setup at SS in ``func``:
 ``l2_req_ready`` of L2 port 1, by 4.3 ps into the clock gate of its request
 queue's head. The closest of the other ports was a scan input at +8.9 ps,
-and no port missed hold at FF. That endpoint is not among the five that the
-seventh whole run's report shows, and its slack on the twelfth pass has not
-been read.
+and no port missed hold at FF. That endpoint is not among the five misses
+of the eighth whole run, so it meets setup there, but its slack has not been
+read.
 
 In ``shift`` every scan hop of both levels is timed, the paths into and out
 of the slices included: 9,150 of 9,150 scan inputs in the slice and 15,857
 of 15,857 at the top, with no unconstrained endpoint (``make
-shift-timing`` in ``make own-checks`` on the twelfth pass). The slice's
+shift-timing`` in ``make own-checks`` on the thirteenth pass). The slice's
 worst shift slack is +214.1 ps of setup at SS and +9.0 ps of hold at FF,
 +9.8 ps at a scan input. The top's is +416.3 ps of setup at SS and +8.3 ps
 of hold at FF, and the check passes. The hold figure is on the scan hop
 from row 2's port 1 response stage into the SI pin of row 3's, which missed
-by 3.6 ps on the eleventh pass. The sign-off command meets hold in ``shift`` at every corner too,
-with the same +0.8 ps at FF as in ``func`` (runs, Top sign-off, seventh
-whole run).
+by 3.6 ps on the eleventh pass. The sign-off command meets hold in
+``shift`` at every corner too, with the same +0.8 ps at FF as in ``func``
+(runs, Top sign-off, eighth whole run).
 
 The shift constraints hold ``scan_en`` at 1 on the scan flops' SE pins,
 not at the port, because OpenSTA passes no clock edge through a clock gate
@@ -458,7 +490,7 @@ its fill keeps its slice busy.
 The peak workload offers one request beat and one response beat per port per
 clock. In the testbench's ``peak`` run the block moved 1.772 request and
 1.782 response beats per clock over both ports, about 0.89 per port each way
-(bench check, runs, Top sign-off, seventh whole run, the same as on
+(bench check, runs, Top sign-off, eighth whole run, the same as on
 release 1.0), so the L2 should plan for close to the full rate on both ports
 at once.
 
@@ -497,7 +529,7 @@ order, keeps every slice busy.
      - 7,100 at the default seed, 6,863 to 7,121 over eight seeds
      - ``peak``
 
-The bench check of the seventh whole top run reads the same 8,000, 2,668,
+The bench check of the eighth whole top run reads the same 8,000, 2,668,
 1,000 and 7,100 quads per 1,000 clocks and the same longest hit latency of
 14 cycles.
 
@@ -568,28 +600,28 @@ Static IR drop is limited to 3% at 1.25 times the ``peak`` workload, which is
      - Slice sign-off, eleventh whole run
    * - Power of the whole block, sign-off
      - 529 mW
-     - Top sign-off, seventh whole run
+     - Top sign-off, eighth whole run
    * - Power of the whole block, our analysis
      - 481.1 mW, of which the register files 311.9 mW
-     - ``make power-ratio-design`` in ``make own-checks`` on the twelfth
-       pass
+     - ``make power-ratio-design`` in ``make own-checks`` on the
+       thirteenth pass
    * - Drop in the slice (limit 0.8%)
      - 2.68 mV (0.38%) by sign-off; by our analysis of the busiest slice
        (``u_slice_0``) 2.76 mV (0.39%) on VDD, 3.11 mV (0.44%) on VSS
      - Slice sign-off, eleventh whole run; ``make ir-drop`` on the
-       twelfth pass
+       thirteenth pass
    * - Drop in the top (limit 1.6%), with the slices' current
-     - sign-off 8.47 mV (1.21%) on VDD, 6.03 mV (0.86%) on VSS; our
+     - sign-off 8.47 mV (1.21%) on VDD, 6.02 mV (0.86%) on VSS; our
        analysis 9.79 mV (1.40%) on VDD, 10.20 mV (1.46%) on VSS
-     - Top sign-off, seventh whole run; ``make ir-drop`` on the twelfth
+     - Top sign-off, eighth whole run; ``make ir-drop`` on the thirteenth
        pass
 
 Our analysis (``make ir-drop``) feeds the top at its bump pads with the
 cell powers of the testbench's ``peak`` run, and counts each slice as one
-block. On the twelfth pass the worse rail of each level gives 0.44% in the
-slice and 1.46% in the top, which add up to 1.90% at ``peak``, against the
-2.4% that the two levels share. The sign-off's drop in the top
-is 1.21% on VDD and 0.86% on VSS on the twelfth pass. The two analyses have
+block. On the thirteenth pass the worse rail of each level gives 0.44% in
+the slice and 1.46% in the top, which add up to 1.90% at ``peak``, against
+the 2.4% that the two levels share. The sign-off's drop in the top is 1.21%
+on VDD and 0.86% on VSS on the same pass. The two analyses have
 not been compared node for node. The drop maps at peak of the tenth pass
 are in runs (``zc_top_ir_peak.png``, ``zc_slice_ir_peak.png``).
 
@@ -608,7 +640,7 @@ are in runs (``zc_top_ir_peak.png``, ``zc_slice_ir_peak.png``).
      - 0.25%, 0.26%
      - 0.04%, 0.04%
    * - ``quarter``
-     - 174.4 mW
+     - 174.3 mW
      - 43.3%
      - 0.63%, 0.71%
      - 0.34%, 0.34%
@@ -619,10 +651,10 @@ are in runs (``zc_top_ir_peak.png``, ``zc_slice_ir_peak.png``).
      - 0.39%, 0.44%
 
 The power figures come from ``make power-ratio-design`` in ``make
-own-checks`` on the twelfth pass, and the drop figures from ``make ir-drop``
-on the same pass (see above). The idle and quarter-rate limits are 15%
-and 45% of the standard cells' full-rate power, with the ring clock running
-in idle. The whole block meets them at 1.5% (1.920 of 127.697 mW of
+own-checks`` on the thirteenth pass, and the drop figures from ``make
+ir-drop`` on the same pass (see above). The idle and quarter-rate limits
+are 15% and 45% of the standard cells' full-rate power, with the ring clock
+running in idle. The whole block meets them at 1.5% (1.920 of 127.682 mW of
 standard cells) and 43.3%, and a slice at 1.0% and 39.8% of its 9.567 mW
 (``make power-ratio`` in the same run). ``peak`` offers both L2 ports a beat
 every cycle and so draws more than the full quad rate.
@@ -644,7 +676,7 @@ both clocks on one 10 ns test clock (100 MHz), with ``test_mode`` and
 ``scan_en`` high and both reset pins held high. A capture cycle has ``scan_en`` low with ``test_mode``
 still high.
 
-.. list-table:: Scan chains (``make own-checks`` on the twelfth pass)
+.. list-table:: Scan chains (``make own-checks`` on the thirteenth pass)
    :header-rows: 1
    :widths: 24 20 16 40
 
@@ -668,7 +700,7 @@ still high.
 The project's scan shift simulation (``make scan-shift-top``) flushes a
 pattern through all 40 chains of the final netlists, 89,057 flops, captures
 once and shifts the captured state out. It found no error on any chain
-(``make own-checks`` on the twelfth pass). Four flops of the design are not
+(``make own-checks`` on the thirteenth pass). Four flops of the design are not
 on a chain. Chains ``4s + 1`` and ``4s + 2`` of each slice and the top's
 chains 32 to 38 invert from input to output, and the others do not. The
 simulation runs without delays, so it shows the chains' function, not their
@@ -696,11 +728,11 @@ software flushes before it.
 
 ``BIST_STATUS.fail`` is the OR of the 88 fail flags, and flag ``11s + m``
 belongs to register file ``m`` of slice ``s`` (0 to 7 the depth banks, 8 to
-10 the reorder buffer payload). On the final netlists of the twelfth pass
-(``make bist-sim`` in ``make own-checks``) a clean run read ``0x00000002``
-(done), and a run with one stuck bit in the second reorder buffer register
-file of slice 5 (register file 9) read ``0x0000000a`` (done and fail) with
-flag 64 alone. These runs have no delays, one stuck bit was the only fault
+10 the reorder buffer payload). On the final netlists of the thirteenth
+pass (``make bist-sim`` in ``make own-checks``) a clean run read
+``0x00000002`` (done), and a run with one stuck bit in the second reorder
+buffer register file of slice 5 (register file 9) read ``0x0000000a`` (done
+and fail) with flag 64 alone. These runs have no delays, one stuck bit was the only fault
 tried, and the models of the register files have no faults of their own.
 
 
@@ -779,7 +811,8 @@ on a manifest with one checksum changed and on an SDC that names a missing
 port, and both must fail (runs, Hand-off views). On the eleventh pass
 ``make handoff`` collected 25 files with their manifest, and ``make
 handoff-check`` ended in ``HANDOFF CHECK PASS`` with 65 of 65 items. Both
-were run again on the twelfth pass with the same result.
+were run again on the twelfth and on the thirteenth pass with the same
+result.
 
 The power and IR reports of the ``idle``, ``quarter`` and ``peak`` workloads
 come from ``make power-ratio-design`` and ``make ir-drop`` (see Power) and
@@ -790,7 +823,7 @@ Open items
 ----------
 
 Each row stands in the block's list of open sign-off items. All come from
-the twelfth routed top.
+the thirteenth routed top.
 
 .. list-table::
    :header-rows: 1
@@ -800,82 +833,81 @@ the twelfth routed top.
      - Figure
      - Run
    * - Top setup
-     - -49.8 ps at SS on 9 of 35,757 endpoints (-0.148 ns in all). The
-       worst runs from the BIST controller's ``bist_clear`` register
+     - -9.9 ps at SS on 5 of 35,757 endpoints (-36.1 ps in all). The
+       worst two run from the BIST controller's ``bist_clear`` register
        (``u_mbist.bist_clear``) into the ``bist_clear`` pins of slices 0
-       and 1 (-49.8 and -49.4 ps). The register stands in the spine beside
-       row 0, but its net runs down the spine through two channel
-       repeaters, the second in the middle channel, to an inverter beside
-       row 2 (y = 216 um), and four repair buffers bring it back up to
-       row 0. That is about 670 um of travel and 356 ps from the
-       register's output to the slices' pins. The slice's Liberty view
-       then charges 142 ps of setup at the pin, the slice's own path from
-       that pin to the enable of its BIST clock gate. Why the net was laid
-       out this way was not traced. Hold passes at every corner in ``func``
-       and ``shift``
-     - Top sign-off, seventh whole run
+       and 1 (-9.9 and -9.5 ps). The mend stage clocks that register from
+       one level up its tree, 55.6 ps earlier (see Clock), and one more
+       level would put it earlier than the skew bound allows (runs, Top,
+       thirteenth pass). Its net still takes 356 ps from the register's
+       output to the slices' pins, through a repair buffer, two channel
+       repeaters, an inverter and four more repair buffers. The slice's
+       timing view then charges 142 ps of setup at the pin, the slice's
+       own path from that pin to the enable of its BIST clock gate. Flat
+       timing with the slice's netlist passes the same paths by +5.2 and
+       +5.1 ps, about 15 ps better. The other three misses are row 3's
+       ``deliver[3]`` into the ``mem_rsp_valid`` pin of slice 7 (-6.7 ps,
+       with 188 ps of setup in the slice's timing view), a register that
+       the mend stage left on its leaf because the net above stands
+       72.7 um away, the input ``result_ready[3]`` into the head of lane
+       3's result queue (-5.9 ps, see Port budgets), and the core reset
+       synchronizer's second stage into the enable of the clock gate of
+       the top's BIST fail flags (``u_fail_gate``, -4.2 ps). Flat timing
+       passes the ``deliver[3]`` register into slice 7's fill buffer clock
+       gates by +0.0 ps and the ``u_fail_gate`` path by +2.3 ps, and the
+       flow's report passes the latter by +1.8 ps. Why sign-off times the
+       ``bist_clear``, ``deliver[3]`` and ``u_fail_gate`` paths worse than
+       flat timing was not traced. Hold passes at every corner in
+       ``func`` and ``shift``
+     - Top sign-off, eighth whole run
    * - Top slew
-     - 137 pins over 320 ps at SS (74 at TT, 64 at FF). The worst are the
+     - 137 pins over 320 ps at SS (73 at TT, 63 at FF). The worst are the
        input of an inverter in the spine beside row 0 (``_14783_/A``,
-       568 ps) and that of a repair buffer in the channel below row 0
+       569 ps) and that of a repair buffer in the channel below row 0
        (``load_slew138702/A``, 547 ps). By the driver of each pin's net in
-       the final netlist, 57 are on the
-       repeater chains' own nets, which the flow keeps from buffering (40
-       repeater inputs, one repeater output and 16 loads at the chains'
-       ends, such as row 0's port 1 response stage). 54 are on nets driven
-       by the repair's own buffers, the two worst among them. 15 are on
-       nets driven straight by the memory request outputs of slices 0, 1
-       and 3, whose drivers lie inside the slice: 14 inputs of the
-       crossbar's row logic and slice 0's ``mem_req_data[101]`` pin itself.
-       11 are on nets driven straight by the top's registers and gates,
-       nine of them by three registers of port 1's response queue. Why the
-       repair left the last three groups over the limit was not traced
-     - Top sign-off, seventh whole run (slew report of ``func`` at SS)
-   * - Top capacitance
-     - One pin over its limit at every corner, 27.33 fF against 23.04 fF
-       at SS. It is the output of ``u_slot_gate._02_`` in row 0's port 1
-       request slot (``u_l2_xbar.g_row[0].u_row.g_request[1]``), an
-       AOI21x1 in the north band that drives the enable of the slot's clock
-       gate about 65 um down the spine. Why the repair did not size or
-       buffer it was not traced
-     - Top sign-off, seventh whole run
+       the final netlist, 57 are on the repeater chains' own nets, which
+       the flow keeps from buffering (40 repeater inputs, one repeater
+       output and 16 loads at the chains' ends, such as row 0's port 1
+       response stage). 54 are on nets driven by the repair's own buffers,
+       the two worst among them. 15 are on nets driven straight by the
+       memory request outputs of slices 0, 1 and 3, whose drivers lie
+       inside the slice: 14 inputs of the crossbar's row logic and slice
+       0's ``mem_req_data[101]`` pin itself. 11 are on nets driven straight
+       by the top's registers and gates, nine of them by three registers
+       of port 1's response queue. These are the same counts as on the
+       twelfth pass. The ECO round's buffers for the nets at the spine's
+       north mouth did not route and were taken back (runs, Top,
+       thirteenth pass). Why the repair left the last three groups over
+       the limit was not traced
+     - Top sign-off, eighth whole run (slew report of ``func`` at SS)
    * - Flat timing across the hierarchy
-     - Setup -35.8 ps at SS (-146.0 ps in all), the worst through a
-       slice's edge, from ``bist_clear`` into the enable of slice 0's and
-       slice 1's BIST clock gate (``u_bist_gate.u_icg``), the same path as
-       the sign-off's worst. Hold -20.6 ps at FF (-11,361 ps in all), the
-       worst five on input paths from ``l2_rsp_data`` of port 1 into its
-       response queue registers
-       (``u_l2_xbar.g_response_port[1].u_queue``, -20.6 to -17.7 ps),
-       which the sign-off run meets. Why the two timings of these paths
-       differ was not traced. Through a slice's edge hold is +8.9 ps
-     - ``make flat-timing`` in ``make own-checks`` on the twelfth pass
-   * - Clock skew across the hierarchy
-     - 100.5 ps over every sink of ``clk`` at SS against the 100 ps limit
-       (86.3 ps at FF), from a register of the top's BIST status at
-       560.1 ps to a request stage of row 0's crossbar at 660.7 ps (see
-       Clock). The latest sink is on the clock leaf of the clock slew row
-       below
-     - ``make clock-skew`` in ``make own-checks`` on the twelfth pass
-   * - Clock slew
-     - 76.4 ps at TT against the sign-off's 60 ps on 3 of 15,861 clock
-       pins, in ``func`` and ``shift``, the worst at row 0's port 1 request
-       stage (``u_l2_xbar.g_row[0].u_row.g_request[1].stage[79]``), the
-       latest sink of the skew row above. Its clock leaf joins 12 sinks
-       whose cells lie within a box of about 67 um half perimeter, but the
-       route of that leaf takes 139 um of wire. The other two pins were not
-       traced
-     - Top sign-off, seventh whole run
+     - Setup -11.1 ps at SS (-15.8 ps in all), on the input paths from
+       ``result_ready[3]`` and ``result_ready[1]`` into the heads of their
+       lanes' result queues (-11.1 and -4.7 ps). The port budgets count
+       from the mean clock arrival of the top's own 15,647 registers
+       (590.2 ps at SS), as the top's constraints and sign-off do. On the
+       twelfth pass the check took in the slices' registers as well, a
+       reference 29 ps earlier at FF, and read hold misses on port 1's
+       response queue that the sign-off run did not. Every path through a
+       slice's edge passes, the closest at +0.0 ps from row 3's
+       ``deliver[3]`` into the enable of a fill buffer clock gate of slice
+       7, and ``bist_clear`` into slices 0 and 1 at +5.1 ps. Hold
+       passes at FF by +6.3 ps, on a path from slice 5's result queue into
+       lane 5's row FIFO
+     - ``make flat-timing`` in ``make own-checks`` on the thirteenth pass
 
-Hold, routing, DRC, LVS, IR drop and power pass in the top's seventh whole
-run. Its route ends with no router marker and no open net, where release 1.0
-had 48,195 violations and 10 open nets, and LVS traces its GDS to the cells'
-pins without a short or an open net. ``make own-checks`` ran its 12 checks
-on the twelfth pass. Ten passed, among them the shift timing that failed
-on the eleventh pass (see Port budgets). The clock skew failed at SS by
-0.5 ps (see Clock) and now reads open on its row of open items, and the
-flat timing above stands open. The testbench's twelve runs pass at both levels (runs,
-Top sign-off, seventh whole run). The top's mutant check passes with the
-same four survivors as in the sixth whole run, and the slice's with 28 of
-30 and 18 of 20 (runs, Slice sign-off, eleventh whole run). The survivors
-stand as misses of the testbench with their reasons in the testbench notes.
+The capacitance limit, the clock slew, the clock skew across the hierarchy
+and the flat timing's hold, which were open on the twelfth pass, now pass.
+The mend stage's buffer on row 0's port 1 slot gate enable leaves every
+pin at 13.7 fF or less against 23.04 fF (runs, Top sign-off, eighth whole
+run). Hold, the clocks, routing, DRC, LVS, IR drop and power pass in that
+run. Its route ends with no router marker and no open net, where release
+1.0 had 48,195 violations and 10 open nets, and LVS traces its GDS to the
+cells' pins without a short or an open net. ``make own-checks`` ran its 12
+checks on the thirteenth pass and reported none failed. Eleven pass, and
+the flat timing reads open on its row of open items. The testbench's twelve
+runs pass at both levels (runs, Top sign-off, eighth whole run). The top's
+mutant check passes with the same four survivors as in the sixth and
+seventh whole runs, and the slice's with 28 of 30 and 18 of 20 (runs, Slice
+sign-off, eleventh whole run). The survivors stand as misses of the
+testbench with their reasons in the testbench notes.

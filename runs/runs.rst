@@ -65,3 +65,7 @@ band of M4-only routing along the spine-facing edge on the right.
    "zc_top_route_10: twelfth routed pass, repeaters at the chains' turns, drivers' nets left to repair, ECO trial steps, fix stage; flow 6881a65", "GDS, clean route (flow's report)", "-35.9 (flow)", "-140 (flow)", "+8.3 (FF, flow)", "17,523 tracks over 115% at global route, 1 edge short", "0 router markers, 0 open nets", "190,281 die"
    "zc_top_signoff_7: seventh whole run, the twelfth routed pass", "GDS, SIGNOFF FAIL (clocks); open: slack, electrical; 26 passed", "-49.8 (sign-off)", "-148 (sign-off)", "+0.8 (FF, sign-off)", "as the twelfth pass", "DRC, LVS and routing clean", "190,281 die"
    "zc_top_peak_seeds: the peak run at seeds 1 to 8 in both simulators, RTL f1bce06", "testbench", "not a layout run", "", "", "", "", ""
+   "zc_top_route_11: trial mD, late registers with the nets above routed again, from the twelfth pass's 6_fix", "routed, stopped", "not reached", "", "", "as the twelfth pass", "11 open pins at clock buffers", "190,281 die"
+   "zc_top_route_11: first flow build of the mend stage, flow 68fd704, with row 3's deliver[3] moved; partial sign-off (slack, electrical)", "GDS, partial sign-off", "-11.0 (sign-off), -14.5 (flow)", "-31 (sign-off)", "+8.4 (FF, flow)", "as the twelfth pass", "0 router markers; clock skew 100.0 ps at SS", "190,281 die"
+   "zc_top_route_11: thirteenth routed pass, mend stage (clock leaves, late registers, load buffer); flow 075ebd2", "GDS, clean route (flow's report)", "-14.4 (flow)", "-22 (flow)", "+8.3 (FF, flow)", "as the twelfth pass", "0 router markers, 0 open nets", "190,281 die"
+   "zc_top_signoff_8: eighth whole run, the thirteenth routed pass", "GDS, SIGNOFF OPEN (slack, electrical); 27 passed", "-9.9 (sign-off)", "-36 (sign-off)", "+0.8 (FF, sign-off)", "as the twelfth pass", "DRC, LVS and routing clean", "190,281 die"

@@ -68,16 +68,16 @@ zc_top,bench_tile_ordered_start_ns,1569
 zc_top,bench_uneven_end_ns,1290
 zc_top,bench_uneven_quads_per_kclk,2668
 zc_top,bench_uneven_start_ns,757
-zc_top,cell_area_um2,12652.7
+zc_top,cell_area_um2,12653.1
 zc_top,core_area_um2,190133
 zc_top,die_area_um2,190281
 zc_top,excepted_endpoints,424
 zc_top,exceptions,15
-zc_top,hold_slack_ns,0.000814
+zc_top,hold_slack_ns,0.000823
 zc_top,max_delays_ns,0.888
 zc_top,period_ns,0.888
-zc_top,power_mw,529.138
-zc_top,setup_slack_ns,-0.0498
+zc_top,power_mw,529.126
+zc_top,setup_slack_ns,-0.009912
 zc_top,synth_cells,42224
 zc_top,timed_endpoints,73189
-zc_top,wire_length_um,2.59117e+06
+zc_top,wire_length_um,2.59092e+06

@@ -167,7 +167,9 @@ Open
 In the slice's timing view the ``bist_clear`` input takes about 142 ps of
 setup, and sign-off times that path -9.9 ps, about 15 ps worse than flat
 timing with the slice's netlist does. The next level up the tree would put the register
-below the skew bound. The slew pins at SS lie on chain repeater inputs and
+below the skew bound. The input path from ``result_ready[3]`` (-5.9 ps at
+sign-off) carries six hold buffers from the earlier stages, 144 ps at SS;
+whether its hold slack at FF would allow fewer was not checked. The slew pins at SS lie on chain repeater inputs and
 long nets at the north mouth, where the ECO round's buffers did not route.
 The whole sign-off run of this layout is recorded in runs, Top sign-off,
 eighth whole run.
